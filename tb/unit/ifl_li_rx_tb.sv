@@ -1,0 +1,269 @@
+// Line-in receiver unit testbench
+
+`timescale 1ps / 1ps
+
+module ifl_li_rx_tb;
+
+  localparam int CORE_HALF = 4340;
+  localparam int LINE_HALF = 3 * CORE_HALF;
+  localparam int LINE_QUARTER = LINE_HALF / 2;
+
+  logic        clk_core = 1'b0;
+  logic        clk_li = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        rst_n_li = 1'b0;
+  logic [11:0] li_data = '0;
+  logic        slip = 1'b0;
+  logic        rx_valid;
+  logic [7:0]  rx_byte;
+  logic        rx_word_start;
+  logic        fifo_error;
+  logic [4:0]  bit_offset;
+
+  ifl_li_rx dut (
+    .clk_li       (clk_li),
+    .rst_n_li     (rst_n_li),
+    .li_data      (li_data),
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .slip         (slip),
+    .rx_valid     (rx_valid),
+    .rx_byte      (rx_byte),
+    .rx_word_start(rx_word_start),
+    .fifo_error   (fifo_error),
+    .bit_offset   (bit_offset)
+  );
+
+  int errors = 0;
+  int line_offset = 0;
+  bit line_running = 1'b1;
+  int word_count = 0;
+  logic [23:0] line_word;
+
+  // Run the core clock and a line clock three times slower
+  always #(CORE_HALF) clk_core = ~clk_core;
+
+  initial begin
+    #(1700);
+    forever begin
+      #(LINE_HALF);
+      if (line_running) begin
+        clk_li = ~clk_li;
+      end
+    end
+  end
+
+  // Line byte n of the stream is n mod 256
+  function automatic logic stream_bit(int position);
+    int line_byte;
+    logic [7:0] value;
+    if (position < 0) begin
+      return 1'b0;
+    end
+    line_byte = position / 8;
+    value = 8'(line_byte);
+    return value[position % 8];
+  endfunction
+
+  // A deserializer whose words start line_offset bits ahead of the line words
+  function automatic logic [23:0] received_word(int index);
+    logic [23:0] word;
+    for (int i = 0; i < 24; i++) begin
+      word[i] = stream_bit(24 * index + i - line_offset);
+    end
+    return word;
+  endfunction
+
+  // Centre each half on its clock edge
+  initial begin
+    line_word = received_word(0);
+    li_data = line_word[11:0];
+    forever begin
+      @(posedge clk_li);
+      #(LINE_QUARTER);
+      li_data = line_word[23:12];
+      @(negedge clk_li);
+      #(LINE_QUARTER);
+      word_count++;
+      line_word = received_word(word_count);
+      li_data = line_word[11:0];
+    end
+  end
+
+  // Follow the byte stream and count breaks in it
+  int  expected = -1;
+  int  stream_breaks = 0;
+  int  bytes_seen = 0;
+  int  error_pulses = 0;
+  int  gaps = 0;
+  bit  stream_check = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (fifo_error) begin
+      error_pulses++;
+    end
+    if (stream_check && !rx_valid && (expected >= 0)) begin
+      gaps++;
+    end
+    if (stream_check && rx_valid) begin
+      bytes_seen++;
+      if (expected < 0) begin
+        if (rx_word_start) begin
+          for (int n = 0; n < 768; n += 3) begin
+            if (8'(n) == rx_byte) begin
+              expected = n + 1;
+            end
+          end
+        end
+      end else begin
+        if ((rx_byte != 8'(expected)) || (rx_word_start != ((expected % 3) == 0))) begin
+          stream_breaks++;
+        end
+        expected = (rx_byte == 8'(expected)) ? expected + 1 : -1;
+      end
+    end
+  end
+
+  // Check that a word read is unpacked over the next three edges
+  int read_edge = -1;
+  int cycle = 0;
+  int latency_errors = 0;
+  int unpack_slot = 0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+  end
+
+  int read_edges[$];
+
+  always @(negedge clk_core) begin
+    if (rx_valid) begin
+      if (rx_word_start) begin
+        unpack_slot = 1;
+        if (read_edges.size() > 0) begin
+          read_edge = read_edges.pop_front();
+        end
+      end else begin
+        unpack_slot++;
+      end
+      if ((cycle - read_edge) != unpack_slot) begin
+        latency_errors++;
+      end
+    end
+    if (dut.read_now) begin
+      read_edges.push_back(cycle + 1);
+    end
+  end
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      $display("  pass: %s", name);
+    end else begin
+      $display("  FAIL: %s", name);
+      errors++;
+    end
+  endtask
+
+  task automatic watch(input int cycles);
+    stream_breaks = 0;
+    bytes_seen = 0;
+    gaps = 0;
+    expected = -1;
+    stream_check = 1'b1;
+    repeat (cycles) @(posedge clk_core);
+    stream_check = 1'b0;
+  endtask
+
+  task automatic pulse_slip(input int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      slip = 1'b1;
+      @(negedge clk_core);
+      slip = 1'b0;
+    end
+  endtask
+
+  initial begin
+    $display("ifl_li_rx: reset");
+    #(50000);
+    rst_n_li = 1'b1;
+    #(20000);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk_core);
+
+    $display("ifl_li_rx: aligned deserializer");
+    watch(900);
+    check(bytes_seen > 850, "bytes flow at one a cycle");
+    check((stream_breaks == 0) && (gaps == 0) && (expected >= 0), "byte stream unbroken, word starts on byte 0");
+    check(latency_errors == 0, "bytes leave 1, 2 and 3 edges after the word read");
+    check(error_pulses == 0, "no FIFO error");
+
+    $display("ifl_li_rx: deserializer 7 bits off the word phase");
+    line_offset = 7;
+    repeat (30) @(posedge clk_core);
+    watch(300);
+    check(stream_breaks > 0 || expected < 0, "misaligned stream is seen as broken");
+    pulse_slip(7);
+    check(bit_offset == 5'd7, "seven slips give offset 7");
+    repeat (10) @(posedge clk_core);
+    watch(900);
+    check((stream_breaks == 0) && (expected >= 0), "aligned again after the slips");
+    check(latency_errors == 0, "no added latency at offset 7");
+
+    $display("ifl_li_rx: offset wraps after 24 slips");
+    pulse_slip(24);
+    check(bit_offset == 5'd7, "offset back to 7 after 24 slips");
+    repeat (10) @(posedge clk_core);
+    watch(300);
+    check(stream_breaks == 0 && expected >= 0, "stream unbroken after a full turn");
+
+    $display("ifl_li_rx: line clock stops for 8 periods");
+    error_pulses = 0;
+    line_running = 1'b0;
+    #(LINE_HALF * 16);
+    line_running = 1'b1;
+    repeat (60) @(posedge clk_core);
+    check(error_pulses == 1, "underflow pulses fifo_error once");
+    watch(600);
+    check((stream_breaks == 0) && (gaps == 0) && (expected >= 0), "stream resumes after refill");
+
+    $display("ifl_li_rx: line reset alone in mid-traffic");
+    rst_n_li = 1'b0;
+    repeat (30) @(posedge clk_core);
+    check(!dut.read_ready, "core side drops ready during a line reset");
+    rst_n_li = 1'b1;
+    repeat (60) @(posedge clk_core);
+    watch(600);
+    check((stream_breaks == 0) && (gaps == 0) && (expected >= 0), "stream resumes after the line reset");
+
+    $display("ifl_li_rx: check of the checker");
+    check(latency_errors == 0, "latency unchanged through every case");
+    latency_errors = 0;
+    @(posedge clk_core);
+    read_edge = read_edge - 1;
+    @(negedge clk_core);
+    @(negedge clk_core);
+    if (latency_errors == 0) begin
+      $display("  FAIL: a shifted read edge was not caught");
+      errors++;
+    end else begin
+      $display("  pass: a shifted read edge is caught");
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(200_000_000);
+    $display("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
