@@ -1,0 +1,2 @@
+rtl/ifl_destuffer.sv
+tb/unit/ifl_destuffer_tb.sv
