@@ -1,0 +1,97 @@
+# Chip top settings
+
+set design matariki_ifl
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file normalize $flow_dir/../..]
+set build $::env(TOP_BUILD)
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Kit views, the pads' from the kit itself, whose LEF has the corner site, and the partition's abstract
+source $root/flow/common/settings.tcl
+set srams $sram_cells
+set io_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+
+proc read_top_views {} {
+  read_kit_lefs
+  read_lef $::io_lef
+  read_lef $::bondpad_lef
+  read_lef $::env(PARTITION_LEF)
+  read_kit_liberty 1
+  if {$::env(PARTITION_LIB) ne ""} {
+    read_liberty $::env(PARTITION_LIB)
+  }
+}
+
+# Pad ring, each side in the order that the package gives
+# Supply slots name the pad kind; a side's supply pads fill its slots in name order.
+proc bus_pads {name msb} {
+  set pads {}
+  for {set bit $msb} {$bit >= 0} {incr bit -1} { lappend pads "$name\[$bit\]" }
+  return $pads
+}
+set pad_sides [dict create \
+  west [concat @iovdd @iovss adc_clk adc_frame [bus_pads adc_data 11] vcxo_clk dac_clk dac_frame [bus_pads dac_data 11] @iovdd @iovss] \
+  east [concat @iovdd @iovss lo_clk [bus_pads lo_data 11] li_clk [bus_pads li_data 11] @iovdd @iovss] \
+  north {@vdd @vss spi_sclk spi_cs_n spi_mosi spi_miso clk_core rst_n irq @vdd @vss} \
+  south {@vdd @vss @iovdd vcxo_ctl lock test_mode scan_en @iovss @vdd @vss}]
+set supply_masters {vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss}
+set sealring_offset 70.0
+set bondpad_size 70.0
+set pad_filler sg13g2_Filler2000
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Core ring space between the pads and the core, and the width limit by starting utilization
+set ring_space 40.0
+set start_utilization 0.52
+
+# Macro slots in core coordinates: instance pattern, lower-left x or edge, lower y, orientation
+# An x of "east" puts the macro flush with the core's east edge.
+set macro_slots {
+  {u_core.u_egress_fifo.*u_macro        0    200 R90}
+  {u_core.u_ingress_fifo.*u_macro       0   1760 R90}
+  {u_core.u_deinterleaver.u_bank0.*u_macro east   40 R270}
+  {u_core.u_deinterleaver.u_bank1.*u_macro east  497 R270}
+  {u_core.u_interleaver.u_bank0.*u_macro   east 1640 R270}
+  {u_core.u_interleaver.u_bank1.*u_macro   east 2097 R270}
+  {u_core.u_rsdec                        240  240 R0}
+}
+set macro_keepout 40.0
+
+# Placement regions in core coordinates, with the units that they hold
+# An x of "strip" ends the region one keep-out short of the east strip.
+set regions {
+  {north_band   177 2360 strip top  {u_core.u_clocks. u_core.u_spi. u_core.u_regs.}}
+  {uplink       177 1800 strip 2360 {u_core.u_framer. u_core.u_encoder. u_core.u_interleaver. u_core.u_lo_tx. u_core.u_ingress_fifo.}}
+  {east_column  540    0 strip 1800 {u_core.u_li_rx. u_core.u_frame_sync. u_core.u_deinterleaver.}}
+  {west_column  177    0 240 1800 {u_core.u_destuffer. u_core.u_egress_fifo. u_core.u_dac_tx.}}
+  {south_band   240    0 540  200 {u_core.u_vcxo_loop.}}
+}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+
+# Stage entry: libraries, the previous stage's database and the constraints
+proc load_stage {previous} {
+  read_kit_liberty 1
+  if {$::env(PARTITION_LIB) ne ""} {
+    read_liberty $::env(PARTITION_LIB)
+  }
+  read_db $::build/$previous.odb
+  read_sdc $::env(TOP_SDC)
+  set_kit_rc
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+}
+
+# Core coordinates to database units
+proc core_dbu {microns axis} {
+  set core [[ord::get_db_block] getCoreArea]
+  set origin [expr {$axis eq "x" ? [$core xMin] : [$core yMin]}]
+  expr {$origin + round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
