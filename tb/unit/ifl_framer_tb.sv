@@ -1,0 +1,280 @@
+// Framer unit testbench
+
+`timescale 1ns / 1ps
+
+module ifl_framer_tb;
+
+  localparam int FRAME = 2040;
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         enable = 1'b1;
+  logic         frame_phase_ok;
+  logic         fifo_rd_en;
+  logic [23:0]  fifo_rd_data = 24'd0;
+  logic         fifo_rd_valid = 1'b0;
+  logic         fifo_ready = 1'b1;
+  logic [8:0]   fifo_fill = 9'd128;
+  logic [127:0] telemetry;
+  logic         fr_valid;
+  logic [7:0]   fr_byte;
+  logic         fr_sof;
+  logic         fr_cw_start;
+  logic         fr_cw_last;
+  logic [9:0]   samples_in_frame;
+  logic         frame_tick;
+
+  ifl_framer dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (enable),
+    .frame_phase_ok  (frame_phase_ok),
+    .fifo_rd_en      (fifo_rd_en),
+    .fifo_rd_data    (fifo_rd_data),
+    .fifo_rd_valid   (fifo_rd_valid),
+    .fifo_ready      (fifo_ready),
+    .fifo_fill       (fifo_fill),
+    .telemetry       (telemetry),
+    .fr_valid        (fr_valid),
+    .fr_byte         (fr_byte),
+    .fr_sof          (fr_sof),
+    .fr_cw_start     (fr_cw_start),
+    .fr_cw_last      (fr_cw_last),
+    .samples_in_frame(samples_in_frame),
+    .frame_tick      (frame_tick)
+  );
+
+  always #4.34 clk = ~clk;
+
+  localparam logic [7:0] SYNC [8] = '{8'hB5, 8'h2C, 8'h6E, 8'h91, 8'h3A, 8'hD7, 8'h48, 8'hE3};
+
+  int          errors;
+  bit          corrupt;
+  int          cycle;
+  int          phase;
+  logic [23:0] next_sample = 24'h000101;
+  int          request_edge [$];
+  int          read_edges [$];
+  logic        read_stage;
+
+  // Frame under capture
+  logic [7:0]  captured [FRAME];
+  int          captured_edge [FRAME];
+  int          position = -1;
+  int          frames_seen;
+  int          sof_edge;
+  int          last_sof_edge;
+  bit          sof_phase_ok;
+  logic [23:0] frame_first_sample;
+  int          expected_samples;
+  bit          expected_live;
+  int          frame_samples;
+  bit          decision_phase_ok [$];
+  bit          decision_live [$];
+  int          decision_samples [$];
+  logic [23:0] decision_first_sample [$];
+  int          first_byte_latency_errors;
+
+  task automatic fail(input string message);
+    $display("FAIL cycle %0d: %s", cycle, message);
+    errors++;
+  endtask
+
+  // Model the FIFO read port: data two edges after the request
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    phase <= (phase + 1) % 3;
+    fifo_rd_valid <= read_stage;
+    if (read_stage) begin
+      fifo_rd_data <= next_sample;
+      next_sample  <= next_sample + 24'h010101;
+    end
+    read_stage <= fifo_rd_en & fifo_ready;
+    if (fifo_rd_en & fifo_ready) read_edges.push_back(cycle);
+  end
+
+  assign frame_phase_ok = (phase == 0);
+
+  // Capture each frame from the byte register
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (fr_sof) begin
+        if (position >= 0 && position != FRAME) fail($sformatf("frame of %0d cycles", position));
+        position  = 0;
+        frame_samples = samples_in_frame;
+        sof_edge  = cycle - 1;
+        if (!frame_tick) fail("no frame_tick with fr_sof");
+      end else if (frame_tick) begin
+        fail("frame_tick without fr_sof");
+      end
+      if (position >= 0 && position < FRAME) begin
+        automatic int d = position % 255;
+        if (fr_valid !== (d < 239)) fail($sformatf("fr_valid %b at codeword byte %0d", fr_valid, d));
+        if (fr_cw_start !== (d == 0)) fail("fr_cw_start misplaced");
+        if (fr_cw_last !== (d == 238)) fail("fr_cw_last misplaced");
+        if (fr_sof !== (position == 0)) fail("fr_sof misplaced");
+        captured[position]      = fr_byte;
+        captured_edge[position] = cycle - 1;
+        position++;
+        if (position == FRAME) check_frame();
+      end else if (position == FRAME) begin
+        if (fr_valid) fail("bytes after a frame without a new fr_sof");
+      end else if (fr_valid) begin
+        fail("bytes before the first frame");
+      end
+    end
+  end
+
+  // Record the frame start decision as the framer sees it
+  always @(posedge clk) begin
+    if (rst_n && dut.frame_start) begin
+      decision_phase_ok.push_back(frame_phase_ok);
+      decision_live.push_back(enable & fifo_ready);
+      if (!(enable & fifo_ready)) decision_samples.push_back(544);
+      else if (fifo_fill >= 160) decision_samples.push_back(545);
+      else if (fifo_fill < 96) decision_samples.push_back(543);
+      else decision_samples.push_back(544);
+      decision_first_sample.push_back(next_sample);
+    end
+  end
+
+  // Check a captured frame against the frame format
+  task automatic check_frame();
+    logic [23:0] sample;
+    int          slot;
+    int          start;
+    logic [7:0]  expected;
+    int          mismatches = 0;
+    int          first_read = -1;
+
+    sof_phase_ok       = decision_phase_ok.pop_front();
+    expected_live      = decision_live.pop_front();
+    expected_samples   = decision_samples.pop_front();
+    frame_first_sample = decision_first_sample.pop_front();
+    sample             = frame_first_sample;
+    if (!sof_phase_ok) fail("frame started outside divider phase 0");
+    if (frame_samples != expected_samples) fail($sformatf("samples_in_frame %0d, expected %0d", frame_samples, expected_samples));
+    if (corrupt && frames_seen == 2) captured[8 * 255 / 8 + 1] ^= 8'h01;
+    for (int c = 0; c < 8; c++) begin
+      start = (c == 7) ? 32 : 35;
+      for (int d = 0; d < 239; d++) begin
+        int p = c * 255 + d;
+        if (d == 0) begin
+          expected = SYNC[c];
+        end else if (d < start) begin
+          if (d == 1 && c < 3) expected = (expected_samples == 543) ? 8'h00 : (expected_samples == 545) ? 8'hF0 : 8'h0F;
+          else if (d == 2) expected = telemetry[16 * c +: 8];
+          else if (d == 3) expected = telemetry[16 * c + 8 +: 8];
+          else expected = 8'h55 ^ 8'(d);
+        end else begin
+          slot = c * 68 + (d - start) / 3;
+          if (expected_live && slot < expected_samples) begin
+            expected = sample[8 * ((d - start) % 3) +: 8];
+            if ((d - start) % 3 == 0) begin
+              // The first byte must be loaded two edges after its read
+              if (read_edges.size() == 0) begin
+                fail($sformatf("no read for slot %0d", slot));
+              end else begin
+                if (captured_edge[p] - read_edges[0] != 2) begin
+                  first_byte_latency_errors++;
+                end
+                void'(read_edges.pop_front());
+              end
+            end
+            if ((d - start) % 3 == 2) sample = sample + 24'h010101;
+          end else begin
+            expected = 8'h00;
+          end
+        end
+        if (captured[p] !== expected) begin
+          if (mismatches < 5) fail($sformatf("frame %0d codeword %0d byte %0d: %h, expected %h", frames_seen, c, d, captured[p], expected));
+          else errors++;
+          mismatches++;
+        end
+      end
+    end
+    if (first_byte_latency_errors != 0) fail($sformatf("%0d samples not two edges after their read", first_byte_latency_errors));
+    first_byte_latency_errors = 0;
+    if (sof_edge - last_sof_edge != FRAME && frames_seen > 0) fail("frames not back to back");
+    last_sof_edge = sof_edge;
+    $display("  frame %0d: %0d samples, %s", frames_seen, frame_samples, expected_live ? "live" : "zero");
+    frames_seen++;
+  endtask
+
+  // Change inputs only between frames, where the framer reads nothing
+  task automatic at_frame_boundary();
+    @(posedge clk iff (dut.running && dut.codeword == 3'd7 && dut.index == 8'd254));
+    #1;
+  endtask
+
+  task automatic run_frames(input int count);
+    int target = frames_seen + count;
+    wait (frames_seen == target);
+  endtask
+
+  initial begin
+    corrupt = $test$plusargs("corrupt");
+    for (int i = 0; i < 4; i++) telemetry[32 * i +: 32] = $urandom;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+
+    $display("case justification by fill");
+    fifo_fill = 9'd128;
+    run_frames(1);
+    #1 fifo_fill = 9'd200;
+    run_frames(1);
+    #1 fifo_fill = 9'd95;
+    run_frames(1);
+    #1 fifo_fill = 9'd160;
+    run_frames(1);
+    #1 fifo_fill = 9'd96;
+    run_frames(1);
+
+    $display("case FIFO not ready");
+    at_frame_boundary();
+    fifo_ready = 1'b0;
+    run_frames(2);
+    at_frame_boundary();
+    fifo_ready = 1'b1;
+    run_frames(1);
+
+    $display("case uplink disabled");
+    at_frame_boundary();
+    enable = 1'b0;
+    fifo_fill = 9'd250;
+    run_frames(2);
+    at_frame_boundary();
+    enable = 1'b1;
+    run_frames(2);
+
+    $display("case reset in mid-frame");
+    repeat (777) @(posedge clk);
+    #1 rst_n = 1'b0;
+    position = -1;
+    frames_seen = 0;
+    read_edges.delete();
+    decision_phase_ok.delete();
+    decision_live.delete();
+    decision_samples.delete();
+    decision_first_sample.delete();
+    repeat (4) @(posedge clk);
+    #1 rst_n = 1'b1;
+    run_frames(2);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("BENCH FAIL: timeout");
+    $fatal(1, "timeout");
+  end
+
+endmodule
