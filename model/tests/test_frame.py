@@ -20,6 +20,11 @@ def random_samples(count, seed):
     return [rng.randrange(1 << 24) for _ in range(count)]
 
 
+def test_sync_word_and_codes():
+    assert SYNC_WORD == [0xB5, 0x2C, 0x6E, 0x91, 0x3A, 0xD7, 0x48, 0xE3]
+    assert JUSTIFICATION_CODES == {543: 0x00, 544: 0x0F, 545: 0xF0}
+
+
 def test_every_data_byte_has_one_role():
     owners = {}
     for slot in range(SLOTS):
