@@ -1,0 +1,155 @@
+Design review
+=============
+
+The architecture was checked against the requirements by working concrete cases through it: frame arithmetic,
+latency counts, pad and area sums, clock and reset sequences, and the power grid. Every fault that could be shown
+with a failing case is listed below with the change that closed it and the test or run that shows the fix. R1 to R15
+come from the review of the plan, S1 to S3 from the second review, which followed the changes to the line-in
+receiver, the SPI reset and the test modes.
+
+Testbench runs are named as ``tb/matariki_ifl_tb.sv`` with ``+test=NAME``. The latency bench is in
+``tb/latency/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A codeword carried 238 bytes after its sync byte, which is not a multiple of 3, so four samples a frame
+       were split across a parity field and waited 17 cycles. The uplink reached about 25 cycles against 11,
+       the downlink about 28 against 14.
+     - serious
+     - Every codeword holds whole samples: 68 in codewords 0 to 6 after 34 overhead bytes, 69 in codeword 7 after
+       31. The two optional slots are the last two of codeword 7.
+     - ``tb/latency/`` on RTL and the final netlist, every byte position, frames of 543, 544 and 545 samples;
+       ``+test=justification``
+   * - R2
+     - The ADC data may move within 2.0 ns of either ``adc_clk`` edge and shares the pad delay with the clock, so
+       a register capturing on the edge that launches its half missed hold by about 2.2 ns at the fast corner or
+       setup by about 1 ns at the slow corner.
+     - serious
+     - Each edge captures the half launched at the edge before it. A delay line makes the data path at least
+       2.3 ns longer than the clock path at the fast corner, which leaves about 7 ns of setup at the slow corner.
+     - Sign-off setup and hold in the functional mode at both corners with the -2.0 to +2.0 ns input budget on
+       both edges; ``+test=adc_window``
+   * - R3
+     - The SPI reset was released through a synchronizer on ``spi_sclk``, which runs only during a transfer, so
+       the first two bits of a transfer were lost. ``spi_cs_n`` high cleared a request still in flight, and a
+       read could not turn round in one 25 ns half period.
+     - serious
+     - The shift register and bit counter are cleared asynchronously by ``rst_n`` low or ``spi_cs_n`` high and
+       released without a synchronizer. The request toggle and write holding register lie outside that clear. A
+       read has a dummy byte, and the lead from ``spi_cs_n`` to the first clock edge is specified and timed as
+       recovery and removal.
+     - ``+test=spi`` (an access right after ``rst_n`` and after each domain reset, back-to-back transfers with
+       ``spi_cs_n`` raised 25 ns after the last edge, reads at 20 MHz); sign-off recovery and removal on
+       ``spi_sclk``
+   * - R4
+     - The reset register bits and the reset synchronizers are scan registers, so a shifted 0101 pattern asserted
+       domain resets and cleared those domains, the decoder's chains included, in the middle of a shift.
+     - serious
+     - With ``test_mode`` = 1 every reset wrapper passes the ``rst_n`` pin straight through, and ``rst_n`` is
+       held high during shift. The test modes have their own clock-crossing entries.
+     - Scan shift simulation through every chain with alternating patterns and the reset bits loaded active
+   * - R5
+     - A relock could find the frame at any byte of a line word, which moved the downlink delay by 8.68 or
+       17.36 ns and broke the one-time calibration.
+     - serious
+     - Frames start on a line word and the frame sync compares the sync word only at byte 0 of a word. The wait
+       during byte unpacking counts in the budget.
+     - ``+test=sync`` (loss and relock several times, a sync word one or two bytes off the word phase not
+       accepted); ``tb/latency/`` after each relock
+   * - R6
+     - A reset of one side of a dual-clock FIFO left the other side's pointers. An ADC reset at fill 100 gave the
+       core a false full FIFO, 156 stale samples and a justification drift of about 200 frames. The egress case
+       drove the VCXO loop to its rail.
+     - serious
+     - Each FIFO is reset as one unit through a handshake into both clock domains, and neither side moves data
+       until both are out of reset. Meanwhile frames carry zero samples, the DAC outputs zero and the loop
+       integrator is frozen.
+     - ``+test=resets`` (each domain reset alone in mid-traffic, at its minimum length, released in each cycle
+       of a pointer transfer; contents, fill and loop checked after)
+   * - R7
+     - After an uplink reset alone the divider kept running, so the first frame could start on any of the three
+       ``lo_clk`` phases and the uplink delay moved by 8.68 or 17.36 ns.
+     - serious
+     - The framer starts a frame only on divider phase 0, and the divider is reset by ``rst_n`` alone.
+     - ``+test=resets`` (uplink reset released in each divider phase); ``tb/latency/`` after each reset
+   * - R8
+     - The decoder region of 300 x 1000 um held 13,500 cells and the codeword buffer at about 90% before the
+       clock tree and repair, while the rest of the core sat near 27%.
+     - serious
+     - The partition is 300 x 1520 um (0.456 mm2, about 58% at the start) and the uplink moved north. Regions
+       are sized from the first synthesis.
+     - Floorplan check in CI (utilization by region); global route overflow in the run records
+   * - R9
+     - The rotated SRAMs have their Metal4 supply bars east-west, parallel to the Metal5 stripes planned over
+       them, so no via joined the macro supply pins to the grid.
+     - serious
+     - TopMetal1 straps run north-south across every macro with stacked vias down to Metal4, in the partition as
+       well. Metal5 over the strips is left to the pad signals.
+     - Sign-off macro and grid checks at both levels; the grid check in the flow's power-grid stage
+   * - R10
+     - The macro slots were drawn smaller than the macros (191.34 um in a 190 um strip, 702.83 um in 700 um
+       slots), and one interleaver bank sat in the north band.
+     - minor
+     - Slots are derived from the macro sizes, and the north band is kept clear of the strip.
+     - Floorplan check in CI (macros legal and inside their regions, keep-outs held)
+   * - R11
+     - The TopMetal2 spacing rule was applied only between two wide lines, but it applies when either line is
+       wider than 5 um and they run side by side for over 50 um.
+     - minor
+     - The rule is applied for either line, in the rings and straps too.
+     - The project's spacing measurement on the final layout, seen to fail on a bad input
+   * - R12
+     - The west and north edges summed to exactly 33 x 80 um and 11 x 80 um, leaving no room for the I/O
+       fillers beside the supply pads.
+     - minor
+     - Fillers are counted in the edge sums, and the die size is derived from the pad list.
+     - Sign-off DRC on the pad ring
+   * - R13
+     - With an exact sync word and eight errors in a codeword, about 22% of frames damage a sync byte, so lock
+       dropped about every 7 ms.
+     - minor
+     - While locked, a sync word with up to two wrong bytes is accepted.
+     - ``+test=errors`` (sustained traffic at eight errors a codeword, sync bytes included, lock held); model
+       tests of the frame sync
+   * - R14
+     - The uplink count left out a 2-cycle wait in the framer and the output pad delay. The worst byte takes 9.5
+       cycles to its launching edge and about 10 at the pin, so no pipeline station fits.
+     - minor
+     - The budget table was corrected. The uplink has no stations and every uplink route fits in one cycle.
+     - ``tb/latency/``; the bus plan read from the routed database
+   * - R15
+     - A clock trunk from the north pad put the taps at the north and south ends 0.4 to 0.7 ns apart, beyond the
+       300 ps allowed at the port registers, and ran through the partition.
+     - minor
+     - The trunk runs down the west column to mid-height and then feeds a balanced tree. The partition takes a
+       matched branch.
+     - Sign-off clock checks (port registers near the mean); the skew and insertion figures in the run records
+   * - S1
+     - A deserializer that starts its words on another bit of the line word never lets the downlink lock,
+       because the hunt looks only at byte 0 of a word.
+     - serious
+     - A 24-position word aligner, stepped by the frame sync after two frames without a match, shifts the word
+       boundary inside the unpack cycle, so it adds no latency.
+     - ``+test=sync`` (deserializer bit offsets); model tests of the aligner at every offset
+   * - S2
+     - ``rst_n`` released while ``spi_cs_n`` is low let the remaining bits of the interrupted transfer start a
+       false command.
+     - serious
+     - An abort flag is set by ``rst_n`` low and cleared only by ``spi_cs_n`` high with ``rst_n`` high, and holds
+       the shift register clear until then.
+     - ``+test=spi`` (``rst_n`` pulsed during a transfer, the rest of it ignored)
+   * - S3
+     - Scan capture between registers of different functional clocks had no hold check, so a capture pulse could
+       corrupt the chains.
+     - serious
+     - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, every register on ``clk_scan``) is timed for setup and
+       hold.
+     - Open: the capture-mode constraints are not written yet
