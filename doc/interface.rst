@@ -453,11 +453,12 @@ three core cycles. An overflow or underflow of this FIFO sets IRQ_STATUS.LINE_FI
 side at four words, so words are lost and the frame sync will normally lose lock.
 
 A word aligner treats the received words as one bit stream, word w before word w + 1 and bit 0 of a word first.
-With the bit offset k (0 to 23, STATUS.BIT_OFFSET) the aligned word is bits k to 23 of the previous received word
-followed by bits 0 to k - 1 of the current one. The aligner adds no latency at any offset. The offset is 0 after a
-downlink reset and steps by one (from 23 back to 0) on every slip request of the frame sync. A deserializer that
-starts its words on any bit of the line word is thus found, and a line that is one or two bytes off the word phase
-is found at offset 8 or 16 rather than accepted at the wrong byte.
+With the bit offset k (1 to 23, STATUS.BIT_OFFSET) the aligned word is bits k to 23 of the previous received word
+followed by bits 0 to k - 1 of the current one. At offset 0 it is the current word. Every offset has the same
+latency. The offset is 0 after a downlink reset and steps by one (from 23 back to 0) on every slip request of the
+frame sync. A deserializer whose words start b bits after the line word boundary is thus locked at offset
+(24 - b) mod 24, and a line that is one or two bytes off the word phase is found at offset 16 or 8 rather than
+accepted at the wrong byte.
 
 Frame sync
 ^^^^^^^^^^

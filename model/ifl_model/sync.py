@@ -14,7 +14,11 @@ MISSES_TO_LOSE = 4
 
 
 class WordAligner:
-    """Take a 24-bit word from the previous and current received words at a bit offset."""
+    """Take a 24-bit word from the previous and current received words at a bit offset.
+
+    Offset 0 takes the current word whole rather than the previous one, so that every
+    offset has the same latency.
+    """
 
     def __init__(self, offset=0):
         self.offset = offset
@@ -23,7 +27,8 @@ class WordAligner:
     def push(self, word):
         combined = word << WORD_BITS | self.previous
         self.previous = word
-        return (combined >> self.offset) & ((1 << WORD_BITS) - 1)
+        shift = self.offset or WORD_BITS
+        return (combined >> shift) & ((1 << WORD_BITS) - 1)
 
     def slip(self):
         self.offset = (self.offset + 1) % WORD_BITS

@@ -127,7 +127,7 @@ def test_deserialize_then_align_restores_words():
         aligner = WordAligner((24 - phase) % 24)
         aligned = [aligner.push(word) for word in deserialize(words, phase)]
         if phase == 0:
-            assert aligned[1:] == words[:-1]
+            assert aligned == words
         else:
             assert aligned[1:] == words[1:len(aligned)]
 
@@ -154,4 +154,4 @@ def test_receiver_relocks_after_cut():
     assert "lock_lost" in event_names(receiver.sync)
     receiver.push_words(words[680 * 8:])
     assert receiver.sync.locked
-    assert receiver.sync.frames[-1] == frames[10]
+    assert receiver.sync.frames[-2:] == frames[10:]
