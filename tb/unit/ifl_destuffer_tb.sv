@@ -7,7 +7,7 @@ module ifl_destuffer_tb;
   localparam int HALF = 4340;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         in_valid = 1'b0;
   logic [7:0]   in_byte = '0;
   logic         in_sof = 1'b0;
@@ -173,6 +173,8 @@ module ifl_destuffer_tb;
     int ticks_before;
 
     $display("ifl_destuffer: reset");
+    #(1);
+    rst_n = 1'b0;
     #(40000);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);

@@ -9,7 +9,7 @@ module ifl_frame_sync_tb;
   localparam int SLIP_BYTES = 2 * FRAME + 8;
 
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       in_valid = 1'b0;
   logic [7:0] in_byte = '0;
   logic       in_word_start = 1'b0;
@@ -130,6 +130,8 @@ module ifl_frame_sync_tb;
 
   initial begin
     $display("ifl_frame_sync: reset");
+    #(1);
+    rst_n = 1'b0;
     #(40000);
     rst_n = 1'b1;
     @(negedge clk);

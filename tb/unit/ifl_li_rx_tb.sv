@@ -10,8 +10,8 @@ module ifl_li_rx_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_li = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        rst_n_li = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        rst_n_li = 1'b1;
   logic [11:0] li_data = '0;
   logic        slip = 1'b0;
   logic        rx_valid;
@@ -185,6 +185,9 @@ module ifl_li_rx_tb;
 
   initial begin
     $display("ifl_li_rx: reset");
+    #(1);
+    rst_n = 1'b0;
+    rst_n_li = 1'b0;
     #(50000);
     rst_n_li = 1'b1;
     #(20000);
