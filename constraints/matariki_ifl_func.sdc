@@ -1,0 +1,121 @@
+# Chip top constraints, functional mode
+
+# Core clock
+create_clock -name clk_core -period 8.6806 [get_ports clk_core]
+
+# Line-out clock, divided by three, and its forwarded copy
+set divider_out [get_pins {u_core.u_lo_tx.u_divider_or.u_or/X}]
+# The divided clock is defined on the gate that joins the divider's two registers, not on a register, so the tree
+# builder sees an ordinary combinational source. Edges 1, 4 and 7 of clk_core give its 50% duty cycle.
+create_generated_clock -name clk_lo -source [get_ports clk_core] -edges {1 4 7} $divider_out
+create_generated_clock -name lo_clk -source $divider_out -master_clock clk_lo -divide_by 1 [get_ports lo_clk]
+
+# Line-in clock
+create_clock -name li_clk -period 26.042 [get_ports li_clk]
+
+# ADC, VCXO and the forwarded DAC clock
+create_clock -name adc_clk -period 32.552 [get_ports adc_clk]
+create_clock -name vcxo_clk -period 32.552 [get_ports vcxo_clk]
+create_generated_clock -name dac_clk -source [get_ports vcxo_clk] -divide_by 1 [get_ports dac_clk]
+
+# SPI clock
+create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+
+# Test mode off
+# Every test clock mux selects its functional clock, the divider is used and the reset synchronizers are in the path.
+set_case_analysis 0 [get_ports test_mode]
+
+# Margins
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ADC bus, double data rate
+# Data may move from 2.0 ns before to 2.0 ns after each adc_clk edge at the pins.
+set adc_inputs [get_ports {adc_data[*] adc_frame}]
+set_input_delay -clock adc_clk -max 2.0 $adc_inputs
+set_input_delay -clock adc_clk -min -2.0 $adc_inputs
+set_input_delay -clock adc_clk -clock_fall -add_delay -max 2.0 $adc_inputs
+set_input_delay -clock adc_clk -clock_fall -add_delay -min -2.0 $adc_inputs
+
+# Line-in bus, double data rate, centered on the li_clk edges
+# Each half word is valid from 3.0 ns before to 3.0 ns after its edge, so it settles 10.02 ns after the edge before.
+set li_inputs [get_ports {li_data[*]}]
+set_input_delay -clock li_clk -max 10.02 $li_inputs
+set_input_delay -clock li_clk -min 3.0 $li_inputs
+set_input_delay -clock li_clk -clock_fall -add_delay -max 10.02 $li_inputs
+set_input_delay -clock li_clk -clock_fall -add_delay -min 3.0 $li_inputs
+
+# Forwarded outputs, double data rate
+# Each output must change within 1.5 ns of the forwarded clock's edge that it leaves with. The edge itself is the
+# data here (the output multiplexers switch on their select), so setup is checked on the same edge and hold too.
+proc forwarded_outputs {clock ports} {
+  set_output_delay -clock $clock -max -1.5 $ports
+  set_output_delay -clock $clock -min 1.5 $ports
+  set_output_delay -clock $clock -clock_fall -add_delay -max -1.5 $ports
+  set_output_delay -clock $clock -clock_fall -add_delay -min 1.5 $ports
+}
+set lo_outputs [get_ports {lo_data[*]}]
+set dac_outputs [get_ports {dac_data[*] dac_frame}]
+forwarded_outputs lo_clk $lo_outputs
+forwarded_outputs dac_clk $dac_outputs
+
+# Compare the select path of each output multiplexer with the same edge of its forwarded clock.
+set_multicycle_path 0 -setup -rise_from [get_clocks clk_lo] -rise_to [get_clocks lo_clk] -to $lo_outputs
+set_multicycle_path 0 -setup -fall_from [get_clocks clk_lo] -fall_to [get_clocks lo_clk] -to $lo_outputs
+set_multicycle_path -1 -hold -rise_from [get_clocks clk_lo] -rise_to [get_clocks lo_clk] -to $lo_outputs
+set_multicycle_path -1 -hold -fall_from [get_clocks clk_lo] -fall_to [get_clocks lo_clk] -to $lo_outputs
+set_multicycle_path 0 -setup -rise_from [get_clocks vcxo_clk] -rise_to [get_clocks dac_clk] -to $dac_outputs
+set_multicycle_path 0 -setup -fall_from [get_clocks vcxo_clk] -fall_to [get_clocks dac_clk] -to $dac_outputs
+set_multicycle_path -1 -hold -rise_from [get_clocks vcxo_clk] -rise_to [get_clocks dac_clk] -to $dac_outputs
+set_multicycle_path -1 -hold -fall_from [get_clocks vcxo_clk] -fall_to [get_clocks dac_clk] -to $dac_outputs
+
+# Core ports at 20% of the core period
+set core_budget [expr {0.2 * 8.6806}]
+set core_inputs [get_ports {rst_n scan_en}]
+set core_outputs [get_ports {irq lock vcxo_ctl}]
+set_input_delay -clock clk_core -max $core_budget $core_inputs
+set_input_delay -clock clk_core -min 0.0 $core_inputs
+set_output_delay -clock clk_core -max $core_budget $core_outputs
+set_output_delay -clock clk_core -min 0.0 $core_outputs
+
+# SPI ports at 20% of the SPI period
+# MISO leaves on the falling edge and the host samples it on the next rising one.
+set spi_budget [expr {0.2 * 50.0}]
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -max $spi_budget $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max $spi_budget [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# Crossings between asynchronous clocks
+# Every crossing goes through a two-flop synchronizer, Gray-coded pointers or a toggle handshake, so no hold relation
+# exists between the two clocks. The bound of one core period keeps each crossing's wire and logic short enough that
+# the synchronizer sees a settled value within one of its own cycles.
+proc bound_crossing {from to} {
+  set_max_delay 8.68 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# Ingress FIFO pointers and its reset handshake, ADC frame error toggle, and the ADC reset from the RESET register
+bound_crossing adc_clk clk_core
+bound_crossing clk_core adc_clk
+
+# Line FIFO pointers, its data registers read by the core side, and the line-in reset
+bound_crossing li_clk clk_core
+bound_crossing clk_core li_clk
+
+# Egress FIFO pointers and its reset handshake, and the VCXO reset
+bound_crossing vcxo_clk clk_core
+bound_crossing clk_core vcxo_clk
+
+# SPI request toggle, write holding register and read data
+bound_crossing spi_sclk clk_core
+bound_crossing clk_core spi_sclk
