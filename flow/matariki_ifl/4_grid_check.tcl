@@ -54,4 +54,3 @@ foreach inst [$block getInsts] {
 puts "grid: $open_pins macro supply pins unreached"
 
 if {[llength $failed] || $open_pins} { error "power grid check failed" }
-save_stage 4_grid_check

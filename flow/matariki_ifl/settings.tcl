@@ -69,6 +69,9 @@ set regions {
   {south_band   240    0 540  200 {u_core.u_vcxo_loop.}}
 }
 
+# Placement
+set place_density 0.55
+
 # Routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1

@@ -1,0 +1,32 @@
+# Chip top repair, detailed placement and placed timing
+
+source [file dirname [info script]]/settings.tcl
+load_stage 6_global_place
+
+set_dont_use [concat $dont_use_cells $pad_cells]
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+check_placement
+
+# Report the placed design at the slow corner
+estimate_parasitics -placement
+set report $build/7_detail_place.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_design_area >> $report
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+set figures [open $build/7_detail_place.txt w]
+puts $figures [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f" $wns $tns $hold]
+close $figures
+puts [format "placed: WNS %.3f ns, TNS %.3f ns, hold %.3f ns at ideal clocks" $wns $tns $hold]
+
+save_stage 7_detail_place
+write_def $build/7_detail_place.def

@@ -1,0 +1,52 @@
+# Chip top flow, included by the Makefile
+
+TOP := build/matariki_ifl
+TOP_FLOW := flow/matariki_ifl
+TOP_SETTINGS := flow/common/settings.tcl flow/common/tracks.tcl $(TOP_FLOW)/settings.tcl
+
+export TOP_BUILD := $(TOP)
+export TOP_NETLIST ?= build/synth/matariki_ifl/netlist.v
+export TOP_SDC ?= constraints/matariki_ifl_func.sdc
+export PARTITION_LEF ?= build/ifl_rsdec/views/ifl_rsdec.lef
+export PARTITION_LIB ?= build/ifl_rsdec/views/ifl_rsdec_slow_1p08V_125C.lib
+export PARTITION_NETLIST ?= build/synth/ifl_rsdec/netlist.v
+
+# $(call top_stage,OUTPUT,SCRIPT,INPUTS)
+define top_stage
+$(TOP)/$(1).stamp: $(3) $(TOP_FLOW)/$(2).tcl $(TOP_SETTINGS) FORCE
+	$$(call stamp_inputs,$(3) $(TOP_FLOW)/$(2).tcl $(TOP_SETTINGS))
+
+$(TOP)/$(1): $(TOP)/$(1).stamp
+	$$(call run_stage,$(TOP_FLOW)/$(2).tcl,$(TOP)/$(basename $(1)).log)
+	@touch $$@
+endef
+
+$(eval $(call top_stage,1_floorplan.odb,1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_NETLIST)))
+$(eval $(call top_stage,2_macros.odb,2_macros,$(TOP)/1_floorplan.odb))
+$(eval $(call top_stage,3_pdn.odb,3_pdn,$(TOP)/2_macros.odb))
+$(eval $(call top_stage,4_grid_check.ok,4_grid_check,$(TOP)/3_pdn.odb))
+$(eval $(call top_stage,5_scan_swap.odb,5_scan_swap,$(TOP)/3_pdn.odb $(TOP)/4_grid_check.ok flow/common/scan_swap.tcl))
+$(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_scan_swap.odb $(TOP_SDC)))
+$(eval $(call top_stage,7_detail_place.odb,7_detail_place,$(TOP)/6_global_place.odb $(TOP_SDC)))
+
+# Placed DEF for the early sign-off run
+$(TOP)/7_detail_place.def: $(TOP)/7_detail_place.odb
+
+.PHONY: top-floorplan top-grid top-global-place top-place top-floorplan-check top-floorplan-check-fault
+top-floorplan: $(TOP)/3_pdn.odb
+top-grid: $(TOP)/4_grid_check.ok
+top-global-place: $(TOP)/6_global_place.odb
+top-place: $(TOP)/7_detail_place.odb
+	@cat $(TOP)/7_detail_place.txt
+
+# Floorplan and scan targets held to the placed top
+top-floorplan-check: $(TOP)/7_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py $(TOP)/7_detail_place.def
+
+# A placed top with a macro out of its slot, which the check must refuse
+top-floorplan-check-fault:
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_fault.def; then \
+	  echo "floorplan fault: the check passed a macro out of its slot"; exit 1; \
+	else \
+	  echo "floorplan fault: refused as expected"; \
+	fi
