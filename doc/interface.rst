@@ -457,8 +457,8 @@ With the bit offset k (1 to 23, STATUS.BIT_OFFSET) the aligned word is bits k to
 followed by bits 0 to k - 1 of the current one. At offset 0 it is the current word. Every offset has the same
 latency. The offset is 0 after a downlink reset and steps by one (from 23 back to 0) on every slip request of the
 frame sync. A deserializer whose words start b bits after the line word boundary is thus locked at offset
-(24 - b) mod 24, and a line that is one or two bytes off the word phase is found at offset 16 or 8 rather than
-accepted at the wrong byte.
+(24 - b) mod 24. A frame that starts in byte 1 or byte 2 of the received words is found at offset 8 or 16 rather
+than accepted at the wrong byte.
 
 Frame sync
 ^^^^^^^^^^

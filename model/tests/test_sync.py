@@ -155,3 +155,13 @@ def test_receiver_relocks_after_cut():
     receiver.push_words(words[680 * 8:])
     assert receiver.sync.locked
     assert receiver.sync.frames[-2:] == frames[10:]
+
+
+@pytest.mark.parametrize("byte_offset, bit_offset", [(1, 8), (2, 16)])
+def test_receiver_realigns_byte_offset(byte_offset, bit_offset):
+    frames = make_frames(2 * 24 + 6, seed=9)
+    line = [0] * byte_offset + sum(frames, [])
+    receiver = Receiver()
+    receiver.push_words(pack_words(line[:len(line) // 3 * 3]))
+    assert receiver.sync.locked
+    assert receiver.aligner.offset == bit_offset
