@@ -100,7 +100,8 @@ module ifl_rs_chien_forney
     end
   end
 
-  // Test every position for a root, first pass
+  // Count the roots in a first pass, so that an uncorrectable codeword is known
+  // before its first byte leaves and can pass unchanged
   always_comb begin
     count_sum = '0;
     for (int k = 0; k < 9; k++) begin
@@ -185,7 +186,7 @@ module ifl_rs_chien_forney
     end
   end
 
-  // Restart the terms for the correction pass; after 255 steps they are back at position 0
+  // Step the first-pass terms once more, back to position 0, to start the correction pass
   for (genvar k = 0; k < 9; k++) begin : g_lambda_term
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
