@@ -1,0 +1,185 @@
+# Matariki-IFL build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+THREADS ?= 4
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# Stamps
+# A stamp holds the hashes of a step's inputs and settings, and is rewritten only when they change, so that a step
+# is redone when the content of its inputs changes and not when only their dates do.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+FORCE:
+
+# Decoder partition sources
+RSDEC_PACKAGES := $(wildcard rtl/ifl_pkg.sv rtl/ifl_rs_gf_pkg.sv)
+RSDEC_UNITS := $(filter-out rtl/ifl_rs_encoder.sv rtl/ifl_rs_gf_pkg.sv,$(wildcard rtl/ifl_rs_*.sv))
+RSDEC_RTL := $(RSDEC_PACKAGES) rtl/ifl_sync.sv rtl/ifl_clock_gate.sv rtl/ifl_sram_sp256x32.sv $(RSDEC_UNITS) rtl/ifl_rsdec.sv
+RSDEC_PARAMETERS ?=
+
+# Synthesis of the partition
+SYNTH_RSDEC := build/synth/ifl_rsdec
+
+$(SYNTH_RSDEC)/inputs.stamp: $(RSDEC_RTL) tools/synth.tcl constraints/ifl_rsdec.sdc FORCE
+	$(call stamp_inputs,$(RSDEC_RTL) tools/synth.tcl constraints/ifl_rsdec.sdc,$(RSDEC_RTL) $(RSDEC_PARAMETERS))
+
+$(SYNTH_RSDEC)/netlist.v: $(SYNTH_RSDEC)/inputs.stamp
+	@printf '%s\n' $(RSDEC_RTL) > $(SYNTH_RSDEC)/files.f
+	$(call run_synthesis,ifl_rsdec,$(SYNTH_RSDEC),$(SYNTH_RSDEC)/files.f,constraints/ifl_rsdec.sdc,$(RSDEC_PARAMETERS))
+
+# Synthesis of the top, with the partition as a black box timed by its placed view where one exists
+SYNTH_TOP := build/synth/matariki_ifl
+TOP_RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
+TOP_SDC := constraints/matariki_ifl_func.sdc
+RSDEC_VIEW = $(wildcard build/ifl_rsdec/views/ifl_rsdec_slow_1p08V_125C.lib)
+
+$(SYNTH_TOP)/inputs.stamp: rtl/files.f $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(RSDEC_VIEW) FORCE
+	$(call stamp_inputs,rtl/files.f $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(RSDEC_VIEW),top)
+
+$(SYNTH_TOP)/netlist.v: $(SYNTH_TOP)/inputs.stamp
+	$(call run_synthesis,matariki_ifl,$(SYNTH_TOP),rtl/files.f,$(TOP_SDC),box:ifl_rsdec)
+
+.PHONY: synth synth-ifl_rsdec synth-matariki_ifl
+synth-ifl_rsdec: $(SYNTH_RSDEC)/netlist.v
+synth-matariki_ifl: $(SYNTH_TOP)/netlist.v
+synth: synth-ifl_rsdec synth-matariki_ifl
+
+# Partition flow, one database a stage
+RSDEC := build/ifl_rsdec
+RSDEC_SETTINGS := flow/common/settings.tcl flow/ifl_rsdec/settings.tcl
+
+# $(call rsdec_stage,OUTPUT,SCRIPT,INPUTS)
+define rsdec_stage
+$(RSDEC)/$(1).stamp: $(3) flow/ifl_rsdec/$(2).tcl $(RSDEC_SETTINGS) FORCE
+	$$(call stamp_inputs,$(3) flow/ifl_rsdec/$(2).tcl $(RSDEC_SETTINGS))
+
+$(RSDEC)/$(1): $(RSDEC)/$(1).stamp
+	$$(call run_stage,flow/ifl_rsdec/$(2).tcl,$(RSDEC)/$(basename $(1)).log)
+	@touch $$@
+endef
+
+$(eval $(call rsdec_stage,1_floorplan.odb,floorplan,$(SYNTH_RSDEC)/netlist.v constraints/ifl_rsdec.sdc flow/common/tracks.tcl))
+$(eval $(call rsdec_stage,2_macro_place.odb,macro_place,$(RSDEC)/1_floorplan.odb))
+$(eval $(call rsdec_stage,3_scan_swap.odb,scan_swap,$(RSDEC)/2_macro_place.odb flow/common/scan_swap.tcl))
+$(eval $(call rsdec_stage,4_power_grid.odb,power_grid,$(RSDEC)/3_scan_swap.odb))
+$(eval $(call rsdec_stage,5_grid_check.ok,grid_check,$(RSDEC)/4_power_grid.odb))
+$(eval $(call rsdec_stage,6_global_place.odb,global_place,$(RSDEC)/4_power_grid.odb $(RSDEC)/5_grid_check.ok constraints/ifl_rsdec.sdc flow/common/scan_stitch.tcl))
+$(eval $(call rsdec_stage,7_detail_place.odb,detail_place,$(RSDEC)/6_global_place.odb))
+$(eval $(call rsdec_stage,8_placed_report.ok,placed_report,$(RSDEC)/7_detail_place.odb constraints/ifl_rsdec.sdc))
+
+# Views of the placed partition, one corner a session
+RSDEC_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(RSDEC)/views/ifl_rsdec_$(corner).lib)
+
+$(RSDEC)/views.stamp: $(RSDEC)/7_detail_place.odb flow/ifl_rsdec/views.tcl $(RSDEC_SETTINGS) constraints/ifl_rsdec.sdc FORCE
+	$(call stamp_inputs,$(RSDEC)/7_detail_place.odb flow/ifl_rsdec/views.tcl $(RSDEC_SETTINGS) constraints/ifl_rsdec.sdc)
+
+$(RSDEC)/views/ifl_rsdec.lef $(RSDEC_VIEWS) &: $(RSDEC)/views.stamp
+	@for corner in slow typical fast; do \
+	  echo "layout: views at the $$corner corner"; \
+	  FLOW_CORNER=$$corner $(PNR) flow/ifl_rsdec/views.tcl > $(RSDEC)/9_views_$$corner.log 2>&1 || { tail -30 $(RSDEC)/9_views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: rsdec-floorplan rsdec-grid rsdec-global-place rsdec-place rsdec-views
+rsdec-floorplan: $(RSDEC)/2_macro_place.odb
+rsdec-grid: $(RSDEC)/5_grid_check.ok
+rsdec-global-place: $(RSDEC)/6_global_place.odb
+rsdec-place: $(RSDEC)/8_placed_report.ok
+	@cat $(RSDEC)/8_placed_figures.txt
+rsdec-views: $(RSDEC)/views/ifl_rsdec.lef $(RSDEC_VIEWS)
+
+# Broken grid, which the grid check must refuse
+# The copy leaves out the buffer's connection to the straps, so its supply pins reach no wire.
+GRID_FAULT := build/ifl_rsdec/grid_fault
+
+.PHONY: rsdec-grid-fault
+rsdec-grid-fault: $(RSDEC)/3_scan_swap.odb
+	@rm -rf $(GRID_FAULT)
+	@mkdir -p $(GRID_FAULT)
+	@cp $(RSDEC)/3_scan_swap.odb $(GRID_FAULT)/
+	@grep -v buffer_grid flow/ifl_rsdec/power_grid.tcl > $(GRID_FAULT)/power_grid.tcl
+	@RSDEC_BUILD=$(GRID_FAULT) $(PNR) $(GRID_FAULT)/power_grid.tcl > $(GRID_FAULT)/power_grid.log 2>&1
+	@if RSDEC_BUILD=$(GRID_FAULT) $(PNR) flow/ifl_rsdec/grid_check.tcl > $(GRID_FAULT)/grid_check.log 2>&1; then \
+	  echo "grid fault: the check passed a grid without the buffer's vias"; exit 1; \
+	else \
+	  grep -h "PSM-0039" $(GRID_FAULT)/grid_check.log | head -3; echo "grid fault: refused as expected"; \
+	fi
+
+# Equivalence of the partition's synthesized and globally placed netlists with the RTL
+EQUIV_RSDEC := build/equiv/ifl_rsdec
+
+$(EQUIV_RSDEC)/synth.pass: $(SYNTH_RSDEC)/netlist.v $(RSDEC_RTL) $(EQUIV_INPUTS)
+	$(call prepare_equivalence,$(EQUIV_RSDEC)/synth,ifl_rsdec,$(SYNTH_RSDEC)/netlist.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages)
+	$(call run_equivalence,$(EQUIV_RSDEC)/synth)
+	@touch $@
+
+$(EQUIV_RSDEC)/placed.pass: $(RSDEC)/6_global_place.odb $(RSDEC_RTL) $(EQUIV_INPUTS)
+	$(call prepare_equivalence,$(EQUIV_RSDEC)/placed,ifl_rsdec,$(RSDEC)/6_global_place.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages,scan_out)
+	$(call run_equivalence,$(EQUIV_RSDEC)/placed)
+	@touch $@
+
+.PHONY: equiv-ifl_rsdec
+equiv-ifl_rsdec: $(EQUIV_RSDEC)/synth.pass $(EQUIV_RSDEC)/placed.pass
+
+# Equivalence on a netlist with one NAND turned into a NOR, which must not pass
+EQUIV_FAULT := build/equiv/ifl_rsdec_fault
+
+.PHONY: equiv-fault
+equiv-fault: $(SYNTH_RSDEC)/netlist.v
+	@mkdir -p $(EQUIV_FAULT)
+	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(SYNTH_RSDEC)/netlist.v > $(EQUIV_FAULT)/netlist.v
+	$(call prepare_equivalence,$(EQUIV_FAULT)/check,ifl_rsdec,$(EQUIV_FAULT)/netlist.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages)
+	@if $(MAKE) --no-print-directory -s equiv-run EQUIV_FOLDER=$(EQUIV_FAULT)/check; then \
+	  echo "equivalence fault: a changed gate passed"; exit 1; \
+	else \
+	  echo "equivalence fault: refused as expected"; \
+	fi
+
+.PHONY: equiv-run
+equiv-run:
+	$(call run_equivalence,$(EQUIV_FOLDER))
+
+# Sign-off runs, each with its own folder
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff-design early-ifl_rsdec early-matariki_ifl early
+signoff-design:
+	signoff run signoff/ifl_rsdec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ifl_rsdec.design -j $(THREADS)
+	signoff run signoff/matariki_ifl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/matariki_ifl.design -j $(THREADS)
+
+early-ifl_rsdec: $(RSDEC)/6_global_place.odb
+	signoff run signoff/ifl_rsdec.toml --early $(RSDEC)/6_global_place.def --out $(SIGNOFF_OUT)/ifl_rsdec.early -j $(THREADS)
+
+# The top is not placed in CI, so its early run reads the synthesized netlist with the partition's placed views
+early-matariki_ifl: $(SYNTH_TOP)/netlist.v $(RSDEC)/views/ifl_rsdec.lef $(RSDEC_VIEWS)
+	signoff run signoff/matariki_ifl.toml --early $(SYNTH_TOP)/netlist.v --out $(SIGNOFF_OUT)/matariki_ifl.early -j $(THREADS)
+
+early: early-ifl_rsdec early-matariki_ifl
+
+# Model tests
+.PHONY: model-test
+model-test:
+	cd model && $(PYTHON) -m pytest -q tests
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	$(MAKE) signoff-design
+	$(MAKE) rsdec-global-place
+	$(MAKE) equiv-ifl_rsdec
+	$(MAKE) rsdec-views
+	$(MAKE) early
+	$(MAKE) model-test
+	$(MAKE) top-floorplan-check-fault
+
+# Chip top flow
+-include flow/matariki_ifl/top.mk

@@ -1,0 +1,28 @@
+# Partition global placement
+
+source flow/common/settings.tcl
+source flow/ifl_rsdec/settings.tcl
+source flow/common/scan_stitch.tcl
+
+read_db $build_dir/4_power_grid.odb
+read_kit_liberty
+read_sdc $sdc_file
+set_kit_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Spread the cells with timing weights
+global_placement -timing_driven -density $place_density
+
+# Stitch the four scan chains by the places just found
+stitch_scan_chains 4 $scan_band
+
+# Buffer long and wide nets
+estimate_parasitics -placement
+repair_design
+
+write_db $build_dir/6_global_place.odb
+
+# Write the netlist and DEF that the equivalence check and the early sign-off read
+write_verilog $build_dir/6_global_place.v
+write_def $build_dir/6_global_place.def

@@ -1,0 +1,41 @@
+# Chip top sign-off
+
+include = "signoff/matariki_ifl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/matariki_ifl/netlist.v"
+def = "build/matariki_ifl/final.def"
+gds = "build/matariki_ifl/final.gds"
+
+# SRAMs of the top and of the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Decoder partition, by the views of its own flow
+[[macro]]
+name = "ifl_rsdec"
+lef = "build/ifl_rsdec/views/ifl_rsdec.lef"
+gds = "build/ifl_rsdec/final.gds"
+lib = { slow = "build/ifl_rsdec/views/ifl_rsdec_slow_1p08V_125C.lib", typical = "build/ifl_rsdec/views/ifl_rsdec_typ_1p20V_25C.lib", fast = "build/ifl_rsdec/views/ifl_rsdec_fast_1p32V_m55C.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/matariki_ifl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/matariki_ifl_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the layout flow swaps every flip-flop for its scan twin and stitches eight chains from the ADC pads to the line-out pads"
