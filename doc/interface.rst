@@ -64,9 +64,9 @@ Clocks
      - 40.0 minimum
      - Only with ``test_mode`` = 1
 
-``clk_core``, ``li_clk``, ``adc_clk`` and ``vcxo_clk`` must run continuously in operation. The line-in clock must be
-the returned ``lo_clk`` rate of the far end, because the line-in FIFO has only eight entries (see `Line-in
-receiver`_).
+``clk_core``, ``li_clk``, ``adc_clk`` and ``vcxo_clk`` must run continuously in operation. ``li_clk`` must be
+frequency-locked to a third of ``clk_core``, because the line-in FIFO has only eight entries and is read at a fixed
+rate of one word every three core cycles (see `Line-in receiver`_).
 
 Pads
 ----
@@ -813,6 +813,8 @@ Simultaneous requests
      - No effect on the transfer, because the SPI slave and the registers are reset by ``rst_n`` only
    * - A domain reset during a frame
      - The frame is cut, see `Resets`_
+   * - A reset of either side of a dual-clock FIFO while samples are in it or a pointer is crossing
+     - Both sides are cleared and the samples are discarded. No sample written before the reset is read after it.
 
 Resets
 ------
