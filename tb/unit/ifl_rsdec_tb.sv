@@ -98,7 +98,7 @@ module ifl_rsdec_tb;
     int unsigned feedback;
     parity = '{default: 0};
     for (int j = 0; j < DATA_BYTES; j++) begin
-      feedback = codeword[j] ^ parity[15];
+      feedback = 32'(codeword[j]) ^ parity[15];
       for (int k = 15; k > 0; k--) begin
         parity[k] = parity[k - 1] ^ field_mul(feedback, generator[k]);
       end
@@ -125,12 +125,12 @@ module ifl_rsdec_tb;
     int         error_count;
     logic       uncorrectable;
     logic       sof;
-    longint     arrival;
+    int         arrival;
   } expected_t;
 
   expected_t expected_queue [$];
 
-  longint cycle = 0;
+  int     cycle = 0;
   int     failures = 0;
   int     codewords_checked = 0;
   int     bytes_checked = 0;
@@ -263,7 +263,7 @@ module ifl_rsdec_tb;
           current = expected_queue.pop_front();
           current_open <= 1'b1;
           current_index = 0;
-          if (cycle - current.arrival - 1 != longint'(EXPECTED_LATENCY)) begin
+          if (cycle - current.arrival - 1 != EXPECTED_LATENCY) begin
             report_failure($sformatf("codeword latency %0d, expected %0d", cycle - current.arrival - 1, EXPECTED_LATENCY));
           end
           if (out_sof !== current.sof) begin
@@ -280,7 +280,7 @@ module ifl_rsdec_tb;
         end else begin
           if (current_index >= DATA_BYTES) begin
             report_failure("more than 239 data bytes");
-          end else if (cycle - current.arrival - 1 != longint'(EXPECTED_LATENCY + current_index)) begin
+          end else if (cycle - current.arrival - 1 != EXPECTED_LATENCY + current_index) begin
             report_failure($sformatf("byte %0d latency %0d", current_index, cycle - current.arrival - 1 - current_index));
           end else if (out_byte !== current.data[current_index]) begin
             report_failure($sformatf("byte %0d is %02h, expected %02h", current_index, out_byte, current.data[current_index]));
