@@ -6,7 +6,6 @@ module ifl_li_rx_tb;
 
   localparam int CORE_HALF = 4340;
   localparam int LINE_HALF = 3 * CORE_HALF;
-  localparam int LINE_QUARTER = LINE_HALF / 2;
 
   logic        clk_core = 1'b0;
   logic        clk_li = 1'b0;
@@ -37,6 +36,7 @@ module ifl_li_rx_tb;
   int errors = 0;
   int line_offset = 0;
   bit line_running = 1'b1;
+  int line_half = LINE_HALF;
   int word_count = 0;
   logic [23:0] line_word;
 
@@ -46,7 +46,7 @@ module ifl_li_rx_tb;
   initial begin
     #(1700);
     forever begin
-      #(LINE_HALF);
+      #(line_half);
       if (line_running) begin
         clk_li = ~clk_li;
       end
@@ -80,10 +80,10 @@ module ifl_li_rx_tb;
     li_data = line_word[11:0];
     forever begin
       @(posedge clk_li);
-      #(LINE_QUARTER);
+      #(line_half / 2);
       li_data = line_word[23:12];
       @(negedge clk_li);
-      #(LINE_QUARTER);
+      #(line_half / 2);
       word_count++;
       line_word = received_word(word_count);
       li_data = line_word[11:0];
@@ -229,6 +229,18 @@ module ifl_li_rx_tb;
     check(error_pulses == 1, "underflow pulses fifo_error once");
     watch(600);
     check((stream_breaks == 0) && (gaps == 0) && (expected >= 0), "stream resumes after refill");
+
+    $display("ifl_li_rx: line clock at 1.5 times its rate for 200 core cycles");
+    error_pulses = 0;
+    line_half = 2 * CORE_HALF;
+    repeat (200) @(posedge clk_core);
+    line_half = LINE_HALF;
+    repeat (60) @(posedge clk_core);
+    check(error_pulses >= 1, "overflow pulses fifo_error");
+    error_pulses = 0;
+    watch(600);
+    check((stream_breaks == 0) && (gaps == 0) && (expected >= 0), "stream resumes after the overflow");
+    check(error_pulses == 0, "no further error at the nominal rate");
 
     $display("ifl_li_rx: line reset alone in mid-traffic");
     rst_n_li = 1'b0;
