@@ -54,4 +54,9 @@ define run_simulation
 endef
 
 # Versions for the run records
-tool_versions = { gatesyn --version; laypnr -version; eqcheck --version; poppy --version; } 2>&1
+.PHONY: tool-versions
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@eqcheck --version
+	@poppy --version
