@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 PYTHON ?= python3
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -171,15 +172,22 @@ model-test:
 	cd model && $(PYTHON) -m pytest -q tests
 
 # Checks of every landing
+# Every step runs, also after a failure, and the last line counts them.
+CI_STEPS := signoff-design rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early model-test top-floorplan-check-fault
+
 .PHONY: ci
 ci:
-	$(MAKE) signoff-design
-	$(MAKE) rsdec-global-place
-	$(MAKE) equiv-ifl_rsdec
-	$(MAKE) rsdec-views
-	$(MAKE) early
-	$(MAKE) model-test
-	$(MAKE) top-floorplan-check-fault
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Partition through its views
+.PHONY: all
+all: rsdec-place rsdec-views
 
 # Chip top flow
 -include flow/matariki_ifl/top.mk
