@@ -31,6 +31,7 @@ module ifl_sample_fifo (
     return binary;
   endfunction
 
+  logic        both_rst_n;
   logic        rd_alive_wr;
   logic        wr_alive_rd;
 
@@ -56,8 +57,13 @@ module ifl_sample_fifo (
   logic        read_real;
   logic [31:0] ram_rd_data;
 
-  // Pass each side's reset into the other side. The peer's reset clears
-  // the flag at once and its release arrives after two local clocks.
+  // Clear both sides at once while either reset is active. Each side is
+  // then held clear until the other side's release has passed its
+  // synchronizer, so the asynchronous release meets registers whose data
+  // already equal their reset values.
+  assign both_rst_n = wr_rst_n & rd_rst_n;
+
+  // Pass each side's reset into the other side
   ifl_sync #(
     .WIDTH      (1),
     .RESET_VALUE(1'b0)
@@ -84,7 +90,7 @@ module ifl_sample_fifo (
     .RESET_VALUE(9'd0)
   ) u_rd_pointer_sync (
     .clk  (wr_clk),
-    .rst_n(wr_rst_n),
+    .rst_n(both_rst_n),
     .d    (rd_pointer_gray),
     .q    (rd_pointer_gray_wr)
   );
@@ -94,19 +100,19 @@ module ifl_sample_fifo (
     .RESET_VALUE(9'd0)
   ) u_wr_pointer_sync (
     .clk  (rd_clk),
-    .rst_n(rd_rst_n),
+    .rst_n(both_rst_n),
     .d    (wr_pointer_gray),
     .q    (wr_pointer_gray_rd)
   );
 
   // Write side
   assign rd_pointer_wr   = rd_alive_wr ? gray_to_binary(rd_pointer_gray_wr) : 9'd0;
-  assign write_accept    = wr_en & wr_ready & rd_alive_wr & ~wr_full;
+  assign write_accept    = wr_en & wr_ready & ~wr_full;
   assign wr_pointer_next = wr_pointer + {8'd0, write_accept};
   assign wr_fill_next    = wr_pointer_next - rd_pointer_wr;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always_ff @(posedge wr_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       wr_ready        <= 1'b0;
       wr_pointer      <= 9'd0;
       wr_pointer_gray <= 9'd0;
@@ -137,7 +143,7 @@ module ifl_sample_fifo (
     .wr_addr  (wr_pointer[7:0]),
     .wr_data  ({8'd0, wr_data}),
     .rd_clk   (rd_clk),
-    .rd_rst_n (rd_rst_n),
+    .rd_rst_n (both_rst_n),
     .rd_enable(read_accept),
     .rd_addr  (rd_pointer[7:0]),
     .rd_data  (ram_rd_data)
@@ -145,13 +151,13 @@ module ifl_sample_fifo (
 
   // Read side
   assign wr_pointer_rd   = wr_alive_rd ? gray_to_binary(wr_pointer_gray_rd) : 9'd0;
-  assign read_request    = rd_en & rd_ready & wr_alive_rd;
+  assign read_request    = rd_en & rd_ready;
   assign read_accept     = read_request & ~rd_empty;
   assign rd_pointer_next = rd_pointer + {8'd0, read_accept};
   assign rd_fill_next    = wr_pointer_rd - rd_pointer_next;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       rd_ready        <= 1'b0;
       rd_pointer      <= 9'd0;
       rd_pointer_gray <= 9'd0;
@@ -177,8 +183,8 @@ module ifl_sample_fifo (
 
   // Track each read to the capture register. A read of an empty FIFO
   // still returns a word, which is forced to zero.
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       read_stage1      <= 1'b0;
       read_real_stage1 <= 1'b0;
       rd_valid         <= 1'b0;

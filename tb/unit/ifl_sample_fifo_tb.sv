@@ -231,6 +231,12 @@ module ifl_sample_fifo_tb;
     reset_side(1'b0, 5);
     wait_ready();
     run_traffic(900);
+    // Short resets of either side at random points of the traffic
+    repeat (12) begin
+      reset_side(1'($urandom), 1 + $urandom % 2);
+      wait_ready();
+      run_traffic(100 + $urandom % 300);
+    end
     drain();
     $display("  %0d words read", words_read - start_read);
   endtask
