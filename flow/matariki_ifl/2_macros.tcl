@@ -19,7 +19,7 @@ proc find_macros {pattern} {
 }
 
 # Place each memory and the decoder partition in its slot
-# Slots sit on the row grid, so the cut rows end flush with the macros.
+# Slots move up onto the row grid, so the cut rows end flush with the macros and no keep-out shrinks.
 set strip_west $core_width
 foreach slot $macro_slots {
   lassign $slot pattern x y orientation
@@ -33,7 +33,7 @@ foreach slot $macro_slots {
     set x [expr {0.48 * floor(($core_width - $width) / 0.48)}]
     set strip_west [expr {min($strip_west, $x)}]
   }
-  set y [expr {$row_height * round($y / $row_height)}]
+  set y [expr {$row_height * ceil($y / $row_height - 1e-6)}]
   set die_x [expr {[$core xMin] / double($dbu) + $x}]
   set die_y [expr {[$core yMin] / double($dbu) + $y}]
   place_macro -macro_name [$inst getName] -location [list $die_x $die_y] -orientation $orientation -exact
@@ -56,19 +56,9 @@ foreach region_spec $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [core_dbu $x0 x] [core_dbu $y0 y] [core_dbu $x1 x] [core_dbu $y1 y]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    foreach prefix $prefixes {
-      if {[string first $prefix [$inst getName]] == 0} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts [format "region: %-12s core x %6.1f-%6.1f y %7.1f-%7.1f, %d cells" $name $x0 $x1 $y0 $y1 $members]
+  odb::dbGroup_create $region $name
+  puts [format "region: %-12s core x %6.1f-%6.1f y %7.1f-%7.1f" $name $x0 $x1 $y0 $y1]
 }
+puts "region: [join_regions] cells in their units' regions"
 
 save_stage 2_macros

@@ -15,5 +15,6 @@ if {$scan_enable eq ""} { error "scan swap: no pad on scan_en" }
 
 swap_scan_flops $scan_enable $scan_twins
 global_connect
+puts "region: [join_regions] swapped flip-flops back in their units' regions"
 
 save_stage 5_scan_swap

@@ -72,6 +72,27 @@ set regions {
 # Placement
 set place_density 0.55
 
+# Put every unit's cells into its region's group, which cells made or replaced since have lost
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region_spec $::regions {
+    lassign $region_spec name x0 y0 x1 y1 prefixes
+    set group [$block findGroup $name]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      foreach prefix $prefixes {
+        if {[string first $prefix [$inst getName]] == 0} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  return $joined
+}
+
 # Routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1

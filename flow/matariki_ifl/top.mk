@@ -43,10 +43,12 @@ top-place: $(TOP)/7_detail_place.odb
 top-floorplan-check: $(TOP)/7_detail_place.def
 	$(PYTHON) scripts/check_floorplan.py $(TOP)/7_detail_place.def
 
-# A placed top with a macro out of its slot, which the check must refuse
-top-floorplan-check-fault:
-	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_fault.def; then \
-	  echo "floorplan fault: the check passed a macro out of its slot"; exit 1; \
-	else \
+# A placed top with the egress FIFO moved 160 um east, into the partition, which the check must refuse
+top-floorplan-check-fault: $(PARTITION_LEF)
+	@$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_fault.def > $(TOP)/floorplan_fault.log; status=$$?; \
+	cat $(TOP)/floorplan_fault.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL u_core.u_egress_fifo.u_ram.u_macro: core" $(TOP)/floorplan_fault.log; then \
 	  echo "floorplan fault: refused as expected"; \
+	else \
+	  echo "floorplan fault: the check passed a macro out of its slot"; exit 1; \
 	fi
