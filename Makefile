@@ -173,7 +173,7 @@ model-test:
 
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS := signoff-design rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early model-test top-floorplan-check-fault
+CI_STEPS := signoff-design rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early model-test top-floorplan-check top-floorplan-check-fault
 
 .PHONY: ci
 ci:
