@@ -50,7 +50,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 # Keep pads, clock gates and fill out of the logic
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 if {$top eq "matariki_ifl"} {
-  set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
+  set_dont_use {sg13g2_IOPad*}
 }
 
 # Free the scan clock gate that the wrappers place, which the library bars from new logic
