@@ -23,7 +23,7 @@ set corner_files {
 
 # Cells that placement and repair leave alone
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
-set pad_cells {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
+set pad_cells {sg13g2_IOPad*}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Flip-flops and their scan twins
