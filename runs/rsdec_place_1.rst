@@ -54,4 +54,22 @@ corner is 0.75 ns::
 
 They are left to hold repair after the clock tree, which this run does not reach.
 
+Checks seen failing
+-------------------
+
+The grid check and the equivalence check were each run once on a broken input. A copy of
+the grid without the buffer's connection to the straps (``make rsdec-grid-fault``) was
+refused::
+
+    [WARNING PSM-0039] Unconnected instance u_buffer.u_macro/VDD! at location (97.325um, 238.560um).
+    [WARNING PSM-0039] Unconnected instance u_buffer.u_macro/VDDARRAY! at location (39.057um, 238.560um).
+    [WARNING PSM-0039] Unconnected instance u_buffer.u_macro/VSS! at location (61.790um, 238.560um).
+
+A copy of the synthesized netlist with one NAND gate turned into a NOR (``make equiv-fault``)
+was found not equivalent to the RTL.
+
+The early sign-off run on the globally placed DEF passed its constraint checks in both
+modes (sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3) with a design description
+written for the run, since the project's own was not there yet.
+
 Not run: clock tree, routing, extraction, the fast corner and the shift mode.

@@ -36,6 +36,6 @@ sdc = ["constraints/matariki_ifl_shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "the layout flow swaps every flip-flop for its scan twin and stitches eight chains from the ADC pads to the line-out pads"
+reason = "the layout flow swaps every flip-flop for its scan twin and stitches eight chains from the ADC pads to the line-out pads, which test mode puts on lo_data[7:0] where the RTL puts zeros"
