@@ -1,0 +1,458 @@
+Implementation plan
+===================
+
+Matariki-IFL is built in IHP SG13G2 as a pad-limited chip with two levels: the chip top ``matariki_ifl`` and the
+hardened Reed-Solomon decoder ``ifl_rsdec``, which the top places as a block. This document gives the clocks and
+modes, the floorplan and the sizes derived from the pad list, the memory and latency budgets, the power grid and
+the clock tree targets. The behaviour at the pins is specified in the interface specification.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Top module
+     - Contents
+     - SRAMs
+   * - Chip top
+     - ``matariki_ifl``
+     - Pads, clocks and resets, SPI and registers, uplink, downlink front and back end, VCXO loop
+     - 6
+   * - Decoder partition
+     - ``ifl_rsdec``
+     - Syndromes, key-equation solver, Chien search and Forney correction, codeword buffer
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Mode
+     - Drives
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 8.6806
+     - func
+     - every datapath register, the SRAMs' core-side ports, the partition
+   * - ``clk_lo``
+     - ``clk_core`` divided by 3 on the divider's OR gate, edges 1, 4 and 7
+     - 26.042
+     - func
+     - line-out DDR registers
+   * - ``lo_clk``
+     - ``clk_lo`` forwarded to port ``lo_clk``
+     - 26.042
+     - func
+     - reference of ``lo_data``
+   * - ``li_clk``
+     - pad ``li_clk``
+     - 26.042
+     - func
+     - line-in DDR capture, line FIFO write side
+   * - ``adc_clk``
+     - pad ``adc_clk``
+     - 32.552
+     - func
+     - ADC capture, ingress FIFO write side
+   * - ``vcxo_clk``
+     - pad ``vcxo_clk``
+     - 32.552
+     - func
+     - egress FIFO read side, DAC registers
+   * - ``dac_clk``
+     - ``vcxo_clk`` forwarded to port ``dac_clk``
+     - 32.552
+     - func
+     - reference of ``dac_data`` and ``dac_frame``
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 50.0
+     - func
+     - SPI shift register
+   * - ``clk_scan``
+     - pad ``clk_core``
+     - 40.0
+     - shift, capture
+     - every register, through the test clock muxes
+
+The constraints are written by mode in ``constraints/``. In the functional mode ``test_mode`` is held at 0. The
+asynchronous clock pairs (``clk_core`` with each of ``li_clk``, ``adc_clk``, ``vcxo_clk`` and ``spi_sclk``) are
+bounded by a maximum delay of 8.68 ns without clock latency, and their hold checks are cut. The shift mode holds
+``test_mode`` and ``scan_en`` at 1. The capture mode holds ``test_mode`` at 1 and ``scan_en`` at 0 with no crossing
+exception, so the hold between the functional domains is timed there on the one scan clock.
+
+Every port is timed against its clock at the pin. The budgets are those of the specification: the ADC bus may move
+2.0 ns either side of both ``adc_clk`` edges, the line-in bus is valid 3.0 ns either side of both ``li_clk`` edges
+(an input delay of 3.0 to 10.02 ns), and ``lo_data``, ``dac_data`` and ``dac_frame`` change within 1.5 ns of their
+forwarded clock's edges. Each forwarded output is compared with the same edge of its clock (multicycle 0 for setup
+and -1 for hold), because the output multiplexer switches on the clock itself. Every other port takes 20% of its
+clock's period. Inputs are driven by ``sg13g2_buf_8`` and outputs carry 10 pF. The margins are 5% derates early and
+late on cells and nets, and clock uncertainty of 0.25 ns for setup and 0.05 ns for hold.
+
+Pad ring and die
+----------------
+
+The pads are placed in the order of the interface specification, with the kit's corner cells, a 70 x 70 um bond
+pad outside each pad and the seal ring 70 um inside the die edge. Some of the kit's supply pads break its rules where
+they abut another pad, so every supply pad has a 10 um filler (``sg13g2_Filler2000``) toward each pad beside it. The
+die follows from the longest edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+     - Supply pads
+     - Filler gaps
+     - Length (um)
+   * - West
+     - 33
+     - 4 IO
+     - 4
+     - 33 x 80 + 4 x 10 = 2680
+   * - East
+     - 30
+     - 4 IO
+     - 4
+     - 30 x 80 + 4 x 10 = 2440
+   * - North
+     - 11
+     - 4 core
+     - 4
+     - 11 x 80 + 4 x 10 = 920
+   * - South
+     - 10
+     - 4 core, 2 IO
+     - 6
+     - 10 x 80 + 6 x 10 = 860
+
+Each edge adds 70 um of seal ring space, 70 um of bond pad and a 180 um corner, 320 um in all:
+
+* Die height: 2 x 320 + 2680 = 3320 um, set by the west pads.
+* Die width: 2 x 320 + 920 = 1560 um, set by the north pads. The 52% starting utilization asks for less (see below).
+* Core: the die less 320 um and a 40 um space for the core ring at each edge, rounded down to whole rows and sites:
+  687 rows of 3.78 um (2596.86 um) by 1750 sites of 0.48 um (840.00 um), at (360.00, 362.88) on the die.
+
+The plan's outline of a 1.53 x 3.32 mm die and an 820 x 2600 um core left out the fillers on the north edge, which
+add 40 um of width. The east strip therefore lies 20 um further east than in the outline, and the regions that end at
+the strip are 20 um wider.
+
+Floorplan
+---------
+
+The memories stand in two strips along the east and west core edges, each turned on its side so that its pins,
+which lie on one long edge, face the logic. The decoder partition sits in the middle, with its inputs on its east
+edge toward the deinterleaver and its outputs on its west edge toward the destuffer and the egress FIFO. Every macro
+keeps 40 um from every other macro and from the partition. Each slot below is moved up onto the row grid by at most
+one row.
+
+.. list-table:: Macros, core coordinates in um
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Lower left
+     - Size as placed
+     - Orientation, pins
+   * - ``u_core.u_egress_fifo.u_ram.u_macro``
+     - two-port 256x32
+     - (0, 200)
+     - 136.97 x 702.83
+     - R90, east
+   * - ``u_core.u_ingress_fifo.u_ram.u_macro``
+     - two-port 256x32
+     - (0, 1760)
+     - 136.97 x 702.83
+     - R90, east
+   * - ``u_core.u_deinterleaver.u_bank0.u_macro``
+     - single-port 512x32
+     - (648.48, 40)
+     - 191.34 x 416.64
+     - R270, west
+   * - ``u_core.u_deinterleaver.u_bank1.u_macro``
+     - single-port 512x32
+     - (648.48, 497)
+     - 191.34 x 416.64
+     - R270, west
+   * - ``u_core.u_interleaver.u_bank0.u_macro``
+     - single-port 512x32
+     - (648.48, 1640)
+     - 191.34 x 416.64
+     - R270, west
+   * - ``u_core.u_interleaver.u_bank1.u_macro``
+     - single-port 512x32
+     - (648.48, 2097)
+     - 191.34 x 416.64
+     - R270, west
+   * - ``u_core.u_rsdec``
+     - decoder partition
+     - (240, 240)
+     - 300 x 1520
+     - R0
+
+The logic of each unit is kept in a region next to the memories and pads that it serves. The regions are
+inclusive: a unit's cells stay inside its region, and other cells may share the room.
+
+.. list-table:: Regions, core coordinates in um
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Area (um2)
+     - Units
+   * - North band
+     - 177 to 608.48
+     - 2360 to 2596.86
+     - 102,200
+     - clocks and resets, SPI, registers
+   * - Uplink
+     - 177 to 608.48
+     - 1800 to 2360
+     - 241,629
+     - framer, encoder, interleaver, line-out transmitter, ingress FIFO
+   * - East column
+     - 540 to 608.48
+     - 0 to 1800
+     - 123,264
+     - line-in receiver, frame sync, deinterleaver
+   * - West column
+     - 177 to 240
+     - 0 to 1800
+     - 113,400
+     - destuffer, egress FIFO, DAC transmitter
+   * - South band
+     - 240 to 540
+     - 0 to 200
+     - 60,000
+     - VCXO loop
+
+The ADC receiver and the cells that no region names are placed freely, which puts them next to their pads.
+
+Utilization
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Core, 840.00 x 2596.86 um
+     - 2,181,362
+   * - Six top SRAMs (4 x 79,720 + 2 x 96,267)
+     - 511,413
+   * - Partition, 300 x 1520 um
+     - 456,000
+   * - Partition cells at its first synthesis
+     - 183,020
+   * - Partition codeword buffer
+     - 49,488
+
+The partition holds its cells and buffer at 51% of its area at the start, under the 58% that its region was
+sized for. The starting utilization of the core counts every standard cell of both levels and all seven SRAMs. The
+floorplan stage prints it from the synthesized netlists, and the floorplan check prints each region's placed
+utilization. A region may be filled to 75% after placement and repair, and the partition to 70%. The figures of
+each run are kept in the run records.
+
+SRAM read margin
+----------------
+
+Every SRAM read is captured in a register beside the macro's pins in the cycle after the read. At the slow corner
+(1.08 V, 125 C) the access time from the clock to the read data is 6.41 ns for the 512x32 macro, 5.28 ns for the
+two-port 256x32 and 5.17 ns for the single-port 256x32, with a 0.1 ns clock slew and 10 fF on each output. The
+margin of a capture register is the period less the uncertainty, the late derate on the access and the register's
+setup time of about 0.3 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Access, derated (ns)
+     - Margin (ns)
+   * - 512x32
+     - 6.41 x 1.05 = 6.73
+     - 8.68 - 0.25 - 6.73 - 0.30 = 1.40
+   * - two-port 256x32
+     - 5.28 x 1.05 = 5.54
+     - 2.59
+   * - single-port 256x32
+     - 5.17 x 1.05 = 5.43
+     - 2.70
+
+The 512x32 banks set the limit. Their read data must reach the capture register over less than 1.4 ns of wire and
+clock skew, so the register is placed at the macro's pins, and the macro's clock pin may be clocked up to 0.3 ns
+ahead of the register. The SRAM inputs have about 5 ns to spare and may come from up to 800 um away.
+
+Latency
+-------
+
+The counts below are core cycles of the worst byte, from the edge at which the FIFO memory samples the request.
+The residencies of the interleaver, the deinterleaver and the decoder buffer are excluded and constant. The latency
+bench measures the real figures on the RTL and on the final netlist at the memory pins and the pads.
+
+.. list-table:: Uplink, limit 11
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Total
+   * - Ingress FIFO read sampled by the memory
+     - 0
+     - 0
+   * - Read data capture register
+     - 1
+     - 1
+   * - Framer byte register, first byte of the sample (the encoder passes data bytes through)
+     - 1
+     - 2
+   * - Wait for the sample's third byte
+     - 2
+     - 4
+   * - Interleaver packing register, then the frame's residency
+     - 1
+     - 5
+   * - Gearbox word and DDR register up to the ``lo_clk`` edge that launches the byte's last bit
+     - 4.5
+     - 9.5
+
+The output pad adds about 4.3 ns into 10 pF at the slow corner, so the last bit leaves the pin about 10 cycles after
+the read. No uplink route has a spare cycle for a pipeline station, so every uplink route fits one cycle with
+repeaters.
+
+.. list-table:: Downlink, limit 14
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Total
+   * - Line FIFO read
+     - 0
+     - 0
+   * - Byte unpack register, first byte of the word
+     - 1
+     - 1
+   * - Wait for the word's third byte (frame sync adds no register)
+     - 2
+     - 3
+   * - Deinterleaver packing register, then the frame's residency
+     - 1
+     - 4
+   * - Partition input register, then the codeword buffer's residency
+     - 1
+     - 5
+   * - Corrected byte, destuffer byte and sample assembly with up to 2 bytes waiting, as the plan counts them
+     - 7
+     - 12
+   * - Egress FIFO write sampled by the memory
+     - 1
+     - 13
+
+Power grid
+----------
+
+The core ring lies 5 um outside the core on TopMetal1 and TopMetal2, 10 um wide with 5 um between VDD and VSS. Only
+the four north and four south core supply pads feed it: VDD comes down from each VDD pad's TopMetal2 pin to the outer
+ring on a 30 um TopMetal2 feed, and VSS from each VSS pad's inner TopMetal1 band under the VDD ring to the inner ring,
+with a via array. The ring's connections to every other pad are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Joins
+   * - Metal1
+     - rails on every row
+     - 0.44
+     - 3.78
+     - stacked vias to TopMetal1
+   * - TopMetal1
+     - straps north-south, over the SRAMs too
+     - 5.0
+     - 50, VDD and VSS 25 apart
+     - stacked vias to each SRAM's Metal4 bars
+   * - TopMetal2
+     - straps east-west, over the partition too
+     - 4.0
+     - 50, VDD and VSS 25 apart
+     - TopMetal1 straps and the partition's TopMetal1 supply pins
+
+The memories turned on their side have their Metal4 supply bars running east-west, so only the north-south
+TopMetal1 straps above can reach them. Metal5 over the strips is left to the pad signals. The top draws no TopMetal1
+over the partition, whose own TopMetal1 straps are its supply pins, and blocks TopMetal1 there for signals.
+
+The kit needs 5 um between two TopMetal2 lines where either is wider than 5 um and they run side by side for over
+50 um. The straps stay 4 um wide, the ring and the feeds keep 5 um from every parallel line, and the floorplan check
+measures it on the placed top.
+
+The static drop budget of 3% per rail is split 2.0% at the top and 1.0% inside the partition, since their drops add.
+The current enters only at the north and south ends, so each of the 17 TopMetal1 strap pairs carries its share over
+up to 1300 um, at 0.42 ohm per 100 um of a 5 um strap (0.021 ohm a square). Sign-off measures the drop at the
+workload's power with the supply pads as its sources, and the straps are widened if the top's share exceeds 2.0%.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Registers on port paths, from the mean arrival
+     - 150 ps planned, 2% of the period or 300 ps at most (3% or 500 ps with macros)
+   * - Clock pin slew at the typical corner
+     - 150 ps at most
+   * - Fanout of any clock buffer
+     - 8 at most (the kit's Liberty limit)
+   * - SRAM clock pins
+     - up to 0.3 ns ahead of their capture registers
+   * - Partition clock pin
+     - fed by a branch matched to the top's leaves, on its north edge
+
+The ``clk_core`` trunk runs from the north clock pad down the west column to mid-height and feeds a balanced tree,
+so that the registers at the north and south ends (``irq``, ``lock`` and ``vcxo_ctl`` among them) arrive together.
+Each asynchronous clock has a small local tree near its pads. The divided line-out clock starts at the divider's OR
+gate, and the forwarded clocks leave through the same DDR output multiplexer and 16 mA pad as their data.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after the power grid, with its scan enable on the net behind the
+``scan_en`` pad. Eight chains run from ``adc_data[7:0]`` to ``lo_data[7:0]``, stitched by location, and the
+partition carries four chain segments on its own scan ports. A chain never ends on the first stage of a
+synchronizer.
+
+Building the layout
+-------------------
+
+The top's flow is one script a stage in ``flow/matariki_ifl/``. Each stage reads the previous database and writes
+its own into ``build/matariki_ifl/``, and make redoes a stage only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stages
+   * - ``make top-floorplan``
+     - floorplan and pad ring, macro placement and regions, power grid
+   * - ``make top-grid``
+     - the power grid check: every supply net connected from the supply pads, every macro supply pin reached
+   * - ``make top-global-place``
+     - scan flip-flop swap and global placement
+   * - ``make top-place``
+     - repair, detailed placement and the slow-corner timing report, with the placed DEF for the early sign-off run
+   * - ``make top-floorplan-check``
+     - the floorplan check on the placed DEF
+   * - ``make top-floorplan-check-fault``
+     - the same check on a placed top with a macro moved into the partition, which must fail
+
+The floorplan check (``scripts/check_floorplan.py``) prints every item it checks and exits with 1 on any failure:
+the pad order and fillers, the die against the pad list, each macro's slot, orientation, pin side and keep-outs, the
+partition's pin sides, the utilization of every region, the scan flip-flops and their enable, the chains where they
+are stitched, the signal layers (up to TopMetal1) and the TopMetal2 spacing of the supply shapes.
