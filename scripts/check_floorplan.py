@@ -134,11 +134,12 @@ def read_def(path):
         x1 = x0 if x1 == "*" else x1
         y1 = y0 if y1 == "*" else y1
         x0, y0, x1, y1 = (float(v) / units for v in (x0, y0, x1, y1))
+        # Special wires end flush with their end points
         half = float(width) / units / 2
         if y0 == y1:
-            special.append((min(x0, x1) - half, y0 - half, max(x0, x1) + half, y0 + half))
+            special.append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
         else:
-            special.append((x0 - half, min(y0, y1) - half, x0 + half, max(y0, y1) + half))
+            special.append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
     scan = re.findall(r"^\s*- (\S+)", re.search(r"^SCANCHAINS \d+ ;(.*?)^END SCANCHAINS", text, re.M | re.S).group(1), re.M) \
         if "SCANCHAINS" in text else []
     return {"die": die, "rows": rows, "components": components, "nets": nets, "routed_layers": routed_layers,

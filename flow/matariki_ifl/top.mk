@@ -39,9 +39,11 @@ top-global-place: $(TOP)/6_global_place.odb
 top-place: $(TOP)/7_detail_place.odb
 	@cat $(TOP)/7_detail_place.txt
 
-# Floorplan and scan targets held to the placed top
+# Floorplan and scan targets held to the placed top, and to the placed partition where its flow has run
+PARTITION_DEF ?= build/ifl_rsdec/ifl_rsdec.def
+
 top-floorplan-check: $(TOP)/7_detail_place.def
-	$(PYTHON) scripts/check_floorplan.py $(TOP)/7_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py $(TOP)/7_detail_place.def $(if $(wildcard $(PARTITION_DEF)),--partition-def $(PARTITION_DEF))
 
 # A placed top with the egress FIFO moved 160 um east, into the partition, which the check must refuse
 top-floorplan-check-fault: $(PARTITION_LEF)
