@@ -67,15 +67,26 @@ set dac_outputs [get_ports {dac_data[*] dac_frame}]
 forwarded_outputs lo_clk $lo_outputs
 forwarded_outputs dac_clk $dac_outputs
 
-# Compare the select path of each output multiplexer with the same edge of its forwarded clock.
-set_multicycle_path 0 -setup -rise_from [get_clocks clk_lo] -rise_to [get_clocks lo_clk] -to $lo_outputs
-set_multicycle_path 0 -setup -fall_from [get_clocks clk_lo] -fall_to [get_clocks lo_clk] -to $lo_outputs
-set_multicycle_path -1 -hold -rise_from [get_clocks clk_lo] -rise_to [get_clocks lo_clk] -to $lo_outputs
-set_multicycle_path -1 -hold -fall_from [get_clocks clk_lo] -fall_to [get_clocks lo_clk] -to $lo_outputs
-set_multicycle_path 0 -setup -rise_from [get_clocks vcxo_clk] -rise_to [get_clocks dac_clk] -to $dac_outputs
-set_multicycle_path 0 -setup -fall_from [get_clocks vcxo_clk] -fall_to [get_clocks dac_clk] -to $dac_outputs
-set_multicycle_path -1 -hold -rise_from [get_clocks vcxo_clk] -rise_to [get_clocks dac_clk] -to $dac_outputs
-set_multicycle_path -1 -hold -fall_from [get_clocks vcxo_clk] -fall_to [get_clocks dac_clk] -to $dac_outputs
+# Each output multiplexer switches on its clock, so the edge itself is the data. Compare that select path with the
+# same edge of the forwarded clock. The registers behind the multiplexer keep their ordinary half-cycle check, since
+# the select hides each one's change until the other half.
+set lo_selects [get_pins {u_core.u_lo_tx.g_data_out*u_mux/S}]
+set dac_selects [get_pins {u_core.u_dac_tx.g_data*u_mux/S u_core.u_dac_tx.u_frame_out.u_mux/S}]
+set_multicycle_path 0 -setup -rise_from [get_clocks clk_lo] -through $lo_selects -rise_to [get_clocks lo_clk]
+set_multicycle_path 0 -setup -fall_from [get_clocks clk_lo] -through $lo_selects -fall_to [get_clocks lo_clk]
+set_multicycle_path -1 -hold -rise_from [get_clocks clk_lo] -through $lo_selects -rise_to [get_clocks lo_clk]
+set_multicycle_path -1 -hold -fall_from [get_clocks clk_lo] -through $lo_selects -fall_to [get_clocks lo_clk]
+set_multicycle_path 0 -setup -rise_from [get_clocks vcxo_clk] -through $dac_selects -rise_to [get_clocks dac_clk]
+set_multicycle_path 0 -setup -fall_from [get_clocks vcxo_clk] -through $dac_selects -fall_to [get_clocks dac_clk]
+set_multicycle_path -1 -hold -rise_from [get_clocks vcxo_clk] -through $dac_selects -rise_to [get_clocks dac_clk]
+set_multicycle_path -1 -hold -fall_from [get_clocks vcxo_clk] -through $dac_selects -fall_to [get_clocks dac_clk]
+
+# Forwarded clock ports at 20% of their source clock's period
+# The clock pins leave through the same multiplexer and pad as their data, so this bounds their own delay.
+set_output_delay -clock clk_lo -max [expr {0.2 * 26.042}] [get_ports lo_clk]
+set_output_delay -clock clk_lo -min 0.0 [get_ports lo_clk]
+set_output_delay -clock vcxo_clk -max [expr {0.2 * 32.552}] [get_ports dac_clk]
+set_output_delay -clock vcxo_clk -min 0.0 [get_ports dac_clk]
 
 # Core ports at 20% of the core period
 set core_budget [expr {0.2 * 8.6806}]

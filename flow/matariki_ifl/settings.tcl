@@ -106,6 +106,12 @@ proc load_stage {previous} {
   read_db $::build/$previous.odb
   read_sdc $::env(TOP_SDC)
   set_kit_rc
+
+  # Propagate the line-out and VCXO clocks ahead of the tree. Their forwarded copies are compared with data that the
+  # clock itself switches, which only makes sense when both carry the real delay of the pads and multiplexers.
+  if {[llength [get_clocks -quiet {clk_lo lo_clk vcxo_clk dac_clk}]] == 4} {
+    set_propagated_clock [get_clocks {clk_lo lo_clk vcxo_clk dac_clk}]
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
