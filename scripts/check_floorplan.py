@@ -310,7 +310,9 @@ def check_utilization(design, settings, sizes, core, boxes, partition_def):
         y1 = core[3] - core[1] if y1 == "top" else float(y1)
         box = (core[0] + float(x0), core[1] + float(y0), core[0] + x1, core[1] + y1)
         free = (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, other) for other in boxes.values())
-        members = [name for name in cells if any(name.startswith(prefix) for prefix in region["prefixes"])]
+        # Tie cells stand beside the pins that they hold, which for the memories lie outside the regions
+        members = [name for name in cells if any(name.startswith(prefix) for prefix in region["prefixes"])
+                   and not cells[name]["master"].startswith(("sg13g2_tiehi", "sg13g2_tielo"))]
         outside = [name for name in members if overlap(placed_box(cells[name], sizes), box) < area[name] - 1e-6]
         used = sum(area[name] for name in members)
         placed_in[region["name"]] = members

@@ -23,10 +23,17 @@ report_design_area >> $report
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
-set figures [open $build/7_detail_place.txt w]
-puts $figures [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f" $wns $tns $hold]
-close $figures
-puts [format "placed: WNS %.3f ns, TNS %.3f ns, hold %.3f ns at ideal clocks" $wns $tns $hold]
-
 save_stage 7_detail_place
 write_def $build/7_detail_place.def
+
+# Time the forwarded outputs too, with their clocks carrying the pads' and multiplexers' delay
+unset_path_exceptions -to [forwarded_ports]
+set_propagated_clock [get_clocks {clk_lo lo_clk vcxo_clk dac_clk}]
+report_checks -path_delay max -to [forwarded_ports] -group_path_count 4 -format full_clock_expanded >> $report
+set forwarded [worst_slack -max]
+
+set figures [open $build/7_detail_place.txt w]
+puts $figures [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\nforwarded_wns_ns %.3f" $wns $tns $hold $forwarded]
+close $figures
+puts [format "placed: WNS %.3f ns, TNS %.3f ns, hold %.3f ns at ideal clocks; forwarded outputs %.3f ns before the tree" \
+  $wns $tns $hold $forwarded]

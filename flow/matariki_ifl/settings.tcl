@@ -107,12 +107,13 @@ proc load_stage {previous} {
   read_sdc $::env(TOP_SDC)
   set_kit_rc
 
-  # Propagate the line-out and VCXO clocks ahead of the tree. Their forwarded copies are compared with data that the
-  # clock itself switches, which only makes sense when both carry the real delay of the pads and multiplexers.
-  if {[llength [get_clocks -quiet {clk_lo lo_clk vcxo_clk dac_clk}]] == 4} {
-    set_propagated_clock [get_clocks {clk_lo lo_clk vcxo_clk dac_clk}]
-  }
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  # Leave the forwarded outputs out of placement and repair. Their clock is the data there, so they can only be
+  # timed once the tree carries the real insertion delay; the placed report times them with propagated clocks.
+  set_false_path -to [forwarded_ports]
+}
+
+proc forwarded_ports {} {
+  get_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk}
 }
 
 proc save_stage {name} {

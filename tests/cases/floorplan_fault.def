@@ -281,8 +281,8 @@ END COMPONENTS
 SPECIALNETS 70 ;
     - IOVDD ( PIN IOVDD ) ( * iovdd ) ( IO_BOND_u_pad_east_iovdd_0.u_pad pad ) ( IO_BOND_u_pad_east_iovdd_1.u_pad pad ) ( IO_BOND_u_pad_south_iovdd_0.u_pad pad ) ( IO_BOND_u_pad_west_iovdd_0.u_pad pad ) ( IO_BOND_u_pad_west_iovdd_1.u_pad pad ) + USE POWER ;
     - IOVSS ( PIN IOVSS ) ( * iovss ) ( IO_BOND_u_pad_east_iovss_0.u_pad pad ) ( IO_BOND_u_pad_east_iovss_1.u_pad pad ) ( IO_BOND_u_pad_south_iovss_0.u_pad pad ) ( IO_BOND_u_pad_west_iovss_0.u_pad pad ) ( IO_BOND_u_pad_west_iovss_1.u_pad pad ) + USE GROUND ;
-    - VDD ( PIN VDD ) ( * VDD! ) ( * VDDARRAY! ) ( * VDD ) ( * vdd ) ( IO_BOND_u_pad_north_vdd_0.u_pad pad ) ( IO_BOND_u_pad_north_vdd_1.u_pad pad ) ;
-    - VSS ( PIN VSS ) ( * VSS! ) ( * VSS ) ( * vss ) ( IO_BOND_u_pad_north_vss_0.u_pad pad ) ( IO_BOND_u_pad_north_vss_1.u_pad pad ) ( IO_BOND_u_pad_south_vss_0.u_pad pad ) ;
+    - VDD ( PIN VDD ) ( * VDD ) ( * VDD! ) ( * VDDARRAY! ) ( * vdd ) ( IO_BOND_u_pad_north_vdd_0.u_pad pad ) ( IO_BOND_u_pad_north_vdd_1.u_pad pad ) ;
+    - VSS ( PIN VSS ) ( * VSS ) ( * VSS! ) ( * vss ) ( IO_BOND_u_pad_north_vss_0.u_pad pad ) ( IO_BOND_u_pad_north_vss_1.u_pad pad ) ( IO_BOND_u_pad_south_vss_0.u_pad pad ) ;
     - adc_clk ( PIN adc_clk ) ( u_pad_adc_clk.u_pad pad ) ( IO_BOND_u_pad_adc_clk.u_pad pad ) + USE SIGNAL ;
     - adc_data[0] ( PIN adc_data[0] ) ( u_pad_adc_data_0.u_pad pad ) ( IO_BOND_u_pad_adc_data_0.u_pad pad ) + USE SIGNAL ;
     - adc_data[10] ( PIN adc_data[10] ) ( u_pad_adc_data_10.u_pad pad ) ( IO_BOND_u_pad_adc_data_10.u_pad pad ) + USE SIGNAL ;
