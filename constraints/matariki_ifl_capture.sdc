@@ -26,7 +26,7 @@ set_load 10.0 [all_outputs]
 # The unused functional clock pads drive nothing past their muxes in this mode and get no delay.
 set scan_budget [expr {0.2 * 40.0}]
 set idle_clocks [get_ports {clk_core li_clk adc_clk vcxo_clk spi_sclk}]
-set scan_inputs [remove_from_collection [all_inputs] $idle_clocks]
+set scan_inputs [delete_from_list [all_inputs] $idle_clocks]
 set_input_delay -clock clk_scan -max $scan_budget $scan_inputs
 set_input_delay -clock clk_scan -min 0.0 $scan_inputs
 set_output_delay -clock clk_scan -max $scan_budget [all_outputs]
