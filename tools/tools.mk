@@ -19,22 +19,22 @@ define run_stage
 	@$(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-# Reference for equivalence (gatesyn ref): $(call write_reference,TOP,FILE,SOURCES,REMOVED_OUTPUTS)
+# Reference for equivalence (gatesyn ref): $(call write_reference,TOP,FILE,SOURCES,REMOVED_OUTPUTS,PARAMETERS)
 define write_reference
-	@gatesyn ref --top $(1) --lib $(SLOW_CELLS) $(foreach lib,$(SLOW_SRAMS),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) \
+	@gatesyn ref --top $(1) --lib $(SLOW_CELLS) $(foreach lib,$(SLOW_SRAMS),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) $(foreach parameter,$(5),-G $(parameter)) \
 	  -o $(2) --findings $(2).found $(3) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
 # Files behind an equivalence job
 EQUIV_INPUTS := tools/equivalence_job.yaml.in tools/drop_ports.py
 
-# Equivalence job (eqcheck) against the RTL: $(call prepare_equivalence,FOLDER,TOP,NETLIST,SOURCES,STAGES,REMOVED_OUTPUTS)
+# Equivalence job (eqcheck) against the RTL: $(call prepare_equivalence,FOLDER,TOP,NETLIST,SOURCES,STAGES,REMOVED_OUTPUTS,PARAMETERS)
 # The checker refuses inputs in its working folder and paths through links, so they go one folder below a real path.
 # Stitched scan outputs are taken off both designs, since the RTL ties them low.
 define prepare_equivalence
 	@rm -rf $(1)
 	@mkdir -p $(1)/in
-	$(call write_reference,$(2),$(1)/in/reference.v,$(4),$(6))
+	$(call write_reference,$(2),$(1)/in/reference.v,$(4),$(6),$(7))
 	@$(if $(6),python3 tools/drop_ports.py $(3) $(6) > $(1)/in/netlist.v,cp $(3) $(1)/in/netlist.v)
 	@cp -r $(5) $(1)/in/stages
 	@sed -e 's|@TOP@|$(2)|g' -e "s|@LIBERTY@|$(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),'$(lib)',)|" -e 's|,]|]|' \
