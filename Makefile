@@ -119,28 +119,30 @@ rsdec-grid-fault: $(RSDEC)/3_scan_swap.odb
 EQUIV_RSDEC := build/equiv/ifl_rsdec
 
 $(EQUIV_RSDEC)/synth.pass: $(SYNTH_RSDEC)/netlist.v $(RSDEC_RTL) $(EQUIV_INPUTS)
-	$(call prepare_equivalence,$(EQUIV_RSDEC)/synth,ifl_rsdec,$(SYNTH_RSDEC)/netlist.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages)
+	$(call prepare_equivalence,$(EQUIV_RSDEC)/synth,ifl_rsdec,$(SYNTH_RSDEC)/netlist.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages,,$(RSDEC_PARAMETERS))
 	$(call run_equivalence,$(EQUIV_RSDEC)/synth)
 	@touch $@
 
 $(EQUIV_RSDEC)/placed.pass: $(RSDEC)/6_global_place.odb $(RSDEC_RTL) $(EQUIV_INPUTS)
-	$(call prepare_equivalence,$(EQUIV_RSDEC)/placed,ifl_rsdec,$(RSDEC)/6_global_place.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages,scan_out)
+	$(call prepare_equivalence,$(EQUIV_RSDEC)/placed,ifl_rsdec,$(RSDEC)/6_global_place.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages,scan_out,$(RSDEC_PARAMETERS))
 	$(call run_equivalence,$(EQUIV_RSDEC)/placed)
 	@touch $@
 
 .PHONY: equiv-ifl_rsdec
 equiv-ifl_rsdec: $(EQUIV_RSDEC)/synth.pass $(EQUIV_RSDEC)/placed.pass
 
-# Equivalence on a netlist with one NAND turned into a NOR, which must not pass
+# Equivalence on a netlist with two output bits swapped, which must not pass
 EQUIV_FAULT := build/equiv/ifl_rsdec_fault
 
 .PHONY: equiv-fault
 equiv-fault: $(SYNTH_RSDEC)/netlist.v
 	@mkdir -p $(EQUIV_FAULT)
-	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(SYNTH_RSDEC)/netlist.v > $(EQUIV_FAULT)/netlist.v
-	$(call prepare_equivalence,$(EQUIV_FAULT)/check,ifl_rsdec,$(EQUIV_FAULT)/netlist.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages)
+	@sed -e 's/\.Q(out_byte\[0\])/.Q(swap_mark)/' -e 's/\.Q(out_byte\[1\])/.Q(out_byte[0])/' -e 's/\.Q(swap_mark)/.Q(out_byte[1])/' \
+	  $(SYNTH_RSDEC)/netlist.v > $(EQUIV_FAULT)/netlist.v
+	@cmp -s $(SYNTH_RSDEC)/netlist.v $(EQUIV_FAULT)/netlist.v && { echo "equivalence fault: no output bit to swap"; exit 1; } || true
+	$(call prepare_equivalence,$(EQUIV_FAULT)/check,ifl_rsdec,$(EQUIV_FAULT)/netlist.v,$(RSDEC_RTL),$(SYNTH_RSDEC)/stages,,$(RSDEC_PARAMETERS))
 	@if $(MAKE) --no-print-directory -s equiv-run EQUIV_FOLDER=$(EQUIV_FAULT)/check; then \
-	  echo "equivalence fault: a changed gate passed"; exit 1; \
+	  echo "equivalence fault: swapped outputs passed"; exit 1; \
 	else \
 	  echo "equivalence fault: refused as expected"; \
 	fi

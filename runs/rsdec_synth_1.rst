@@ -36,36 +36,46 @@ Logic cells leave out buffers and tie cells. Areas include the 49,488 um2 codewo
 The top level
 -------------
 
-The chip top's RTL was not complete at this run, so the top could not be counted whole.
-Its units that existed were synthesized one at a time with a plain 8.68 ns clock:
+The whole top was then synthesized with the partition as a black box (its slow view from
+``rsdec_place_1``) and the top's functional constraints. It has 9,605 cells: 84 pads, six
+SRAMs, the partition and 9,514 standard cells, of which 2,120 are flip-flops and 612 are
+buffers or tie cells. The plan had counted 18,000.
 
-========================  ======  =====================
-Unit                      Cells   Instances in the top
-========================  ======  =====================
-ifl_adc_rx                137     1
-ifl_sample_fifo           402     2
-ifl_framer                343     1
-ifl_rs_encoder            876     1
-ifl_interleaver           691     2
-ifl_lo_tx                 136     1
-ifl_li_rx                 1,288   1
-ifl_frame_sync            432     1
-ifl_destuffer             1,317   1
-ifl_dac_tx                98      1
-ifl_vcxo_loop             567     1
-========================  ======  =====================
+The SPI slave's abort flag could not be mapped as written. It has both an asynchronous set
+(``rst_n``) and an asynchronous clear, and the kit's only flip-flop with both
+(``sg13g2_sdfbbp_1``) is a scan cell that synthesis does not take for a plain register::
 
-These add up to 7,380 cells. SPI, registers, clocks and resets, the core and the pad ring
-were not written yet. The plan counts 18,000 cells for the top.
+    ERROR: [MAP-004] rtl/ifl_spi_slave.sv:19: register u_core.u_spi.abort: the libraries
+    have no flip-flop with set with clear that may be used
+
+The count above comes from a copy of that file, in the build folder, with the clear left
+out. It changes one cell. The RTL needs a structure that the kit can build (a wrapper that
+places the kit cell, for example) before the top can be synthesized from the repository.
 
 Choice
 ------
 
-The value is the one whose total with the top lies nearest 32,000 cells. With the top at
-the plan's 18,000 that is 22 (31,881 cells). If the top stays near the units counted here
-plus a few thousand cells, every value falls short, and 24 (14,678 cells) comes nearest.
-The choice waits for the first synthesis of the whole top, and is then written as the
-default of ``PE_COUNT`` in ``rtl/ifl_rsdec.sv``, since the top instantiates the partition
-with no parameter override.
+The value is the one whose total with the top lies nearest 32,000 cells. No value reaches
+it. The largest partition is the one with 24 elements, because 25 elements need no folding:
 
-Not checked: the counts of the top's units are from runs without their own constraints.
+==========  =================  ===============  =====================
+PE_COUNT    Partition cells    Total cells      Distance from 32,000
+==========  =================  ===============  =====================
+22          13,881             23,485           8,515
+23          14,278             23,882           8,118
+24          14,678             24,282           7,718
+25          13,618             23,222           8,778
+==========  =================  ===============  =====================
+
+``PE_COUNT`` = 24 is chosen. The partition then places at 64.1% utilization with 2.12 ns of
+setup slack (``rsdec_place_2``), under the floorplan check's 70% limit for the partition.
+The folded solver takes 2 x 16 cycles a codeword, well inside the 255 cycles of a
+codeword, so throughput is unchanged, and the decoder's fixed latency grows from 533 to 549
+cycles inside its buffer residency, which the latency budget leaves out.
+
+The value is to be written as the default of ``PE_COUNT`` in ``rtl/ifl_rsdec.sv``, since
+the top instantiates the partition with no parameter override. Until then the repository
+builds at 25.
+
+Not checked: the counts of the top's units are from runs without their own constraints,
+and the top's count rests on a copy of the SPI slave.
