@@ -147,8 +147,9 @@ Floorplan
 The memories stand in two strips along the east and west core edges, each turned on its side so that its pins,
 which lie on one long edge, face the logic. The decoder partition sits in the middle, with its inputs on its east
 edge toward the deinterleaver and its outputs on its west edge toward the destuffer and the egress FIFO. Every macro
-keeps 40 um from every other macro and from the partition. Each slot below is moved up onto the row grid by at most
-one row.
+keeps 40 um from every other macro and from the partition. The planned slots (egress FIFO at y 200, ingress FIFO at
+1760, banks at 40, 497, 1640 and 2097, partition at 240) are moved up onto the row grid by less than one row, which
+gives the positions below.
 
 .. list-table:: Macros, core coordinates in um
    :header-rows: 1
@@ -160,37 +161,37 @@ one row.
      - Orientation, pins
    * - ``u_core.u_egress_fifo.u_ram.u_macro``
      - two-port 256x32
-     - (0, 200)
+     - (0, 200.34)
      - 136.97 x 702.83
      - R90, east
    * - ``u_core.u_ingress_fifo.u_ram.u_macro``
      - two-port 256x32
-     - (0, 1760)
+     - (0, 1761.48)
      - 136.97 x 702.83
      - R90, east
    * - ``u_core.u_deinterleaver.u_bank0.u_macro``
      - single-port 512x32
-     - (648.48, 40)
+     - (648.48, 41.58)
      - 191.34 x 416.64
      - R270, west
    * - ``u_core.u_deinterleaver.u_bank1.u_macro``
      - single-port 512x32
-     - (648.48, 497)
+     - (648.48, 498.96)
      - 191.34 x 416.64
      - R270, west
    * - ``u_core.u_interleaver.u_bank0.u_macro``
      - single-port 512x32
-     - (648.48, 1640)
+     - (648.48, 1640.52)
      - 191.34 x 416.64
      - R270, west
    * - ``u_core.u_interleaver.u_bank1.u_macro``
      - single-port 512x32
-     - (648.48, 2097)
+     - (648.48, 2097.90)
      - 191.34 x 416.64
      - R270, west
    * - ``u_core.u_rsdec``
      - decoder partition
-     - (240, 240)
+     - (240, 241.92)
      - 300 x 1520
      - R0
 
@@ -253,10 +254,40 @@ Utilization
      - 49,488
 
 The partition holds its cells and buffer at 51% of its area at the start, under the 58% that its region was
-sized for. The starting utilization of the core counts every standard cell of both levels and all seven SRAMs. The
-floorplan stage prints it from the synthesized netlists, and the floorplan check prints each region's placed
-utilization. A region may be filled to 75% after placement and repair, and the partition to 70%. The figures of
-each run are kept in the run records.
+sized for. The starting utilization of the core counts every standard cell of both levels and all seven SRAMs. At
+the first synthesis the top's cells took 171,762 um2, which gives 43.1% over the core. At 52% the core would need
+to be only 695.85 um wide, so the north pads set the width.
+
+A region may be filled to 75% after placement and repair, and the partition to 70%. The floorplan check prints each
+region's placed utilization. The first placement of the top gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Utilization
+   * - North band
+     - 379
+     - 23.1%
+   * - Uplink
+     - 1011
+     - 15.0%
+   * - East column
+     - 801
+     - 31.1%
+   * - West column
+     - 800
+     - 31.3%
+   * - South band
+     - 72
+     - 7.6%
+   * - Partition (its own placement)
+     - cells and codeword buffer
+     - 62.7%
+   * - Both levels over the core
+     - 11,827 top cells and the partition
+     - 46.7%
 
 SRAM read margin
 ----------------
