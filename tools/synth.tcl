@@ -53,8 +53,8 @@ if {$top eq "matariki_ifl"} {
   set_dont_use {sg13g2_IOPad*}
 }
 
-# Free the scan clock gate that the wrappers place, which the library bars from new logic
-unset_dont_use sg13g2_slgcp_1
+# Free the scan clock gate and the set-and-clear flip-flop that the wrappers place, which the library bars from new logic
+unset_dont_use {sg13g2_slgcp_1 sg13g2_sdfbbp_1}
 
 # Keep every register of the text, stored as written
 set_register_policy keep
