@@ -8,9 +8,31 @@ synth = "build/synth/ifl_rsdec/netlist.v"
 def = "build/ifl_rsdec/final.def"
 gds = "build/ifl_rsdec/final.gds"
 
-# Codeword buffer
+# Codeword buffer, and the top's SRAMs, which the chip's bench holds
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Corners of the kit, with the pad cells that the chip's RTL and bench place
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Modes, one SDC read with the mode's name
 [[mode]]
