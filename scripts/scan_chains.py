@@ -1,0 +1,652 @@
+#!/usr/bin/env python3
+"""Scan chains of a stitched netlist"""
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+DEFAULT_LIBERTY = [
+    KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
+    KIT / "sg13g2_io" / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib",
+] + [KIT / "sg13g2_sram" / "lib" / f"RM_IHPSG13_{size}_c2_bm_bist_typ_1p20V_25C.lib"
+     for size in ("1P_256x32", "1P_512x32", "2P_256x32")]
+
+
+class TraceError(Exception):
+    pass
+
+
+# Liberty cells: pin directions, functions and flip-flop state
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.sequential = False
+        self.latch_data = None
+        self.state = None
+
+    def scan_data_pin(self):
+        for pin in ("SCD", "SI", "TI"):
+            if pin in self.inputs:
+                return pin
+        return None
+
+
+def parse_expression(text):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'()*&+|^]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "(":
+            node = either()
+            if take() != ")":
+                raise ValueError(f"unbalanced function '{text}'")
+        elif token == "!":
+            node = ("not", primary())
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("pin", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def both():
+        node = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def either():
+        node = both()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, both())
+        return node
+
+    tree = either()
+    if position != len(tokens):
+        raise ValueError(f"unread text in function '{text}'")
+    return tree
+
+
+def evaluate(node, values):
+    kind = node[0]
+    if kind == "const":
+        return node[1]
+    if kind == "pin":
+        return values.get(node[1])
+    if kind == "not":
+        value = evaluate(node[1], values)
+        return None if value is None else 1 - value
+    left = evaluate(node[1], values)
+    right = evaluate(node[2], values)
+    if kind == "and":
+        if left == 0 or right == 0:
+            return 0
+        return None if left is None or right is None else 1
+    if kind == "or":
+        if left == 1 or right == 1:
+            return 1
+        return None if left is None or right is None else 0
+    return None if left is None or right is None else left ^ right
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        stack = []
+        cell = None
+        pin = None
+        direction = None
+        function = None
+        for raw in Path(path).read_text(errors="replace").splitlines():
+            line = raw.strip()
+            group = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", line)
+            if group:
+                kind, name = group.group(1), group.group(2).strip().strip('"')
+                stack.append(kind)
+                path_kinds = "/".join(stack)
+                if path_kinds == "library/cell":
+                    cell = Cell(name)
+                    cells[name] = cell
+                elif path_kinds == "library/cell/pin":
+                    pin, direction, function = name, None, None
+                elif path_kinds in ("library/cell/ff", "library/cell/latch", "library/cell/statetable"):
+                    cell.sequential = True
+                    cell.state = [part.strip().strip('"') for part in name.split(",")]
+                continue
+            attribute = re.match(r"(\w+)\s*:\s*(.*?)\s*;", line)
+            if attribute and stack == ["library", "cell", "latch"] and attribute.group(1) == "data_in":
+                cell.latch_data = attribute.group(2).strip('"')
+            if attribute and stack == ["library", "cell", "pin"]:
+                key, value = attribute.group(1), attribute.group(2).strip('"')
+                if key == "direction":
+                    direction = value
+                elif key == "function":
+                    function = value
+            for _ in range(line.count("}")):
+                if not stack:
+                    break
+                if stack == ["library", "cell", "pin"] and cell is not None:
+                    if direction == "input":
+                        cell.inputs.append(pin)
+                    elif direction in ("output", "inout"):
+                        cell.outputs[pin] = parse_expression(function) if function else None
+                stack.pop()
+    return cells
+
+
+# Structural Verilog netlists
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.directions = {}
+        self.ranges = {}
+        self.instances = []
+        self.assigns = []
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def parse_netlists(paths):
+    modules = {}
+    for path in paths:
+        tokens = TOKEN.findall(strip_comments(Path(path).read_text()))
+        index = 0
+        module = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "module":
+                module = Module(tokens[index + 1])
+                modules[module.name] = module
+                index += 2
+                if tokens[index] == "(":
+                    while tokens[index] != ")":
+                        if tokens[index] not in ("(", ","):
+                            module.ports.append(tokens[index])
+                        index += 1
+                while tokens[index] != ";":
+                    index += 1
+                index += 1
+            elif token == "endmodule":
+                module = None
+                index += 1
+            elif token in ("input", "output", "inout", "wire", "tri", "supply0", "supply1"):
+                index += 1
+                width = None
+                if tokens[index] == "[":
+                    width = (int(tokens[index + 1]), int(tokens[index + 3]))
+                    index += 5
+                while tokens[index] != ";":
+                    if tokens[index] != ",":
+                        name = tokens[index]
+                        if width:
+                            module.ranges[name] = width
+                        if token in ("input", "output", "inout"):
+                            module.directions[name] = token
+                        if token in ("supply0", "supply1"):
+                            module.assigns.append(([name], [f"1'b{token[-1]}"]))
+                    index += 1
+                index += 1
+            elif token == "assign":
+                end = tokens.index(";", index)
+                equal = tokens.index("=", index)
+                module.assigns.append((tokens[index + 1:equal], tokens[equal + 1:end]))
+                index = end + 1
+            elif module is not None and re.match(r"[A-Za-z_\\]", token):
+                kind = token
+                index += 1
+                if tokens[index] == "#":
+                    raise TraceError(f"parameterised instance of {kind} in {path}")
+                name = tokens[index]
+                index += 2
+                connections = {}
+                depth = 0
+                while True:
+                    if tokens[index] == "." and depth == 0:
+                        pin = tokens[index + 1]
+                        index += 3
+                        start = index
+                        level = 1
+                        while level:
+                            if tokens[index] == "(":
+                                level += 1
+                            elif tokens[index] == ")":
+                                level -= 1
+                            index += 1
+                        connections[pin] = tokens[start:index - 1]
+                    elif tokens[index] == ")":
+                        index += 1
+                        break
+                    else:
+                        index += 1
+                while tokens[index] != ";":
+                    index += 1
+                index += 1
+                module.instances.append((kind, name, connections))
+            else:
+                index += 1
+    return modules
+
+
+def expand(module, tokens):
+    """Bits of an expression, most significant first, as net names or constants."""
+    bits = []
+    index = 0
+
+    def one():
+        nonlocal index
+        token = tokens[index]
+        if token == "{":
+            index += 1
+            inner = []
+            while tokens[index] != "}":
+                if tokens[index] == ",":
+                    index += 1
+                    continue
+                inner.extend(one())
+            index += 1
+            return inner
+        literal = re.match(r"(\d+)'([bBhHdD])([0-9a-fA-FxXzZ_]+)", token)
+        if literal:
+            index += 1
+            width = int(literal.group(1))
+            digits = literal.group(3).replace("_", "")
+            base = {"b": 2, "h": 16, "d": 10}[literal.group(2).lower()]
+            if re.search(r"[xXzZ]", digits):
+                return ["x"] * width
+            value = int(digits, base)
+            return [f"1'b{(value >> bit) & 1}" for bit in range(width - 1, -1, -1)]
+        index += 1
+        if token.startswith("\\"):
+            return [token]
+        if index < len(tokens) and tokens[index] == "[":
+            high = int(tokens[index + 1])
+            if tokens[index + 2] == ":":
+                low = int(tokens[index + 3])
+                index += 5
+            else:
+                low = high
+                index += 3
+            step = -1 if high >= low else 1
+            return [f"{token}[{bit}]" for bit in range(high, low + step, step)]
+        if token in module.ranges:
+            high, low = module.ranges[token]
+            step = -1 if high >= low else 1
+            return [f"{token}[{bit}]" for bit in range(high, low + step, step)]
+        return [token]
+
+    while index < len(tokens):
+        if tokens[index] == ",":
+            index += 1
+            continue
+        bits.extend(one())
+    return bits
+
+
+def port_bits(module, port):
+    if port in module.ranges:
+        high, low = module.ranges[port]
+        step = -1 if high >= low else 1
+        return [f"{port}[{bit}]" for bit in range(high, low + step, step)]
+    return [port]
+
+
+# Flattened design: every net a set of names, every cell pin on a net
+
+class Design:
+    def __init__(self, modules, top, cells):
+        self.cells = cells
+        self.parent = {}
+        self.pins = []
+        self.inputs = set()
+        self.outputs = set()
+        if top not in modules:
+            raise TraceError(f"no module {top} in the netlists")
+        self.top = modules[top]
+        for port in self.top.ports:
+            for bit in port_bits(self.top, port):
+                direction = self.top.directions.get(port)
+                (self.inputs if direction == "input" else self.outputs).add(bit)
+        self.flatten(modules, self.top, "")
+        self.drivers = {}
+        self.loads = {}
+        for instance, cell, pin, net in self.pins:
+            root = self.find(net)
+            if pin in cell.outputs:
+                self.drivers.setdefault(root, []).append((instance, cell, pin))
+            else:
+                self.loads.setdefault(root, []).append((instance, cell, pin))
+        self.connections = {}
+        for instance, cell, pin, net in self.pins:
+            self.connections.setdefault(instance, {})[pin] = self.find(net)
+        self.memo = {}
+
+    def find(self, name):
+        self.parent.setdefault(name, name)
+        root = name
+        while self.parent[root] != root:
+            root = self.parent[root]
+        while self.parent[name] != root:
+            self.parent[name], name = root, self.parent[name]
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            if first.startswith("1'b") or first in self.inputs or first in self.outputs:
+                self.parent[second] = first
+            else:
+                self.parent[first] = second
+
+    def flatten(self, modules, module, prefix):
+        def scoped(bit):
+            if bit.startswith("1'b") or bit == "x":
+                return bit
+            return prefix + bit.lstrip("\\")
+
+        for left, right in module.assigns:
+            left_bits = expand(module, left)
+            right_bits = expand(module, right)
+            for target, source in zip(reversed(left_bits), reversed(right_bits)):
+                self.join(scoped(source), scoped(target))
+        for kind, name, connections in module.instances:
+            instance = prefix + name.lstrip("\\")
+            if kind in modules:
+                child = modules[kind]
+                for pin, tokens in connections.items():
+                    outer = expand(module, tokens)
+                    inner = port_bits(child, pin)
+                    for target, source in zip(reversed(inner), reversed(outer)):
+                        self.join(scoped(source), instance + "/" + target.lstrip("\\"))
+                self.flatten(modules, child, instance + "/")
+                continue
+            if kind not in self.cells:
+                raise TraceError(f"cell {kind} of {instance} is in no Liberty file")
+            cell = self.cells[kind]
+            for pin, tokens in connections.items():
+                bits = expand(module, tokens)
+                if len(bits) == 1:
+                    self.pins.append((instance, cell, pin, scoped(bits[0])))
+                else:
+                    for offset, bit in enumerate(reversed(bits)):
+                        self.pins.append((instance, cell, f"{pin}[{offset}]", scoped(bit)))
+
+    def port_of(self, root, ports):
+        for port in ports:
+            if self.find(port) == root:
+                return port
+        return None
+
+    # Constant value of a net under the fixed inputs, or None
+    def value(self, net, fixed):
+        root = self.find(net)
+        if root.startswith("1'b"):
+            return int(root[-1])
+        if root in self.memo:
+            return self.memo[root]
+        self.memo[root] = None
+        port = self.port_of(root, self.inputs)
+        result = None
+        if port is not None:
+            result = fixed.get(port)
+        else:
+            drivers = self.drivers.get(root, [])
+            if len(drivers) == 1:
+                instance, cell, pin = drivers[0]
+                function = cell.outputs.get(pin)
+                if function is not None and not cell.sequential:
+                    values = {name: self.value(self.connections[instance].get(name, "x"), fixed)
+                              for name in cell.inputs + list(cell.outputs)}
+                    result = evaluate(function, values)
+        self.memo[root] = result
+        return result
+
+
+def trace_chain(design, output_port, fixed, scan_inputs):
+    """Walk back from a scan output to its scan input; return the flops, first one nearest the input."""
+    net = design.find(output_port)
+    parity = 0
+    flops = []
+    seen = set()
+    while True:
+        if net in seen:
+            raise TraceError(f"{output_port}: the chain closes on itself at {net}")
+        seen.add(net)
+        port = design.port_of(net, scan_inputs)
+        if port is not None:
+            flops.reverse()
+            return port, flops, parity
+        if net.startswith("1'b"):
+            raise TraceError(f"{output_port}: the chain is tied to {net} after {len(flops)} flip-flops")
+        drivers = design.drivers.get(net, [])
+        if len(drivers) != 1:
+            raise TraceError(f"{output_port}: net {net} has {len(drivers)} drivers after {len(flops)} flip-flops")
+        instance, cell, pin = drivers[0]
+        if cell.sequential:
+            scan_data = cell.scan_data_pin() or cell.latch_data
+            state, inverse = cell.state
+            function = cell.outputs.get(pin)
+            if scan_data is None or function is None:
+                raise TraceError(f"{output_port}: {instance} ({cell.name}) is not a scan flip-flop")
+            if function == ("pin", state):
+                inverted = 0
+            elif function in (("pin", inverse), ("not", ("pin", state))):
+                inverted = 1
+            else:
+                raise TraceError(f"{output_port}: output {pin} of {instance} is not its state")
+            parity ^= inverted
+
+            # A lockup latch passes its data within the cycle and adds no stage
+            if cell.scan_data_pin() is not None:
+                flops.append({"instance": instance, "cell": cell.name, "parity_to_output": parity})
+            net = design.connections[instance].get(scan_data)
+            if net is None:
+                raise TraceError(f"{output_port}: {instance} has no scan data connection")
+            continue
+        function = cell.outputs.get(pin)
+        if function is None:
+            raise TraceError(f"{output_port}: {instance} ({cell.name}) has no function on {pin}")
+        values = {name: design.value(design.connections[instance].get(name, "x"), fixed) for name in cell.inputs}
+        passing = []
+        for name in cell.inputs:
+            if values[name] is not None:
+                continue
+            low = evaluate(function, {**values, name: 0})
+            high = evaluate(function, {**values, name: 1})
+            if low is not None and high is not None and low != high:
+                passing.append((name, low))
+        if len(passing) != 1:
+            raise TraceError(f"{output_port}: the chain cannot pass {instance} ({cell.name}) with the fixed inputs")
+        name, low = passing[0]
+        parity ^= low
+        net = design.connections[instance][name]
+
+
+def parse_fixed(words):
+    fixed = {}
+    for word in words:
+        name, value = word.split("=")
+        fixed[name] = int(value)
+    return fixed
+
+
+def bus_index(port, bus):
+    match = re.fullmatch(re.escape(bus) + r"\[(\d+)\]", port)
+    if not match:
+        raise TraceError(f"chain port {port} is not a bit of {bus}")
+    return int(match.group(1))
+
+
+def write_include(path, chains, length_max):
+    words = (length_max + 31) // 32 * 32
+
+    def literal(bits):
+        value = 0
+        for position, bit in enumerate(bits):
+            value |= bit << position
+        return f"{words}'h{value:0{words // 4}x}"
+
+    lines = [
+        "// Scan chains found in the netlist",
+        "",
+        f"localparam int CHAIN_COUNT = {len(chains)};",
+        f"localparam int CHAIN_LENGTH_MAX = {length_max};",
+        f"localparam int CHAIN_WORD = {words};",
+        "localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{" + ", ".join(str(len(c["flops"])) for c in chains) + "};",
+        "localparam int CHAIN_INPUT [CHAIN_COUNT] = '{" + ", ".join(str(c["input_index"]) for c in chains) + "};",
+        "localparam int CHAIN_OUTPUT [CHAIN_COUNT] = '{" + ", ".join(str(c["output_index"]) for c in chains) + "};",
+        "localparam bit CHAIN_INVERT [CHAIN_COUNT] = '{" + ", ".join(str(c["invert"]) for c in chains) + "};",
+    ]
+
+    # Bits to shift in, by position from the scan input, so that each held flop takes its value
+    masks = []
+    values = []
+    for chain in chains:
+        mask = [0] * words
+        value = [0] * words
+        for position, flop in enumerate(chain["flops"]):
+            if "hold" in flop:
+                mask[position] = 1
+                value[position] = flop["hold"] ^ flop["parity_from_input"]
+        masks.append(literal(mask))
+        values.append(literal(value))
+    lines.append(f"localparam bit [{words - 1}:0] CHAIN_HOLD_MASK [CHAIN_COUNT] = '{{" + ", ".join(masks) + "};")
+    lines.append(f"localparam bit [{words - 1}:0] CHAIN_HOLD_VALUE [CHAIN_COUNT] = '{{" + ", ".join(values) + "};")
+    lines.append(f"localparam int CHAIN_HOLD_COUNT = {sum(len([f for f in c['flops'] if 'hold' in f]) for c in chains)};")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Find the scan chains of a stitched netlist")
+    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--scan-in", required=True, help="bus of the scan inputs")
+    parser.add_argument("--scan-out", required=True, help="bus of the scan outputs")
+    parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
+    parser.add_argument("--fixed", action="append", default=[], help="PORT=VALUE held during shift")
+    parser.add_argument("--hold", action="append", default=[], help="INSTANCE_GLOB=VALUE loaded into matching flops")
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--json")
+    parser.add_argument("--include")
+    arguments = parser.parse_args()
+
+    try:
+        print(f"scan chains: reading Liberty and {len(arguments.netlists)} netlist(s)")
+        cells = read_liberty(arguments.liberty or DEFAULT_LIBERTY)
+        design = Design(parse_netlists(arguments.netlists), arguments.top, cells)
+        fixed = parse_fixed(arguments.fixed)
+        for port in fixed:
+            if port not in design.inputs:
+                raise TraceError(f"fixed input {port} is not an input of {arguments.top}")
+        scan_inputs = sorted(port for port in design.inputs if port.startswith(arguments.scan_in + "["))
+        scan_outputs = sorted(port for port in design.outputs if port.startswith(arguments.scan_out + "["))
+
+        chains = []
+        for output_port in sorted(scan_outputs, key=lambda port: bus_index(port, arguments.scan_out)):
+            if len(chains) == arguments.chains:
+                break
+            try:
+                input_port, flops, invert = trace_chain(design, output_port, fixed, scan_inputs)
+            except TraceError:
+                if bus_index(output_port, arguments.scan_out) < arguments.chains:
+                    raise
+                continue
+            # Parity from the scan input to a flop's state is the total less the part after that flop
+            for flop in flops:
+                flop["parity_from_input"] = invert ^ flop["parity_to_output"]
+            chains.append({
+                "input": input_port,
+                "output": output_port,
+                "input_index": bus_index(input_port, arguments.scan_in),
+                "output_index": bus_index(output_port, arguments.scan_out),
+                "invert": invert,
+                "flops": flops,
+            })
+            print(f"scan chains: {input_port} -> {output_port}: {len(flops)} flip-flops"
+                  f"{', inverting' if invert else ''}")
+        if len(chains) != arguments.chains:
+            raise TraceError(f"{len(chains)} chains found, {arguments.chains} expected")
+
+        # Every scan flip-flop sits on exactly one chain
+        on_chain = {}
+        for chain in chains:
+            for flop in chain["flops"]:
+                if flop["instance"] in on_chain:
+                    raise TraceError(f"{flop['instance']} is on two chains")
+                on_chain[flop["instance"]] = chain["output"]
+        scan_flops = {instance for instance, cell, pin, net in design.pins
+                      if cell.sequential and cell.scan_data_pin() is not None}
+        missing = sorted(scan_flops - set(on_chain))
+        if missing:
+            raise TraceError(f"{len(missing)} scan flip-flops on no chain, first {missing[0]}")
+        plain = sorted({instance for instance, cell, pin, net in design.pins
+                        if cell.sequential and cell.scan_data_pin() is None and cell.name.startswith("sg13g2_")
+                        and "lgcp" not in cell.name})
+        if plain:
+            print(f"scan chains: {len(plain)} sequential cells without a scan input, first {plain[0]}")
+
+        # Flops loaded with a given value
+        held = 0
+        for rule in arguments.hold:
+            pattern, value = rule.rsplit("=", 1)
+            matched = 0
+            for chain in chains:
+                for flop in chain["flops"]:
+                    if fnmatch.fnmatchcase(flop["instance"], pattern):
+                        flop["hold"] = int(value)
+                        matched += 1
+            if matched == 0:
+                raise TraceError(f"hold pattern {pattern} matches no flip-flop on a chain")
+            print(f"scan chains: {matched} flip-flops match {pattern}, loaded with {value}")
+            held += matched
+
+        length_max = max(len(chain["flops"]) for chain in chains)
+        print(f"scan chains: {len(chains)} chains, {len(on_chain)} flip-flops, longest {length_max}, {held} held")
+        if arguments.json:
+            Path(arguments.json).write_text(json.dumps({"top": arguments.top, "chains": chains}, indent=1))
+        if arguments.include:
+            write_include(arguments.include, chains, length_max)
+    except TraceError as error:
+        print(f"scan chains: FAIL {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
