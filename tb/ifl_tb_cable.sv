@@ -9,7 +9,7 @@ module ifl_tb_cable (
 
   import ifl_tb_reference_pkg::*;
 
-  // Controls
+  // Controls; a cut line carries zeros, since li_clk must keep running
   real data_delay_ns = 2.0;
   real clock_skew_ns = 6.51;
   bit  cut = 0;
@@ -224,7 +224,7 @@ module ifl_tb_cable (
     logic level;
     level = lo_clk;
     #(data_delay_ns + clock_skew_ns);
-    li_clk = cut ? 1'b0 : level;
+    li_clk = level;
   end
 
 endmodule

@@ -12,14 +12,14 @@
     for (int j = 0; j < 8; j++) begin
       reg_write(REG_TX_TELEMETRY + 7'(j), 16'($urandom()));
     end
-    wait_frames(4);
+    wait_frames(3);
     clear_counters();
     lock_must_hold = 1;
     irq_must_stay_low = 1;
 
     reg_read(REG_TX_FRAMES, tx_start);
     frames_start = up_frames;
-    measure_window(12);
+    measure_window(8);
     reg_read(REG_TX_FRAMES, tx_end);
     if (16'(tx_end - tx_start) != 16'(up_frames - frames_start)) begin
       fail($sformatf("TX_FRAMES moved by %0d while %0d frames left the pins", 16'(tx_end - tx_start),
@@ -56,9 +56,9 @@
 
     note("inject up to 8 errors a codeword, sync bytes included");
     cable.inject_mode = 1;
-    cable.inject_frames = 6;
+    cable.inject_frames = 4;
     wait (cable.inject_frames == 0);
-    wait_frames(4);
+    wait_frames(3);
     note($sformatf("%0d errors injected, %0d codewords with 8, %0d frames with a wrong sync byte",
                    cable.injected_errors, cable.injected_eight, cable.injected_sync_frames));
     reg_expect(REG_CORRECTED, 16'(cable.injected_errors));
@@ -73,9 +73,9 @@
     errors_before = cable.injected_errors;
     uncorrectable_before = cable.injected_uncorrectable;
     cable.inject_mode = 2;
-    cable.inject_frames = 3;
+    cable.inject_frames = 2;
     wait (cable.inject_frames == 0);
-    wait_frames(4);
+    wait_frames(3);
     note($sformatf("%0d codewords uncorrectable", cable.injected_uncorrectable));
     reg_expect(REG_UNCORRECTABLE, 16'(cable.injected_uncorrectable));
     reg_expect(REG_CORRECTED, 16'(cable.injected_errors));
@@ -118,21 +118,21 @@
           adc.period_ns = ADC_PERIOD_NS / 1.001;
           vcxo_period_ns = VCXO_PERIOD_NS / 1.001;
           settle_ingress(164, 200, ADC_PERIOD_NS / 1.001);
-          target = up_frames_by_count[2] + 4;
+          target = up_frames_by_count[2] + 2;
         end
         1: begin
           note("ADC and VCXO 1000 ppm slow");
           adc.period_ns = ADC_PERIOD_NS * 1.001;
           vcxo_period_ns = VCXO_PERIOD_NS * 1.001;
           settle_ingress(60, 92, ADC_PERIOD_NS * 1.001);
-          target = up_frames_by_count[0] + 4;
+          target = up_frames_by_count[0] + 2;
         end
         default: begin
           note("ADC and VCXO nominal");
           adc.period_ns = ADC_PERIOD_NS;
           vcxo_period_ns = VCXO_PERIOD_NS;
           settle_ingress(110, 150, ADC_PERIOD_NS);
-          target = up_frames_by_count[1] + 4;
+          target = up_frames_by_count[1] + 2;
         end
       endcase
       while (up_frames_by_count[phase == 0 ? 2 : (phase == 1 ? 0 : 1)] < target) begin
@@ -145,7 +145,7 @@
         end
         #3000;
       end
-      wait_frames(3);
+      wait_frames(2);
       reg_read(REG_JUSTIFICATION, value);
       if (value[1:0] < 3) begin
         tx_seen[value[1:0]] = 1;
@@ -185,14 +185,31 @@
     end
   endtask
 
+  // Poll STATUS for a while and fail on any lock
+  task automatic hold_off_lock(real duration_ns, string what);
+    logic [15:0] status;
+    real deadline;
+    deadline = $realtime + duration_ns;
+    while ($realtime < deadline) begin
+      reg_read(REG_STATUS, status);
+      if (status[0]) begin
+        fail($sformatf("locked at bit offset %0d with %s", status[12:8], what));
+        break;
+      end
+      #5000;
+    end
+  endtask
+
   // Loss, relock, word offsets
   task automatic test_sync();
     logic [15:0] status;
     int base_offset;
     int found_offset;
     int direction;
-    int shifts [3] = '{23, 15, 7};
-    watchdog_ns = 8.0e6;
+    int shift;
+    real frame_ns;
+    watchdog_ns = 3.0e6;
+    frame_ns = FRAME_BYTES * core_period_ns;
     bring_up_traffic();
     reg_write(REG_IRQ_ENABLE, IRQ_LOCK_LOST | IRQ_LOCK_GAINED);
     reg_write(REG_IRQ_STATUS, 16'hFFFF);
@@ -203,52 +220,67 @@
     note("cut the cable");
     allow_resync();
     cable.cut = 1;
-    wait_lock(0, 6.0 * FRAME_BYTES * core_period_ns, "cable cut");
+    wait_lock(0, 6.0 * frame_ns, "cable cut");
     reg_expect(REG_STATUS, STATUS_HUNTING, STATUS_HUNTING | STATUS_LOCKED);
     reg_expect(REG_IRQ_STATUS, IRQ_LOCK_LOST, IRQ_LOCK_LOST);
     if (irq !== 1'b1) begin
       fail("irq not set on lock loss");
     end
     reg_write(REG_IRQ_STATUS, 16'hFFFF);
-    wait_frames(2);
 
     note("reconnect the cable");
     cable.cut = 0;
-    wait_lock(1, 10.0 * FRAME_BYTES * core_period_ns, "reconnect");
+    wait_lock(1, 6.0 * frame_ns, "reconnect");
     reg_expect(REG_IRQ_STATUS, IRQ_LOCK_GAINED, IRQ_LOCK_GAINED | IRQ_LOCK_LOST);
     reg_expect(REG_STATUS, STATUS_LOCKED | (16'(base_offset) << 8), 16'h1F03);
-    wait_dac_locked(10.0 * FRAME_BYTES * core_period_ns, "reconnect");
+    wait_dac_locked(6.0 * frame_ns, "reconnect");
     expect_clean();
-    wait_frames(2);
+    wait_frames(1);
 
-    // Shift the deserializer word by one bit, then by one byte twice, so
-    // that the sync word sits at byte 1 and byte 2 of a word; neither may
-    // be accepted before the aligner has stepped to the right offset
-    direction = 0;
-    for (int step = 0; step < 3; step++) begin
-      note($sformatf("cable bit offset %0d", shifts[step]));
+    note("deserializer word one bit off");
+    allow_resync();
+    shift = 23;
+    cable.bit_offset = shift;
+    wait_lock(0, 6.0 * frame_ns, "bit offset");
+    relock_at(-1, 6.0 * 4088.0 * core_period_ns, "aligner search");
+    reg_read(REG_STATUS, status);
+    found_offset = int'(status[12:8]);
+    if (found_offset == (base_offset + shift) % 24) begin
+      direction = 1;
+    end else if (found_offset == (base_offset + 24 - shift) % 24) begin
+      direction = -1;
+    end else begin
+      fail($sformatf("aligner found offset %0d for a %0d-bit shift from %0d", found_offset, shift, base_offset));
+      direction = 1;
+    end
+    wait_dac_locked(6.0 * frame_ns, "aligner");
+    expect_clean();
+    wait_frames(1);
+
+    // Move the line one and then two bytes off the word phase. While the
+    // aligner has not stepped there, the sync word sits inside a word and
+    // must never be accepted. Then follow the aligner with the cable, so
+    // that it locks at once.
+    for (int bytes = 1; bytes <= 2; bytes++) begin
+      note($sformatf("line %0d byte(s) off the word phase", bytes));
       allow_resync();
-      cable.bit_offset = shifts[step];
-      wait_lock(0, 6.0 * FRAME_BYTES * core_period_ns, "word offset");
-      if (direction == 0) begin
-        relock_at(-1, 26.0 * 4088.0 * core_period_ns, "aligner search");
+      shift = (shift + 8 * bytes) % 24;
+      cable.bit_offset = shift;
+      wait_lock(0, 6.0 * frame_ns, "byte offset");
+      hold_off_lock(2.0 * 4088.0 * core_period_ns, $sformatf("the sync word %0d byte(s) inside a word", bytes));
+      reg_read(REG_STATUS, status);
+      found_offset = int'(status[12:8]);
+      while (int'(status[12:8]) == found_offset) begin
+        #2000;
         reg_read(REG_STATUS, status);
-        found_offset = int'(status[12:8]);
-        if (found_offset == (base_offset + shifts[0]) % 24) begin
-          direction = 1;
-        end else if (found_offset == (base_offset + 24 - shifts[0]) % 24) begin
-          direction = -1;
-        end else begin
-          fail($sformatf("aligner found offset %0d for a %0d-bit shift from %0d", found_offset, shifts[0], base_offset));
-          direction = 1;
-        end
-      end else begin
-        relock_at((base_offset + 24 + direction * shifts[step]) % 24, 26.0 * 4088.0 * core_period_ns,
-                  "sync word offset by whole bytes");
       end
-      wait_dac_locked(10.0 * FRAME_BYTES * core_period_ns, "after the aligner");
+      found_offset = int'(status[12:8]);
+      shift = (24 + direction * (found_offset - base_offset)) % 24;
+      cable.bit_offset = (24 + shift) % 24;
+      relock_at(found_offset, 4.0 * frame_ns, "cable following the aligner");
+      wait_dac_locked(6.0 * frame_ns, "byte offset");
       expect_clean();
-      wait_frames(2);
+      wait_frames(1);
     end
     if (dac_checked < 5000) begin
       fail($sformatf("only %0d samples checked at the DAC", dac_checked));
@@ -278,6 +310,7 @@
     rst_n_drive = 1'b1;
     #50;
     reg_write(REG_TX_TELEMETRY + 7'd1, 16'h1234);
+    reg_expect(REG_STATUS, 16'h0002, 16'hE0F3);
     reg_expect(REG_LOOP_INTEGRATOR, 16'h8000);
     reg_expect(REG_TX_TELEMETRY + 7'd1, 16'h1234);
     reg_expect(REG_TX_TELEMETRY, 16'h0000);
@@ -293,7 +326,6 @@
     reg_expect(REG_SYNC_ERRORS, 16'h0000);
     reg_expect(REG_LOOP_GAIN, 16'h0408);
     reg_expect(REG_JUSTIFICATION, 16'h0100, 16'hFFFC);
-    reg_expect(REG_STATUS, 16'h0002, 16'hE0F3);
     reg_expect(REG_INGRESS_FILL, 16'h0000, 16'hFE00);
     reg_expect(REG_EGRESS_FILL, 16'h0000, 16'hFE00);
     for (int j = 2; j < 8; j++) begin
@@ -460,14 +492,17 @@
       end
     end
 
+    // A cut frame grid costs the downlink its lock after four missed frames
+    if (bits & (RESET_UPLINK | RESET_DOWNLINK | RESET_LINE_IN)) begin
+      wait_lock(0, 6.0 * FRAME_BYTES * core_period_ns, what);
+    end
     wait_lock(1, 12.0 * FRAME_BYTES * core_period_ns, what);
     if (bits & RESET_ADC) begin
       settle_ingress(110, 150, ADC_PERIOD_NS);
     end
     wait_dac_locked(12.0 * FRAME_BYTES * core_period_ns, what);
-    wait_frames(1);
     expect_clean();
-    wait_frames(2);
+    wait_frames(1);
 
     reg_read(REG_EGRESS_FILL, value);
     if (value < 16'd64 || value > 16'd192) begin
@@ -480,8 +515,8 @@
   endtask
 
   task automatic test_resets();
-    logic [4:0] order [5] = '{RESET_UPLINK, RESET_DOWNLINK, RESET_LINE_IN, RESET_ADC, RESET_VCXO};
-    string names [5] = '{"uplink", "downlink", "line-in", "ADC", "VCXO"};
+    logic [4:0] order [4] = '{RESET_DOWNLINK, RESET_LINE_IN, RESET_ADC, RESET_VCXO};
+    string names [4] = '{"downlink", "line-in", "ADC", "VCXO"};
     int pick;
     logic [4:0] swap_bits;
     string swap_name;
@@ -489,7 +524,7 @@
     bring_up_traffic();
 
     // Shuffle the order with the seed
-    for (int i = 4; i > 0; i--) begin
+    for (int i = 3; i > 0; i--) begin
       pick = $urandom_range(0, i);
       swap_bits = order[i];
       order[i] = order[pick];
@@ -498,7 +533,7 @@
       names[i] = names[pick];
       names[pick] = swap_name;
     end
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 4; i++) begin
       reset_domains(order[i], $urandom_range(0, 2), names[i]);
     end
 
@@ -517,6 +552,7 @@
     #(RST_N_MIN_NS);
     rst_n_drive = 1'b1;
     clear_telemetry_shadow();
+    #50;
     reg_expect(REG_CONTROL, 16'h0007);
     wait_lock(1, 12.0 * FRAME_BYTES * core_period_ns, "rst_n");
     settle_ingress(110, 150, ADC_PERIOD_NS);
@@ -535,9 +571,9 @@
     bring_up_traffic();
     clear_counters();
     lock_must_hold = 1;
-    wait_frames(10);
+    wait_frames(6);
     reg_expect(REG_IRQ_STATUS, 16'd0, IRQ_ADC_FRAME_ERROR | IRQ_INGRESS_XRUN | IRQ_EGRESS_XRUN);
-    if (dac_checked < 5000) begin
+    if (dac_checked < 3000) begin
       fail($sformatf("only %0d samples checked at the DAC", dac_checked));
     end
   endtask

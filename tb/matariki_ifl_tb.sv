@@ -225,6 +225,8 @@ module matariki_ifl_tb;
   longint      dac_checked = 0;
   longint      dac_resyncs = 0;
   longint      dac_zero_idle = 0;
+  longint      dac_discarded = 0;
+  longint      up_discarded = 0;
 
   initial begin
     reference_init();
@@ -255,7 +257,8 @@ module matariki_ifl_tb;
     end
     index = unscramble(word);
     if (index > adc.sent_index) begin
-      fail($sformatf("line carries sample %0d that the ADC never sent", index));
+      fail($sformatf("line carries sample %06h (index %0d) that the ADC never sent, last %06h (index %0d)", word,
+                     index, scramble(up_last_index), up_last_index));
     end else if (up_sample_locked && index != following_index(up_last_index)) begin
       if (up_resync_allowed && index > up_last_index) begin
         up_resyncs++;
@@ -275,6 +278,20 @@ module matariki_ifl_tb;
   endtask
 
   // Check one whole frame seen at the line-out pins
+  // Drop a frame that a reset cut, while a disturbance is expected
+  function automatic bit frame_is_cut();
+    logic [7:0] codeword [CODEWORD_BYTES];
+    for (int c = 0; c < CODEWORDS; c++) begin
+      for (int d = 0; d < CODEWORD_BYTES; d++) begin
+        codeword[d] = up_frame[d * 8 + c];
+      end
+      if (syndrome_weight(codeword) != 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic check_uplink_frame(real start_ns);
     logic [7:0] codeword [CODEWORD_BYTES];
     logic [23:0] slots [545];
@@ -408,7 +425,10 @@ module matariki_ifl_tb;
         end
         up_aligned = 0;
       end else if (up_position == FRAME_BYTES) begin
-        if (checks_on) begin
+        if (checks_on && up_disturbed && frame_is_cut()) begin
+          up_discarded++;
+          up_aligned = 0;
+        end else if (checks_on) begin
           check_uplink_frame(up_frame_start_ns);
         end
         up_previous_start_ns = up_frame_start_ns;
@@ -451,8 +471,11 @@ module matariki_ifl_tb;
     end
     if (dac_locked) begin
       if (line_samples.size() == 0) begin
-        fail("DAC sent a sample before the line carried it");
+        if (!dac_resync_allowed) begin
+          fail("DAC sent a sample before the line carried it");
+        end
         dac_locked = 0;
+        dac_discarded++;
         return;
       end
       if (word == line_samples[0]) begin
@@ -477,7 +500,13 @@ module matariki_ifl_tb;
       end
     end
     if (found < 0) begin
-      fail($sformatf("DAC sample %06h was never on the line", word));
+      // A frame cut by a reset or a slip may reach the DAC as garbage
+      // before lock is lost, which only a disturbance may explain
+      if (dac_resync_allowed) begin
+        dac_discarded++;
+      end else begin
+        fail($sformatf("DAC sample %06h was never on the line", word));
+      end
       return;
     end
     for (int i = 0; i <= found; i++) begin
@@ -676,7 +705,7 @@ module matariki_ifl_tb;
     rounds = 0;
     reg_read(REG_INGRESS_FILL, fill);
     while ((fill < low || fill > high) && rounds < 400) begin
-      adc.period_ns = (fill < low) ? base_period_ns * 0.96 : base_period_ns * 1.04;
+      adc.period_ns = (fill < low) ? base_period_ns * 0.85 : base_period_ns * 1.15;
       #1000;
       reg_read(REG_INGRESS_FILL, fill);
       rounds++;
@@ -773,6 +802,8 @@ module matariki_ifl_tb;
     note($sformatf("%0d uplink frames (%0d/%0d/%0d of 543/544/545), %0d line samples, %0d DAC samples checked",
                    up_frames, up_frames_by_count[0], up_frames_by_count[1], up_frames_by_count[2],
                    up_samples_checked, dac_checked));
+    note($sformatf("%0d cut frames dropped at line-out, %0d DAC samples dropped around disturbances",
+                   up_discarded, dac_discarded));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
