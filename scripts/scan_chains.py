@@ -30,6 +30,7 @@ class Cell:
         self.outputs = {}
         self.sequential = False
         self.latch_data = None
+        self.asynchronous = []
         self.state = None
 
     def scan_data_pin(self):
@@ -145,6 +146,9 @@ def read_liberty(paths):
             attribute = re.match(r"(\w+)\s*:\s*(.*?)\s*;", line)
             if attribute and stack == ["library", "cell", "latch"] and attribute.group(1) == "data_in":
                 cell.latch_data = attribute.group(2).strip('"')
+            if attribute and stack[-1:] in (["ff"], ["latch"]) and len(stack) == 3 \
+                    and attribute.group(1) in ("clear", "preset"):
+                cell.asynchronous.append(parse_expression(attribute.group(2).strip('"')))
             if attribute and stack == ["library", "cell", "pin"]:
                 key, value = attribute.group(1), attribute.group(2).strip('"')
                 if key == "direction":
@@ -343,7 +347,10 @@ class Design:
             for bit in port_bits(self.top, port):
                 direction = self.top.directions.get(port)
                 (self.inputs if direction == "input" else self.outputs).add(bit)
+        self.unknown = {}
         self.flatten(modules, self.top, "")
+        for kind, count in sorted(self.unknown.items()):
+            print(f"scan chains: {count} instances of {kind}, which no Liberty file holds, taken as driving nothing")
         self.drivers = {}
         self.loads = {}
         for instance, cell, pin, net in self.pins:
@@ -396,8 +403,10 @@ class Design:
                         self.join(scoped(source), instance + "/" + target.lstrip("\\"))
                 self.flatten(modules, child, instance + "/")
                 continue
+            # A cell with no Liberty view (a bond pad) drives nothing that a chain could pass
             if kind not in self.cells:
-                raise TraceError(f"cell {kind} of {instance} is in no Liberty file")
+                self.unknown[kind] = self.unknown.get(kind, 0) + 1
+                continue
             cell = self.cells[kind]
             for pin, tokens in connections.items():
                 bits = expand(module, tokens)
@@ -620,6 +629,18 @@ def main():
                         and "lgcp" not in cell.name})
         if plain:
             print(f"scan chains: {len(plain)} sequential cells without a scan input, first {plain[0]}")
+
+        # No flip-flop on a chain may be set or cleared while the chains shift
+        for chain in chains:
+            for flop in chain["flops"]:
+                cell = design.cells[flop["cell"]]
+                values = {name: design.value(design.connections[flop["instance"]].get(name, "x"), fixed)
+                          for name in cell.inputs}
+                for control in cell.asynchronous:
+                    state = evaluate(control, values)
+                    if state != 0:
+                        raise TraceError(f"{flop['instance']} on {chain['output']} has its asynchronous "
+                                         f"{'set or clear active' if state else 'set or clear unsettled'} while the chains shift")
 
         # Flops loaded with a given value
         held = 0

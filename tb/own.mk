@@ -8,6 +8,7 @@ SRAM_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_1P_cor
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 KIT_MODELS := $(CELL_MODELS) $(IO_MODELS) $(SRAM_MODELS)
+NETLIST_MODELS := $(KIT_MODELS) tb/reset_x/bondpad_70x70.v
 
 # Netlists: the partition's stitched one from global placement, and the chip's once its flow stitches the chains
 SCAN_RSDEC_NETLIST ?= build/ifl_rsdec/6_global_place.v
@@ -21,7 +22,8 @@ build/ifl_rsdec/6_global_place.v: build/ifl_rsdec/6_global_place.odb
 # Chain tracing, in test mode with scan_en and rst_n high
 SCAN_FIXED := --fixed test_mode=1 --fixed scan_en=1 --fixed rst_n=1
 
-# Reset-register bits go in active (1) and reset synchronizer stages asserted (0)
+# At the chip, chip select stays high, reset-register bits go in active (1) and reset synchronizer stages asserted (0)
+SCAN_TOP_FIXED := $(SCAN_FIXED) --fixed spi_cs_n=1
 SCAN_TOP_HOLD := --hold 'u_core.u_regs.reset_bits*=1' --hold 'u_core.u_clocks.u_*_reset.stage*=0'
 
 # $(call own_run,FOLDER,TOP,FILES,INCLUDE_DIRS,DEFINES,WORD): write the file list, simulate, show the bench's lines
@@ -86,9 +88,9 @@ scan-matariki_ifl:
 	done
 	@mkdir -p $(SCAN_TOP)
 	$(PYTHON) scripts/scan_chains.py $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) --top matariki_ifl \
-	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_FIXED) $(SCAN_TOP_HOLD) \
+	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_TOP_FIXED) $(SCAN_TOP_HOLD) \
 	  --json $(SCAN_TOP)/chains.json --include $(SCAN_TOP)/chains.svh
-	$(call own_run,$(SCAN_TOP),ifl_scan_tb,$(KIT_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_TOP),SCAN_CHIP,SCAN)
+	$(call own_run,$(SCAN_TOP),ifl_scan_tb,$(NETLIST_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_TOP),SCAN_CHIP,SCAN)
 
 # Four-state reset of the partition, RTL and stitched netlist
 RESET_X := $(OWN)/reset_x
@@ -109,7 +111,7 @@ reset-x-matariki_ifl-netlist:
 	@for netlist in $(RESET_X_TOP_NETLIST) $(RESET_X_RSDEC_NETLIST); do \
 	  test -f $$netlist || { echo "reset x: no netlist $$netlist"; exit 1; }; \
 	done
-	$(call own_run,$(RESET_X)/matariki_ifl_netlist,ifl_reset_x_tb,$(KIT_MODELS) $(RESET_X_TOP_NETLIST) $(RESET_X_RSDEC_NETLIST) tb/reset_x/ifl_reset_x_tb.sv,,,RESET X)
+	$(call own_run,$(RESET_X)/matariki_ifl_netlist,ifl_reset_x_tb,$(NETLIST_MODELS) $(RESET_X_TOP_NETLIST) $(RESET_X_RSDEC_NETLIST) tb/reset_x/ifl_reset_x_tb.sv,,,RESET X)
 
 # Scratch RTL copies with one register's reset taken out, which the reset benches must refuse
 RESET_X_FAULT := $(OWN)/reset_x/fault
