@@ -22,10 +22,11 @@ endef
 
 FORCE:
 
-# Decoder partition sources
-RSDEC_PACKAGES := $(wildcard rtl/ifl_pkg.sv rtl/ifl_rs_gf_pkg.sv)
-RSDEC_UNITS := $(filter-out rtl/ifl_rs_encoder.sv rtl/ifl_rs_gf_pkg.sv,$(wildcard rtl/ifl_rs_*.sv))
-RSDEC_RTL := $(RSDEC_PACKAGES) rtl/ifl_sync.sv rtl/ifl_clock_gate.sv rtl/ifl_sram_sp256x32.sv $(RSDEC_UNITS) rtl/ifl_rsdec.sv
+# Decoder partition sources, as its design description lists them
+RSDEC_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/ifl_rsdec.json'))['files']))")
+ifeq ($(RSDEC_RTL),)
+$(error no RTL files in designs/ifl_rsdec.json)
+endif
 RSDEC_PARAMETERS ?=
 
 # Synthesis of the partition
