@@ -45,8 +45,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # Port budgets
-# Every port meets a register of the top within 60 um of the partition's edge, so 25% of the period is kept outside
-# for the top's clock-to-output, its route and its share of the skew between the two trees.
+# Leave a quarter of the period outside every port. The data ports face the deinterleaver's read side and the
+# destuffer in the columns beside the partition, and the controls come from registers of the top, so that share
+# covers the top's clock-to-output or setup, its route and the skew between the two clock trees.
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set outside [at_mean_arrival $clock_name]
 set budget [expr {0.25 * $period}]
