@@ -31,6 +31,8 @@ class Cell:
         self.sequential = False
         self.latch_data = None
         self.asynchronous = []
+        self.clocked_on = None
+        self.gate_clock = None
         self.state = None
 
     def scan_data_pin(self):
@@ -149,6 +151,10 @@ def read_liberty(paths):
             if attribute and stack[-1:] in (["ff"], ["latch"]) and len(stack) == 3 \
                     and attribute.group(1) in ("clear", "preset"):
                 cell.asynchronous.append(parse_expression(attribute.group(2).strip('"')))
+            if attribute and stack == ["library", "cell", "ff"] and attribute.group(1) == "clocked_on":
+                cell.clocked_on = parse_expression(attribute.group(2).strip('"'))
+            if attribute and stack == ["library", "cell", "pin"] and attribute.group(1) == "clock_gate_clock_pin":
+                cell.gate_clock = pin
             if attribute and stack == ["library", "cell", "pin"]:
                 key, value = attribute.group(1), attribute.group(2).strip('"')
                 if key == "direction":
@@ -488,23 +494,69 @@ def trace_chain(design, output_port, fixed, scan_inputs):
             if net is None:
                 raise TraceError(f"{output_port}: {instance} has no scan data connection")
             continue
-        function = cell.outputs.get(pin)
-        if function is None:
+        if cell.outputs.get(pin) is None:
             raise TraceError(f"{output_port}: {instance} ({cell.name}) has no function on {pin}")
-        values = {name: design.value(design.connections[instance].get(name, "x"), fixed) for name in cell.inputs}
-        passing = []
-        for name in cell.inputs:
-            if values[name] is not None:
-                continue
-            low = evaluate(function, {**values, name: 0})
-            high = evaluate(function, {**values, name: 1})
-            if low is not None and high is not None and low != high:
-                passing.append((name, low))
-        if len(passing) != 1:
+        passing = sensitized_input(design, instance, cell, pin, fixed)
+        if passing is None:
             raise TraceError(f"{output_port}: the chain cannot pass {instance} ({cell.name}) with the fixed inputs")
-        name, low = passing[0]
+        name, low = passing
         parity ^= low
         net = design.connections[instance][name]
+
+
+def sensitized_input(design, instance, cell, pin, fixed):
+    """The one input that an output follows with the fixed inputs held, and whether it inverts."""
+    function = cell.outputs.get(pin)
+    if function is None:
+        return None
+    values = {name: design.value(design.connections[instance].get(name, "x"), fixed) for name in cell.inputs}
+    passing = []
+    for name in cell.inputs:
+        if values[name] is not None:
+            continue
+        low = evaluate(function, {**values, name: 0})
+        high = evaluate(function, {**values, name: 1})
+        if low is not None and high is not None and low != high:
+            passing.append((name, low))
+    return passing[0] if len(passing) == 1 else None
+
+
+def clock_source(design, instance, cell, fixed, cache):
+    """The input port that clocks a flip-flop while the chains shift, and 1 where it takes the falling edge."""
+    clock = cell.clocked_on
+    parity = 0
+    while clock[0] == "not":
+        clock, parity = clock[1], parity ^ 1
+    if clock[0] != "pin":
+        return None
+    net = design.connections[instance].get(clock[1])
+    path = []
+    result = None
+    while net is not None:
+        if net in cache:
+            result = cache[net]
+            break
+        path.append((net, parity))
+        port = design.port_of(net, design.inputs)
+        if port is not None:
+            result = (port, 0)
+            break
+        drivers = design.drivers.get(net, [])
+        if len(drivers) != 1:
+            break
+        driver, driver_cell, driver_pin = drivers[0]
+        if driver_cell.gate_clock is not None:
+            net = design.connections[driver].get(driver_cell.gate_clock)
+            continue
+        passing = sensitized_input(design, driver, driver_cell, driver_pin, fixed)
+        if passing is None:
+            break
+        parity ^= passing[1]
+        net = design.connections[driver][passing[0]]
+    base = parity if result is None else parity ^ result[1]
+    for step, step_parity in path:
+        cache[step] = None if result is None else (result[0], result[1] ^ parity ^ step_parity)
+    return None if result is None else (result[0], base)
 
 
 def parse_fixed(words):
@@ -641,6 +693,30 @@ def main():
                     if state != 0:
                         raise TraceError(f"{flop['instance']} on {chain['output']} has its asynchronous "
                                          f"{'set or clear active' if state else 'set or clear unsettled'} while the chains shift")
+
+        # Every flip-flop on a chain takes one clock port, and falling-edge ones come before the rest of their chain,
+        # since one behind a rising-edge flip-flop passes its bit on in the same cycle and the chain loses a stage
+        cache = {}
+        clocks = set()
+        for chain in chains:
+            rising_seen = None
+            for flop in chain["flops"]:
+                cell = design.cells[flop["cell"]]
+                source = clock_source(design, flop["instance"], cell, fixed, cache)
+                if source is None:
+                    raise TraceError(f"the clock of {flop['instance']} reaches no input port while the chains shift")
+                clocks.add(source[0])
+                flop["falling"] = source[1]
+                if source[1] and rising_seen:
+                    raise TraceError(f"falling-edge {flop['instance']} follows rising-edge {rising_seen} on {chain['output']}")
+                if not source[1]:
+                    rising_seen = flop["instance"]
+            falling = sum(flop["falling"] for flop in chain["flops"])
+            if falling:
+                print(f"scan chains: {chain['output']} starts with {falling} falling-edge flip-flops")
+        if len(clocks) != 1:
+            raise TraceError(f"the chains shift on {len(clocks)} clock ports: {', '.join(sorted(clocks))}")
+        print(f"scan chains: every flip-flop on a chain is clocked from {clocks.pop()}")
 
         # Flops loaded with a given value
         held = 0
