@@ -231,7 +231,7 @@ def check_currents(arguments):
                 if milliamps > limit:
                     violations.append((share, f"FAIL current {net}: {what} at ({x0:g}, {y0:g}) - ({x1:g}, {y1:g}) um "
                                               f"carries {milliamps:.4g} mA, limit {limit:.4g} mA"))
-        print(f"current: {net}: {counts["wires"]} wire segments, {counts["vias"]} via resistors, "
+        print(f"current: {net}: {counts['wires']} wire segments, {counts['vias']} via resistors, "
               f"{counts['assumed']} not found in the layout and taken at minimum width or one cut")
         if counts["skipped"]:
             fail(f"cannot run: {counts['skipped']} segments of {net} lie on layers without a current limit")
