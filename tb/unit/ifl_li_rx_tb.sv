@@ -155,6 +155,63 @@ module ifl_li_rx_tb;
     end
   end
 
+  // Follow the stream through a reset of either side
+  bit  case_armed = 1'b0;
+  int  case_first = -1;
+  int  case_next = -1;
+  int  case_breaks = 0;
+  int  case_gaps = 0;
+  int  case_reset_bytes = 0;
+  int  case_errors = 0;
+  int  case_bytes = 0;
+  int  case_leftover = 0;
+  int  case_edge = 0;
+  bit  read_dropped = 1'b0;
+  bit  write_dropped = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (case_armed) begin
+      case_edge++;
+      if (fifo_error) begin
+        case_errors++;
+      end
+      if (rx_valid && (case_edge <= 3)) begin
+        case_leftover++;
+      end else if (rx_valid) begin
+        case_bytes++;
+        if (!rst_n || !rst_n_li) begin
+          case_reset_bytes++;
+        end
+        if ((case_next >= 0) && (rx_byte == 8'(case_next)) && (rx_word_start == ((case_next % 3) == 0))) begin
+          case_next = (case_next + 1) % 768;
+        end else begin
+          if (case_first != -1) begin
+            case_breaks++;
+          end
+          // Byte 3w opens word w, and 171 is the inverse of 3 mod 256
+          if (rx_word_start) begin
+            case_next = 3 * ((int'(rx_byte) * 171) % 256) + 1;
+          end else begin
+            case_next = -1;
+          end
+          if (case_first == -1) begin
+            case_first = rx_word_start ? (int'(rx_byte) * 171) % 256 : -2;
+          end
+        end
+      end else if (case_first != -1) begin
+        case_gaps++;
+      end
+    end
+  end
+
+  always @(negedge dut.read_ready) begin
+    read_dropped = 1'b1;
+  end
+
+  always @(negedge dut.write_ready) begin
+    write_dropped = 1'b1;
+  end
+
   task automatic check(input bit condition, input string name);
     if (condition) begin
       $display("  pass: %s", name);
@@ -181,6 +238,117 @@ module ifl_li_rx_tb;
       @(negedge clk_core);
       slip = 1'b0;
     end
+  endtask
+
+  // Reset one or both sides for length ps, starting delay ps after a line
+  // clock rising edge, then follow the restart. The first word read must be
+  // the first one written once the write side is ready again, with nothing
+  // older read and no byte leaving while a reset is held.
+  int case_failures = 0;
+
+  task automatic reset_case(input bit line_side, input bit core_side, input int delay, input int length);
+    int expected_first;
+    int read_wait;
+    int write_wait;
+    string name;
+    string faults;
+    name = $sformatf("%s reset of %0d ps at %0d ps after a line clock edge",
+                     line_side ? (core_side ? "both sides'" : "line side") : "core side", length, delay);
+
+    // Hold a reset at a chosen point of the line clock
+    @(posedge clk_li);
+    #(delay);
+    case_first = -1;
+    case_next = -1;
+    case_breaks = 0;
+    case_gaps = 0;
+    case_reset_bytes = 0;
+    case_errors = 0;
+    case_bytes = 0;
+    case_leftover = 0;
+    case_edge = 0;
+    read_dropped = 1'b0;
+    write_dropped = 1'b0;
+    if (line_side) begin
+      rst_n_li = 1'b0;
+    end
+    if (core_side) begin
+      rst_n = 1'b0;
+    end
+    fork
+      begin
+        #(length);
+        rst_n_li = 1'b1;
+        rst_n = 1'b1;
+      end
+      begin
+        // Forget reads whose bytes the reset cuts off
+        @(posedge clk_core);
+        case_armed = 1'b1;
+        read_edges.delete();
+      end
+    join
+
+    // Time both sides' return to ready
+    expected_first = -1;
+    fork
+      begin
+        write_wait = 0;
+        do begin
+          @(negedge clk_li);
+          write_wait++;
+        end while (!dut.write_ready && (write_wait < 20));
+        expected_first = word_count % 256;
+      end
+      begin
+        read_wait = 0;
+        do begin
+          @(negedge clk_core);
+          read_wait++;
+        end while (!dut.read_ready && (read_wait < 40));
+      end
+    join
+
+    // Follow the restarted stream
+    repeat (200) @(posedge clk_core);
+    case_armed = 1'b0;
+
+    // Name every fault of the case
+    faults = "";
+    if (!read_dropped || !write_dropped) begin
+      faults = {faults, $sformatf(", only one side cleared (core %0d, line %0d)", read_dropped, write_dropped)};
+    end
+    if ((read_wait > 8) || (write_wait > 8)) begin
+      faults = {faults, $sformatf(", ready after %0d core and %0d line cycles", read_wait, write_wait)};
+    end
+    if (case_leftover != 0) begin
+      faults = {faults, $sformatf(", %0d bytes of a word read before the reset left after it", case_leftover)};
+    end
+    if (case_first != expected_first) begin
+      faults = {faults, $sformatf(", first word read after the reset is %0d, first written once ready is %0d",
+                                  case_first, expected_first)};
+    end
+    if ((case_breaks != 0) || (case_gaps != 0) || (case_reset_bytes != 0) || (case_bytes < 150)) begin
+      faults = {faults, $sformatf(", %0d breaks, %0d gaps, %0d bytes in reset, %0d bytes", case_breaks, case_gaps,
+                                  case_reset_bytes, case_bytes)};
+    end
+    if (case_errors != 0) begin
+      faults = {faults, $sformatf(", fifo_error pulsed %0d times", case_errors)};
+    end
+    if (faults != "") begin
+      $display("  FAIL: %s%s", name, faults);
+      case_failures++;
+    end
+  endtask
+
+  // Sweep the start of a reset over one line clock period, so that its
+  // release falls in every core cycle of a write pointer transfer
+  task automatic reset_sweep(input bit line_side, input bit core_side, input int length, input string name);
+    case_failures = 0;
+    for (int step = 0; step < 12; step++) begin
+      reset_case(line_side, core_side, 500 + step * CORE_HALF / 2, length);
+    end
+    check(case_failures == 0, name);
   endtask
 
   initial begin
@@ -251,6 +419,33 @@ module ifl_li_rx_tb;
     watch(600);
     check((stream_breaks == 0) && (gaps == 0) && (expected >= 0), "stream resumes after the line reset");
 
+    $display("ifl_li_rx: short resets in each cycle of a pointer transfer");
+    line_offset = 0;
+    pulse_slip(17);
+    check(bit_offset == 5'd0, "offset back to 0 for the reset cases");
+    repeat (40) @(posedge clk_core);
+    reset_sweep(1'b1, 1'b0, 2000, "line reset shorter than a core cycle");
+    reset_sweep(1'b1, 1'b0, 19000, "line reset shorter than a line cycle");
+    reset_sweep(1'b0, 1'b1, 2000, "core reset shorter than a core cycle");
+    reset_sweep(1'b0, 1'b1, 19000, "core reset shorter than a line cycle");
+    reset_sweep(1'b1, 1'b1, 2000, "both resets shorter than a core cycle");
+
+    $display("ifl_li_rx: resets of 400 ns alone and together");
+    reset_sweep(1'b1, 1'b0, 400000, "line reset of 400 ns");
+    reset_sweep(1'b0, 1'b1, 400000, "core reset of 400 ns");
+    reset_sweep(1'b1, 1'b1, 400000, "both resets of 400 ns");
+
+    $display("ifl_li_rx: resets of random length at random points");
+    case_failures = 0;
+    repeat (30) begin
+      int side;
+      side = 1 + $urandom % 3;
+      repeat ($urandom % 40) @(posedge clk_li);
+      // Odd start and even length keep every edge of the reset off the clock edges
+      reset_case(side[0], side[1], 1 + 2 * ($urandom % 13020), 2 + 2 * ($urandom % 250000));
+    end
+    check(case_failures == 0, "random resets");
+
     $display("ifl_li_rx: check of the checker");
     check(latency_errors == 0, "latency unchanged through every case");
     latency_errors = 0;
@@ -275,7 +470,7 @@ module ifl_li_rx_tb;
   end
 
   initial begin
-    #(200_000_000);
+    #(2_000_000_000);
     $display("watchdog expired");
     $display("BENCH FAIL");
     $finish;
