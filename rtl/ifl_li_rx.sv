@@ -18,10 +18,11 @@ module ifl_li_rx (
   localparam logic [3:0] START_FILL = 4'd4;
   localparam logic [3:0] OVERFLOW_FILL = 4'd7;
 
+  logic        both_rst_n;
+
   // Line clock side
   logic [11:0] rise_half;
   logic [11:0] fall_half;
-  logic        write_alive;
   logic        read_alive_li;
   logic        write_ready;
   logic [3:0]  write_pointer;
@@ -30,7 +31,6 @@ module ifl_li_rx (
   logic [23:0] entry [DEPTH];
 
   // Core clock side
-  logic        read_alive;
   logic        write_alive_core;
   logic        read_ready;
   logic [3:0]  write_gray_core;
@@ -69,53 +69,45 @@ module ifl_li_rx (
     end
   end
 
-  // Hand each side's reset to the other
-  always_ff @(posedge clk_li or negedge rst_n_li) begin
-    if (!rst_n_li) begin
-      write_alive <= 1'b0;
-    end else begin
-      write_alive <= 1'b1;
-    end
-  end
+  // Clear both sides of the FIFO at once while either reset is active,
+  // because a short reset of one side can end before the other side's
+  // synchronizer samples it. Each side is then held clear until the other
+  // side's release has passed its synchronizer, so that the release meets
+  // registers already at their reset values.
+  assign both_rst_n = rst_n_li & rst_n;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      read_alive <= 1'b0;
-    end else begin
-      read_alive <= 1'b1;
-    end
-  end
-
+  // Pass each side's reset into the other side
   ifl_sync u_read_alive_sync (
     .clk  (clk_li),
-    .rst_n(rst_n_li),
-    .d    (read_alive),
+    .rst_n(rst_n),
+    .d    (1'b1),
     .q    (read_alive_li)
   );
 
   ifl_sync u_write_alive_sync (
     .clk  (clk_core),
-    .rst_n(rst_n),
-    .d    (write_alive),
+    .rst_n(rst_n_li),
+    .d    (1'b1),
     .q    (write_alive_core)
   );
-
-  assign write_ready = write_alive & read_alive_li;
-  assign read_ready = read_alive & write_alive_core;
 
   // Write one line word every line clock
   assign write_pointer_next = write_pointer + 4'd1;
 
-  always_ff @(posedge clk_li or negedge rst_n_li) begin
-    if (!rst_n_li) begin
+  always_ff @(posedge clk_li or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      write_ready <= 1'b0;
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (!write_ready) begin
+    end else if (!read_alive_li) begin
+      write_ready <= 1'b0;
       write_pointer <= '0;
       write_gray <= '0;
-    end else begin
+    end else if (write_ready) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end else begin
+      write_ready <= 1'b1;
     end
   end
 
@@ -134,10 +126,18 @@ module ifl_li_rx (
     .WIDTH(4)
   ) u_write_gray_sync (
     .clk  (clk_core),
-    .rst_n(rst_n),
+    .rst_n(both_rst_n),
     .d    (write_gray),
     .q    (write_gray_core)
   );
+
+  always_ff @(posedge clk_core or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= write_alive_core;
+    end
+  end
 
   always_comb begin
     write_pointer_seen[3] = write_gray_core[3];
@@ -166,8 +166,8 @@ module ifl_li_rx (
   end
 
   // Restart from an empty FIFO after an over- or underflow
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       running <= 1'b0;
       cadence <= '0;
       read_pointer <= '0;
@@ -200,8 +200,8 @@ module ifl_li_rx (
   end
 
   // Load the read word and keep the one before it
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       current_word <= '0;
       previous_word <= '0;
     end else if (read_now) begin
@@ -230,8 +230,8 @@ module ifl_li_rx (
   assign aligned = word_pair[shift +: 24];
 
   // Unpack three bytes per word, bits 7:0 first
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       pending <= '0;
     end else if (read_now) begin
       pending <= 3'b001;
