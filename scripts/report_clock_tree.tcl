@@ -97,7 +97,7 @@ proc summary {values} {
 
 # Gather the sinks of each clock by level
 # Registers count by the edge they are clocked on. Macro clock pins are listed apart, because the SRAMs may be clocked
-# ahead of their registers on purpose.
+# ahead of their registers on purpose, and a timing model's clock pin is no register.
 foreach clock $clocks {
   set groups [dict create all {} top {} macros {}]
   foreach block $blocks {
@@ -106,6 +106,7 @@ foreach clock $clocks {
   set missing {}
   foreach {option edge} {-rise_clock ^ -fall_clock v} {
     foreach pin [all_registers $option $clock -clock_pins -edge_triggered] {
+      if {[get_property [$pin instance] is_macro]} continue
       set value [latency $pin $clock $edge]
       if {$value eq ""} {
         lappend missing [get_full_name $pin]
