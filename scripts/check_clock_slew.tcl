@@ -50,7 +50,10 @@ proc ::set_max_transition {args} {
   if {"-data_path" ni $flags && $value ne ""} {
     set edges [expr {"-rise" in $flags ? {rise} : "-fall" in $flags ? {fall} : {rise fall}}]
     foreach object $objects {
-      if {[catch {get_name $object} name] || [get_clocks -quiet $name] eq ""} continue
+      if {[catch {get_name $object} name]} {
+        set name $object
+      }
+      if {[get_clocks -quiet $name] eq ""} continue
       foreach edge $edges {
         set key [list $name $edge]
         if {![dict exists $clock_limits $key] || $value < [dict get $clock_limits $key]} {
