@@ -27,6 +27,7 @@
   "bench": {
     "top": "matariki_ifl_tb",
     "files": [
+      "rtl/ifl_set_clear_flop.sv",
       "rtl/ifl_reset_sync.sv",
       "rtl/ifl_clock_mux.sv",
       "rtl/ifl_clock_or.sv",

@@ -1,5 +1,6 @@
 rtl/ifl_rs_gf_pkg.sv
 rtl/ifl_sync.sv
+rtl/ifl_set_clear_flop.sv
 rtl/ifl_reset_sync.sv
 rtl/ifl_clock_mux.sv
 rtl/ifl_clock_gate.sv

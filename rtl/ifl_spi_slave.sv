@@ -40,16 +40,17 @@ module ifl_spi_slave (
 
   // Hold the shift logic clear after a reset until chip select goes high
   // A transfer cut by rst_n is ignored to its end, because the bits after the
-  // reset would otherwise be counted from the middle of a byte.
-  assign abort_clear_n = ~(rst_n & (spi_cs_n | test_mode));
+  // reset would otherwise be counted from the middle of a byte. The flag is
+  // never cleared in test mode, so that no register clears while the chains
+  // shift, and the shift logic then ignores it.
+  assign abort_clear_n = ~(rst_n & spi_cs_n & ~test_mode);
 
-  always_ff @(posedge clk_spi or negedge rst_n or negedge abort_clear_n) begin
-    if (!rst_n) begin
-      abort <= 1'b1;
-    end else if (!abort_clear_n) begin
-      abort <= 1'b0;
-    end
-  end
+  ifl_set_clear_flop u_abort (
+    .clk    (clk_spi),
+    .set_n  (rst_n),
+    .clear_n(abort_clear_n),
+    .q      (abort)
+  );
 
   // Clear the shift logic between transfers, only by rst_n in test mode
   assign shift_rst_n = test_mode ? rst_n : (rst_n & ~spi_cs_n & ~abort);
