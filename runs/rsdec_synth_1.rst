@@ -37,20 +37,19 @@ The top level
 -------------
 
 The whole top was then synthesized with the partition as a black box (its slow view from
-``rsdec_place_1``) and the top's functional constraints. It has 9,605 cells: 84 pads, six
-SRAMs, the partition and 9,514 standard cells, of which 2,120 are flip-flops and 612 are
-buffers or tie cells. The plan had counted 18,000.
+``rsdec_place_1``) and the top's functional constraints (``make synth-matariki_ifl``). It
+has 9,619 cells: 84 pads, six SRAMs, the partition and 9,528 standard cells, of which 2,120
+are flip-flops and 580 are buffers or tie cells. The plan had counted 18,000.
 
-The SPI slave's abort flag could not be mapped as written. It has both an asynchronous set
-(``rst_n``) and an asynchronous clear, and the kit's only flip-flop with both
-(``sg13g2_sdfbbp_1``) is a scan cell that synthesis does not take for a plain register::
+A first attempt stopped at the SPI slave's abort flag, which has both an asynchronous set
+and an asynchronous clear. The kit's only flip-flop with both (``sg13g2_sdfbbp_1``) is a
+scan cell that synthesis does not infer::
 
     ERROR: [MAP-004] rtl/ifl_spi_slave.sv:19: register u_core.u_spi.abort: the libraries
     have no flip-flop with set with clear that may be used
 
-The count above comes from a copy of that file, in the build folder, with the clear left
-out. It changes one cell. The RTL needs a structure that the kit can build (a wrapper that
-places the kit cell, for example) before the top can be synthesized from the repository.
+The flag now sits in a wrapper that places that cell, and the count above is from the
+repository as it stands.
 
 Choice
 ------
@@ -61,11 +60,14 @@ it. The largest partition is the one with 24 elements, because 25 elements need 
 ==========  =================  ===============  =====================
 PE_COUNT    Partition cells    Total cells      Distance from 32,000
 ==========  =================  ===============  =====================
-22          13,881             23,485           8,515
-23          14,278             23,882           8,118
-24          14,678             24,282           7,718
-25          13,618             23,222           8,778
+22          13,881             23,499           8,501
+23          14,278             23,896           8,104
+24          14,678             24,296           7,704
+25          13,618             23,236           8,764
 ==========  =================  ===============  =====================
+
+The totals count the top without its black box (9,618 cells) and the partition with its
+codeword buffer, so the seven SRAMs and the pads are all in.
 
 ``PE_COUNT`` = 24 is chosen. The partition then places at 64.1% utilization with 2.12 ns of
 setup slack (``rsdec_place_2``), under the floorplan check's 70% limit for the partition.
@@ -77,5 +79,4 @@ The value is to be written as the default of ``PE_COUNT`` in ``rtl/ifl_rsdec.sv`
 the top instantiates the partition with no parameter override. Until then the repository
 builds at 25.
 
-Not checked: the counts of the top's units are from runs without their own constraints,
-and the top's count rests on a copy of the SPI slave.
+Not checked: the counts of the top's units are from runs without their own constraints.
