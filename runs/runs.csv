@@ -1,5 +1,5 @@
 run,level,stage reached,pe_count,cells,utilization_pct,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,record
 rsdec_synth_1,ifl_rsdec,synthesis,25,13618,52.1,0.000,0.000,,,,232470,rsdec_synth_1.rst
 rsdec_place_1,ifl_rsdec,detailed placement,25,14647,57.3,0.000,0.000,-0.477,0.0996,,255578,rsdec_place_1.rst
-top_synth_1,matariki_ifl,synthesis,24 (black box),9619,,,,,,,,rsdec_synth_1.rst
+top_synth_1,matariki_ifl,synthesis,,9619,,,,,,,,rsdec_synth_1.rst
 rsdec_place_2,ifl_rsdec,detailed placement,24,15955,64.1,0.000,0.000,-0.487,0.0988,,285968,rsdec_place_2.rst
