@@ -155,10 +155,14 @@ equiv-run:
 # Sign-off runs, each with its own folder
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff-design early-ifl_rsdec early-matariki_ifl early
-signoff-design:
+.PHONY: signoff-design signoff-design-ifl_rsdec signoff-design-matariki_ifl early-ifl_rsdec early-matariki_ifl early
+signoff-design-ifl_rsdec:
 	signoff run signoff/ifl_rsdec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ifl_rsdec.design -j $(THREADS)
+
+signoff-design-matariki_ifl:
 	signoff run signoff/matariki_ifl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/matariki_ifl.design -j $(THREADS)
+
+signoff-design: signoff-design-ifl_rsdec signoff-design-matariki_ifl
 
 early-ifl_rsdec: $(RSDEC)/6_global_place.odb
 	signoff run signoff/ifl_rsdec.toml --early $(RSDEC)/6_global_place.def --out $(SIGNOFF_OUT)/ifl_rsdec.early -j $(THREADS)
@@ -176,7 +180,7 @@ model-test:
 
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS := signoff-design rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early model-test top-floorplan-check top-floorplan-check-fault
+CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault
 
 .PHONY: ci
 ci:
