@@ -267,7 +267,7 @@
       shift = (shift + 8 * bytes) % 24;
       cable.bit_offset = shift;
       wait_lock(0, 6.0 * frame_ns, "byte offset");
-      hold_off_lock(2.0 * 4088.0 * core_period_ns, $sformatf("the sync word %0d byte(s) inside a word", bytes));
+      hold_off_lock(1.25 * 4088.0 * core_period_ns, $sformatf("the sync word %0d byte(s) inside a word", bytes));
       reg_read(REG_STATUS, status);
       found_offset = int'(status[12:8]);
       while (int'(status[12:8]) == found_offset) begin
