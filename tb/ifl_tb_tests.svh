@@ -537,6 +537,11 @@
       reset_domains(order[i], $urandom_range(0, 2), names[i]);
     end
 
+    note("VCXO alone, released across its clock period");
+    for (int phase = 1; phase < 4; phase++) begin
+      reset_domains(RESET_VCXO, phase, "VCXO");
+    end
+
     note("uplink alone, released in each divider phase");
     for (int phase = 0; phase < 3; phase++) begin
       reset_domains(RESET_UPLINK, phase, "uplink");
