@@ -5,6 +5,8 @@ rtl/ifl_reset_sync.sv
 rtl/ifl_clock_mux.sv
 rtl/ifl_clock_gate.sv
 rtl/ifl_clock_or.sv
+rtl/ifl_scan_tail.sv
+rtl/ifl_test_mux.sv
 rtl/ifl_ddr_out.sv
 rtl/ifl_delay_line.sv
 rtl/ifl_sram_sp512x32.sv

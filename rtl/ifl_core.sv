@@ -90,6 +90,7 @@ module ifl_core (
   logic [7:0]   il_byte;
   logic         il_sof;
   logic [11:0]  lo_data_func;
+  logic         lo_clk_func;
 
   // Downlink
   logic         frame_slip;
@@ -163,7 +164,6 @@ module ifl_core (
   logic [3:0]   rsdec_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign scan_out      = '0;
   assign rsdec_scan_in = '0;
 
   // Clock muxes and domain resets
@@ -416,12 +416,39 @@ module ifl_core (
     .frame_phase_ok(frame_phase_ok),
     .clk_lo_out    (clk_lo),
     .lo_data       (lo_data_func),
-    .lo_clk        (lo_clk)
+    .lo_clk        (lo_clk_func)
   );
 
   // Put the scan outputs on the line-out pins in test mode
-  assign lo_data[11:8] = lo_data_func[11:8];
-  assign lo_data[7:0]  = test_mode ? scan_out : lo_data_func[7:0];
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_scan_out
+    ifl_scan_tail u_tail (
+      .scan_out(scan_out[bit_index])
+    );
+
+    ifl_test_mux u_test_mux (
+      .func     (lo_data_func[bit_index]),
+      .test     (scan_out[bit_index]),
+      .test_mode(test_mode),
+      .y        (lo_data[bit_index])
+    );
+  end
+
+  // Match the other line-out pins and the forwarded clock to that mux
+  for (genvar bit_index = 8; bit_index < 12; bit_index++) begin : g_line_out
+    ifl_test_mux u_test_mux (
+      .func     (lo_data_func[bit_index]),
+      .test     (lo_data_func[bit_index]),
+      .test_mode(test_mode),
+      .y        (lo_data[bit_index])
+    );
+  end
+
+  ifl_test_mux u_lo_clk_mux (
+    .func     (lo_clk_func),
+    .test     (lo_clk_func),
+    .test_mode(test_mode),
+    .y        (lo_clk)
+  );
 
   // Line-in receiver on the free-running core clock
   ifl_li_rx u_li_rx (
