@@ -19,7 +19,11 @@
 
     reg_read(REG_TX_FRAMES, tx_start);
     frames_start = up_frames;
+    vcxo_ctl_pulses = 0;
     measure_window(8);
+    if (vcxo_ctl_pulses < 100) begin
+      fail($sformatf("vcxo_ctl pulsed only %0d times in the window", vcxo_ctl_pulses));
+    end
     reg_read(REG_TX_FRAMES, tx_end);
     if (16'(tx_end - tx_start) != 16'(up_frames - frames_start)) begin
       fail($sformatf("TX_FRAMES moved by %0d while %0d frames left the pins", 16'(tx_end - tx_start),
@@ -44,9 +48,6 @@
 
   // Byte errors injected by the cable
   task automatic test_errors();
-    longint errors_before;
-    longint uncorrectable_before;
-    logic [15:0] value;
     watchdog_ns = 2.0e6;
     bring_up_traffic();
     clear_counters();
@@ -70,8 +71,6 @@
 
     note("inject 9 to 12 errors into two codewords a frame");
     irq_must_stay_low = 0;
-    errors_before = cable.injected_errors;
-    uncorrectable_before = cable.injected_uncorrectable;
     cable.inject_mode = 2;
     cable.inject_frames = 2;
     wait (cable.inject_frames == 0);
@@ -91,7 +90,6 @@
     if (irq !== 1'b0) begin
       fail("irq still set after W1C");
     end
-    reg_read(REG_CORRECTED, value);
     reg_write(REG_CORRECTED, 16'h1234);
     reg_expect(REG_CORRECTED, 16'd0);
     wait_frames(2);
@@ -282,6 +280,7 @@
       expect_clean();
       wait_frames(1);
     end
+    reg_expect(REG_IRQ_STATUS, 16'd0, IRQ_LINE_FIFO_ERROR);
     if (dac_checked < 5000) begin
       fail($sformatf("only %0d samples checked at the DAC", dac_checked));
     end

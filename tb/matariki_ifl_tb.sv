@@ -533,6 +533,13 @@ module matariki_ifl_tb;
     dac_sample(word);
   end
 
+  // Count the loop's pulse-density output
+  longint vcxo_ctl_pulses = 0;
+
+  always @(posedge vcxo_ctl) begin
+    vcxo_ctl_pulses++;
+  end
+
   // Lock, interrupt and MISO watchers
   always @(negedge lock) begin
     if (checks_on && lock_must_hold) begin
