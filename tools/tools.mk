@@ -48,6 +48,9 @@ define run_equivalence
 	@cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -h "Verdict" eqcheck.log; exit $$status
 endef
 
+# Simulator commands of the project's own benches
+include tools/own_sims.mk
+
 # Four-state simulation (poppy): $(call run_simulation,FILE_LIST,TOP,SEED)
 define run_simulation
 	@poppy sim -f $(1) --top $(2) --seed $(3)
