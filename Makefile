@@ -180,7 +180,8 @@ model-test:
 
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
-CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault
+CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault \
+  own-sims phys-cases
 
 .PHONY: ci
 ci:
@@ -198,3 +199,7 @@ all: rsdec-place rsdec-views
 
 # Chip top flow
 -include flow/matariki_ifl/top.mk
+
+# Scan shift and reset simulations, and the physical checks
+include tb/own.mk
+include scripts/checks.mk
