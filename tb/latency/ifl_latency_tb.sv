@@ -695,6 +695,14 @@ module ifl_latency_tb;
     wait_unlock();
     measure_after("line-in reset", 3);
 
+    spi_write(7'h03, 16'h0008);
+    spi_write(7'h03, 16'h0000);
+    measure_after("ADC reset", 3);
+
+    spi_write(7'h03, 16'h0010);
+    spi_write(7'h03, 16'h0000);
+    measure_after("VCXO reset", 3);
+
     // Reconnect as soon as lock is lost, before the aligner slips away
     cable.cut = 1;
     wait_unlock();
