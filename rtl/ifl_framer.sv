@@ -48,11 +48,11 @@ module ifl_framer (
   logic       read_next;
 
   logic       frame_live;
-  logic       sample_live;
   logic [7:0] next_byte;
   logic [7:0] sample_byte;
   logic [7:0] telemetry_byte;
   logic [7:0] justification_byte;
+  logic [15:0] sample_upper;
 
   // Decode the position
   assign last_codeword   = (codeword == 3'd7);
@@ -138,12 +138,14 @@ module ifl_framer (
   assign telemetry_byte = telemetry[{codeword, index[0], 3'd0} +: 8];
 
   // Select the sample byte. A sample whose read returned nothing is sent
-  // as zero.
+  // as zero. Bytes 1 and 2 come from the upper part of the word held when
+  // byte 0 is loaded, because a reset of the FIFO's ADC side may clear its
+  // read data before they are sent.
   always_comb begin
     case (index_mod3)
       2'd2:    sample_byte = fifo_rd_valid ? fifo_rd_data[7:0] : 8'd0;
-      2'd0:    sample_byte = sample_live ? fifo_rd_data[15:8] : 8'd0;
-      default: sample_byte = sample_live ? fifo_rd_data[23:16] : 8'd0;
+      2'd0:    sample_byte = sample_upper[7:0];
+      default: sample_byte = sample_upper[15:8];
     endcase
   end
 
@@ -172,7 +174,6 @@ module ifl_framer (
       fr_cw_start <= 1'b0;
       fr_cw_last  <= 1'b0;
       frame_tick  <= 1'b0;
-      sample_live <= 1'b0;
     end else begin
       fr_valid    <= advance & data_position;
       fr_byte     <= advance ? next_byte : 8'd0;
@@ -180,9 +181,15 @@ module ifl_framer (
       fr_cw_start <= advance & (index == 8'd0);
       fr_cw_last  <= advance & (index == LAST_DATA_INDEX);
       frame_tick  <= frame_start;
-      if (advance & sample_position & (index_mod3 == 2'd2)) begin
-        sample_live <= fifo_rd_valid;
-      end
+    end
+  end
+
+  // Hold the sample's upper bytes with its first byte
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_upper <= 16'd0;
+    end else if (advance & sample_position & (index_mod3 == 2'd2)) begin
+      sample_upper <= fifo_rd_valid ? fifo_rd_data[23:8] : 16'd0;
     end
   end
 

@@ -75,6 +75,11 @@ module ifl_framer_tb;
   logic [23:0] decision_first_sample [$];
   int          first_byte_latency_errors;
 
+  // Frame cut by a reset of the FIFO's ADC side
+  int          cut_frame = -1;
+  logic [23:0] cut_next_sample;
+  int          cut_live_samples;
+
   task automatic fail(input string message);
     $display("FAIL cycle %0d: %s", cycle, message);
     errors++;
@@ -146,6 +151,10 @@ module ifl_framer_tb;
     logic [7:0]  expected;
     int          mismatches = 0;
     int          first_read = -1;
+    bit          cut_here;
+    bit          cut_reached = 0;
+    logic [23:0] sent;
+    logic [23:0] wanted;
 
     sof_phase_ok       = decision_phase_ok.pop_front();
     expected_live      = decision_live.pop_front();
@@ -155,6 +164,8 @@ module ifl_framer_tb;
     if (!sof_phase_ok) fail("frame started outside divider phase 0");
     if (frame_samples != expected_samples) fail($sformatf("samples_in_frame %0d, expected %0d", frame_samples, expected_samples));
     if (corrupt && frames_seen == 2) captured[8 * 255 / 8 + 1] ^= 8'h01;
+    cut_here = (frames_seen == cut_frame);
+    cut_live_samples = 0;
     for (int c = 0; c < 8; c++) begin
       start = (c == 7) ? 32 : 35;
       for (int d = 0; d < 239; d++) begin
@@ -168,11 +179,14 @@ module ifl_framer_tb;
           else expected = 8'h55 ^ 8'(d);
         end else begin
           slot = c * 68 + (d - start) / 3;
-          if (expected_live && slot < expected_samples) begin
+          if (cut_here && sample == cut_next_sample) cut_reached = 1;
+          if (expected_live && slot < expected_samples && !cut_reached) begin
             expected = sample[8 * ((d - start) % 3) +: 8];
             if ((d - start) % 3 == 0) begin
               // The first byte must be loaded two edges after its read
-              if (read_edges.size() == 0) begin
+              if (cut_here) begin
+                cut_live_samples++;
+              end else if (read_edges.size() == 0) begin
                 fail($sformatf("no read for slot %0d", slot));
               end else begin
                 if (captured_edge[p] - read_edges[0] != 2) begin
@@ -186,12 +200,26 @@ module ifl_framer_tb;
             expected = 8'h00;
           end
         end
-        if (captured[p] !== expected) begin
+        // Compare whole samples, so that one sent in part is named
+        if (d >= start) begin
+          sent[8 * ((d - start) % 3) +: 8]   = captured[p];
+          wanted[8 * ((d - start) % 3) +: 8] = expected;
+          if ((d - start) % 3 == 2 && sent !== wanted) begin
+            if (mismatches < 5) fail($sformatf("frame %0d slot %0d: sample %06h sent, expected %06h", frames_seen, slot, sent, wanted));
+            else errors++;
+            mismatches++;
+          end
+        end else if (captured[p] !== expected) begin
           if (mismatches < 5) fail($sformatf("frame %0d codeword %0d byte %0d: %h, expected %h", frames_seen, c, d, captured[p], expected));
           else errors++;
           mismatches++;
         end
       end
+    end
+    if (cut_here) begin
+      $display("  frame %0d cut after %0d live samples", frames_seen, cut_live_samples);
+      read_edges.delete();
+      cut_frame = -1;
     end
     if (first_byte_latency_errors != 0) fail($sformatf("%0d samples not two edges after their read", first_byte_latency_errors));
     first_byte_latency_errors = 0;
@@ -205,6 +233,46 @@ module ifl_framer_tb;
   task automatic at_frame_boundary();
     @(posedge clk iff (dut.running && dut.codeword == 3'd7 && dut.index == 8'd254));
     #1;
+  endtask
+
+  // Drop the FIFO's ready as a reset of its ADC side does, one edge after
+  // the last change of the read port. With clear_port set, the read data,
+  // its valid flag and a read in flight are cleared as well, which is the
+  // most that such a reset may do to the read port.
+  task automatic cut_read_port(input bit clear_port);
+    if (clear_port) begin
+      cut_next_sample = fifo_rd_valid ? next_sample - 24'h010101 : next_sample;
+    end else begin
+      cut_next_sample = read_stage ? next_sample + 24'h010101 : next_sample;
+    end
+    cut_frame  = frames_seen;
+    fifo_ready = 1'b0;
+    if (clear_port) begin
+      fifo_rd_data  = 24'd0;
+      fifo_rd_valid = 1'b0;
+      read_stage    = 1'b0;
+    end
+  endtask
+
+  // Cut a frame at one point of the first sample read in codeword 3, then
+  // let the FIFO be ready again from the next frame. The points are the
+  // read request taken (0), its word in the read port (1), and the first
+  // (2) and second (3) byte in the byte register.
+  task automatic cut_in_sample(input int point, input bit clear_port);
+    at_frame_boundary();
+    case (point)
+      0: @(posedge clk iff (dut.codeword == 3'd3 && fifo_rd_en && fifo_ready));
+      1: @(posedge clk iff (dut.codeword == 3'd3 && read_stage));
+      default: begin
+        @(posedge clk iff (dut.codeword == 3'd3 && dut.sample_position && dut.index_mod3 == 2'd2 && fifo_rd_valid));
+        repeat (point - 2) @(posedge clk);
+      end
+    endcase
+    #1;
+    cut_read_port(clear_port);
+    at_frame_boundary();
+    fifo_ready = 1'b1;
+    run_frames(2);
   endtask
 
   task automatic run_frames(input int count);
@@ -247,6 +315,28 @@ module ifl_framer_tb;
     at_frame_boundary();
     enable = 1'b1;
     run_frames(2);
+
+    // A reset of the FIFO's ADC side must not tear a sample whose first
+    // byte is already sent, even where the FIFO clears its read data
+    $display("case ADC side reset after a sample's first byte");
+    cut_in_sample(2, 1'b1);
+    $display("case ADC side reset after a sample's second byte");
+    cut_in_sample(3, 1'b1);
+    $display("case ADC side reset with a sample's word cleared before its first byte");
+    cut_in_sample(1, 1'b1);
+    $display("case ADC side reset with a read in flight");
+    cut_in_sample(0, 1'b0);
+    cut_in_sample(1, 1'b0);
+    $display("case ADC side reset at random points");
+    repeat (6) begin
+      at_frame_boundary();
+      repeat ($urandom_range(60, 2000)) @(posedge clk);
+      #1;
+      cut_read_port(1'($urandom));
+      at_frame_boundary();
+      fifo_ready = 1'b1;
+      run_frames(2);
+    end
 
     $display("case reset in mid-frame");
     repeat (777) @(posedge clk);
