@@ -409,9 +409,9 @@ The bytes have these values:
   leaves slots 543 and 544 unused. An unused slot carries three zero bytes.
 
 The justification is decided when a frame starts, from the fill F of the ingress FIFO as seen by the core side
-(register INGRESS_FILL): F of 160 or more gives 545 samples, F below 96 gives 543, and anything else 544. While the
-ingress FIFO is not ready (see `Resets`_) or CONTROL.UPLINK_EN is 0, every frame carries 544 zero samples with the
-code 0x0F.
+(register INGRESS_FILL): F of 160 or more gives 545 samples, F below 96 gives 543, and anything else 544. A frame
+that starts while the ingress FIFO is not ready (see `Resets`_) carries 544 zero samples with the code 0x0F, and
+reads nothing from the FIFO. With CONTROL.UPLINK_EN at 0 no frame is sent at all (see `Registers`_).
 
 Reed-Solomon code
 -----------------
@@ -497,9 +497,12 @@ bytes (0.85 ms). The ``lock`` pin and STATUS.LOCKED show the LOCKED state.
 Decoding and destuffing
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Every codeword of a passed frame is decoded. Each corrected codeword adds its number of corrected bytes to
-CORRECTED, and each codeword with 9 or more errors found adds one to UNCORRECTABLE and sets
-IRQ_STATUS.UNCORRECTABLE. The data bytes of an uncorrectable codeword are used as received.
+Every codeword of a passed frame is decoded. The decoder searches the error locator twice. The first search
+counts the locator's roots over the 255 byte positions, and a codeword whose root count differs from the locator's
+degree is flagged uncorrectable before its first byte leaves the decoder. The second search corrects the bytes of
+every other codeword. A flagged codeword therefore leaves the decoder unchanged, and its data bytes are used as
+received. Each corrected codeword adds its number of corrected bytes to CORRECTED, and each flagged codeword adds
+one to UNCORRECTABLE and sets IRQ_STATUS.UNCORRECTABLE.
 
 The justification code is recovered from its three copies by a bitwise majority vote. The voted byte is compared
 with the three codes, and the code at the smallest Hamming distance is taken. A tie between two codes, or a distance
@@ -567,6 +570,11 @@ residency runs from the edge that loads the memory's write-side register to the 
 register, and is a fixed number of core cycles. The latency bench measures both paths at the memory pins and the
 pads for every byte position.
 
+The decoder's key-equation solver has 24 processing elements (``PE_COUNT``). The decoder passes every byte in 549
+core cycles, from the edge that loads its input register to the edge that loads its corrected-byte register,
+whatever the number of errors. These two registers count in the downlink budget, and the 547 cycles
+between them are the decoder-buffer residency.
+
 SPI
 ---
 
@@ -617,10 +625,13 @@ returns the written value.
      -
 
 The next transfer may start 50 ns after ``spi_cs_n`` rises, so writes can follow each other back to back. The shift
-register and the bit counter are cleared while ``spi_cs_n`` is high or ``rst_n`` is low. A transfer during which
-``rst_n`` goes low is ignored to its end: the rest of its bits write nothing and ``spi_miso`` stays 0, even when
-``rst_n`` rises again before ``spi_cs_n`` does. The slave accepts transfers again after ``spi_cs_n`` has been high
-with ``rst_n`` high.
+register and the bit counter are cleared while ``spi_cs_n`` is high or ``rst_n`` is low. An abort flag holds them
+clear as well. The flag is set while ``rst_n`` is low and is cleared only while ``spi_cs_n`` is high and ``rst_n``
+is high. A transfer during which ``rst_n`` goes low is therefore ignored to its end: the rest of its bits write
+nothing and ``spi_miso`` stays 0, even when ``rst_n`` rises again before ``spi_cs_n`` does. A transfer that starts
+while ``rst_n`` is low is ignored in the same way. The slave accepts transfers again after ``spi_cs_n`` has been
+high with ``rst_n`` high. Inside the chip ``rst_n`` is released two ``clk_core`` cycles after the pin rises, so the
+flag clears then, and the 50 ns from ``rst_n`` high to ``spi_cs_n`` falling covers that delay.
 
 Registers
 ---------
@@ -736,10 +747,40 @@ clears the whole register.
 STATUS, the fills and LOOP_INTEGRATOR are sampled through synchronizers or Gray-coded pointers, so a value may be a
 few core cycles old. The STATUS reset value assumes the FIFOs have not yet finished their reset handshake.
 
-Change CONTROL.UPLINK_EN only while RESET.UPLINK is 1, and CONTROL.DOWNLINK_EN only while RESET.DOWNLINK is 1. A
-cleared enable stops the clock of its direction, to save power, and stopping it in mid-frame leaves the direction's
-state undefined until its next reset. A telemetry byte is read from TX_TELEMETRY as it is sent, so a frame in flight
-when you write a register may carry the old or the new value of each of its two bytes.
+A telemetry byte is read from TX_TELEMETRY as it is sent, so a frame in flight when you write a register may carry
+the old or the new value of each of its two bytes.
+
+Direction enables
+^^^^^^^^^^^^^^^^^
+
+CONTROL.UPLINK_EN and CONTROL.DOWNLINK_EN save power by stopping the core clock of one direction's units, within
+two core cycles of the write taking effect. No frame is sent or received while the clock is stopped. Change an
+enable only while the direction's RESET bit is 1 (RESET.UPLINK or RESET.DOWNLINK), so that its units stop and start
+again in their reset state. Clearing an enable while the direction runs stops its units wherever they are, and the
+direction's state is then undefined until its next reset. To restart a direction, set its enable while its RESET bit
+is 1 and then clear the bit. The direction then starts as after a reset of its own. LOOP_EN only freezes the loop
+integrator (see `VCXO loop`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable at 0
+     - Units whose clock stops
+     - Pins and registers
+   * - UPLINK_EN
+     - Framer, encoder, interleaver, read side of the ingress FIFO
+     - ``lo_clk`` keeps running and ``lo_data`` is 0, with no sync word. TX_FRAMES and the sent JUSTIFICATION hold.
+       The ingress FIFO's read side stays not ready (STATUS.INGRESS_READY 0, INGRESS_FILL 0). Its ADC side comes
+       out of reset all the same, fills the FIFO with 256 samples (8.3 us) and then drops every sample and sets
+       INGRESS_XRUN. Hold RESET.ADC at 1 as well to avoid this.
+   * - DOWNLINK_EN
+     - Frame sync, deinterleaver, decoder, destuffer
+     - ``lock`` is 0 and STATUS shows HUNTING. RX_FRAMES, the decoder counters, RX_TELEMETRY and the received
+       JUSTIFICATION hold. The line-in receiver keeps reading on the core clock, so LINE_FIFO_ERROR still reports
+       an over- or underflow of its FIFO. No sample reaches the egress FIFO, so the DAC side never reaches 128
+       samples and ``dac_data`` stays 0. The VCXO loop runs on while LOOP_EN is 1. It sees an empty egress FIFO
+       (e = -128) and, with the reset gains, lowers the control to 0 in about 4.5 ms. Clear LOOP_EN as well, or
+       hold RESET.VCXO at 1, to keep the control where it is.
 
 Interrupts
 ^^^^^^^^^^
@@ -824,11 +865,12 @@ reset is asserted at once and released in step with the domain's clock. The SPI 
 by ``rst_n`` only, so registers and counters keep their values through a domain reset, except the fields that come
 from the domain itself (STATUS, the fills, JUSTIFICATION, RX_TELEMETRY and LOOP_INTEGRATOR).
 
-Each dual-clock FIFO (ingress, egress and line-in) is reset as one unit. When either side is reset, the other side
-learns of it through a synchronizer and clears its own pointers too. The FIFO is ready, and either side moves data,
-only after both sides are out of reset and each has seen the other's release. Each side is ready within 8 of its
-own clock cycles after the later of the two releases. A port never accepts a transfer while the logic behind it is
-in reset: ADC samples and line words are dropped, and no SPI access is taken while ``rst_n`` is low.
+Each dual-clock FIFO (ingress, egress and the line-in FIFO) is reset as one unit. While the reset of either side is
+asserted, both sides are cleared at once. After the release each side stays clear until the other side's release
+has passed a two-flop synchronizer in its own clock. The FIFO is ready, and either side moves data, only after both
+sides are out of reset and each has seen the other's release. Each side is ready within 8 of its own clock cycles
+after the later of the two releases. A port never accepts a transfer while the logic behind it is in reset: ADC
+samples and line words are dropped, and no SPI access is taken while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -841,12 +883,12 @@ in reset: ADC samples and line words are dropped, and no SPI access is taken whi
      - Everything, registers to their reset values
      - ``lo_clk`` low, ``lo_data``, ``dac_data``, ``dac_frame``, ``spi_miso``, ``irq``, ``lock`` and ``vcxo_ctl``
        0. ``dac_clk`` follows ``vcxo_clk``.
-     - Uplink sends frames of 544 zero samples until the ingress FIFO is ready, downlink hunts
+     - Frames that start before the ingress FIFO is ready carry 544 zero samples, and the downlink hunts
    * - RESET.UPLINK
      - Framer, encoder, interleaver, output word register, ingress FIFO (with its ADC side)
      - ``lo_clk`` runs, ``lo_data`` 0, ADC samples dropped, TX_FRAMES stops
      - The first frame starts on the next ``lo_clk`` rising-edge phase and leaves the interleaver after its fixed
-       residency; ``lo_data`` is 0 until then
+       residency. ``lo_data`` is 0 until then.
    * - RESET.DOWNLINK
      - Line-in read side (with the line-in FIFO), aligner (offset 0), frame sync (HUNT), deinterleaver, decoder,
        destuffer, egress FIFO (with its DAC side), VCXO loop (integrator 0x8000)
@@ -858,18 +900,42 @@ in reset: ADC samples and line words are dropped, and no SPI access is taken whi
      - Bytes flow again, the frame sync normally loses lock after four frames and relocks with the same latency
    * - RESET.ADC
      - ADC capture side (with the ingress FIFO)
-     - ADC samples dropped, frames carry 544 zero samples
-     - Samples flow again and the fill starts from 0, so frames carry 543 samples until the fill reaches 96
+     - ADC samples dropped. The frame in flight keeps its sample count and carries zero in its remaining slots.
+       Later frames carry 544 zero samples.
+     - Samples are sent again from the first frame that starts after the ingress FIFO is ready
    * - RESET.VCXO
      - DAC side (with the egress FIFO)
      - ``dac_data`` 0, decoded samples dropped, loop integrator frozen
      - Playback starts at 128 samples
 
-Keep ``rst_n`` low for at least 400 ns with ``clk_core``, ``li_clk``, ``adc_clk`` and ``vcxo_clk`` running.
-``spi_sclk`` need not run. Hold a RESET bit at 1 until a later SPI write clears it, so that the bit is 1 for at
-least one full write transfer (1.2 us at 20 MHz). Both lengths cover the slowest step of a FIFO reset, in which
-a reset must cross a two-flop synchronizer in a 30.72 MHz domain (about 100 ns) before the other side may be
-released. Several RESET bits may be set and cleared in one write.
+Every slot of a frame cut by an ADC reset carries a whole sample or zero. A sample whose first byte the framer has
+already taken when the reset comes is sent whole, and the slots after it carry zero.
+
+The ADC side writes every sample from the moment the ingress FIFO is ready, but the framer reads only in frames that
+start after that moment, and a frame starts every 2040 core cycles (17.7 us). The fill at the first frame start
+after a reset therefore lies anywhere from 0 to 256, depending on where in the frame the FIFO became ready. At 256
+the FIFO is full and drops samples. A fill of only a few samples runs the FIFO empty during the first frame, which
+then carries a zero sample for each read that found it empty. Either case sets INGRESS_XRUN. The justification then
+moves the fill by one sample a frame into the range 96 to 159, which takes at most about 100 frames (1.8 ms). This
+follows ``rst_n``, RESET.UPLINK and RESET.ADC alike.
+
+Reset lengths
+^^^^^^^^^^^^^
+
+The logic needs no minimum reset length. Every register is cleared as soon as its reset is asserted, whether or not
+its clock runs, and the FIFO handshake above leaves no stale pointer or word after a reset of any length. What the
+logic does need is each domain's clock after the release. A domain leaves reset on the second rising edge of its own
+clock after the release of ``rst_n`` or of its RESET bit. A domain whose clock is stopped therefore stays in reset,
+and every FIFO that it shares stays not ready until that clock runs.
+
+Keep ``rst_n`` low for at least 65.1 ns, two periods of ``adc_clk`` and ``vcxo_clk`` (30.72 MHz), the slowest clocks
+that run. No clock needs to run meanwhile. This minimum is set by the pin rather than by the logic. ``rst_n`` passes
+through its input pad and the reset tree to the asynchronous clears of the reset synchronizers and of the SPI slave,
+and a shorter pulse may reach them narrower than their minimum pulse width. Some flip-flops could then clear and
+others not, or go metastable, which leaves the chip's state undefined.
+
+A RESET bit needs no minimum time at 1 and may be cleared by the next write. Several RESET bits may be set and
+cleared in one write.
 
 The first ADC sample that arrives once the ingress FIFO is ready is written, and the first SPI transfer may begin
 50 ns after ``rst_n`` rises.
@@ -881,6 +947,11 @@ In operation ``test_mode`` and ``scan_en`` must be 0. With ``test_mode`` = 1 eve
 ``clk_core`` pin, the divide-by-3 is bypassed and every domain reset follows the ``rst_n`` pin directly, bypassing
 the synchronizers, the RESET register and ``spi_cs_n``. Eight scan chains run from ``adc_data[7:0]`` (chain i from
 ``adc_data[i]``) to ``lo_data[7:0]`` (chain i to ``lo_data[i]``).
+
+Every line-out pin and ``lo_clk`` pass through the same kind of test multiplexer ahead of their pads, so that they
+keep their skew to ``lo_clk`` in operation. In test mode the multiplexers of ``lo_data[7:0]`` select the scan
+outputs. Those of ``lo_data[11:8]`` and ``lo_clk`` keep their functions, so ``lo_data[11:8]`` carry the line-out
+data and ``lo_clk`` follows ``clk_core``, because the divide-by-3 is bypassed.
 
 * Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, ``clk_core`` at up to 25 MHz.
 * Capture: ``test_mode`` = 1, ``scan_en`` = 0, one ``clk_core`` pulse. Every register is then clocked by the scan
