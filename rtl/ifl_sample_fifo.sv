@@ -136,14 +136,16 @@ module ifl_sample_fifo (
     end
   end
 
-  // Sample memory
+  // Sample memory. Its read data register is reset by the read side only,
+  // so that a read taken before a reset of the write side still returns
+  // its word whole.
   ifl_sram_tp256x32 u_ram (
     .wr_clk   (wr_clk),
     .wr_enable(write_accept),
     .wr_addr  (wr_pointer[7:0]),
     .wr_data  ({8'd0, wr_data}),
     .rd_clk   (rd_clk),
-    .rd_rst_n (both_rst_n),
+    .rd_rst_n (rd_rst_n),
     .rd_enable(read_accept),
     .rd_addr  (rd_pointer[7:0]),
     .rd_data  (ram_rd_data)
@@ -182,9 +184,10 @@ module ifl_sample_fifo (
   end
 
   // Track each read to the capture register. A read of an empty FIFO
-  // still returns a word, which is forced to zero.
-  always_ff @(posedge rd_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  // still returns a word, which is forced to zero. A reset of the write
+  // side stops new reads but lets those already taken finish.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       read_stage1      <= 1'b0;
       read_real_stage1 <= 1'b0;
       rd_valid         <= 1'b0;

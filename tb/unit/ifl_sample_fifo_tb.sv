@@ -65,6 +65,8 @@ module ifl_sample_fifo_tb;
   int          underflow_count;
   int          zero_reads;
   bit          read_pipe [2];
+  bit          read_hold = 1'b0;
+  bit          read_once = 1'b0;
 
   task automatic fail(input string message);
     $display("FAIL %0t: %s", $realtime, message);
@@ -132,7 +134,8 @@ module ifl_sample_fifo_tb;
     if (checking && rd_empty !== (rd_fill == 9'd0)) fail("rd_empty disagrees with rd_fill");
     if (reset_window > 0) reset_window--;
     #1;
-    rd_en = traffic & rd_ready & (($urandom % 100) < read_rate);
+    rd_en = (traffic & ~read_hold & rd_ready & (($urandom % 100) < read_rate)) | (read_once & rd_ready);
+    read_once = 1'b0;
   end
 
   // Check that no side is ready while the other is in reset
@@ -178,6 +181,44 @@ module ifl_sample_fifo_tb;
       #1;
       rd_rst_n = 1'b1;
     end
+    reset_window = 200;
+  endtask
+
+  // Take one read and reset the write side before its word is back, either
+  // before or after the word is captured. The word must still come back
+  // whole, two edges after the read.
+  task automatic write_reset_after_read(input int edges_after);
+    logic [23:0] expected;
+    $display("case write side reset %0d edge(s) after a read", edges_after);
+    read_hold  = 1'b1;
+    write_rate = 100;
+    traffic    = 1'b1;
+    wait (rd_fill >= 9'd8);
+    repeat (4) @(posedge rd_clk);
+    @(negedge rd_clk);
+    read_once = 1'b1;
+    @(posedge rd_clk iff (rd_en && rd_ready));
+    expected = queue[0];
+    reset_window = 200;
+    repeat (edges_after) @(posedge rd_clk);
+    #1;
+    reset_sequence = sequence_number - 24'd1;
+    wr_rst_n = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge rd_clk);
+        stale_limit = reset_sequence;
+      end
+    join_none
+    if (edges_after == 0) @(posedge rd_clk);
+    @(negedge rd_clk);
+    if (rd_valid !== 1'b1 || rd_data !== expected) begin
+      fail($sformatf("read before the write reset returned %06h (valid %b), expected %06h", rd_data, rd_valid, expected));
+    end
+    repeat (3) @(posedge wr_clk);
+    #1;
+    wr_rst_n  = 1'b1;
+    read_hold = 1'b0;
     reset_window = 200;
   endtask
 
@@ -237,6 +278,12 @@ module ifl_sample_fifo_tb;
       wait_ready();
       run_traffic(100 + $urandom % 300);
     end
+    write_reset_after_read(0);
+    wait_ready();
+    run_traffic(300);
+    write_reset_after_read(1);
+    wait_ready();
+    run_traffic(300);
     drain();
     $display("  %0d words read", words_read - start_read);
   endtask
