@@ -79,24 +79,54 @@ $(eval $(call rsdec_stage,6_global_place.odb,global_place,$(RSDEC)/4_power_grid.
 $(eval $(call rsdec_stage,7_detail_place.odb,detail_place,$(RSDEC)/6_global_place.odb))
 $(eval $(call rsdec_stage,8_placed_report.ok,placed_report,$(RSDEC)/7_detail_place.odb constraints/ifl_rsdec.sdc))
 
-# Views of the placed partition, one corner a session
+# Clock tree to routed layout
+# Detailed routing starts only from a global route without overflow, whose slack the global route stage judges.
+$(eval $(call rsdec_stage,9_clock_tree.odb,clock_tree,$(RSDEC)/7_detail_place.odb constraints/ifl_rsdec.sdc))
+$(eval $(call rsdec_stage,10_repair.odb,repair_timing,$(RSDEC)/9_clock_tree.odb constraints/ifl_rsdec.sdc flow/common/timing_figures.tcl))
+$(eval $(call rsdec_stage,11_global_route.odb,global_route,$(RSDEC)/10_repair.odb constraints/ifl_rsdec.sdc flow/common/timing_figures.tcl))
+$(eval $(call rsdec_stage,12_detail_route.odb,detail_route,$(RSDEC)/11_global_route.odb))
+$(eval $(call rsdec_stage,13_final.odb,finish,$(RSDEC)/12_detail_route.odb constraints/ifl_rsdec.sdc flow/common/timing_figures.tcl))
+
+$(RSDEC)/final.def $(RSDEC)/final.v: $(RSDEC)/13_final.odb
+
+# GDS of the routed partition, streamed with the kit's layer map and the cells' and buffer's layouts
+KLAYOUT ?= klayout
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RSDEC_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+RSDEC_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(RSDEC_SRAM).lef
+RSDEC_CELL_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/$(RSDEC_SRAM).gds
+
+$(RSDEC)/final.gds.stamp: $(RSDEC)/final.def flow/common/stream_gds.py FORCE
+	$(call stamp_inputs,$(RSDEC)/final.def flow/common/stream_gds.py,$(RSDEC_LEFS) $(RSDEC_CELL_GDS))
+
+$(RSDEC)/final.gds: $(RSDEC)/final.gds.stamp
+	@echo "layout: GDS of ifl_rsdec"
+	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design_def=$(RSDEC)/final.def -rd gds_out=$@ -rd top=ifl_rsdec \
+	  -rd tech=$(KIT_PLATFORM)/sg13g2.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+	  -rd lefs="$(RSDEC_LEFS)" -rd cells="$(RSDEC_CELL_GDS)" > $(RSDEC)/13_stream.log 2>&1 || { cat $(RSDEC)/13_stream.log; rm -f $@; exit 1; }
+	@tail -1 $(RSDEC)/13_stream.log
+
+# Views of the routed partition for the top, one corner a session
 RSDEC_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(RSDEC)/views/ifl_rsdec_$(corner).lib)
 
-$(RSDEC)/views.stamp: $(RSDEC)/7_detail_place.odb flow/ifl_rsdec/views.tcl $(RSDEC_SETTINGS) constraints/ifl_rsdec.sdc FORCE
-	$(call stamp_inputs,$(RSDEC)/7_detail_place.odb flow/ifl_rsdec/views.tcl $(RSDEC_SETTINGS) constraints/ifl_rsdec.sdc)
+$(RSDEC)/views.stamp: $(RSDEC)/13_final.odb flow/ifl_rsdec/views.tcl $(RSDEC_SETTINGS) constraints/ifl_rsdec.sdc FORCE
+	$(call stamp_inputs,$(RSDEC)/13_final.odb flow/ifl_rsdec/views.tcl $(RSDEC_SETTINGS) constraints/ifl_rsdec.sdc)
 
 $(RSDEC)/views/ifl_rsdec.lef $(RSDEC_VIEWS) &: $(RSDEC)/views.stamp
 	@for corner in slow typical fast; do \
 	  echo "layout: views at the $$corner corner"; \
-	  FLOW_CORNER=$$corner $(PNR) flow/ifl_rsdec/views.tcl > $(RSDEC)/9_views_$$corner.log 2>&1 || { tail -30 $(RSDEC)/9_views_$$corner.log; exit 1; }; \
+	  FLOW_CORNER=$$corner $(PNR) flow/ifl_rsdec/views.tcl > $(RSDEC)/14_views_$$corner.log 2>&1 || { tail -30 $(RSDEC)/14_views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: rsdec-floorplan rsdec-grid rsdec-global-place rsdec-place rsdec-views
+.PHONY: rsdec-floorplan rsdec-grid rsdec-global-place rsdec-place rsdec-route rsdec-final rsdec-views
 rsdec-floorplan: $(RSDEC)/2_macro_place.odb
 rsdec-grid: $(RSDEC)/5_grid_check.ok
 rsdec-global-place: $(RSDEC)/6_global_place.odb
 rsdec-place: $(RSDEC)/8_placed_report.ok
 	@cat $(RSDEC)/8_placed_figures.txt
+rsdec-route: $(RSDEC)/13_final.odb
+rsdec-final: $(RSDEC)/final.gds $(RSDEC)/final.def $(RSDEC)/final.v rsdec-views
 rsdec-views: $(RSDEC)/views/ifl_rsdec.lef $(RSDEC_VIEWS)
 
 # Broken grid, which the grid check must refuse
@@ -193,9 +223,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Partition through its views
+# Partition to GDS and its views
 .PHONY: all
-all: rsdec-place rsdec-views
+all: rsdec-place rsdec-final
 
 # Chip top flow
 -include flow/matariki_ifl/top.mk

@@ -55,6 +55,19 @@ proc read_kit_liberty {{with_pads 0}} {
   }
 }
 
+# Read the slow and fast corners into one session, for repairs that must hold at both
+proc read_kit_liberty_corners {{corners {slow fast}}} {
+  global kit_dir platform_dir sram_cells corner_files
+  define_corners {*}$corners
+  foreach name $corners {
+    lassign [dict get $corner_files $name] cells sram_corner
+    read_liberty -corner $name $platform_dir/lib/$cells.lib
+    foreach sram $sram_cells {
+      read_liberty -corner $name $kit_dir/sg13g2_sram/lib/${sram}_$sram_corner.lib
+    }
+  }
+}
+
 # Wire values of the kit's flow
 proc set_kit_rc {} {
   global platform_dir

@@ -33,3 +33,23 @@ set place_density 0.70
 # Scan
 # The chains snake east and west across bands of 40 um, so that a chain's neighbours are never far apart.
 set scan_band 40.0
+
+# Clock tree
+# Skew is bounded, because the tree builder otherwise spends it on timing. The codeword buffer's clock pin may
+# come up to 0.3 ns before the registers' mean, which eases hold at its inputs.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_lead_limit 0.3
+
+# Timing repair at the slow and fast corners
+# The codeword buffer's inputs need hold margin beyond the cells' own.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 15
+set route_slack_floor 0.2

@@ -3,7 +3,7 @@
 source flow/common/settings.tcl
 source flow/ifl_rsdec/settings.tcl
 
-read_db $build_dir/7_detail_place.odb
+read_db $build_dir/13_final.odb
 read_kit_liberty
 
 # Read the constraints without drivers
@@ -19,9 +19,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $build_dir/views/views_$corner.sdc
 set_kit_rc
-estimate_parasitics -placement
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 
 # Write the abstract once and one timing view per session, so that each corner keeps its own delays
 if {$corner eq "slow"} {
