@@ -7,8 +7,10 @@ with a failing case is listed below with the change that closed it and the test 
 come from the review of the plan, S1 to S3 from the second review, which followed the changes to the line-in
 receiver, the SPI reset and the test modes.
 
-Testbench runs are named as ``tb/matariki_ifl_tb.sv`` with ``+test=NAME``. The latency bench is in
-``tb/latency/``.
+Runs of the chip testbench ``tb/matariki_ifl_tb.sv`` are named by their ``+test=NAME``. The latency bench is in
+``tb/latency/``, the scan shift simulation in ``tb/scan/`` and the four-state reset simulation in ``tb/reset_x/``.
+Unit benches are in ``tb/unit/``. The physical checks that sign-off does not run are ``scripts/check_*.py``
+and ``scripts/run_clock_checks.py``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ Testbench runs are named as ``tb/matariki_ifl_tb.sv`` with ``+test=NAME``. The l
      - Every codeword holds whole samples: 68 in codewords 0 to 6 after 34 overhead bytes, 69 in codeword 7 after
        31. The two optional slots are the last two of codeword 7.
      - ``tb/latency/`` on RTL and the final netlist, every byte position, frames of 543, 544 and 545 samples;
-       ``+test=justification``
+       ``+test=justification``; ``tb/unit/ifl_framer_tb.sv`` (frame layout)
    * - R2
      - The ADC data may move within 2.0 ns of either ``adc_clk`` edge and shares the pad delay with the clock, so
        a register capturing on the edge that launches its half missed hold by about 2.2 ns at the fast corner or
@@ -55,25 +57,29 @@ Testbench runs are named as ``tb/matariki_ifl_tb.sv`` with ``+test=NAME``. The l
      - serious
      - With ``test_mode`` = 1 every reset wrapper passes the ``rst_n`` pin straight through, and ``rst_n`` is
        held high during shift. The test modes have their own clock-crossing entries.
-     - Scan shift simulation through every chain with alternating patterns and the reset bits loaded active
+     - ``tb/scan/`` through every chain of both levels with 0101 and 0011 patterns and the reset-register bits
+       loaded active (``make scan-ifl_rsdec``, ``make scan-matariki_ifl``)
    * - R5
      - A relock could find the frame at any byte of a line word, which moved the downlink delay by 8.68 or
        17.36 ns and broke the one-time calibration.
      - serious
      - Frames start on a line word and the frame sync compares the sync word only at byte 0 of a word. The wait
        during byte unpacking counts in the budget.
-     - ``+test=sync`` (loss and relock several times, a sync word one or two bytes off the word phase not
-       accepted); ``tb/latency/`` after each relock
+     - ``+test=sync`` (loss and relock, a sync word one or two bytes off the word phase not accepted);
+       ``tb/latency/`` after each relock
    * - R6
      - A reset of one side of a dual-clock FIFO left the other side's pointers. An ADC reset at fill 100 gave the
        core a false full FIFO, 156 stale samples and a justification drift of about 200 frames. The egress case
        drove the VCXO loop to its rail.
      - serious
-     - Each FIFO is reset as one unit through a handshake into both clock domains, and neither side moves data
-       until both are out of reset. Meanwhile frames carry zero samples, the DAC outputs zero and the loop
-       integrator is frozen.
-     - ``+test=resets`` (each domain reset alone in mid-traffic, at its minimum length, released in each cycle
-       of a pointer transfer; contents, fill and loop checked after)
+     - Each FIFO is reset as one unit. Both sides are cleared while either reset is asserted, and each side
+       stays clear until the other side's release has passed its synchronizer, so neither side moves data until
+       both are out of reset. Meanwhile frames carry zero samples, the DAC outputs zero and the loop integrator
+       is frozen.
+     - ``+test=resets`` (each domain reset alone and all together in mid-traffic, ``rst_n`` at its minimum
+       length; fill and loop checked after); ``tb/unit/ifl_li_rx_tb.sv`` (short resets of either side released
+       in each cycle of a pointer transfer); ``tb/unit/ifl_sample_fifo_tb.sv`` (short resets of either side at
+       random points of the traffic); ``tb/latency/`` after ADC and VCXO resets
    * - R7
      - After an uplink reset alone the divider kept running, so the first frame could start on any of the three
        ``lo_clk`` phases and the uplink delay moved by 8.68 or 17.36 ns.
@@ -86,70 +92,78 @@ Testbench runs are named as ``tb/matariki_ifl_tb.sv`` with ``+test=NAME``. The l
      - serious
      - The partition is 300 x 1520 um (0.456 mm2, about 58% at the start) and the uplink moved north. Regions
        are sized from the first synthesis.
-     - Floorplan check in CI (utilization by region); global route overflow in the run records
+     - ``scripts/check_floorplan.py`` in CI (utilization by region); global route overflow in the run records
    * - R9
      - The rotated SRAMs have their Metal4 supply bars east-west, parallel to the Metal5 stripes planned over
        them, so no via joined the macro supply pins to the grid.
      - serious
      - TopMetal1 straps run north-south across every macro with stacked vias down to Metal4, in the partition as
        well. Metal5 over the strips is left to the pad signals.
-     - Sign-off macro and grid checks at both levels; the grid check in the flow's power-grid stage
+     - Sign-off macro and grid checks at both levels; the grid check stage of each level's flow;
+       ``scripts/check_em.py`` (current in every supply wire and via)
    * - R10
      - The macro slots were drawn smaller than the macros (191.34 um in a 190 um strip, 702.83 um in 700 um
        slots), and one interleaver bank sat in the north band.
      - minor
      - Slots are derived from the macro sizes, and the north band is kept clear of the strip.
-     - Floorplan check in CI (macros legal and inside their regions, keep-outs held)
+     - ``scripts/check_floorplan.py`` in CI (macros legal and inside their slots, keep-outs held), with a
+       macro moved into the partition refused
    * - R11
      - The TopMetal2 spacing rule was applied only between two wide lines, but it applies when either line is
        wider than 5 um and they run side by side for over 50 um.
      - minor
      - The rule is applied for either line, in the rings and straps too.
-     - The project's spacing measurement on the final layout, seen to fail on a bad input
+     - ``scripts/check_tm2_spacing.py`` on the final layout (``make phys-tm2``), refusing its bad cases in CI
+       (``make phys-cases``)
    * - R12
      - The west and north edges summed to exactly 33 x 80 um and 11 x 80 um, leaving no room for the I/O
        fillers beside the supply pads.
      - minor
      - Fillers are counted in the edge sums, and the die size is derived from the pad list.
-     - Sign-off DRC on the pad ring
+     - Sign-off DRC on the pad ring; ``scripts/check_floorplan.py`` (pad order, fillers, die from the pad list)
    * - R13
      - With an exact sync word and eight errors in a codeword, about 22% of frames damage a sync byte, so lock
        dropped about every 7 ms.
      - minor
      - While locked, a sync word with up to two wrong bytes is accepted.
-     - ``+test=errors`` (sustained traffic at eight errors a codeword, sync bytes included, lock held); model
-       tests of the frame sync
+     - ``+test=errors`` (traffic at up to eight errors a codeword, sync bytes included, lock held); model tests
+       of the frame sync
    * - R14
      - The uplink count left out a 2-cycle wait in the framer and the output pad delay. The worst byte takes 9.5
        cycles to its launching edge and about 10 at the pin, so no pipeline station fits.
      - minor
      - The budget table was corrected. The uplink has no stations and every uplink route fits in one cycle.
-     - ``tb/latency/``; the bus plan read from the routed database
+     - ``tb/latency/``; the bus plan read from the routed database (open until the top is routed)
    * - R15
      - A clock trunk from the north pad put the taps at the north and south ends 0.4 to 0.7 ns apart, beyond the
        300 ps allowed at the port registers, and ran through the partition.
      - minor
      - The trunk runs down the west column to mid-height and then feeds a balanced tree. The partition takes a
        matched branch.
-     - Sign-off clock checks (port registers near the mean); the skew and insertion figures in the run records
+     - Sign-off clock checks (port registers near the mean); ``scripts/run_clock_checks.py`` (insertion delay
+       and skew by mode and corner, flat across both levels)
    * - S1
      - A deserializer that starts its words on another bit of the line word never lets the downlink lock,
        because the hunt looks only at byte 0 of a word.
      - serious
      - A 24-position word aligner, stepped by the frame sync after two frames without a match, shifts the word
        boundary inside the unpack cycle, so it adds no latency.
-     - ``+test=sync`` (deserializer bit offsets); model tests of the aligner at every offset
+     - Fixed in ``ifl_li_rx``. ``+test=sync`` (deserializer words one bit and one and two bytes off);
+       ``tb/unit/ifl_li_rx_tb.sv``; model tests of the aligner at every offset
    * - S2
      - ``rst_n`` released while ``spi_cs_n`` is low let the remaining bits of the interrupted transfer start a
        false command.
      - serious
      - An abort flag is set by ``rst_n`` low and cleared only by ``spi_cs_n`` high with ``rst_n`` high, and holds
        the shift register clear until then.
-     - ``+test=spi`` (``rst_n`` pulsed during a transfer, the rest of it ignored)
+     - Fixed in ``ifl_spi_slave``, with the flag in the library's set-and-clear flip-flop. ``+test=spi``
+       (``rst_n`` pulsed during a transfer, the rest of it ignored); ``tb/reset_x/`` (``spi_miso`` and every
+       other control output known from reset on)
    * - S3
      - Scan capture between registers of different functional clocks had no hold check, so a capture pulse could
        corrupt the chains.
      - serious
      - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, every register on ``clk_scan``) is timed for setup and
        hold.
-     - Open: the capture-mode constraints are not written yet
+     - Open. The capture-mode constraints are written (``constraints/matariki_ifl_capture.sdc``), but neither
+       the flow nor the sign-off configuration times that mode yet.
