@@ -50,8 +50,33 @@ sdc = ["constraints/matariki_ifl_func.sdc"]
 name = "shift"
 sdc = ["constraints/matariki_ifl_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/matariki_ifl_capture.sdc"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout flow swaps every flip-flop for its scan twin and stitches eight chains from the ADC pads to the line-out pads, which test mode puts on lo_data[7:0] where the RTL puts zeros"
+
+# Scan capture, on the shift mode's clock and port budgets
+# The specification gives the scan clock for shifting only. Capture runs on the same pad and period, so it takes the
+# same limits, and hold between the functional domains is timed there.
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["capture"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "sg13g2_buf_8"
+load_ff = 10000
