@@ -84,7 +84,13 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=justification",
+      "+test=sync",
+      "+test=spi",
+      "+test=resets",
+      "+test=adc_window"
     ]
   },
   "spec": "doc/interface.rst",

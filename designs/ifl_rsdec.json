@@ -65,7 +65,13 @@
     "data": [],
     "instance": "dut.u_core.u_rsdec",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=justification",
+      "+test=sync",
+      "+test=spi",
+      "+test=resets",
+      "+test=adc_window"
     ]
   },
   "spec": "doc/interface.rst",

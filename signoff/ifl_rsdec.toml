@@ -60,3 +60,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flip-flop for its scan twin and stitches the four chains, which the RTL declares with scan_out tied low"
+
+# Delay gates of the ADC inputs, at their fast-corner delay, since the kit model has none
+[sim]
+models = ["tb/ifl_tb_delay_cell.v"]
