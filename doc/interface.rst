@@ -908,8 +908,8 @@ samples and line words are dropped, and no SPI access is taken while ``rst_n`` i
      - ``dac_data`` 0, decoded samples dropped, loop integrator frozen
      - Playback starts at 128 samples
 
-Every slot of a frame cut by an ADC reset carries a whole sample or zero. A sample whose first byte the framer has
-already taken when the reset comes is sent whole, and the slots after it carry zero.
+Every slot of a frame cut by an ADC reset carries a whole sample or zero. A sample already read from the ingress
+FIFO when the reset comes is sent whole, and the slots after it carry zero.
 
 The ADC side writes every sample from the moment the ingress FIFO is ready, but the framer reads only in frames that
 start after that moment, and a frame starts every 2040 core cycles (17.7 us). The fill at the first frame start
