@@ -79,7 +79,8 @@ and ``scripts/run_clock_checks.py``.
      - ``+test=resets`` (each domain reset alone and all together in mid-traffic, ``rst_n`` at its minimum
        length; fill and loop checked after); ``tb/unit/ifl_li_rx_tb.sv`` (short resets of either side released
        in each cycle of a pointer transfer); ``tb/unit/ifl_sample_fifo_tb.sv`` (short resets of either side at
-       random points of the traffic); ``tb/latency/`` after ADC and VCXO resets
+       random points of the traffic, a write-side reset between a read and its use); ``tb/latency/`` after ADC
+       and VCXO resets
    * - R7
      - After an uplink reset alone the divider kept running, so the first frame could start on any of the three
        ``lo_clk`` phases and the uplink delay moved by 8.68 or 17.36 ns.
@@ -165,5 +166,6 @@ and ``scripts/run_clock_checks.py``.
      - serious
      - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, every register on ``clk_scan``) is timed for setup and
        hold.
-     - Open. The capture-mode constraints are written (``constraints/matariki_ifl_capture.sdc``), but neither
-       the flow nor the sign-off configuration times that mode yet.
+     - The capture mode (``constraints/matariki_ifl_capture.sdc``) is a mode of the chip's sign-off
+       configuration, with setup and hold at the slow and fast corners on the shift mode's clock and port
+       limits. Open until sign-off runs on the routed chip.
