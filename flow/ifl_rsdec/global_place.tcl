@@ -17,6 +17,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the four scan chains by the places just found
 stitch_scan_chains 4 $scan_band
 
+# Put a buffer on every data port, so that the top's wires meet no inner logic
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Buffer long and wide nets
 estimate_parasitics -placement
 repair_design

@@ -29,6 +29,7 @@ set strap_pitch 37.8
 
 # Placement
 set place_density 0.70
+set port_buffer sg13g2_buf_2
 
 # Scan
 # The chains snake east and west across bands of 40 um, so that a chain's neighbours are never far apart.
