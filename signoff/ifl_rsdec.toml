@@ -54,6 +54,12 @@ output_pct = [0, 25]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Ports that the decoder does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes test_mode with the other test controls of the chip, but its clock gates open on scan_en alone and it holds no test logic"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
