@@ -203,6 +203,39 @@ early-matariki_ifl: $(SYNTH_TOP)/netlist.v $(RSDEC)/views/ifl_rsdec.lef $(RSDEC_
 
 early: early-ifl_rsdec early-matariki_ifl
 
+# Whole sign-off of the partition, then the project's own checks of its final layout and netlist
+# Each own check runs also after another fails. One that fails counts as open where the pending list has a row
+# under its target's name, as sign-off counts its own items.
+PENDING := tb/pending
+RSDEC_OWN_CHECKS := phys-clock-slew-ifl_rsdec phys-current-ifl_rsdec phys-clock-slew-fault-ifl_rsdec \
+  scan-ifl_rsdec reset-x-ifl_rsdec-netlist
+RSDEC_FINAL_NETLIST := SCAN_RSDEC_NETLIST=$(RSDEC)/final.v RESET_X_RSDEC_NETLIST=$(RSDEC)/final.v
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-ifl_rsdec
+signoff-ifl_rsdec: rsdec-final $(SYNTH_RSDEC)/netlist.v
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/ifl_rsdec.toml --out $(SIGNOFF_OUT)/ifl_rsdec -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/ifl_rsdec.log; \
+	status=$${PIPESTATUS[0]}; verdict=$$(tail -1 $(SIGNOFF_OUT)/ifl_rsdec.log); \
+	passed=0; open=0; failed=0; \
+	for check in $(RSDEC_OWN_CHECKS); do \
+	  echo "own: $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(RSDEC_FINAL_NETLIST); then passed=$$((passed + 1)); \
+	  elif grep -q "^$$check[[:space:]]" $(PENDING); then open=$$((open + 1)); echo "own: $$check failed, listed as pending"; \
+	  else failed=$$((failed + 1)); echo "own: $$check FAILED"; fi; \
+	done; \
+	echo "ifl_rsdec: $$verdict; own checks: $$passed passed, $$open pending, $$failed failed"; \
+	test $$status -eq 0 && test $$failed -eq 0 && case "$$verdict" in *"SIGNOFF PASS"*|*"SIGNOFF OPEN"*) true;; *) false;; esac
+
+# Both levels from a clean checkout to GDS, the partition first, since the top reads its views and its run
+# The top's part is the chip top flow's signoff-matariki_ifl, and make stops if that target does not exist.
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-ifl_rsdec || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-matariki_ifl || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory phys-drop || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 3 steps failed"; test $$failed -eq 0
+
 # Model tests
 .PHONY: model-test
 model-test:
