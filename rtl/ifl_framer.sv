@@ -81,7 +81,10 @@ module ifl_framer (
     end
   end
 
-  // Choose the frame's sample count from the fill
+  // Choose the frame's sample count from the fill. Stop the frame's reads
+  // once the FIFO leaves ready, so that a FIFO reset within a frame leaves
+  // the rest of that frame zero and the fill builds up until the next
+  // frame start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_live       <= 1'b0;
@@ -97,6 +100,8 @@ module ifl_framer (
       end else begin
         samples_in_frame <= 10'd544;
       end
+    end else if (!fifo_ready) begin
+      frame_live <= 1'b0;
     end
   end
 

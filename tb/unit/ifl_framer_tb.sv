@@ -258,7 +258,7 @@ module ifl_framer_tb;
   // let the FIFO be ready again from the next frame. The points are the
   // read request taken (0), its word in the read port (1), and the first
   // (2) and second (3) byte in the byte register.
-  task automatic cut_in_sample(input int point, input bit clear_port);
+  task automatic cut_in_sample(input int point, input bit clear_port, input int ready_after = 0);
     at_frame_boundary();
     case (point)
       0: @(posedge clk iff (dut.codeword == 3'd3 && fifo_rd_en && fifo_ready));
@@ -270,7 +270,12 @@ module ifl_framer_tb;
     endcase
     #1;
     cut_read_port(clear_port);
-    at_frame_boundary();
+    if (ready_after > 0) begin
+      repeat (ready_after) @(posedge clk);
+      #1;
+    end else begin
+      at_frame_boundary();
+    end
     fifo_ready = 1'b1;
     run_frames(2);
   endtask
@@ -327,6 +332,10 @@ module ifl_framer_tb;
     $display("case ADC side reset with a read in flight");
     cut_in_sample(0, 1'b0);
     cut_in_sample(1, 1'b0);
+    // A FIFO ready again within the cut frame leaves the rest of it zero
+    $display("case ADC side reset shorter than a frame");
+    cut_in_sample(2, 1'b1, 300);
+    cut_in_sample(0, 1'b0, 150);
     $display("case ADC side reset at random points");
     repeat (6) begin
       at_frame_boundary();
