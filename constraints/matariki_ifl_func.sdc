@@ -21,9 +21,11 @@ create_generated_clock -name dac_clk -source [get_ports vcxo_clk] -divide_by 1 [
 # SPI clock
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
-# Test mode off
+# Test mode off, chains not shifting
 # Every test clock mux selects its functional clock, the divider is used and the reset synchronizers are in the path.
+# The scan enable is low in use, so the chains' links between domains are timed in the scan modes only.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]

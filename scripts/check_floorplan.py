@@ -375,10 +375,71 @@ def check_scan(design):
         loose = sorted(scan - joined)
         report(enable is not None and not loose, f"scan enable {enable}: {len(joined)} SCE pins" + (f", {len(loose)} not joined (first {loose[0]})" if loose else "")
                + (f", {len(inverted)} inverted" if inverted else ""))
-    if design["scan_chains"]:
-        report(len(design["scan_chains"]) == 8, f"{len(design['scan_chains'])} chains stitched, 8 planned")
-    else:
+    check_chains(design, scan)
+
+
+def check_chains(design, scan):
+    """Follow each chain from its scan input pad, through the partition's segments, to its tail buffer"""
+    nets = design["nets"]
+    components = design["components"]
+    net_of = {}
+    for net, members in nets.items():
+        for member in members:
+            net_of[member] = net
+    pad_of = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            if inst == "PIN":
+                pad = next((i for i, p in members if p == "pad"), None)
+                if pad:
+                    pad_of[pin] = net_of.get((pad, "p2c"))
+    if not any((inst, "SCD") in net_of for inst in scan):
         print("     chains not stitched in this database")
+        return
+    seen, segments, lengths = set(), set(), []
+    for chain in range(8):
+        net = pad_of.get(f"adc_data[{chain}]")
+        flops, last, end, trouble = 0, None, None, None
+        while net and end is None and trouble is None:
+            links, waiting, passed = [], [net], set()
+            while waiting:
+                hop = waiting.pop()
+                if hop in passed:
+                    continue
+                passed.add(hop)
+                for inst, pin in nets.get(hop, []):
+                    master = components.get(inst, {}).get("master", "")
+                    if pin == "SCD" or (pin == "D" and master.startswith("sg13g2_dllrq")) \
+                            or (inst == PARTITION and pin.startswith("scan_in")) or (".u_tail.u_buf" in inst and pin == "A"):
+                        links.append((inst, pin))
+                    elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                        waiting.append(net_of.get((inst, "Y" if "_inv" in master else "X")))
+            if len(links) != 1:
+                trouble = f"{len(links)} scan loads on net {net}"
+                break
+            inst, pin = links[0]
+            if inst in seen:
+                trouble = f"{inst} reached twice"
+            elif inst == PARTITION:
+                segment = pin[len("scan_in"):]
+                segments.add(segment)
+                net = net_of.get((PARTITION, f"scan_out{segment}"))
+            elif pin == "A":
+                end = inst
+            else:
+                seen.add(inst)
+                if pin == "SCD":
+                    flops += 1
+                    last = inst
+                net = net_of.get((inst, "Q"))
+        expected = f"u_core.g_scan_out[{chain}].u_tail.u_buf"
+        ok = trouble is None and end == expected and last is not None and not re.search(r"\.stage[12]\W", last)
+        report(ok, f"chain {chain}: adc_data[{chain}] to {end or 'nowhere'}, {flops} top flip-flops, last {last}"
+               + (f" ({trouble})" if trouble else ""))
+        lengths.append(flops)
+    report(segments == {f"[{index}]" for index in range(4)}, f"partition segments in the chains: {', '.join(sorted(segments)) or 'none'}")
+    loose = sorted(scan - seen)
+    report(not loose, f"{len(seen & scan)} of {len(scan)} scan flip-flops on a chain" + (f" (first loose {loose[0]})" if loose else ""))
 
 
 def check_layers(design, settings):

@@ -72,6 +72,15 @@ set regions {
 # Placement
 set place_density 0.55
 
+# Scan chains: snake bands, and the length of each of the partition's four segments
+set scan_band 60.0
+proc partition_scan_segment {} {
+  set text [read [open $::env(PARTITION_NETLIST)]]
+  set flops [regexp -all -line {^\s*sg13g2_s?df\w+\s} $text]
+  if {$flops == 0} { error "scan stitch: no flip-flops in $::env(PARTITION_NETLIST)" }
+  expr {$flops / 4}
+}
+
 # Put every unit's cells into its region's group, which cells made or replaced since have lost
 proc join_regions {} {
   set block [ord::get_db_block]
