@@ -18,6 +18,79 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Pad ring: the kit's pad cells, corners and I/O fillers, all in one library, and the bond pads
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+model = ["tb/reset_x/bondpad_70x70.v"]
+
 # Corners of the kit, with the pad cells that the chip's RTL and bench place
 [[corner]]
 name = "slow_1p08V_125C"
@@ -80,3 +153,57 @@ input_pct = [0, 20]
 output_pct = [0, 20]
 driver = "sg13g2_buf_8"
 load_ff = 10000
+
+# Delay gates of the ADC inputs, at their fast-corner delay, since the kit model has none
+[sim]
+models = ["tb/ifl_tb_delay_cell.v"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ingress_fifo.wr_pointer_gray", "u_core.u_ingress_fifo.rd_pointer_gray", "u_core.u_egress_fifo.wr_pointer_gray", "u_core.u_egress_fifo.rd_pointer_gray", "u_core.u_li_rx.write_gray"]
+reason = "FIFO pointers in Gray code, one bit changing a step, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.adc_frame_error_toggle", "u_core.ingress_overflow_toggle", "u_core.egress_underflow_toggle", "u_core.u_spi.request_toggle", "u_core.u_framer.fifo_start"]
+reason = "event toggles and a level handshake, each held until the other domain has seen it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_li_rx.entry"]
+reason = "line FIFO words, which the core reads only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.request_data", "u_core.u_spi.request_address", "u_core.u_spi.request_read"]
+reason = "SPI request, held in the SPI domain from before its toggle until the next transfer, and taken by the core once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.read_holding"]
+reason = "read data, which the core loads after the address byte and the SPI side shifts out only after the dummy byte, eight spi_sclk cycles (at least 400 ns) later"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.reset_bits"]
+modes = ["func"]
+reason = "a domain's reset bit from the RESET register, asserted asynchronously and released through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clocks.u_adc_reset.stage2", "u_core.u_clocks.u_line_in_reset.stage2", "u_core.u_clocks.u_vcxo_reset.stage2", "u_core.u_clocks.u_uplink_reset.stage2", "u_core.u_clocks.u_downlink_reset.stage2"]
+modes = ["func"]
+reason = "a dual-clock FIFO is reset as one unit: either side's reset clears both sides' pointers and synchronizers, and neither side moves data until both releases have passed their synchronizers, so the other side's registers hold still across the release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clocks.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the SPI shift logic is cleared by the core reset and by spi_cs_n high and released without a synchronizer, because spi_sclk runs only within a transfer, whose first edge comes at least 25 ns after spi_cs_n falls; recovery and removal against spi_sclk are timed"
