@@ -25,6 +25,7 @@ set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 save_stage 7_detail_place
 write_def $build/7_detail_place.def
+write_verilog $build/matariki_ifl.placed.v
 
 # Time the forwarded outputs too, with their clocks carrying the pads' and multiplexers' delay
 unset_path_exceptions -to [forwarded_ports]

@@ -29,8 +29,8 @@ $(eval $(call top_stage,5_scan_swap.odb,5_scan_swap,$(TOP)/3_pdn.odb $(TOP)/4_gr
 $(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_scan_swap.odb $(TOP_SDC)))
 $(eval $(call top_stage,7_detail_place.odb,7_detail_place,$(TOP)/6_global_place.odb $(TOP_SDC)))
 
-# Placed DEF for the early sign-off run
-$(TOP)/7_detail_place.def: $(TOP)/7_detail_place.odb
+# Placed DEF for the early sign-off run, and the stitched netlist for the scan shift simulation
+$(TOP)/7_detail_place.def $(TOP)/matariki_ifl.placed.v: $(TOP)/7_detail_place.odb
 
 .PHONY: top-floorplan top-grid top-global-place top-place top-floorplan-check top-floorplan-check-fault
 top-floorplan: $(TOP)/3_pdn.odb
@@ -54,3 +54,8 @@ top-floorplan-check-fault: $(PARTITION_LEF)
 	else \
 	  echo "floorplan fault: the check passed a macro out of its slot"; exit 1; \
 	fi
+
+# Scan shift through the top's eight chains on the stitched placed netlist, the partition's segments included
+.PHONY: top-scan
+top-scan: $(TOP)/matariki_ifl.placed.v $(SCAN_PARTITION_NETLIST)
+	$(MAKE) --no-print-directory scan-matariki_ifl SCAN_TOP_NETLIST=$(TOP)/matariki_ifl.placed.v
