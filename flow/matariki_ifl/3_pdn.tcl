@@ -80,6 +80,7 @@ set dbu [$block getDbUnitsPerMicron]
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set feed_width [expr {round(30.0 * $dbu)}]
+set feed_spacing [expr {round(3.0 * $dbu)}]
 proc feed_via {block name width height} {
   set params [odb::dbViaParams]
   $params setBottomLayer [[ord::get_db_tech] findLayer TopMetal1]
@@ -135,6 +136,30 @@ foreach inst [$block getInsts] {
   set x1 [expr {$center + $feed_width / 2}]
   set y0 [expr {min([$ring yMin], [$pin yMin])}]
   set y1 [expr {max([$ring yMax], [$pin yMax])}]
+
+  # Keep a TopMetal1 feed in the widest gap between the core straps that come down to the rings
+  if {$layer eq $tm1} {
+    set taken {}
+    foreach supply {VDD VSS} {
+      foreach other [[$block findNet $supply] getSWires] {
+        foreach wire [$other getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $tm1} continue
+          if {[$wire yMax] <= $y0 || [$wire yMin] >= $y1 || [$wire xMax] <= $x0 || [$wire xMin] >= $x1} continue
+          lappend taken [list [expr {[$wire xMin] - $feed_spacing}] [expr {[$wire xMax] + $feed_spacing}]]
+        }
+      }
+    }
+    set best {}
+    set start $x0
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $x1 $x1]]] {
+      lassign $span left right
+      if {$left > $start && ($best eq "" || $left - $start > [lindex $best 1] - [lindex $best 0])} { set best [list $start [expr {min($left, $x1)}]] }
+      set start [expr {max($start, $right)}]
+    }
+    if {$best eq "" || [lindex $best 1] - [lindex $best 0] < $feed_spacing} { error "no room for the feed of [$inst getName]" }
+    lassign $best x0 x1
+    set center [expr {($x0 + $x1) / 2}]
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
   if {$layer eq $tm1} {
@@ -160,23 +185,35 @@ foreach iterm [$partition getITerms] {
 }
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set cut 0
+lassign $keep_out kx0 ky0 kx1 ky1
+set cleared [list $keep_out]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
-        if {[$via getBottomLayer] ne $tm1 || ![overlaps $wire $keep_out]} continue
-        set on_pin 0
-        foreach pin $pin_boxes { if {[inside $wire $pin]} { set on_pin 1; break } }
-        if {!$on_pin} { odb::dbSBox_destroy $wire; incr cut }
-      } elseif {[$wire getTechLayer] eq $tm1 && [overlaps $wire $keep_out]} {
-        lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] x0 y0 x1 y1 shape
-        odb::dbSBox_destroy $wire
-        incr cut
-        lassign $keep_out kx0 ky0 kx1 ky1
-        if {$y0 < $ky0} { odb::dbSBox_create $swire $tm1 $x0 $y0 $x1 $ky0 $shape }
-        if {$y1 > $ky1} { odb::dbSBox_create $swire $tm1 $x0 $ky1 $x1 $y1 $shape }
-      }
+      if {[$wire isVia] || [$wire getTechLayer] ne $tm1 || ![overlaps $wire $keep_out]} continue
+      lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] x0 y0 x1 y1 shape
+      odb::dbSBox_destroy $wire
+      incr cut
+      lappend cleared [list $x0 [expr {max($y0, $ky0)}] $x1 [expr {min($y1, $ky1)}]]
+      if {$y0 < $ky0} { odb::dbSBox_create $swire $tm1 $x0 $y0 $x1 $ky0 $shape }
+      if {$y1 > $ky1} { odb::dbSBox_create $swire $tm1 $x0 $ky1 $x1 $y1 $shape }
+    }
+  }
+}
+
+# Take out the vias onto TopMetal1 that stood on the removed pieces, but those on the partition's pins
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+      if {$tm1 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+      set hit 0
+      foreach box $cleared { if {[overlaps $wire $box]} { set hit 1; break } }
+      if {!$hit} continue
+      set on_pin 0
+      foreach pin $pin_boxes { if {[inside $wire $pin]} { set on_pin 1; break } }
+      if {!$on_pin} { odb::dbSBox_destroy $wire; incr cut }
     }
   }
 }

@@ -102,9 +102,20 @@ proc join_regions {} {
   return $joined
 }
 
+# Clock tree: buffers, cluster size within the library's fanout limit of 8, skew bound
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_skew_limit 0.15
+
+# Repair margins: the SRAMs' inputs need hold margin at the fast corner
+set setup_margin 0.05
+set hold_margin 0.1
+
 # Routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
+set antenna_diode sg13g2_antennanp
 
 # Stage entry: libraries, the previous stage's database and the constraints
 proc load_stage {previous} {
@@ -119,6 +130,27 @@ proc load_stage {previous} {
   # Leave the forwarded outputs out of placement and repair. Their clock is the data there, so they can only be
   # timed once the tree carries the real insertion delay; the placed report times them with propagated clocks.
   set_false_path -to [forwarded_ports]
+}
+
+# Stage entry with both corners, for the tree and the repairs that follow it
+proc load_corners {previous sdc} {
+  global kit_dir platform_dir sram_cells corner_files
+  define_corners slow fast
+  foreach corner {slow fast} {
+    lassign [dict get $corner_files $corner] cells sram_corner pads
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    foreach sram $sram_cells {
+      read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram}_$sram_corner.lib
+    }
+    read_liberty -corner $corner $platform_dir/lib/$pads.lib
+    if {$::env(PARTITION_LIB) ne ""} {
+      read_liberty -corner $corner [string map [list slow_1p08V_125C $sram_corner] $::env(PARTITION_LIB)]
+    }
+  }
+  read_db $::build/$previous.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_kit_rc
 }
 
 proc forwarded_ports {} {

@@ -10,6 +10,7 @@ export TOP_SDC ?= constraints/matariki_ifl_func.sdc
 export PARTITION_LEF ?= build/ifl_rsdec/views/ifl_rsdec.lef
 export PARTITION_LIB ?= build/ifl_rsdec/views/ifl_rsdec_slow_1p08V_125C.lib
 export PARTITION_NETLIST ?= build/synth/ifl_rsdec/netlist.v
+PARTITION_FAST_LIB = $(subst slow_1p08V_125C,fast_1p32V_m55C,$(PARTITION_LIB))
 
 # $(call top_stage,OUTPUT,SCRIPT,INPUTS)
 define top_stage
@@ -28,6 +29,9 @@ $(eval $(call top_stage,4_grid_check.ok,4_grid_check,$(TOP)/3_pdn.odb))
 $(eval $(call top_stage,5_scan_swap.odb,5_scan_swap,$(TOP)/3_pdn.odb $(TOP)/4_grid_check.ok flow/common/scan_swap.tcl))
 $(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_scan_swap.odb $(TOP_SDC)))
 $(eval $(call top_stage,7_detail_place.odb,7_detail_place,$(TOP)/6_global_place.odb $(TOP_SDC)))
+$(eval $(call top_stage,8_cts.odb,8_cts,$(TOP)/7_detail_place.odb $(TOP_SDC) $(PARTITION_FAST_LIB)))
+$(eval $(call top_stage,9_global_route.odb,9_global_route,$(TOP)/8_cts.odb))
+$(eval $(call top_stage,10_detail_route.odb,10_detail_route,$(TOP)/9_global_route.odb))
 
 # Placed DEF for the early sign-off run, and the stitched netlist for the scan shift simulation
 $(TOP)/7_detail_place.def $(TOP)/matariki_ifl.placed.v: $(TOP)/7_detail_place.odb
