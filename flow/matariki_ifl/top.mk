@@ -32,6 +32,30 @@ $(eval $(call top_stage,7_detail_place.odb,7_detail_place,$(TOP)/6_global_place.
 $(eval $(call top_stage,8_cts.odb,8_cts,$(TOP)/7_detail_place.odb $(TOP_SDC) $(PARTITION_FAST_LIB)))
 $(eval $(call top_stage,9_global_route.odb,9_global_route,$(TOP)/8_cts.odb))
 $(eval $(call top_stage,10_detail_route.odb,10_detail_route,$(TOP)/9_global_route.odb))
+$(eval $(call top_stage,11_final.odb,11_final,$(TOP)/10_detail_route.odb))
+
+# Final layout: DEF and netlist, the kit's seal ring around the die, and the GDS with every cell's layout
+PARTITION_GDS ?= build/ifl_rsdec/final.gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+TOP_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+  $(foreach sram,1P_256x32 1P_512x32 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(sram)_c2_bm_bist.gds)
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/11_final.odb
+
+$(TOP)/sealring.gds: $(TOP)/final.def
+	@read -r x0 y0 x1 y1 units <<< "$$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print $$3, $$4, $$7, $$8, u}' $<)"; \
+	width=$$(echo "($$x1 - $$x0) / $$units" | bc -l); height=$$(echo "($$y1 - $$y0) / $$units" | bc -l); \
+	echo "gds: seal ring of $$width x $$height um"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd output=$@ > $(TOP)/sealring.log 2>&1 || { tail -20 $(TOP)/sealring.log; exit 1; }
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/sealring.gds $(TOP_FLOW)/gds.py $(PARTITION_GDS)
+	$(PYTHON) $(TOP_FLOW)/gds.py $(TOP)/final.def $@ $(TOP)/sealring.gds $(TOP_CELL_GDS) $(PARTITION_GDS)
+
+.PHONY: top-final top-gds
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
 
 # Placed DEF for the early sign-off run, and the stitched netlist for the scan shift simulation
 $(TOP)/7_detail_place.def $(TOP)/matariki_ifl.placed.v: $(TOP)/7_detail_place.odb
