@@ -69,6 +69,7 @@ module ifl_core (
   logic         adc_frame_error;
   logic         ingress_wr_ready;
   logic         ingress_overflow;
+  logic         ingress_start;
   logic         ingress_rd_en;
   logic [23:0]  ingress_rd_data;
   logic         ingress_rd_valid;
@@ -350,6 +351,7 @@ module ifl_core (
     .wr_overflow (ingress_overflow),
     .rd_clk      (clk_uplink),
     .rd_rst_n    (rst_n_up),
+    .rd_start    (ingress_start),
     .rd_en       (ingress_rd_en),
     .rd_data     (ingress_rd_data),
     .rd_valid    (ingress_rd_valid),
@@ -365,6 +367,7 @@ module ifl_core (
     .rst_n           (rst_n_up),
     .enable          (uplink_enable),
     .frame_phase_ok  (frame_phase_ok),
+    .fifo_start      (ingress_start),
     .fifo_rd_en      (ingress_rd_en),
     .fifo_rd_data    (ingress_rd_data),
     .fifo_rd_valid   (ingress_rd_valid),
@@ -566,6 +569,7 @@ module ifl_core (
     .wr_overflow (egress_overflow),
     .rd_clk      (clk_vcxo),
     .rd_rst_n    (rst_n_vcxo),
+    .rd_start    (1'b1),
     .rd_en       (egress_rd_en),
     .rd_data     (egress_rd_data),
     .rd_valid    (egress_rd_valid),

@@ -6,6 +6,7 @@ module ifl_framer (
   input  logic         enable,
   input  logic         frame_phase_ok,
 
+  output logic         fifo_start,
   output logic         fifo_rd_en,
   input  logic [23:0]  fifo_rd_data,
   input  logic         fifo_rd_valid,
@@ -32,6 +33,12 @@ module ifl_framer (
   localparam logic [7:0] LAST_DATA_INDEX = 8'd238;
   localparam logic [7:0] LAST_INDEX      = 8'd254;
 
+  // Start the ADC side 493 cycles before a frame start. That is 127 samples
+  // at 30.72 MS/s plus the start and pointer synchronizers, so the first
+  // frame that reads starts at half fill.
+  localparam logic [2:0] START_CODEWORD = 3'd6;
+  localparam logic [7:0] START_INDEX    = 8'd17;
+
   // Position of the byte that the next edge loads
   logic [2:0] codeword;
   logic [7:0] index;
@@ -48,6 +55,7 @@ module ifl_framer (
   logic       read_next;
 
   logic       frame_live;
+  logic       start_position;
   logic [7:0] next_byte;
   logic [7:0] sample_byte;
   logic [7:0] telemetry_byte;
@@ -81,17 +89,30 @@ module ifl_framer (
     end
   end
 
-  // Choose the frame's sample count from the fill. Stop the frame's reads
-  // once the FIFO leaves ready, so that a FIFO reset within a frame leaves
-  // the rest of that frame zero and the fill builds up until the next
-  // frame start.
+  // Start the ADC side ahead of the first frame that reads
+  assign start_position = (codeword == START_CODEWORD) & (index == START_INDEX);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_start <= 1'b0;
+    end else if (!(enable & fifo_ready)) begin
+      fifo_start <= 1'b0;
+    end else if (running & start_position) begin
+      fifo_start <= 1'b1;
+    end
+  end
+
+  // Choose the frame's sample count from the fill. A frame reads only if
+  // the ADC side was started ahead of it. Its reads stop once the FIFO
+  // leaves ready, so that a FIFO reset within a frame leaves the rest of
+  // that frame zero and the fill builds up again from the next start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_live       <= 1'b0;
       samples_in_frame <= 10'd544;
     end else if (frame_start) begin
-      frame_live <= enable & fifo_ready;
-      if (!(enable & fifo_ready)) begin
+      frame_live <= enable & fifo_ready & fifo_start;
+      if (!(enable & fifo_ready & fifo_start)) begin
         samples_in_frame <= 10'd544;
       end else if (fifo_fill >= 9'd160) begin
         samples_in_frame <= 10'd545;
@@ -100,7 +121,7 @@ module ifl_framer (
       end else begin
         samples_in_frame <= 10'd544;
       end
-    end else if (!fifo_ready) begin
+    end else if (!(enable & fifo_ready)) begin
       frame_live <= 1'b0;
     end
   end

@@ -12,6 +12,7 @@ module ifl_sample_fifo (
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_start,
   input  logic        rd_en,
   output logic [23:0] rd_data,
   output logic        rd_valid,
@@ -34,6 +35,7 @@ module ifl_sample_fifo (
   logic        both_rst_n;
   logic        rd_alive_wr;
   logic        wr_alive_rd;
+  logic        rd_start_wr;
 
   logic [8:0]  wr_pointer;
   logic [8:0]  wr_pointer_next;
@@ -84,6 +86,19 @@ module ifl_sample_fifo (
     .q    (wr_alive_rd)
   );
 
+  // Pass the reader's start into the write side. The write side accepts
+  // nothing until it arrives, so that a reader that begins at a fixed point
+  // of its own schedule finds the FIFO at the fill it planned for.
+  ifl_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_rd_start_to_wr (
+    .clk  (wr_clk),
+    .rst_n(both_rst_n),
+    .d    (rd_start),
+    .q    (rd_start_wr)
+  );
+
   // Synchronize the Gray pointers
   ifl_sync #(
     .WIDTH      (9),
@@ -127,7 +142,7 @@ module ifl_sample_fifo (
       wr_full         <= 1'b0;
       wr_overflow     <= 1'b0;
     end else begin
-      wr_ready        <= 1'b1;
+      wr_ready        <= rd_start_wr;
       wr_pointer      <= wr_pointer_next;
       wr_pointer_gray <= wr_pointer_next ^ (wr_pointer_next >> 1);
       wr_fill         <= wr_fill_next;

@@ -5,11 +5,13 @@
 module ifl_framer_tb;
 
   localparam int FRAME = 2040;
+  localparam int START_LEAD = 493;
 
   logic         clk = 1'b0;
   logic         rst_n;
   logic         enable = 1'b1;
   logic         frame_phase_ok;
+  logic         fifo_start;
   logic         fifo_rd_en;
   logic [23:0]  fifo_rd_data = 24'd0;
   logic         fifo_rd_valid = 1'b0;
@@ -29,6 +31,7 @@ module ifl_framer_tb;
     .rst_n           (rst_n),
     .enable          (enable),
     .frame_phase_ok  (frame_phase_ok),
+    .fifo_start      (fifo_start),
     .fifo_rd_en      (fifo_rd_en),
     .fifo_rd_data    (fifo_rd_data),
     .fifo_rd_valid   (fifo_rd_valid),
@@ -75,13 +78,108 @@ module ifl_framer_tb;
   logic [23:0] decision_first_sample [$];
   int          first_byte_latency_errors;
 
+  // ADC side start, as the framer must raise it
+  logic        start_model;
+  int          start_rise_edge = -1;
+
   // Frame cut by a reset of the FIFO's ADC side
   int          cut_frame = -1;
   logic [23:0] cut_next_sample;
   int          cut_live_samples;
 
+  // Framer and ingress FIFO together, for the start after each reset
+  logic         adc_clk = 1'b0;
+  logic         uplink_rst_n = 1'b0;
+  logic         adc_rst_n = 1'b0;
+  logic         uplink_enable = 1'b1;
+  logic [23:0]  adc_sample = 24'd1;
+  logic         ingress_start;
+  logic         ingress_rd_en;
+  logic [23:0]  ingress_rd_data;
+  logic         ingress_rd_valid;
+  logic         ingress_ready;
+  logic [8:0]   ingress_fill;
+  logic         adc_ready;
+  logic         adc_overflow;
+  logic         ingress_underflow;
+  // verilator lint_off UNUSEDSIGNAL
+  logic         adc_full;
+  logic [8:0]   adc_fill;
+  logic         ingress_empty;
+  logic         startup_valid;
+  logic [7:0]   startup_byte;
+  logic         startup_sof;
+  logic         startup_cw_start;
+  logic         startup_cw_last;
+  logic [9:0]   startup_samples;
+  logic         startup_tick;
+  // verilator lint_on UNUSEDSIGNAL
+
+  ifl_sample_fifo u_ingress_fifo (
+    .wr_clk      (adc_clk),
+    .wr_rst_n    (adc_rst_n),
+    .wr_en       (adc_ready),
+    .wr_data     (adc_sample),
+    .wr_ready    (adc_ready),
+    .wr_full     (adc_full),
+    .wr_fill     (adc_fill),
+    .wr_overflow (adc_overflow),
+    .rd_clk      (clk),
+    .rd_rst_n    (uplink_rst_n),
+    .rd_start    (ingress_start),
+    .rd_en       (ingress_rd_en),
+    .rd_data     (ingress_rd_data),
+    .rd_valid    (ingress_rd_valid),
+    .rd_ready    (ingress_ready),
+    .rd_empty    (ingress_empty),
+    .rd_fill     (ingress_fill),
+    .rd_underflow(ingress_underflow)
+  );
+
+  ifl_framer u_startup_framer (
+    .clk             (clk),
+    .rst_n           (uplink_rst_n),
+    .enable          (uplink_enable),
+    .frame_phase_ok  (frame_phase_ok),
+    .fifo_start      (ingress_start),
+    .fifo_rd_en      (ingress_rd_en),
+    .fifo_rd_data    (ingress_rd_data),
+    .fifo_rd_valid   (ingress_rd_valid),
+    .fifo_ready      (ingress_ready),
+    .fifo_fill       (ingress_fill),
+    .telemetry       (telemetry),
+    .fr_valid        (startup_valid),
+    .fr_byte         (startup_byte),
+    .fr_sof          (startup_sof),
+    .fr_cw_start     (startup_cw_start),
+    .fr_cw_last      (startup_cw_last),
+    .samples_in_frame(startup_samples),
+    .frame_tick      (startup_tick)
+  );
+
+  always #16.276 adc_clk = ~adc_clk;
+
+  int          adc_overflows;
+  int          ingress_underflows;
+  int          order_errors;
+  logic [23:0] last_read = 24'd0;
+  logic [3:0]  start_history = 4'd0;
+  int          reading_fill;
+  int          reading_frames;
+  int          frame_starts;
+  int          first_reading_start;
+
   task automatic fail(input string message);
     $display("FAIL cycle %0d: %s", cycle, message);
+    errors++;
+  endtask
+
+  // Show the first failures of the checks made every cycle, then count them
+  int repeated_failures;
+
+  task automatic fail_often(input string message);
+    if (repeated_failures < 20) $display("FAIL cycle %0d: %s", cycle, message);
+    repeated_failures++;
     errors++;
   endtask
 
@@ -99,6 +197,27 @@ module ifl_framer_tb;
   end
 
   assign frame_phase_ok = (phase == 0);
+
+  // Model the start: raised START_LEAD edges before a frame start while the
+  // FIFO is ready and the uplink enabled, dropped as soon as either is not
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_model <= 1'b0;
+    end else if (!(enable & fifo_ready)) begin
+      start_model <= 1'b0;
+    end else if (dut.running && (int'(dut.codeword) * 255 + int'(dut.index)) == FRAME - START_LEAD) begin
+      start_model <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (fifo_start !== start_model) fail_often($sformatf("fifo_start %b, expected %b", fifo_start, start_model));
+      if (!fifo_start && fifo_rd_en) fail_often("read before the ADC side was started");
+    end
+    if (fifo_start === 1'b1 && start_rise_edge < 0) start_rise_edge = cycle - 1;
+    if (fifo_start !== 1'b1) start_rise_edge = -1;
+  end
 
   // Capture each frame from the byte register
   always @(posedge clk) begin
@@ -134,14 +253,85 @@ module ifl_framer_tb;
   always @(posedge clk) begin
     if (rst_n && dut.frame_start) begin
       decision_phase_ok.push_back(frame_phase_ok);
-      decision_live.push_back(enable & fifo_ready);
-      if (!(enable & fifo_ready)) decision_samples.push_back(544);
+      decision_live.push_back(enable & fifo_ready & start_model);
+      if (enable & fifo_ready & start_model & (cycle - start_rise_edge < FRAME)) begin
+        if (cycle - start_rise_edge != START_LEAD) fail($sformatf("ADC side started %0d edges before the first frame that reads", cycle - start_rise_edge));
+      end
+      if (!(enable & fifo_ready & start_model)) decision_samples.push_back(544);
       else if (fifo_fill >= 160) decision_samples.push_back(545);
       else if (fifo_fill < 96) decision_samples.push_back(543);
       else decision_samples.push_back(544);
       decision_first_sample.push_back(next_sample);
     end
   end
+
+  // Offer the ADC side a new sample every cycle, as the ADC receiver does
+  always @(posedge adc_clk) begin
+    adc_sample <= adc_sample + 24'd1;
+    start_history <= {start_history[2:0], ingress_start};
+    if (adc_overflow) adc_overflows++;
+    if (adc_ready && adc_rst_n && uplink_rst_n && start_history == 4'd0) fail_often("ADC side takes samples before its start");
+  end
+
+  // Check that the samples read follow each other with none lost
+  always @(posedge clk) begin
+    if (ingress_underflow) ingress_underflows++;
+    if (ingress_rd_valid) begin
+      if (ingress_rd_data == 24'd0) begin
+        order_errors++;
+      end else begin
+        if (last_read != 24'd0 && ingress_rd_data != last_read + 24'd1) order_errors++;
+        last_read = ingress_rd_data;
+      end
+    end
+  end
+
+  // Record the fill at each frame start that reads
+  always @(posedge clk) begin
+    if (uplink_rst_n && u_startup_framer.frame_start) begin
+      frame_starts++;
+      if (uplink_enable & ingress_ready & ingress_start) begin
+        if (reading_frames == 0) begin
+          reading_fill        = ingress_fill;
+          first_reading_start = frame_starts;
+        end
+        reading_frames++;
+      end
+    end
+  end
+
+  // Reset one part at a random point of the frame, then check the first
+  // frame that reads and the three after it
+  task automatic start_after(input string kind);
+    repeat ($urandom_range(1, FRAME)) @(posedge clk);
+    #1;
+    if (kind != "uplink") adc_rst_n = 1'b0;
+    if (kind != "ADC") uplink_rst_n = 1'b0;
+    repeat (3) @(posedge adc_clk);
+    #1;
+    adc_rst_n    = 1'b1;
+    uplink_rst_n = 1'b1;
+    adc_overflows      = 0;
+    ingress_underflows = 0;
+    order_errors       = 0;
+    last_read          = 24'd0;
+    reading_frames     = 0;
+    frame_starts       = 0;
+    if (!uplink_enable) begin
+      wait (frame_starts == 4);
+      if (reading_frames != 0 || adc_fill != 9'd0 || adc_overflows != 0) fail("ADC side started while the uplink is disabled");
+      uplink_enable = 1'b1;
+      frame_starts  = 0;
+    end
+    while (reading_frames < 4 && frame_starts < 7) @(posedge clk);
+    if (reading_frames != 4) fail($sformatf("%s: %0d frames read of %0d", kind, reading_frames, frame_starts));
+    if (reading_fill < 96 || reading_fill > 160) fail($sformatf("%s: first frame that reads starts at fill %0d", kind, reading_fill));
+    if (adc_overflows != 0) fail($sformatf("%s: %0d ADC samples dropped at a full FIFO", kind, adc_overflows));
+    if (ingress_underflows != 0) fail($sformatf("%s: %0d reads of an empty FIFO", kind, ingress_underflows));
+    if (order_errors != 0) fail($sformatf("%s: %0d samples read out of order", kind, order_errors));
+    $display("  %s reset: reads from frame start %0d on, which finds the fill at %0d", kind, first_reading_start,
+             reading_fill);
+  endtask
 
   // Check a captured frame against the frame format
   task automatic check_frame();
@@ -361,6 +551,19 @@ module ifl_framer_tb;
     #1 rst_n = 1'b1;
     run_frames(2);
 
+    // The ADC side must not fill the FIFO before the framer reads it
+    $display("case start after each reset, with the ingress FIFO");
+    repeat (3) begin
+      start_after("rst_n");
+      start_after("uplink");
+      start_after("ADC");
+    end
+    $display("case start with the uplink disabled");
+    uplink_enable = 1'b0;
+    start_after("uplink");
+    uplink_enable = 1'b0;
+    start_after("rst_n");
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -371,7 +574,7 @@ module ifl_framer_tb;
   end
 
   initial begin
-    #2ms;
+    #5ms;
     $display("BENCH FAIL: timeout");
     $fatal(1, "timeout");
   end

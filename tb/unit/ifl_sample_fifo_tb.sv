@@ -11,6 +11,7 @@ module ifl_sample_fifo_tb;
   logic        rd_clk = 1'b0;
   logic        wr_rst_n;
   logic        rd_rst_n;
+  logic        rd_start = 1'b1;
   bit          checking = 1'b0;
   logic        wr_en = 1'b0;
   logic [23:0] wr_data = 24'd0;
@@ -37,6 +38,7 @@ module ifl_sample_fifo_tb;
     .wr_overflow (wr_overflow),
     .rd_clk      (rd_clk),
     .rd_rst_n    (rd_rst_n),
+    .rd_start    (rd_start),
     .rd_en       (rd_en),
     .rd_data     (rd_data),
     .rd_valid    (rd_valid),
@@ -67,6 +69,7 @@ module ifl_sample_fifo_tb;
   bit          read_pipe [2];
   bit          read_hold = 1'b0;
   bit          read_once = 1'b0;
+  bit          start_dropped = 1'b0;
 
   task automatic fail(input string message);
     $display("FAIL %0t: %s", $realtime, message);
@@ -84,7 +87,7 @@ module ifl_sample_fifo_tb;
     if (wr_overflow) begin
       overflow_count++;
     end
-    if (!wr_ready) begin
+    if (!wr_ready && !start_dropped) begin
       queue.delete();
     end
     if (checking && wr_full !== (wr_fill == 9'd256)) fail("wr_full disagrees with wr_fill");
@@ -288,6 +291,72 @@ module ifl_sample_fifo_tb;
     $display("  %0d words read", words_read - start_read);
   endtask
 
+  // Hold the write side back until the reader starts it. Writes offered
+  // before then are dropped without an overflow, and a start that drops
+  // stops the writes but keeps the words already taken.
+  task automatic start_case();
+    int          edges;
+    int          overflows_before;
+    logic [8:0]  fill_held;
+    $display("case write side held until the reader starts it");
+    traffic  = 1'b0;
+    rd_start = 1'b0;
+    reset_side(1'b0, 2);
+    wait (rd_ready);
+    overflows_before = overflow_count;
+    // Offer writes after the write driver has set wr_en low for the cycle
+    repeat (40) begin
+      @(posedge wr_clk);
+      #2;
+      wr_en   = 1'b1;
+      wr_data = 24'hFFFFFF;
+    end
+    @(posedge wr_clk);
+    #2;
+    wr_en = 1'b0;
+    repeat (4) @(posedge rd_clk);
+    if (wr_ready) fail("wr_ready before the start");
+    if (wr_fill != 9'd0 || rd_fill != 9'd0) fail($sformatf("fill %0d/%0d before the start", wr_fill, rd_fill));
+    if (overflow_count != overflows_before) fail("overflow before the start");
+
+    // Start the write side, then count its clock edges until it takes data
+    @(negedge rd_clk);
+    rd_start = 1'b1;
+    edges = 0;
+    while (!wr_ready && edges < 10) begin
+      @(posedge wr_clk);
+      #0.1;
+      edges++;
+    end
+    if (edges < 2 || edges > 4) fail($sformatf("wr_ready %0d write edges after the start", edges));
+    $display("  write side ready %0d write edges after the start", edges);
+    reset_window = 200;
+    write_rate = 100;
+    read_rate  = 20;
+    run_traffic(300);
+
+    // Drop the start: writes stop, the words taken stay in order
+    read_hold = 1'b1;
+    start_dropped = 1'b1;
+    @(negedge rd_clk);
+    rd_start = 1'b0;
+    repeat (4) @(posedge wr_clk);
+    #0.1;
+    if (wr_ready) fail("wr_ready after the start dropped");
+    fill_held = wr_fill;
+    repeat (40) @(posedge wr_clk);
+    #0.1;
+    if (wr_fill != fill_held) fail("words taken after the start dropped");
+    read_hold = 1'b0;
+    run_traffic(100);
+    @(negedge rd_clk);
+    rd_start = 1'b1;
+    wait (wr_ready);
+    start_dropped = 1'b0;
+    run_traffic(600);
+    drain();
+  endtask
+
   initial begin
     corrupt = $test$plusargs("corrupt");
     wr_rst_n = 1'b0;
@@ -328,6 +397,8 @@ module ifl_sample_fifo_tb;
     repeat (4) @(posedge rd_clk);
     if (underflow_count == 0) fail("no underflow pulse");
     if (zero_reads != underflow_count) fail($sformatf("%0d zero words for %0d underflows", zero_reads, underflow_count));
+
+    start_case();
 
     // Fast write side and slow read side, as at the egress
     wr_half_period = 4.333;
