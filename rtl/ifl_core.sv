@@ -137,6 +137,7 @@ module ifl_core (
   logic         egress_rd_empty;
   logic [8:0]   egress_rd_fill;
   logic         egress_underflow;
+  logic         loop_hold;
   logic [15:0]  loop_integrator;
 
   // Event crossings
@@ -595,11 +596,15 @@ module ifl_core (
   );
 
   // VCXO loop
+  // Hold the integrator also while no samples arrive, since the empty
+  // egress FIFO would otherwise drive the control to its rail.
+  assign loop_hold = ~egress_wr_ready | ~locked | ~downlink_enable;
+
   ifl_vcxo_loop u_vcxo_loop (
     .clk       (clk_core),
     .rst_n     (rst_n_down),
     .enable    (loop_enable),
-    .hold      (~egress_wr_ready),
+    .hold      (loop_hold),
     .fill      (egress_wr_fill),
     .kp_shift  (kp_shift),
     .ki_shift  (ki_shift),

@@ -98,6 +98,7 @@ module ifl_vcxo_loop_tb;
   initial begin
     int ones;
     int expected_ones;
+    logic [15:0] held_value;
 
     $display("ifl_vcxo_loop: reset");
     #(1);
@@ -157,6 +158,24 @@ module ifl_vcxo_loop_tb;
     check(dut.control == integrator, "control equals the integrator while disabled");
     enable = 1'b1;
 
+    // The core holds the loop while the downlink is unlocked or disabled,
+    // when the egress FIFO is empty. Unheld, the reset gains would take
+    // the control from half scale to 0 within these 260 updates.
+    $display("ifl_vcxo_loop: held through a long loss of lock at an empty FIFO");
+    fill = 9'd0;
+    hold = 1'b1;
+    held_value = integrator;
+    run_updates(260);
+    check(integrator == held_value, $sformatf("integrator %04h after 260 held updates, was %04h", integrator, held_value));
+    check(dut.control == integrator, "control equals the integrator while held");
+    measure_density(2048, ones);
+    expected_ones = (2048 * int'(held_value)) / 65536;
+    check((ones >= expected_ones - 1) && (ones <= expected_ones + 1), $sformatf("density %0d of 2048 while held, expected %0d", ones, expected_ones));
+    fill = 9'd128;
+    hold = 1'b0;
+    run_updates(2);
+    check(int'(integrator) == model_integrator, "integrator resumes from the held value at half fill");
+
     $display("ifl_vcxo_loop: saturation at both ends");
     ki_shift = 4'd0;
     kp_shift = 4'd0;
@@ -187,17 +206,16 @@ module ifl_vcxo_loop_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d checks failed", errors);
-      $display("BENCH FAIL");
+      $display("BENCH FAIL: %0d checks failed", errors);
+      $fatal(1, "bench failed");
     end
     $finish;
   end
 
   initial begin
-    #(2_000_000_000);
-    $display("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+    #(20_000_000_000);
+    $display("BENCH FAIL: watchdog expired");
+    $fatal(1, "timeout");
   end
 
 endmodule
