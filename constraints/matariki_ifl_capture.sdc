@@ -9,6 +9,8 @@ create_clock -name clk_scan -period 40.0 [get_ports clk_core]
 # here with no crossing exception. The reset synchronizers pass the rst_n pad straight through.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The reset pin is held inactive in test, since the chains load every register's state.
+set_case_analysis 1 [get_ports rst_n]
 
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]

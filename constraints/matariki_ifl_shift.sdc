@@ -8,6 +8,8 @@ create_clock -name clk_scan -period 40.0 [get_ports clk_core]
 # The scan enable selects every flip-flop's scan input, and the reset synchronizers pass the rst_n pad straight through.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The reset pin is held inactive while the chains shift, so that no register clears.
+set_case_analysis 1 [get_ports rst_n]
 
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]

@@ -114,6 +114,13 @@ lef = "build/ifl_rsdec/views/ifl_rsdec.lef"
 gds = "build/ifl_rsdec/final.gds"
 lib = { slow = "build/ifl_rsdec/views/ifl_rsdec_slow_1p08V_125C.lib", typical = "build/ifl_rsdec/views/ifl_rsdec_typ_1p20V_25C.lib", fast = "build/ifl_rsdec/views/ifl_rsdec_fast_1p32V_m55C.lib" }
 
+# Output pads drive the board's 10 pF
+# The pads' own Liberty limits (about 2 pF and 1.2 ns at the slow corner) lie below any board load, while their
+# tables reach 10 to 30 pF, so the pins outside the chip are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_lo_clk.u_pad/pad", "u_pad_lo_data_*.u_pad/pad", "u_pad_dac_clk.u_pad/pad", "u_pad_dac_data_*.u_pad/pad", "u_pad_dac_frame.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad", "u_pad_lock.u_pad/pad", "u_pad_vcxo_ctl.u_pad/pad"]
+reason = "an output pad's outside pin drives the board's 10 pF, beyond the pad's own Liberty limits and within its tables"
+
 # Modes
 [[mode]]
 name = "func"

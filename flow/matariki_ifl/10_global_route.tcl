@@ -1,7 +1,7 @@
 # Chip top antenna protection at the partition and global routing
 
 source [file dirname [info script]]/settings.tcl
-load_corners 8_cts $::env(TOP_SDC)
+load_corners 9_test_hold $::env(TOP_SDC)
 set_false_path -to [forwarded_ports]
 set_propagated_clock [all_clocks]
 set_dont_use [concat $dont_use_cells $pad_cells]
@@ -43,7 +43,7 @@ check_placement
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -guide_file $build/9_global_route.guide -congestion_iterations 50
+global_route -guide_file $build/10_global_route.guide -congestion_iterations 50
 
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
@@ -52,4 +52,4 @@ check_antennas
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-save_stage 9_global_route
+save_stage 10_global_route

@@ -1,7 +1,7 @@
 # Chip top filler cells and detailed routing
 
 source [file dirname [info script]]/settings.tcl
-load_corners 9_global_route $::env(TOP_SDC)
+load_corners 10_global_route $::env(TOP_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fill the rows first, since filler cells placed ahead of the router stay clean
@@ -10,6 +10,6 @@ global_connect
 check_placement
 
 # Route on the global guides and check the rules
-detailed_route -output_drc $build/10_detail_route.drc
-check_antennas -report_file $build/10_antenna.rpt
-save_stage 10_detail_route
+detailed_route -output_drc $build/11_detail_route.drc
+check_antennas -report_file $build/11_antenna.rpt
+save_stage 11_detail_route

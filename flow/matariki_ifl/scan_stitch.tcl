@@ -102,6 +102,19 @@ proc link_chain {net elements} {
     }
     link_to [$object findITerm SCD] $net
     set net [pin_net [$object findITerm Q] "[$object getName]__scan_q"]
+
+    # Give the link from a divider flip-flop, whose output makes the line-out clock, a buffer of its own, so that
+    # hold repair can pad the link without delaying the clock
+    if {[string match *divider* [$object getName]]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$object getName]__scan_buffer"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "[$object getName]__scan_link"]
+      [$buffer findITerm X] connect $net
+      lassign [$object getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+    }
     set previous_falling $falling
     set previous_clock [[$object findITerm CLK] getNet]
   }

@@ -108,6 +108,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_skew_limit 0.15
 
+# Constraints of the scan capture mode, in which the flow repairs hold between the domains
+set test_sdc $root/constraints/matariki_ifl_capture.sdc
+
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
 set hold_margin 0.1

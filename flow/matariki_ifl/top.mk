@@ -27,12 +27,13 @@ $(eval $(call top_stage,2_macros.odb,2_macros,$(TOP)/1_floorplan.odb))
 $(eval $(call top_stage,3_pdn.odb,3_pdn,$(TOP)/2_macros.odb))
 $(eval $(call top_stage,4_grid_check.ok,4_grid_check,$(TOP)/3_pdn.odb))
 $(eval $(call top_stage,5_scan_swap.odb,5_scan_swap,$(TOP)/3_pdn.odb $(TOP)/4_grid_check.ok flow/common/scan_swap.tcl))
-$(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_scan_swap.odb $(TOP_SDC)))
+$(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_scan_swap.odb $(TOP_SDC) $(TOP_FLOW)/scan_stitch.tcl))
 $(eval $(call top_stage,7_detail_place.odb,7_detail_place,$(TOP)/6_global_place.odb $(TOP_SDC)))
 $(eval $(call top_stage,8_cts.odb,8_cts,$(TOP)/7_detail_place.odb $(TOP_SDC) $(PARTITION_FAST_LIB)))
-$(eval $(call top_stage,9_global_route.odb,9_global_route,$(TOP)/8_cts.odb))
-$(eval $(call top_stage,10_detail_route.odb,10_detail_route,$(TOP)/9_global_route.odb))
-$(eval $(call top_stage,11_final.odb,11_final,$(TOP)/10_detail_route.odb))
+$(eval $(call top_stage,9_test_hold.odb,9_test_hold,$(TOP)/8_cts.odb constraints/matariki_ifl_capture.sdc))
+$(eval $(call top_stage,10_global_route.odb,10_global_route,$(TOP)/9_test_hold.odb))
+$(eval $(call top_stage,11_detail_route.odb,11_detail_route,$(TOP)/10_global_route.odb))
+$(eval $(call top_stage,12_final.odb,12_final,$(TOP)/11_detail_route.odb))
 
 # Final layout: DEF and netlist, the kit's seal ring around the die, and the GDS with every cell's layout
 PARTITION_GDS ?= build/ifl_rsdec/final.gds
@@ -41,7 +42,7 @@ TOP_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_R
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
   $(foreach sram,1P_256x32 1P_512x32 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(sram)_c2_bm_bist.gds)
 
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/11_final.odb
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/12_final.odb
 
 $(TOP)/sealring.gds: $(TOP)/final.def
 	@read -r x0 y0 x1 y1 units <<< "$$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print $$3, $$4, $$7, $$8, u}' $<)"; \

@@ -1,0 +1,19 @@
+# Chip top hold repair in the scan capture mode
+
+source [file dirname [info script]]/settings.tcl
+load_corners 8_cts $test_sdc
+set_propagated_clock [all_clocks]
+set_dont_use [concat $dont_use_cells $pad_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair hold with every register on the one test clock
+# The library's scan and data checks carry no condition on the enable, so this mode times the scan links and the
+# functional paths between the clock domains alike, the inputs' paths from the tester too.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -min
+save_stage 9_test_hold
