@@ -6,6 +6,14 @@ set_propagated_clock [all_clocks]
 set_dont_use [concat $dont_use_cells $pad_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Leave the line-in inputs alone: their functional window leaves no room for the delay that a tester's zero hold
+# would want against the test clock's insertion delay
+foreach port [get_ports {li_data[*]}] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects [get_nets -of_objects $port]] -filter "direction == output"]]] {
+    set_dont_touch [get_nets -of_objects $pin]
+  }
+}
+
 # Repair hold with every register on the one test clock
 # The library's scan and data checks carry no condition on the enable, so this mode times the scan links and the
 # functional paths between the clock domains alike, the inputs' paths from the tester too.
