@@ -4,4 +4,4 @@ rsdec_place_1,ifl_rsdec,detailed placement,25,14647,57.3,0.000,0.000,-0.477,0.09
 top_synth_1,matariki_ifl,synthesis,,9619,,,,,,,,rsdec_synth_1.rst
 rsdec_place_2,ifl_rsdec,detailed placement,24,15955,64.1,0.000,0.000,-0.487,0.0988,,285968,rsdec_place_2.rst
 rsdec_route_1,ifl_rsdec,GDS and whole sign-off,24,,65.4,0.000,0.000,0.043,0,0,291468,rsdec_route_1.rst
-rsdec_route_2,ifl_rsdec,GDS and whole sign-off,24,16190,65.3,0.000,0.000,0.065,0,0,291313,rsdec_route_2.rst
+rsdec_route_2,ifl_rsdec,GDS and whole sign-off (OPEN),24,16190,65.3,0.000,0.000,0.065,0,0,291313,rsdec_route_2.rst
