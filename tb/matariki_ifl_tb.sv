@@ -51,7 +51,7 @@ module matariki_ifl_tb;
   localparam logic [4:0] RESET_ADC = 5'h08;
   localparam logic [4:0] RESET_VCXO = 5'h10;
 
-  localparam real RST_N_MIN_NS = 400.0;
+  localparam real RST_N_MIN_NS = 65.1;
   localparam real ADC_PERIOD_NS = 32.552;
   localparam real VCXO_PERIOD_NS = 32.552;
 
