@@ -409,9 +409,19 @@ The bytes have these values:
   leaves slots 543 and 544 unused. An unused slot carries three zero bytes.
 
 The justification is decided when a frame starts, from the fill F of the ingress FIFO as seen by the core side
-(register INGRESS_FILL): F of 160 or more gives 545 samples, F below 96 gives 543, and anything else 544. A frame
-that starts while the ingress FIFO is not ready (see `Resets`_) carries 544 zero samples with the code 0x0F, and
-reads nothing from the FIFO. With CONTROL.UPLINK_EN at 0 no frame is sent at all (see `Registers`_).
+(register INGRESS_FILL): F of 160 or more gives 545 samples, F below 96 gives 543, and anything else 544.
+
+The ADC side of the ingress FIFO takes no sample until the framer starts it. Once the FIFO is ready (see `Resets`_)
+and CONTROL.UPLINK_EN is 1, the framer gives the start at the next point that lies 493 core cycles (4.28 us) before
+a frame start. The start passes a synchronizer into the ADC clock, and every sample that arrives after it is
+written. Samples that arrive before it are dropped and do not set INGRESS_XRUN. The framer reads from the frame that
+follows the start on. That first frame finds 127 or 128 samples in the FIFO and carries 544, so the fill starts in
+the middle of the range 96 to 159. The start is withdrawn when the FIFO leaves ready or UPLINK_EN is cleared, and
+the ADC side then stops writing.
+
+A frame that starts while the ingress FIFO is not ready, or before the ADC side has been started, carries 544 zero
+samples with the code 0x0F and reads nothing from the FIFO. With CONTROL.UPLINK_EN at 0 no frame is sent at all (see
+`Registers`_).
 
 Reed-Solomon code
 -----------------
@@ -535,8 +545,12 @@ integrator and a control value:
 
 Here ``>>>`` is an arithmetic shift (rounding towards minus infinity) and sat16 limits to 0 to 65535. The integrator
 is 0x8000 after reset and can be read in LOOP_INTEGRATOR. With the reset gains (KP_SHIFT 8, KI_SHIFT 4) both terms
-are e. While CONTROL.LOOP_EN is 0 or the egress FIFO is not ready, the integrator is frozen and control equals the
-integrator.
+are e.
+
+The loop holds while CONTROL.LOOP_EN is 0, CONTROL.DOWNLINK_EN is 0, the frame sync is not locked (STATUS.LOCKED 0)
+or the egress FIFO is not ready. The integrator then keeps its value and control equals the integrator. This keeps
+the VCXO near its last setting while no samples arrive, because an empty egress FIFO (e = -128) would otherwise lower
+the control to 0 in about 4.5 ms with the reset gains.
 
 ``vcxo_ctl`` is a first-order sigma-delta stream of the control value. Every 16 core cycles a 16-bit accumulator adds
 control, and the carry out is driven on ``vcxo_ctl`` for the next 16 cycles. The density of ones is control / 65536,
@@ -758,8 +772,8 @@ two core cycles of the write taking effect. No frame is sent or received while t
 enable only while the direction's RESET bit is 1 (RESET.UPLINK or RESET.DOWNLINK), so that its units stop and start
 again in their reset state. Clearing an enable while the direction runs stops its units wherever they are, and the
 direction's state is then undefined until its next reset. To restart a direction, set its enable while its RESET bit
-is 1 and then clear the bit. The direction then starts as after a reset of its own. LOOP_EN only freezes the loop
-integrator (see `VCXO loop`_).
+is 1 and then clear the bit. The direction then starts as after a reset of its own. LOOP_EN only holds the loop (see
+`VCXO loop`_).
 
 .. list-table::
    :header-rows: 1
@@ -770,17 +784,15 @@ integrator (see `VCXO loop`_).
    * - UPLINK_EN
      - Framer, encoder, interleaver, read side of the ingress FIFO
      - ``lo_clk`` keeps running and ``lo_data`` is 0, with no sync word. TX_FRAMES and the sent JUSTIFICATION hold.
-       The ingress FIFO's read side stays not ready (STATUS.INGRESS_READY 0, INGRESS_FILL 0). Its ADC side comes
-       out of reset all the same, fills the FIFO with 256 samples (8.3 us) and then drops every sample and sets
-       INGRESS_XRUN. Hold RESET.ADC at 1 as well to avoid this.
+       The ingress FIFO's read side stays not ready (STATUS.INGRESS_READY 0, INGRESS_FILL 0). Its ADC side is
+       never started, so it writes no sample and INGRESS_XRUN stays clear.
    * - DOWNLINK_EN
      - Frame sync, deinterleaver, decoder, destuffer
      - ``lock`` is 0 and STATUS shows HUNTING. RX_FRAMES, the decoder counters, RX_TELEMETRY and the received
        JUSTIFICATION hold. The line-in receiver keeps reading on the core clock, so LINE_FIFO_ERROR still reports
        an over- or underflow of its FIFO. No sample reaches the egress FIFO, so the DAC side never reaches 128
-       samples and ``dac_data`` stays 0. The VCXO loop runs on while LOOP_EN is 1. It sees an empty egress FIFO
-       (e = -128) and, with the reset gains, lowers the control to 0 in about 4.5 ms. Clear LOOP_EN as well, or
-       hold RESET.VCXO at 1, to keep the control where it is.
+       samples and ``dac_data`` stays 0. The VCXO loop holds (see `VCXO loop`_), with its integrator at 0x8000
+       after the downlink reset.
 
 Interrupts
 ^^^^^^^^^^
@@ -869,8 +881,9 @@ Each dual-clock FIFO (ingress, egress and the line-in FIFO) is reset as one unit
 asserted, both sides are cleared at once. After the release each side stays clear until the other side's release
 has passed a two-flop synchronizer in its own clock. The FIFO is ready, and either side moves data, only after both
 sides are out of reset and each has seen the other's release. Each side is ready within 8 of its own clock cycles
-after the later of the two releases. A port never accepts a transfer while the logic behind it is in reset: ADC
-samples and line words are dropped, and no SPI access is taken while ``rst_n`` is low.
+after the later of the two releases. The ADC side of the ingress FIFO then waits in addition for the framer's start
+(see `Uplink frame`_). A port never accepts a transfer while the logic behind it is in reset: ADC samples and line
+words are dropped, and no SPI access is taken while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -883,41 +896,44 @@ samples and line words are dropped, and no SPI access is taken while ``rst_n`` i
      - Everything, registers to their reset values
      - ``lo_clk`` low, ``lo_data``, ``dac_data``, ``dac_frame``, ``spi_miso``, ``irq``, ``lock`` and ``vcxo_ctl``
        0. ``dac_clk`` follows ``vcxo_clk``.
-     - Frames that start before the ingress FIFO is ready carry 544 zero samples, and the downlink hunts
+     - The first frame carries 544 zero samples and samples are sent from the second frame on. The downlink
+       hunts, and the VCXO loop holds its integrator at 0x8000 until lock.
    * - RESET.UPLINK
      - Framer, encoder, interleaver, output word register, ingress FIFO (with its ADC side)
      - ``lo_clk`` runs, ``lo_data`` 0, ADC samples dropped, TX_FRAMES stops
      - The first frame starts on the next ``lo_clk`` rising-edge phase and leaves the interleaver after its fixed
-       residency. ``lo_data`` is 0 until then.
+       residency. ``lo_data`` is 0 until then. The first frame carries 544 zero samples and samples are sent from
+       the second frame on.
    * - RESET.DOWNLINK
      - Line-in read side (with the line-in FIFO), aligner (offset 0), frame sync (HUNT), deinterleaver, decoder,
        destuffer, egress FIFO (with its DAC side), VCXO loop (integrator 0x8000)
      - ``lock`` 0, ``vcxo_ctl`` 0, ``dac_data`` 0, line words dropped
-     - Hunting starts, playback starts at 128 samples
+     - Hunting starts, and the VCXO loop holds its integrator at 0x8000 until lock. Playback starts at 128
+       samples.
    * - RESET.LINE_IN
      - Line-in capture side (with the line-in FIFO)
      - Line words dropped, no bytes reach the frame sync
-     - Bytes flow again, the frame sync normally loses lock after four frames and relocks with the same latency
+     - Bytes flow again, the frame sync normally loses lock after four frames and relocks with the same latency.
+       The VCXO loop holds while lock is lost.
    * - RESET.ADC
      - ADC capture side (with the ingress FIFO)
      - ADC samples dropped. The frame in flight keeps its sample count and carries zero in its remaining slots.
        Later frames carry 544 zero samples.
-     - Samples are sent again from the first frame that starts after the ingress FIFO is ready
+     - Samples are sent again from the first frame that starts at least 493 core cycles after the ingress FIFO is
+       ready, 4.3 to 22 us after it
    * - RESET.VCXO
      - DAC side (with the egress FIFO)
-     - ``dac_data`` 0, decoded samples dropped, loop integrator frozen
+     - ``dac_data`` 0, decoded samples dropped, VCXO loop held
      - Playback starts at 128 samples
 
 Every slot of a frame cut by an ADC reset carries a whole sample or zero. A sample already read from the ingress
 FIFO when the reset comes is sent whole, and the slots after it carry zero.
 
-The ADC side writes every sample from the moment the ingress FIFO is ready, but the framer reads only in frames that
-start after that moment, and a frame starts every 2040 core cycles (17.7 us). The fill at the first frame start
-after a reset therefore lies anywhere from 0 to 256, depending on where in the frame the FIFO became ready. At 256
-the FIFO is full and drops samples. A fill of only a few samples runs the FIFO empty during the first frame, which
-then carries a zero sample for each read that found it empty. Either case sets INGRESS_XRUN. The justification then
-moves the fill by one sample a frame into the range 96 to 159, which takes at most about 100 frames (1.8 ms). This
-follows ``rst_n``, RESET.UPLINK and RESET.ADC alike.
+After ``rst_n``, RESET.UPLINK and RESET.ADC alike the framer starts the ADC side again as described under
+`Uplink frame`_, so the first frame that reads finds 127 or 128 samples. The start-up therefore drops no sample at a
+full FIFO, reads none from an empty one and sets no INGRESS_XRUN. After ``rst_n`` and RESET.UPLINK the FIFO is ready
+long before the start is due in the first frame, 1547 core cycles after that frame starts, unless ``adc_clk`` is
+stopped.
 
 Reset lengths
 ^^^^^^^^^^^^^
@@ -937,8 +953,7 @@ others not, or go metastable, which leaves the chip's state undefined.
 A RESET bit needs no minimum time at 1 and may be cleared by the next write. Several RESET bits may be set and
 cleared in one write.
 
-The first ADC sample that arrives once the ingress FIFO is ready is written, and the first SPI transfer may begin
-50 ns after ``rst_n`` rises.
+The first SPI transfer may begin 50 ns after ``rst_n`` rises.
 
 Test mode
 ---------
