@@ -5,7 +5,8 @@ The architecture was checked against the requirements by working concrete cases 
 latency counts, pad and area sums, clock and reset sequences, and the power grid. Every fault that could be shown
 with a failing case is listed below with the change that closed it and the test or run that shows the fix. R1 to R15
 come from the review of the plan, S1 to S3 from the second review, which followed the changes to the line-in
-receiver, the SPI reset and the test modes.
+receiver, the SPI reset and the test modes. T1 was found in the RTL, and its fix changed how the ingress FIFO
+starts after a reset.
 
 Runs of the chip testbench ``tb/matariki_ifl_tb.sv`` are named by their ``+test=NAME``. The latency bench is in
 ``tb/latency/``, the scan shift simulation in ``tb/scan/`` and the four-state reset simulation in ``tb/reset_x/``.
@@ -169,3 +170,17 @@ and ``scripts/run_clock_checks.py``.
      - The capture mode (``constraints/matariki_ifl_capture.sdc``) is a mode of the chip's sign-off
        configuration, with setup and hold at the slow and fast corners on the shift mode's clock and port
        limits. Open until sign-off runs on the routed chip.
+   * - T1
+     - After every reset the ADC side wrote into the ingress FIFO from the moment it was ready, but the framer read
+       only in frames that started after that moment, one every 17.7 us. The first frame found anywhere from a few
+       samples to a full FIFO. A full FIFO dropped samples and a nearly empty one was read empty, both with
+       INGRESS_XRUN, and the justification took about 100 frames (1.8 ms) to bring the fill into the range 96 to
+       159. With UPLINK_EN at 0 the FIFO filled and overflowed for as long as the uplink stayed off.
+     - serious
+     - The ADC side takes no sample until the framer starts it, 493 core cycles (4.28 us) before the first frame
+       that reads, so that frame finds 127 or 128 samples and carries 544. Samples before the start are dropped
+       without INGRESS_XRUN, and with UPLINK_EN at 0 the ADC side is never started.
+     - Fixed in ``ifl_framer`` and ``ifl_sample_fifo``. ``tb/unit/ifl_framer_tb.sv``, start cases (the framer
+       with the ingress FIFO through ``rst_n``, an uplink reset and an ADC reset at random points of a frame, and
+       with the uplink disabled: start 493 cycles ahead, fill at the first frame that reads, no sample dropped,
+       read empty or out of order); ``tb/unit/ifl_sample_fifo_tb.sv`` (write side held until the start)
