@@ -23,6 +23,20 @@ check_placement
 # Report the tree
 report_clock_skew -setup
 report_clock_skew -hold
-report_arrival -scene slow [get_pins $buffer_inst/A_CLK]
+
+# Hold the codeword buffer's clock pin to at most its allowed lead on the registers' mean arrival
+set ::clock_tree_built 1
+foreach scene {slow fast} {
+  set mean [mean_clock_arrival clk_core $scene]
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $buffer_inst/A_CLK]}
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no arrival of clk_core at $buffer_inst/A_CLK"
+  }
+  set lead [expr {$mean - ($early + $late) / 2.0}]
+  puts [format "clock tree: %s corner, buffer clock at %.3f ns, registers' mean %.3f ns, lead %.3f ns" $scene [expr {($early + $late) / 2.0}] $mean $lead]
+  if {$lead > $sram_clock_lead_limit} {
+    error "clock tree: the buffer's clock leads the registers by [format %.3f $lead] ns, over $sram_clock_lead_limit ns"
+  }
+}
 
 write_db $build_dir/9_clock_tree.odb
