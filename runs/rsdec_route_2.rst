@@ -14,13 +14,16 @@ The flow takes about half a minute from synthesis to GDS on 4 threads.
 =============================  ======================================================
 Stage                          Result
 =============================  ======================================================
-Clock tree                     351 buffers, 8 levels, 1.33 to 1.43 ns, 103 ps skew
+Clock tree                     345 buffers, 7 levels, 1.23 to 1.33 ns, 97 ps skew
 Behind the tree                setup met, hold -0.426 ns at the buffer's inputs
-Repair, slow and fast          119 hold buffers, setup and hold met with 0.1 ns margin
+Repair, slow and fast          94 hold buffers, setup and hold met with 0.1 ns margin
 Global route                   overflow 0, Metal2 36% used, 20 diodes at the inputs
 Detailed route                 0 markers, 623 mm of wire, 110,309 vias
-Fill                           17,568 plain fillers, no decap
+Fill                           17,611 plain fillers, no decap
 =============================  ======================================================
+
+The codeword buffer's clock pin leads the registers' mean arrival by 0.078 ns at the slow
+corner and 0.050 ns at the fast one, inside the 0.3 ns that the clock tree stage allows.
 
 Sign-off
 --------
