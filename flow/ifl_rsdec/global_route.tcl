@@ -38,7 +38,7 @@ detailed_placement
 check_placement
 
 # Route on the cells' tracks
-# Metal2 holds most pin access, so the router is given less of it, as the crowded layer.
+# Half of Metal2 is kept back for access to the cells' pins, which crowd it most.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
