@@ -26,6 +26,7 @@ module ifl_tb_cable (
   longint injected_sync_frames = 0;
   longint injected_eight = 0;
   longint frames_seen = 0;
+  int     sync_turn = 0;
 
   logic [11:0] rise_half;
   logic [23:0] previous_word = '0;
@@ -59,7 +60,7 @@ module ifl_tb_cable (
       if (protect_data && !(byte_kind(c, d) inside {KIND_PARITY, KIND_FILL})) begin
         continue;
       end
-      if (d == 0 && sync_hits >= 2) begin
+      if (d == 0 && (sync_hits >= 2 || inject_mode == 1)) begin
         continue;
       end
       taken = 0;
@@ -84,6 +85,7 @@ module ifl_tb_cable (
     int count;
     int sync_hits;
     int heavy_first;
+    int sync_target;
     foreach (error_mask[i]) begin
       error_mask[i] = 8'd0;
     end
@@ -93,6 +95,14 @@ module ifl_tb_cable (
     inject_frames--;
     sync_hits = 0;
     heavy_first = $urandom_range(0, 6);
+
+    // Damage one sync byte alone in each frame of mode 1, each byte in turn,
+    // so that every byte of the sync word must count as wrong by itself
+    sync_target = -1;
+    if (inject_mode == 1) begin
+      sync_target = sync_turn % CODEWORDS;
+      sync_turn++;
+    end
     for (int c = 0; c < CODEWORDS; c++) begin
       if (inject_mode == 2 && (c == heavy_first || c == heavy_first + 1)) begin
         count = $urandom_range(9, 12);
@@ -100,8 +110,11 @@ module ifl_tb_cable (
         injected_uncorrectable++;
       end else begin
         count = ($urandom_range(0, 2) == 0) ? 8 : $urandom_range(0, 8);
+        if (c == sync_target && count == 0) begin
+          count = 1;
+        end
         // Hit a sync byte on purpose now and then
-        if (count > 0 && sync_hits < 2 && $urandom_range(0, 3) == 0) begin
+        if (c == sync_target || (inject_mode == 2 && count > 0 && sync_hits < 2 && $urandom_range(0, 3) == 0)) begin
           error_mask[c] = 8'($urandom_range(1, 255));
           sync_hits++;
           pick_positions(c, count - 1, 0, sync_hits);
