@@ -55,9 +55,9 @@
     lock_must_hold = 1;
     irq_must_stay_low = 1;
 
-    note("inject up to 8 errors a codeword, sync bytes included");
+    note("inject up to 8 errors a codeword, and each sync byte wrong alone in turn");
     cable.inject_mode = 1;
-    cable.inject_frames = 4;
+    cable.inject_frames = 8;
     wait (cable.inject_frames == 0);
     wait_frames(3);
     note($sformatf("%0d errors injected, %0d codewords with 8, %0d frames with a wrong sync byte",
@@ -299,6 +299,23 @@
     checks_on = 1;
     allow_resync();
 
+    // The divider is bypassed in test mode, and rst_n clears every domain
+    note("test mode while rst_n is low");
+    test_mode_drive = 1'b1;
+    repeat (4) begin
+      @(posedge clk_core);
+      #1;
+      expect_port("lo_clk", 12'(lo_clk), 12'd1, "after a rising clk_core edge in test mode");
+      expect_port("lo_data[11:8]", 12'(lo_data[11:8]), 12'd0, "in test mode with rst_n low");
+      @(negedge clk_core);
+      #1;
+      expect_port("lo_clk", 12'(lo_clk), 12'd0, "after a falling clk_core edge in test mode");
+      expect_port("lo_data[11:8]", 12'(lo_data[11:8]), 12'd0, "in test mode with rst_n low");
+    end
+    test_mode_drive = 1'b0;
+    #1;
+    check_ports_in_rst_n("with rst_n low after test mode");
+
     note("write while rst_n is low");
     reg_write(REG_TX_TELEMETRY, 16'hA5A5);
     clear_telemetry_shadow();
@@ -441,6 +458,29 @@
     reg_expect(REG_CORRECTED, 16'h0000);
     reg_expect(REG_UNCORRECTABLE, 16'h0000);
 
+    // Stop the DAC clock so that the egress FIFO fills up, and let the
+    // integrator climb at the largest gain until it saturates
+    note("saturate the loop integrator");
+    allow_resync();
+    reg_write(REG_LOOP_GAIN, 16'h0008);
+    vcxo_stopped = 1;
+    for (int update = 0; update < 24; update++) begin
+      wait_ns(2048.0 * core_period_ns);
+      reg_read(REG_LOOP_INTEGRATOR, value);
+      if (value == 16'hFFFF) begin
+        break;
+      end
+    end
+    reg_expect(REG_LOOP_INTEGRATOR, 16'hFFFF);
+    reg_expect(REG_EGRESS_FILL, 16'd256);
+    vcxo_ctl_pulses = 0;
+    wait_ns(64.0 * core_period_ns);
+    if (vcxo_ctl !== 1'b1 || vcxo_ctl_pulses > 1) begin
+      fail($sformatf("vcxo_ctl not held high by a saturated control (%0d pulses)", vcxo_ctl_pulses));
+    end
+    vcxo_stopped = 0;
+    reg_write(REG_LOOP_GAIN, 16'h0408);
+
     note("each domain reset, then an access at once");
     for (int domain = 0; domain < 5; domain++) begin
       allow_resync();
@@ -476,6 +516,9 @@
     @(posedge clk_core);
     #(real'(core_phase) * core_period_ns + real'($urandom_range(0, 999)) / 1000.0 * core_period_ns / 4.0);
     reg_write(REG_RESET, 16'(bits));
+    fork
+      check_ports_in_domain_reset(bits, $sformatf("while %s is held in reset", what));
+    join_none
     reg_write(REG_RESET, 16'h0000);
 
     if (bits & RESET_ADC) begin
@@ -553,7 +596,9 @@
     allow_resync();
     #(real'($urandom_range(0, FRAME_BYTES)) * core_period_ns);
     rst_n_drive = 1'b0;
-    #(RST_N_MIN_NS);
+    #(RST_N_MIN_NS / 2.0);
+    check_ports_in_rst_n("while rst_n is low");
+    #(RST_N_MIN_NS / 2.0);
     rst_n_drive = 1'b1;
     clear_telemetry_shadow();
     #50;

@@ -81,6 +81,7 @@ module matariki_ifl_tb;
 
   logic clk_core_drive = 1'b0;
   logic rst_n_drive = 1'b0;
+  logic test_mode_drive = 1'b0;
   logic vcxo_clk_drive = 1'b0;
   logic sclk_drive = 1'b0;
   logic cs_n_drive = 1'b1;
@@ -92,7 +93,7 @@ module matariki_ifl_tb;
   assign spi_sclk = sclk_drive;
   assign spi_cs_n = cs_n_drive;
   assign spi_mosi = mosi_drive;
-  assign test_mode = 1'b0;
+  assign test_mode = test_mode_drive;
   assign scan_en = 1'b0;
 
   matariki_ifl dut (
@@ -138,6 +139,7 @@ module matariki_ifl_tb;
   int    seed = 1;
   real   core_period_ns = 8.6806;
   real   vcxo_period_ns = VCXO_PERIOD_NS;
+  bit    vcxo_stopped = 0;
   real   watchdog_ns = 3.0e6;
   int    error_count = 0;
   bit    checks_on = 0;
@@ -175,7 +177,9 @@ module matariki_ifl_tb;
     forever begin
       edge_ns = edge_ns + vcxo_period_ns / 2.0;
       #(edge_ns - $realtime);
-      vcxo_clk_drive = ~vcxo_clk_drive;
+      if (!vcxo_stopped) begin
+        vcxo_clk_drive = ~vcxo_clk_drive;
+      end
     end
   end
 
@@ -641,6 +645,51 @@ module matariki_ifl_tb;
     reg_read(address, value);
     if ((value & mask) != (expected & mask)) begin
       fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", address, value, expected, mask));
+    end
+  endtask
+
+  // Port levels while a reset is held
+
+  task automatic expect_port(string name, logic [11:0] value, logic [11:0] expected, string what);
+    if (value !== expected) begin
+      fail($sformatf("%s is %0h, expected %0h, %s", name, value, expected, what));
+    end
+  endtask
+
+  // Check the ports that rst_n holds, while it is low
+  task automatic check_ports_in_rst_n(string what);
+    expect_port("lo_clk", 12'(lo_clk), 12'd0, what);
+    expect_port("lo_data", lo_data, 12'd0, what);
+    expect_port("dac_data", dac_data, 12'd0, what);
+    expect_port("dac_frame", 12'(dac_frame), 12'd0, what);
+    expect_port("spi_miso", 12'(spi_miso), 12'd0, what);
+    expect_port("irq", 12'(irq), 12'd0, what);
+    expect_port("lock", 12'(lock), 12'd0, what);
+    expect_port("vcxo_ctl", 12'(vcxo_ctl), 12'd0, what);
+  endtask
+
+  // Check the ports that a RESET bit holds, over most of a held reset
+  task automatic check_ports_in_domain_reset(logic [4:0] bits, string what);
+    bit lo_clk_seen [2];
+    lo_clk_seen = '{0, 0};
+    #300;
+    repeat (60) begin
+      #13.3;
+      lo_clk_seen[lo_clk] = 1;
+      if (bits & RESET_UPLINK) begin
+        expect_port("lo_data", lo_data, 12'd0, what);
+      end
+      if (bits & RESET_DOWNLINK) begin
+        expect_port("lock", 12'(lock), 12'd0, what);
+        expect_port("vcxo_ctl", 12'(vcxo_ctl), 12'd0, what);
+        expect_port("dac_data", dac_data, 12'd0, what);
+      end
+      if (bits & RESET_VCXO) begin
+        expect_port("dac_data", dac_data, 12'd0, what);
+      end
+    end
+    if (!lo_clk_seen[0] || !lo_clk_seen[1]) begin
+      fail($sformatf("lo_clk stopped, %s", what));
     end
   endtask
 
