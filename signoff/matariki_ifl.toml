@@ -135,10 +135,15 @@ name = "capture"
 sdc = ["constraints/matariki_ifl_capture.sdc"]
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, each ahead of a group of falling-edge flip-flops that follows a rising-edge one; open while the clock is low, so the bit moves on once a cycle"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_core.u_rsdec/scan_in[0]" = 0, "u_core.u_rsdec/scan_in[1]" = 0, "u_core.u_rsdec/scan_in[2]" = 0, "u_core.u_rsdec/scan_in[3]" = 0 }
 stage = "layout"
-reason = "the layout flow swaps every flip-flop for its scan twin and stitches eight chains from the ADC pads to the line-out pads, which test mode puts on lo_data[7:0] where the RTL puts zeros"
+reason = "the layout flow swaps every flip-flop for its scan twin and stitches eight chains from the ADC pads to the line-out pads, which test mode puts on lo_data[7:0] where the RTL puts zeros; the chains pass through the partition's scan inputs, which the RTL ties low and the partition reads only while scan_en is high"
 
 # Scan capture, on the shift mode's clock and port budgets
 # The specification gives the scan clock for shifting only. Capture runs on the same pad and period, so it takes the

@@ -45,8 +45,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -guide_file $build/10_global_route.guide -congestion_iterations 50
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes, then legalize the diodes in their rows' orientation and route again
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+detailed_placement
+global_connect
+check_placement
+global_route -guide_file $build/10_global_route.guide -congestion_iterations 50
 check_antennas
 
 estimate_parasitics -global_routing

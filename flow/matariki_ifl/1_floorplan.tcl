@@ -192,4 +192,23 @@ place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] $pa
 remove_io_rows
 global_connect
 
+# Put each signal port's shape on the bond pad's TopMetal1, since signals stay below TopMetal2
+set tech [ord::get_db_tech]
+set port_layer [$tech findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    if {![llength $boxes]} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes { odb::dbBox_create $bpin $port_layer {*}$box }
+    $bpin setPlacementStatus $status
+  }
+}
+
 save_stage 1_floorplan

@@ -51,8 +51,11 @@ $(TOP)/sealring.gds: $(TOP)/final.def
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$width -rd height=$$height -rd output=$@ > $(TOP)/sealring.log 2>&1 || { tail -20 $(TOP)/sealring.log; exit 1; }
 
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/sealring.gds $(TOP_FLOW)/gds.py $(PARTITION_GDS)
+$(TOP)/unfilled.gds: $(TOP)/final.def $(TOP)/sealring.gds $(TOP_FLOW)/gds.py $(PARTITION_GDS)
 	$(PYTHON) $(TOP_FLOW)/gds.py $(TOP)/final.def $@ $(TOP)/sealring.gds $(TOP_CELL_GDS) $(PARTITION_GDS)
+
+$(TOP)/final.gds: $(TOP)/unfilled.gds $(TOP_FLOW)/fill.py
+	$(PYTHON) $(TOP_FLOW)/fill.py $< $@
 
 .PHONY: top-final top-gds
 top-final: $(TOP)/final.def
