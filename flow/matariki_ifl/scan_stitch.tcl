@@ -114,6 +114,7 @@ proc link_chain {net elements} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       $buffer setDoNotTouch 1
+      if {[$object getGroup] ne "NULL"} { [$object getGroup] addInst $buffer }
     }
     set previous_falling $falling
     set previous_clock [[$object findITerm CLK] getNet]

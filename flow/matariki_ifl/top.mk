@@ -91,3 +91,36 @@ top-floorplan-check-fault: $(PARTITION_LEF)
 .PHONY: top-scan
 top-scan: $(TOP)/matariki_ifl.placed.v $(SCAN_PARTITION_NETLIST)
 	$(MAKE) --no-print-directory scan-matariki_ifl SCAN_TOP_NETLIST=$(TOP)/matariki_ifl.placed.v
+
+# Floorplan and scan targets held to the final layout
+.PHONY: top-floorplan-check-final
+top-floorplan-check-final: $(TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(TOP)/final.def $(if $(wildcard $(RSDEC)/final.def),--partition-def $(RSDEC)/final.def)
+
+# Whole sign-off of the chip top, after the partition's, then the project's own checks of the final layout
+# Each own check runs also after another fails, and one that fails counts as open where the pending list has a row
+# under its target's name.
+TOP_OWN_CHECKS := phys-tm2 phys-clock-slew-matariki_ifl phys-current-matariki_ifl phys-clock-slew-fault-matariki_ifl \
+  phys-clock-tree scan-matariki_ifl reset-x-matariki_ifl-netlist top-floorplan-check-final
+TOP_FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/final.v RESET_X_TOP_NETLIST=$(TOP)/final.v \
+  SCAN_PARTITION_NETLIST=$(RSDEC)/final.v RESET_X_RSDEC_NETLIST=$(RSDEC)/final.v
+
+.PHONY: signoff-matariki_ifl
+signoff-matariki_ifl: $(TOP)/final.def $(TOP)/final.gds $(SYNTH_TOP)/netlist.v
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/matariki_ifl.toml --out $(SIGNOFF_OUT)/matariki_ifl -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/matariki_ifl.log; \
+	status=$${PIPESTATUS[0]}; verdict=$$(tail -1 $(SIGNOFF_OUT)/matariki_ifl.log); \
+	passed=0; open=0; failed=0; \
+	for check in $(TOP_OWN_CHECKS); do \
+	  echo "own: $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(TOP_FINAL_NETLISTS); then passed=$$((passed + 1)); \
+	  elif grep -q "^$$check[[:space:]]" $(PENDING); then open=$$((open + 1)); echo "own: $$check failed, listed as pending"; \
+	  else failed=$$((failed + 1)); echo "own: $$check FAILED"; fi; \
+	done; \
+	echo "matariki_ifl: $$verdict; own checks: $$passed passed, $$open pending, $$failed failed"; \
+	test $$status -eq 0 && test $$failed -eq 0 && case "$$verdict" in *"SIGNOFF PASS"*|*"SIGNOFF OPEN"*) true;; *) false;; esac
+
+# Quick timing and electrical sign-off between layouts
+.PHONY: top-signoff-quick
+top-signoff-quick: $(TOP)/final.def
+	signoff run signoff/matariki_ifl.toml --only slack,electrical --out $(TOP)/so_quick -j $(THREADS)
