@@ -16,7 +16,8 @@ module ifl_tb_cable (
   int  bit_offset = 0;
   int  extra_words = 0;
 
-  // Error injection: 0 none, 1 up to 8 a codeword, 2 also 9 to 12 in two codewords
+  // Error injection: 0 none, 1 up to 8 a codeword, 2 also 9 to 12 in two codewords,
+  // 3 three wrong sync bytes and nothing else
   int  inject_mode = 0;
   int  inject_frames = 0;
 
@@ -24,6 +25,7 @@ module ifl_tb_cable (
   longint injected_errors = 0;
   longint injected_uncorrectable = 0;
   longint injected_sync_frames = 0;
+  longint injected_sync_misses = 0;
   longint injected_eight = 0;
   longint frames_seen = 0;
   int     sync_turn = 0;
@@ -95,6 +97,18 @@ module ifl_tb_cable (
     inject_frames--;
     sync_hits = 0;
     heavy_first = $urandom_range(0, 6);
+
+    // Damage three sync bytes, the next three of the word in turn, so that
+    // the frame sync must count every byte towards a miss
+    if (inject_mode == 3) begin
+      for (int k = 0; k < 3; k++) begin
+        error_mask[sync_turn % CODEWORDS] = 8'($urandom_range(1, 255));
+        sync_turn++;
+      end
+      injected_errors += 3;
+      injected_sync_misses++;
+      return;
+    end
 
     // Damage one sync byte alone in each frame of mode 1, each byte in turn,
     // so that every byte of the sync word must count as wrong by itself

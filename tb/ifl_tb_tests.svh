@@ -59,9 +59,17 @@
     cable.inject_mode = 1;
     cable.inject_frames = 8;
     wait (cable.inject_frames == 0);
+
+    // A sync word with three wrong bytes is a miss, which neither counts
+    // in SYNC_ERRORS nor costs the lock before the fourth in a row
+    note("three frames in a row with three wrong sync bytes");
+    cable.inject_mode = 3;
+    cable.inject_frames = 3;
+    wait (cable.inject_frames == 0);
     wait_frames(3);
-    note($sformatf("%0d errors injected, %0d codewords with 8, %0d frames with a wrong sync byte",
-                   cable.injected_errors, cable.injected_eight, cable.injected_sync_frames));
+    note($sformatf("%0d errors injected, %0d codewords with 8, %0d frames with a wrong sync byte, %0d sync misses",
+                   cable.injected_errors, cable.injected_eight, cable.injected_sync_frames,
+                   cable.injected_sync_misses));
     reg_expect(REG_CORRECTED, 16'(cable.injected_errors));
     reg_expect(REG_UNCORRECTABLE, 16'd0);
     reg_expect(REG_SYNC_ERRORS, 16'(cable.injected_sync_frames));
