@@ -79,11 +79,16 @@ Levels and clocks
      - shift, capture
      - every register, through the test clock muxes
 
-The constraints are written by mode in ``constraints/``. In the functional mode ``test_mode`` is held at 0. The
-asynchronous clock pairs (``clk_core`` with each of ``li_clk``, ``adc_clk``, ``vcxo_clk`` and ``spi_sclk``) are
-bounded by a maximum delay of 8.68 ns without clock latency, and their hold checks are cut. The shift mode holds
-``test_mode`` and ``scan_en`` at 1. The capture mode holds ``test_mode`` at 1 and ``scan_en`` at 0 with no crossing
-exception, so the hold between the functional domains is timed there on the one scan clock.
+The constraints are written by mode in ``constraints/``. In the functional mode ``test_mode`` and ``scan_en`` are
+held at 0. The asynchronous clock pairs (``clk_core`` with each of ``li_clk``, ``adc_clk``, ``vcxo_clk`` and
+``spi_sclk``) are bounded by a maximum delay of 8.68 ns without clock latency, and their hold checks are cut. The
+shift mode holds ``test_mode``, ``scan_en`` and ``rst_n`` at 1. The capture mode holds ``test_mode`` and ``rst_n`` at
+1 and ``scan_en`` at 0 with no crossing exception, so the hold between the functional domains is timed there on the
+one scan clock.
+
+Note that the kit's scan flip-flops carry no condition on the scan enable in their timing checks. The scan links are
+therefore timed in the functional mode too, and the chains are stitched so that every link joins two flip-flops of
+one clock, or a flip-flop of another clock and one of ``clk_core``, whose crossings are bounded (see Scan).
 
 Every port is timed against its clock at the pin. The budgets are those of the specification: the ADC bus may move
 2.0 ns either side of both ``adc_clk`` edges, the line-in bus is valid 3.0 ns either side of both ``li_clk`` edges
@@ -455,9 +460,49 @@ Scan
 ----
 
 Every flip-flop is replaced by its scan twin after the power grid, with its scan enable on the net behind the
-``scan_en`` pad. Eight chains run from ``adc_data[7:0]`` to ``lo_data[7:0]``, stitched by location, and the
-partition carries four chain segments on its own scan ports. A chain never ends on the first stage of a
-synchronizer.
+``scan_en`` pad. Eight chains run from the pad pins of ``adc_data[7:0]``, ahead of the input delay lines, to the kept
+tail buffers that the test multiplexers put on ``lo_data[7:0]``. They are stitched after global placement along a
+path that snakes across 60 um bands of the core.
+
+The ``clk_core`` flip-flops form the body of the chains. The flip-flops of each other clock go in as one group where
+their chain passes nearest, with their falling-edge flip-flops first, so that every link in the functional mode
+joins one clock or crosses to or from ``clk_core``. A group that starts with falling-edge flip-flops behind a
+rising-edge one gets a lockup latch (``sg13g2_dllrq_1``, open while the clock is low) ahead of it. The ADC group
+leads chain 4, since the scan inputs are ADC pins. The line-out group leads chain 5 behind the divider's falling-edge
+flip-flop, whose link has a kept buffer of its own so that hold repair can pad it without delaying the line-out
+clock. Chains 0 to 3 each carry one of the partition's four segments in their middle and fewer of the top's
+flip-flops, so that all eight chains hold about 456 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flip-flops
+     - Partition segment
+     - Group of another clock
+   * - 0 to 3
+     - 78 each
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - none
+   * - 4
+     - 456
+     - none
+     - ``adc_clk``, first
+   * - 5
+     - 456
+     - none
+     - ``clk_lo``, first
+   * - 6
+     - 456
+     - none
+     - ``li_clk``, behind a lockup latch
+   * - 7
+     - 459
+     - none
+     - ``vcxo_clk`` and ``spi_sclk``, each behind a lockup latch
+
+A chain never ends on a synchronizer stage. Hold on the scan links is repaired in the capture mode, where every
+register is on the one scan clock.
 
 Building the layout
 -------------------
@@ -478,6 +523,16 @@ its own into ``build/matariki_ifl/``, and make redoes a stage only when the cont
      - scan flip-flop swap and global placement
    * - ``make top-place``
      - repair, detailed placement and the slow-corner timing report, with the placed DEF for the early sign-off run
+   * - ``make top-final``
+     - clock tree with setup and hold repair at the slow and fast corners, hold repair in the capture mode, diodes
+       at the partition's pins, global routing with antenna repair, fillers and detailed routing, the final DEF and
+       netlist
+   * - ``make top-gds``
+     - the GDS from the routed DEF with every cell's layout, the kit's seal ring and the project's own fill
+   * - ``make top-scan``
+     - the scan shift simulation through the eight chains on the stitched placed netlist
+   * - ``make signoff-matariki_ifl``
+     - the whole sign-off of the top, then the project's own checks on its final layout and netlists
    * - ``make top-floorplan-check``
      - the floorplan check on the placed DEF
    * - ``make top-floorplan-check-fault``
@@ -486,4 +541,11 @@ its own into ``build/matariki_ifl/``, and make redoes a stage only when the cont
 The floorplan check (``scripts/check_floorplan.py``) prints every item it checks and exits with 1 on any failure:
 the pad order and fillers, the die against the pad list, each macro's slot, orientation, pin side and keep-outs, the
 partition's pin sides, the utilization of every region, the scan flip-flops and their enable, the chains where they
-are stitched, the signal layers (up to TopMetal1) and the TopMetal2 spacing of the supply shapes.
+are stitched (each traced from its scan input pad through the partition's segments to its tail buffer, every scan
+flip-flop on one chain, none ending on a synchronizer stage), the signal layers (up to TopMetal1) and the TopMetal2
+spacing of the supply shapes.
+
+The fill is drawn in the top cell of the GDS only. Tiles on Metal1 to TopMetal2 keep 0.6 um (3 um on the TopMetal
+layers) from the layer's own shapes. Activ and GatPoly tiles of 4 x 4 um stand in a checkerboard of 6.2 um squares
+outside every cell's outline, so that each keeps 1.1 um from the other. The partition's area is left to its own
+fill.

@@ -20,7 +20,7 @@ METALS = {
 }
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
-ACTIV, GATPOLY, CONT, NWELL, PSD, NSD_BLOCK, SAL_BLOCK = (1, 0), (5, 0), (6, 0), (31, 0), (14, 0), (7, 21), (28, 0)
+ACTIV, GATPOLY = (1, 0), (5, 0)
 FRONT_TILE = 4.0
 FRONT_SPACE = 1.2
 FRONT_KEEPOUT = 1.1
@@ -84,10 +84,8 @@ for name, (layer, width, height, space, clearance) in METALS.items():
     print(f"fill: {name} {tiles} tiles of {width} x {height} um, {time.time() - started:.0f} s")
 
 # Activ and GatPoly tiles, off every cell and in a checkerboard, so that each kind keeps its space to the other
-front_keep_out = outlines.sized(um(FRONT_KEEPOUT))
-for layer in (ACTIV, GATPOLY, CONT, NWELL, PSD, NSD_BLOCK, SAL_BLOCK):
-    front_keep_out += shapes(*layer).sized(um(FRONT_KEEPOUT))
-front_area = area - front_keep_out
+# Every device layer lies inside some cell's outline, the seal ring's aside, so the outlines keep the tiles clear.
+front_area = area - outlines.sized(um(FRONT_KEEPOUT))
 pitch = FRONT_TILE + 2 * FRONT_KEEPOUT
 checker_activ = db.Region()
 checker_gatpoly = db.Region()

@@ -44,12 +44,13 @@ TOP_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_R
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/12_final.odb
 
-$(TOP)/sealring.gds: $(TOP)/final.def
+$(TOP)/sealring.gds: $(TOP)/final.def $(TOP_FLOW)/top.mk
 	@read -r x0 y0 x1 y1 units <<< "$$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print $$3, $$4, $$7, $$8, u}' $<)"; \
 	width=$$(echo "($$x1 - $$x0) / $$units" | bc -l); height=$$(echo "($$y1 - $$y0) / $$units" | bc -l); \
-	echo "gds: seal ring of $$width x $$height um"; \
+	echo "gds: seal ring for a die of $$width x $$height um, the kit's cell taking its length first"; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$$width -rd height=$$height -rd output=$@ > $(TOP)/sealring.log 2>&1 || { tail -20 $(TOP)/sealring.log; exit 1; }
+	  -rd width=$$height -rd height=$$width -rd output=$@ > $(TOP)/sealring.log 2>&1 || { tail -20 $(TOP)/sealring.log; exit 1; }
+	@$(PYTHON) -c "import klayout.db as db, sys; l = db.Layout(); l.read('$@'); b = l.top_cell().dbbox(); print(f'gds: seal ring spans {b.width():.2f} x {b.height():.2f} um')"
 
 $(TOP)/unfilled.gds: $(TOP)/final.def $(TOP)/sealring.gds $(TOP_FLOW)/gds.py $(PARTITION_GDS)
 	$(PYTHON) $(TOP_FLOW)/gds.py $(TOP)/final.def $@ $(TOP)/sealring.gds $(TOP_CELL_GDS) $(PARTITION_GDS)
