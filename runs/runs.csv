@@ -5,3 +5,5 @@ top_synth_1,matariki_ifl,synthesis,,9619,,,,,,,,rsdec_synth_1.rst
 rsdec_place_2,ifl_rsdec,detailed placement,24,15955,64.1,0.000,0.000,-0.487,0.0988,,285968,rsdec_place_2.rst
 rsdec_route_1,ifl_rsdec,GDS and whole sign-off,24,,65.4,0.000,0.000,0.043,0,0,291468,rsdec_route_1.rst
 rsdec_route_2,ifl_rsdec,GDS and whole sign-off (OPEN),24,16190,65.3,0.000,0.000,0.065,0,0,291313,rsdec_route_2.rst
+top_place_1,matariki_ifl,detailed placement (stitched),,11881,45.3,1.022,0.000,-1.486,,,221896,top_place_1.rst
+top_route_1,matariki_ifl,GDS and whole sign-off (FAIL),,13249,55.3,-1.406,-8.091,-2.150,0,1123757,239365,top_route_1.rst
