@@ -35,10 +35,21 @@ The second run (without ``--record``) ended::
 
 Every layout, timing, equivalence, crossing, DRC and LVS check passed. Coverage and
 mutants passed on the bench of the same day (100% of lines, 99.1% of branches, 28 of 30
-and 19 of 20 mutants), so their rows were taken off the pending list. Gatesim fails from
+and 19 of 20 mutants), so their rows were taken off the pending list. Gatesim failed from
 two of its random starts on both netlists, in logic outside the partition: ``spi_miso``
 from the SPI slave in six runs from seed 2, and ``dac_frame`` at 43.8 ns, before reset
-has acted, in the SPI run from seed 1. Those rows stay in the pending list.
+has acted, in the SPI run from seed 1.
+
+The bench changed after that, and the same layout was signed off twice more. The SPI run
+now passes, so its row was left with nothing under it and the first of the two runs ended
+in ``SIGNOFF FAIL`` on that row alone. With the row taken off, the last run ended::
+
+    OPEN  gatesim      2 of 14 items passed
+    SIGNOFF OPEN ifl_rsdec (not signed off): 28 passed; open: gatesim; not applicable: frozen, rebuilt, levels, goals, faults
+
+Six runs still fail from seed 2 on ``spi_miso`` and from seed 3 on the deinterleaver's
+assertion that no word is written into the bank being read, which fires at 4 ns, before
+reset has acted. Both rows stand in the pending list with their cause.
 
 The tightest checks are the reset's recovery and removal. At the fast corner the worst
 removal check is at a solver register fed from ``rst_n``::
