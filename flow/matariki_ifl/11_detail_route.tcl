@@ -4,8 +4,8 @@ source [file dirname [info script]]/settings.tcl
 load_corners 10_global_route $::env(TOP_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Fill the rows first, since filler cells placed ahead of the router stay clean
-filler_placement $fill_cells
+# Fill the rows first, since decap and filler cells placed ahead of the router stay clean
+filler_placement $row_fill_cells
 global_connect
 check_placement
 

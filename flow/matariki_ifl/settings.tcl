@@ -120,6 +120,9 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set antenna_diode sg13g2_antennanp
 
+# Row fill: decap cells first, placed ahead of the router, whose diffusion and poly lift the die's density
+set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Stage entry: libraries, the previous stage's database and the constraints
 proc load_stage {previous} {
   read_kit_liberty 1
