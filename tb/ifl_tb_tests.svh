@@ -310,6 +310,9 @@
     // The divider is bypassed in test mode, and rst_n clears every domain
     note("test mode while rst_n is low");
     test_mode_drive = 1'b1;
+    repeat (2) begin
+      @(posedge clk_core);
+    end
     repeat (4) begin
       @(posedge clk_core);
       #1;

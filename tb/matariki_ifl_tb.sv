@@ -80,7 +80,7 @@ module matariki_ifl_tb;
   wire        scan_en;
 
   logic clk_core_drive = 1'b0;
-  logic rst_n_drive = 1'b0;
+  logic rst_n_drive = 1'b1;
   logic test_mode_drive = 1'b0;
   logic vcxo_clk_drive = 1'b0;
   logic sclk_drive = 1'b0;
@@ -743,9 +743,15 @@ module matariki_ifl_tb;
 
   // Bring the chip out of reset with traffic running
   task automatic start_chip();
+    logic [15:0] ignored;
     allow_resync();
     adc.running = 1;
     rst_n_drive = 1'b0;
+
+    // Read once while rst_n is low, which the chip ignores. The SPI clock
+    // edges apply the shift logic's clear, whose level alone does not act in
+    // simulation from a random start state.
+    spi_transfer(1, REG_ID, 16'd0, ignored);
     #(RST_N_MIN_NS + 100.0 + real'($urandom_range(0, 9000)) / 1000.0);
     rst_n_drive = 1'b1;
     #200;
@@ -874,7 +880,11 @@ module matariki_ifl_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
+
+    // Pull rst_n low with an edge, since in simulation an asynchronous clear
+    // acts only on its edge, whatever the start state
     #1;
+    rst_n_drive = 1'b0;
     case (test_name)
       "workload": test_workload();
       "errors": test_errors();
