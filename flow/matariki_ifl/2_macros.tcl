@@ -45,7 +45,8 @@ foreach slot $macro_slots {
 }
 
 # Keep the rows clear of the macros' edges
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# The SRAMs' wells reach their edges, so the rows stop 4 um short to leave the kit's 1.8 um of PWell between wells.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
 # Fence each region to its units
 # Regions are inclusive: their units stay inside, and other cells may share the room.

@@ -54,7 +54,8 @@ def tile_cell(name, layer, width, height, space):
 
 def fill(area, name, layer, width, height, space, holder):
     cell, footprint = tile_cell(name, layer, width, height, space)
-    holder.fill_region(area, cell.cell_index(), footprint, None)
+    # Align every tile to one lattice from the origin, which keeps them on the kit's 5 nm grid
+    holder.fill_region(area, cell.cell_index(), footprint, db.Point(0, 0))
     tiles = sum(1 for _ in holder.each_inst() if _.cell_index == cell.cell_index())
     return tiles
 
