@@ -451,6 +451,13 @@
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
 
+    // Stop the DAC clock so that the egress FIFO fills up, and let the
+    // integrator climb at the largest gain while the counters are tested
+    note("saturate the loop integrator");
+    allow_resync();
+    reg_write(REG_LOOP_GAIN, 16'h0008);
+    vcxo_stopped = 1;
+
     note("counters clear on any write");
     cable.inject_mode = 2;
     cable.inject_frames = 2;
@@ -469,18 +476,13 @@
     reg_expect(REG_CORRECTED, 16'h0000);
     reg_expect(REG_UNCORRECTABLE, 16'h0000);
 
-    // Stop the DAC clock so that the egress FIFO fills up, and let the
-    // integrator climb at the largest gain until it saturates
-    note("saturate the loop integrator");
-    allow_resync();
-    reg_write(REG_LOOP_GAIN, 16'h0008);
-    vcxo_stopped = 1;
-    for (int update = 0; update < 24; update++) begin
-      wait_ns(2048.0 * core_period_ns);
+    note("wait for the integrator to saturate");
+    for (int poll = 0; poll < 96; poll++) begin
       reg_read(REG_LOOP_INTEGRATOR, value);
       if (value == 16'hFFFF) begin
         break;
       end
+      wait_ns(512.0 * core_period_ns);
     end
     reg_expect(REG_LOOP_INTEGRATOR, 16'hFFFF);
     reg_expect(REG_EGRESS_FILL, 16'd256);
