@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -30,6 +31,7 @@ class Cell:
         self.outputs = {}
         self.sequential = False
         self.latch_data = None
+        self.latch_enable = None
         self.asynchronous = []
         self.clocked_on = None
         self.gate_clock = None
@@ -148,6 +150,8 @@ def read_liberty(paths):
             attribute = re.match(r"(\w+)\s*:\s*(.*?)\s*;", line)
             if attribute and stack == ["library", "cell", "latch"] and attribute.group(1) == "data_in":
                 cell.latch_data = attribute.group(2).strip('"')
+            if attribute and stack == ["library", "cell", "latch"] and attribute.group(1) == "enable":
+                cell.latch_enable = parse_expression(attribute.group(2).strip('"'))
             if attribute and stack[-1:] in (["ff"], ["latch"]) and len(stack) == 3 \
                     and attribute.group(1) in ("clear", "preset"):
                 cell.asynchronous.append(parse_expression(attribute.group(2).strip('"')))
@@ -454,7 +458,7 @@ class Design:
 
 
 def trace_chain(design, output_port, fixed, scan_inputs):
-    """Walk back from a scan output to its scan input; return the flops, first one nearest the input."""
+    """Walk back from a scan output to its scan input; return the flops and latches, first one nearest the input."""
     net = design.find(output_port)
     parity = 0
     flops = []
@@ -474,11 +478,12 @@ def trace_chain(design, output_port, fixed, scan_inputs):
             raise TraceError(f"{output_port}: net {net} has {len(drivers)} drivers after {len(flops)} flip-flops")
         instance, cell, pin = drivers[0]
         if cell.sequential:
+            kind = "flop" if cell.scan_data_pin() is not None else "latch"
             scan_data = cell.scan_data_pin() or cell.latch_data
             state, inverse = cell.state
             function = cell.outputs.get(pin)
-            if scan_data is None or function is None:
-                raise TraceError(f"{output_port}: {instance} ({cell.name}) is not a scan flip-flop")
+            if scan_data is None or function is None or (kind == "latch" and cell.latch_enable is None):
+                raise TraceError(f"{output_port}: {instance} ({cell.name}) is neither a scan flip-flop nor a latch")
             if function == ("pin", state):
                 inverted = 0
             elif function in (("pin", inverse), ("not", ("pin", state))):
@@ -486,10 +491,7 @@ def trace_chain(design, output_port, fixed, scan_inputs):
             else:
                 raise TraceError(f"{output_port}: output {pin} of {instance} is not its state")
             parity ^= inverted
-
-            # A lockup latch passes its data within the cycle and adds no stage
-            if cell.scan_data_pin() is not None:
-                flops.append({"instance": instance, "cell": cell.name, "parity_to_output": parity})
+            flops.append({"instance": instance, "cell": cell.name, "kind": kind, "parity_to_output": parity})
             net = design.connections[instance].get(scan_data)
             if net is None:
                 raise TraceError(f"{output_port}: {instance} has no scan data connection")
@@ -521,9 +523,8 @@ def sensitized_input(design, instance, cell, pin, fixed):
     return passing[0] if len(passing) == 1 else None
 
 
-def clock_source(design, instance, cell, fixed, cache):
-    """The input port that clocks a flip-flop while the chains shift, and 1 where it takes the falling edge."""
-    clock = cell.clocked_on
+def clock_source(design, instance, clock, fixed, cache):
+    """The input port behind a flop's clock or a latch's enable while the chains shift, and 1 where it is inverted."""
     parity = 0
     while clock[0] == "not":
         clock, parity = clock[1], parity ^ 1
@@ -559,6 +560,31 @@ def clock_source(design, instance, cell, fixed, cache):
     return None if result is None else (result[0], base)
 
 
+# Shift timing in half cycles of the test clock
+# Rising edges fall on even times and falling edges on odd ones. A bit launched at an edge is taken as arriving just
+# after it, so a flop or latch switching on that same edge still sees the bit before. The scan inputs change, and the
+# outputs are sampled, half way through the low half ahead of a rising edge (time 1.5 for the first bit).
+SCAN_DRIVE_TIME = 1.5
+
+
+def next_edge(time, falling):
+    edge = math.floor(time) + 1
+    if edge % 2 != falling:
+        edge += 1
+    return edge
+
+
+def through_latch(time, open_low):
+    if math.floor(time) % 2 == open_low:
+        return time
+    return math.floor(time) + 1
+
+
+def stage_at(time):
+    """Rising edges a bit needs, counted as the tester shifts, to be seen at a given time."""
+    return math.ceil((time - SCAN_DRIVE_TIME) / 2)
+
+
 def parse_fixed(words):
     fixed = {}
     for word in words:
@@ -589,7 +615,9 @@ def write_include(path, chains, length_max):
         f"localparam int CHAIN_COUNT = {len(chains)};",
         f"localparam int CHAIN_LENGTH_MAX = {length_max};",
         f"localparam int CHAIN_WORD = {words};",
-        "localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{" + ", ".join(str(len(c["flops"])) for c in chains) + "};",
+        "localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{" + ", ".join(str(c["length"]) for c in chains) + "};",
+        "localparam int CHAIN_FLOPS [CHAIN_COUNT] = '{" + ", ".join(str(len(c["flops"])) for c in chains) + "};",
+        "localparam int CHAIN_LATCHES [CHAIN_COUNT] = '{" + ", ".join(str(len(c["latches"])) for c in chains) + "};",
         "localparam int CHAIN_INPUT [CHAIN_COUNT] = '{" + ", ".join(str(c["input_index"]) for c in chains) + "};",
         "localparam int CHAIN_OUTPUT [CHAIN_COUNT] = '{" + ", ".join(str(c["output_index"]) for c in chains) + "};",
         "localparam bit CHAIN_INVERT [CHAIN_COUNT] = '{" + ", ".join(str(c["invert"]) for c in chains) + "};",
@@ -601,7 +629,8 @@ def write_include(path, chains, length_max):
     for chain in chains:
         mask = [0] * words
         value = [0] * words
-        for position, flop in enumerate(chain["flops"]):
+        for flop in chain["flops"]:
+            position = flop["stage"] - 1
             if "hold" in flop:
                 mask[position] = 1
                 value[position] = flop["hold"] ^ flop["parity_from_input"]
@@ -643,34 +672,38 @@ def main():
             if len(chains) == arguments.chains:
                 break
             try:
-                input_port, flops, invert = trace_chain(design, output_port, fixed, scan_inputs)
+                input_port, elements, invert = trace_chain(design, output_port, fixed, scan_inputs)
             except TraceError:
                 if bus_index(output_port, arguments.scan_out) < arguments.chains:
                     raise
                 continue
-            # Parity from the scan input to a flop's state is the total less the part after that flop
-            for flop in flops:
-                flop["parity_from_input"] = invert ^ flop["parity_to_output"]
+
+            # Parity from the scan input to an element's state is the total less the part after that element
+            for element in elements:
+                element["parity_from_input"] = invert ^ element["parity_to_output"]
             chains.append({
                 "input": input_port,
                 "output": output_port,
                 "input_index": bus_index(input_port, arguments.scan_in),
                 "output_index": bus_index(output_port, arguments.scan_out),
                 "invert": invert,
-                "flops": flops,
+                "elements": elements,
+                "flops": [element for element in elements if element["kind"] == "flop"],
+                "latches": [element for element in elements if element["kind"] == "latch"],
             })
-            print(f"scan chains: {input_port} -> {output_port}: {len(flops)} flip-flops"
-                  f"{', inverting' if invert else ''}")
+            latches = len(chains[-1]["latches"])
+            print(f"scan chains: {input_port} -> {output_port}: {len(chains[-1]['flops'])} flip-flops"
+                  f"{f', {latches} latches' if latches else ''}{', inverting' if invert else ''}")
         if len(chains) != arguments.chains:
             raise TraceError(f"{len(chains)} chains found, {arguments.chains} expected")
 
-        # Every scan flip-flop sits on exactly one chain
+        # Every scan flip-flop sits on exactly one chain, and so does every latch found on one
         on_chain = {}
         for chain in chains:
-            for flop in chain["flops"]:
-                if flop["instance"] in on_chain:
-                    raise TraceError(f"{flop['instance']} is on two chains")
-                on_chain[flop["instance"]] = chain["output"]
+            for element in chain["elements"]:
+                if element["instance"] in on_chain:
+                    raise TraceError(f"{element['instance']} is on two chains")
+                on_chain[element["instance"]] = chain["output"]
         scan_flops = {instance for instance, cell, pin, net in design.pins
                       if cell.sequential and cell.scan_data_pin() is not None}
         missing = sorted(scan_flops - set(on_chain))
@@ -678,13 +711,13 @@ def main():
             raise TraceError(f"{len(missing)} scan flip-flops on no chain, first {missing[0]}")
         plain = sorted({instance for instance, cell, pin, net in design.pins
                         if cell.sequential and cell.scan_data_pin() is None and cell.name.startswith("sg13g2_")
-                        and "lgcp" not in cell.name})
+                        and "lgcp" not in cell.name and instance not in on_chain})
         if plain:
             print(f"scan chains: {len(plain)} sequential cells without a scan input, first {plain[0]}")
 
-        # No flip-flop on a chain may be set or cleared while the chains shift
+        # No flip-flop or latch on a chain may be set or cleared while the chains shift
         for chain in chains:
-            for flop in chain["flops"]:
+            for flop in chain["elements"]:
                 cell = design.cells[flop["cell"]]
                 values = {name: design.value(design.connections[flop["instance"]].get(name, "x"), fixed)
                           for name in cell.inputs}
@@ -694,29 +727,68 @@ def main():
                         raise TraceError(f"{flop['instance']} on {chain['output']} has its asynchronous "
                                          f"{'set or clear active' if state else 'set or clear unsettled'} while the chains shift")
 
-        # Every flip-flop on a chain takes one clock port, and falling-edge ones come before the rest of their chain,
-        # since one behind a rising-edge flip-flop passes its bit on in the same cycle and the chain loses a stage
+        # Time every element of a chain on its clock port and count the bits that the chain holds
+        # Each flip-flop must take a bit one shift later than the flip-flop before it. A falling-edge flip-flop right
+        # behind a rising-edge one takes the bit launched at the same shift, so both hold one bit and the chain is a
+        # stage short. A latch open while the clock is low between them holds the bit over the high half and cures that.
         cache = {}
         clocks = set()
         for chain in chains:
-            rising_seen = None
-            for flop in chain["flops"]:
-                cell = design.cells[flop["cell"]]
-                source = clock_source(design, flop["instance"], cell, fixed, cache)
+            time = SCAN_DRIVE_TIME
+            stage = 0
+            previous = None
+            between = []
+            for element in chain["elements"]:
+                cell = design.cells[element["cell"]]
+                clock = cell.clocked_on if element["kind"] == "flop" else cell.latch_enable
+                source = clock_source(design, element["instance"], clock, fixed, cache)
                 if source is None:
-                    raise TraceError(f"the clock of {flop['instance']} reaches no input port while the chains shift")
+                    raise TraceError(f"the clock of {element['instance']} reaches no input port while the chains shift")
                 clocks.add(source[0])
-                flop["falling"] = source[1]
-                if source[1] and rising_seen:
-                    raise TraceError(f"falling-edge {flop['instance']} follows rising-edge {rising_seen} on {chain['output']}")
-                if not source[1]:
-                    rising_seen = flop["instance"]
+
+                # Pass a latch, open while the clock is low or high
+                if element["kind"] == "latch":
+                    element["open_low"] = source[1]
+                    time = through_latch(time, source[1])
+                    element["time"] = time
+                    between.append(element)
+                    continue
+
+                # Take the bit at the flip-flop's next edge
+                element["falling"] = source[1]
+                time = next_edge(time, source[1])
+                element["time"] = time
+                element["stage"] = stage_at(time)
+                if element["stage"] == stage:
+                    edge = "falling" if source[1] else "rising"
+                    before = (f"{'falling' if previous['falling'] else 'rising'}-edge {previous['instance']}"
+                              if previous else f"the scan input {chain['input']}")
+                    cure = ", ".join(f"{latch['instance']} open while the clock is {'low' if latch['open_low'] else 'high'}"
+                                     for latch in between) or "no lockup latch"
+                    raise TraceError(f"{edge}-edge {element['instance']} follows {before} on {chain['output']} "
+                                     f"with {cure} between, so both hold one bit")
+                for latch in between:
+                    latch["after"] = previous["instance"] if previous else chain["input"]
+                    latch["before"] = element["instance"]
+                if element["stage"] > stage + 1:
+                    print(f"scan chains: {chain['output']}: {element['instance']} takes its bit "
+                          f"{element['stage'] - stage - 1} shift(s) late, held over by a latch ahead of it")
+                stage = element["stage"]
+                previous = element
+                between = []
+
+            # Count the bits to the output, which a trailing latch can lengthen
+            chain["length"] = stage_at(time)
             falling = sum(flop["falling"] for flop in chain["flops"])
-            if falling:
-                print(f"scan chains: {chain['output']} starts with {falling} falling-edge flip-flops")
+            print(f"scan chains: {chain['output']} shifts {chain['length']} bits, "
+                  f"{len(chain['flops'])} flip-flops ({falling} falling-edge) and {len(chain['latches'])} latches")
+            for latch in chain["latches"]:
+                print(f"scan chains: {chain['output']}: lockup latch {latch['instance']}, open while the clock is "
+                      f"{'low' if latch['open_low'] else 'high'}, between {latch.get('after')} and "
+                      f"{latch.get('before', chain['output'])}")
         if len(clocks) != 1:
             raise TraceError(f"the chains shift on {len(clocks)} clock ports: {', '.join(sorted(clocks))}")
-        print(f"scan chains: every flip-flop on a chain is clocked from {clocks.pop()}")
+        print(f"scan chains: every flip-flop and latch on a chain is clocked from {clocks.pop()}")
 
         # Flops loaded with a given value
         held = 0
@@ -733,8 +805,11 @@ def main():
             print(f"scan chains: {matched} flip-flops match {pattern}, loaded with {value}")
             held += matched
 
-        length_max = max(len(chain["flops"]) for chain in chains)
-        print(f"scan chains: {len(chains)} chains, {len(on_chain)} flip-flops, longest {length_max}, {held} held")
+        length_max = max(chain["length"] for chain in chains)
+        latches = sum(len(chain["latches"]) for chain in chains)
+        flops = sum(len(chain["flops"]) for chain in chains)
+        print(f"scan chains: {len(chains)} chains, {flops} flip-flops, {latches} latches, "
+              f"longest {length_max} bits, {held} held")
         if arguments.json:
             Path(arguments.json).write_text(json.dumps({"top": arguments.top, "chains": chains}, indent=1))
         if arguments.include:

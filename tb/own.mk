@@ -92,6 +92,24 @@ scan-matariki_ifl:
 	  --json $(SCAN_TOP)/chains.json --include $(SCAN_TOP)/chains.svh
 	$(call own_run,$(SCAN_TOP),ifl_scan_tb,$(NETLIST_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_TOP),SCAN_CHIP,SCAN)
 
+# A copy of the chip netlist with its first lockup latch replaced by a buffer, which leaves a falling-edge flip-flop
+# right behind a rising-edge one: the tracer and the bench, with the chains of the whole netlist, must refuse it
+SCAN_LOCKUP_FAULT := $(OWN)/scan/matariki_ifl_lockup_fault
+
+.PHONY: scan-lockup-fault
+scan-lockup-fault: scan-matariki_ifl
+	@mkdir -p $(SCAN_LOCKUP_FAULT)
+	$(PYTHON) tb/scan/remove_lockup_latch.py $(SCAN_TOP_NETLIST) $(SCAN_LOCKUP_FAULT)/netlist.v
+	@if $(PYTHON) scripts/scan_chains.py $(SCAN_LOCKUP_FAULT)/netlist.v $(SCAN_PARTITION_NETLIST) --top matariki_ifl \
+	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_TOP_FIXED) $(SCAN_TOP_HOLD) > $(SCAN_LOCKUP_FAULT)/trace.log 2>&1; then \
+	  cat $(SCAN_LOCKUP_FAULT)/trace.log; echo "scan lockup fault: the tracer passed a chain without its latch"; exit 1; \
+	elif grep -q 'FAIL falling-edge .* follows rising-edge .* with no lockup latch between' $(SCAN_LOCKUP_FAULT)/trace.log; then \
+	  grep FAIL $(SCAN_LOCKUP_FAULT)/trace.log; echo "scan lockup fault: tracer refused as expected"; \
+	else \
+	  cat $(SCAN_LOCKUP_FAULT)/trace.log; echo "scan lockup fault: the tracer failed for another reason"; exit 1; \
+	fi
+	$(call own_refused,$(SCAN_LOCKUP_FAULT),ifl_scan_tb,$(NETLIST_MODELS) $(SCAN_LOCKUP_FAULT)/netlist.v $(SCAN_PARTITION_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_TOP),SCAN_CHIP,SCAN)
+
 # Four-state reset of the partition, RTL and stitched netlist
 RESET_X := $(OWN)/reset_x
 
@@ -136,4 +154,4 @@ reset-x-fault: rtl/files.f
 # Groups: what runs now, and what waits for the chip's stitched netlist
 .PHONY: own-sims own-sims-chip
 own-sims: scan-ifl_rsdec scan-fault reset-x-ifl_rsdec-rtl reset-x-ifl_rsdec-netlist reset-x-matariki_ifl-rtl reset-x-fault
-own-sims-chip: scan-matariki_ifl reset-x-matariki_ifl-netlist
+own-sims-chip: scan-matariki_ifl scan-lockup-fault reset-x-matariki_ifl-netlist

@@ -176,8 +176,9 @@ module ifl_scan_tb;
         $error("SCAN FAIL: chain %0d uses a pin outside the scan bus", chain);
         $finish;
       end
-      $display("scan: chain %0d from input bit %0d to output bit %0d, %0d flip-flops%s", chain,
-               CHAIN_INPUT[chain], CHAIN_OUTPUT[chain], CHAIN_LENGTH[chain], CHAIN_INVERT[chain] ? ", inverting" : "");
+      $display("scan: chain %0d from input bit %0d to output bit %0d, %0d bits through %0d flip-flops and %0d lockup latches%s",
+               chain, CHAIN_INPUT[chain], CHAIN_OUTPUT[chain], CHAIN_LENGTH[chain], CHAIN_FLOPS[chain],
+               CHAIN_LATCHES[chain], CHAIN_INVERT[chain] ? ", inverting" : "");
     end
 
     // Flush alternating patterns
