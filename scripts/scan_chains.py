@@ -585,6 +585,10 @@ def stage_at(time):
     return math.ceil((time - SCAN_DRIVE_TIME) / 2)
 
 
+def latches_named(count):
+    return f"{count} latch" if count == 1 else f"{count} latches"
+
+
 def parse_fixed(words):
     fixed = {}
     for word in words:
@@ -693,7 +697,7 @@ def main():
             })
             latches = len(chains[-1]["latches"])
             print(f"scan chains: {input_port} -> {output_port}: {len(chains[-1]['flops'])} flip-flops"
-                  f"{f', {latches} latches' if latches else ''}{', inverting' if invert else ''}")
+                  f"{', ' + latches_named(latches) if latches else ''}{', inverting' if invert else ''}")
         if len(chains) != arguments.chains:
             raise TraceError(f"{len(chains)} chains found, {arguments.chains} expected")
 
@@ -763,7 +767,7 @@ def main():
                     edge = "falling" if source[1] else "rising"
                     before = (f"{'falling' if previous['falling'] else 'rising'}-edge {previous['instance']}"
                               if previous else f"the scan input {chain['input']}")
-                    cure = ", ".join(f"{latch['instance']} open while the clock is {'low' if latch['open_low'] else 'high'}"
+                    cure = ", ".join(f"latch {latch['instance']} open while the clock is {'low' if latch['open_low'] else 'high'}"
                                      for latch in between) or "no lockup latch"
                     raise TraceError(f"{edge}-edge {element['instance']} follows {before} on {chain['output']} "
                                      f"with {cure} between, so both hold one bit")
@@ -781,7 +785,7 @@ def main():
             chain["length"] = stage_at(time)
             falling = sum(flop["falling"] for flop in chain["flops"])
             print(f"scan chains: {chain['output']} shifts {chain['length']} bits, "
-                  f"{len(chain['flops'])} flip-flops ({falling} falling-edge) and {len(chain['latches'])} latches")
+                  f"{len(chain['flops'])} flip-flops ({falling} falling-edge) and {latches_named(len(chain['latches']))}")
             for latch in chain["latches"]:
                 print(f"scan chains: {chain['output']}: lockup latch {latch['instance']}, open while the clock is "
                       f"{'low' if latch['open_low'] else 'high'}, between {latch.get('after')} and "
@@ -808,7 +812,7 @@ def main():
         length_max = max(chain["length"] for chain in chains)
         latches = sum(len(chain["latches"]) for chain in chains)
         flops = sum(len(chain["flops"]) for chain in chains)
-        print(f"scan chains: {len(chains)} chains, {flops} flip-flops, {latches} latches, "
+        print(f"scan chains: {len(chains)} chains, {flops} flip-flops, {latches_named(latches)}, "
               f"longest {length_max} bits, {held} held")
         if arguments.json:
             Path(arguments.json).write_text(json.dumps({"top": arguments.top, "chains": chains}, indent=1))

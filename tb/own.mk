@@ -110,6 +110,42 @@ scan-lockup-fault: scan-matariki_ifl
 	fi
 	$(call own_refused,$(SCAN_LOCKUP_FAULT),ifl_scan_tb,$(NETLIST_MODELS) $(SCAN_LOCKUP_FAULT)/netlist.v $(SCAN_PARTITION_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_TOP),SCAN_CHIP,SCAN)
 
+# Small chains with a good, a missing and a wrongly clocked lockup latch, each traced and shifted
+# The refused ones shift with the good chain's three bits, which they cannot hold.
+SCAN_CASES := $(OWN)/scan/lockup_cases
+SCAN_CASE_NETLIST := tb/scan/lockup_cases.v
+SCAN_CASE_TRACE = $(PYTHON) scripts/scan_chains.py $(SCAN_CASE_NETLIST) --top $(1) --scan-in scan_in --scan-out scan_out \
+  --chains 1 --include $(SCAN_CASES)/$(1)/chains.svh > $(SCAN_CASES)/$(1)/trace.log 2>&1
+
+# $(call scan_case_passes,CASE,BITS): trace a case that must pass with that many bits, then shift it
+define scan_case_passes
+	@mkdir -p $(SCAN_CASES)/$(1)
+	@$(SCAN_CASE_TRACE) || { cat $(SCAN_CASES)/$(1)/trace.log; echo "scan cases: the tracer refused $(1)"; exit 1; }
+	@grep -v 'no Liberty' $(SCAN_CASES)/$(1)/trace.log
+	@grep -q 'shifts $(2) bits' $(SCAN_CASES)/$(1)/trace.log || { echo "scan cases: $(1) does not shift $(2) bits"; exit 1; }
+	$(call own_run,$(SCAN_CASES)/$(1),ifl_scan_tb,$(CELL_MODELS) $(SCAN_CASE_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_CASES)/$(1),SCAN_CASE=$(1),SCAN)
+endef
+
+# $(call scan_case_refused,CASE,MESSAGE): a case that the tracer must refuse with that message and the bench must fail
+define scan_case_refused
+	@mkdir -p $(SCAN_CASES)/$(1)
+	@if $(SCAN_CASE_TRACE); then \
+	  cat $(SCAN_CASES)/$(1)/trace.log; echo "scan cases: the tracer passed $(1)"; exit 1; \
+	elif grep -q 'FAIL .*$(2)' $(SCAN_CASES)/$(1)/trace.log; then \
+	  grep FAIL $(SCAN_CASES)/$(1)/trace.log; echo "scan cases: $(1) refused as expected"; \
+	else \
+	  cat $(SCAN_CASES)/$(1)/trace.log; echo "scan cases: the tracer refused $(1) for another reason"; exit 1; \
+	fi
+	$(call own_refused,$(SCAN_CASES)/$(1),ifl_scan_tb,$(CELL_MODELS) $(SCAN_CASE_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_CASES)/lockup_pass,SCAN_CASE=$(1),SCAN)
+endef
+
+.PHONY: scan-lockup-cases
+scan-lockup-cases:
+	$(call scan_case_passes,lockup_pass,3)
+	$(call scan_case_passes,lockup_extra_bit,3)
+	$(call scan_case_refused,lockup_missing,with no lockup latch between)
+	$(call scan_case_refused,lockup_open_high,with latch lockup open while the clock is high between)
+
 # Four-state reset of the partition, RTL and stitched netlist
 RESET_X := $(OWN)/reset_x
 
@@ -153,5 +189,5 @@ reset-x-fault: rtl/files.f
 
 # Groups: what runs now, and what waits for the chip's stitched netlist
 .PHONY: own-sims own-sims-chip
-own-sims: scan-ifl_rsdec scan-fault reset-x-ifl_rsdec-rtl reset-x-ifl_rsdec-netlist reset-x-matariki_ifl-rtl reset-x-fault
+own-sims: scan-ifl_rsdec scan-fault scan-lockup-cases reset-x-ifl_rsdec-rtl reset-x-ifl_rsdec-netlist reset-x-matariki_ifl-rtl reset-x-fault
 own-sims-chip: scan-matariki_ifl scan-lockup-fault reset-x-matariki_ifl-netlist

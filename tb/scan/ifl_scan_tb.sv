@@ -14,6 +14,8 @@ module ifl_scan_tb;
 
 `ifdef SCAN_CHIP
   localparam int SCAN_WIDTH = 8;
+`elsif SCAN_CASE
+  localparam int SCAN_WIDTH = 1;
 `else
   localparam int SCAN_WIDTH = 4;
 `endif
@@ -61,6 +63,13 @@ module ifl_scan_tb;
   );
 
   assign scan_output = lo_data[7:0];
+`elsif SCAN_CASE
+  // Small chain of the tracer's cases, named by the define
+  `SCAN_CASE dut (
+    .clk     (clock),
+    .scan_in (scan_input),
+    .scan_out(scan_output)
+  );
 `else
   // Decoder partition in test mode, rst_n held high
   wire       out_valid;
