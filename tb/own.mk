@@ -187,7 +187,25 @@ reset-x-fault: rtl/files.f
 	$(call drop_reset,rtl/ifl_vcxo_loop.sv,$(RESET_X_FAULT)/chip/ifl_vcxo_loop.sv,CHIP_RESET_LINE)
 	$(call own_refused,$(RESET_X_FAULT)/chip,ifl_reset_x_tb,$(KIT_MODELS) $(patsubst rtl/ifl_vcxo_loop.sv,$(RESET_X_FAULT)/chip/ifl_vcxo_loop.sv,$(TOP_RTL)) tb/reset_x/ifl_reset_x_tb.sv,,,RESET X)
 
+# A copy of the chip netlist whose vcxo_ctl register has its clear tied off, which the chip's reset bench must refuse
+RESET_X_NETLIST_FAULT := $(OWN)/reset_x/netlist_fault
+RESET_X_FAULT_CELL := u_core.u_vcxo_loop.vcxo_ctl$$_DFF
+
+.PHONY: reset-x-netlist-fault
+reset-x-netlist-fault:
+	@for netlist in $(RESET_X_TOP_NETLIST) $(RESET_X_RSDEC_NETLIST); do \
+	  test -f $$netlist || { echo "reset x: no netlist $$netlist"; exit 1; }; \
+	done
+	@mkdir -p $(RESET_X_NETLIST_FAULT)
+	@awk -v cell='$(RESET_X_FAULT_CELL)' 'index($$0, cell) && /^ *sg13g2_/ { inside = 1 } \
+	  inside && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); inside = 0 } /;/ { inside = 0 } { print }' \
+	  $(RESET_X_TOP_NETLIST) > $(RESET_X_NETLIST_FAULT)/netlist.v
+	@test $$(diff $(RESET_X_TOP_NETLIST) $(RESET_X_NETLIST_FAULT)/netlist.v | grep -c '^>') -eq 1 || \
+	  { echo 'reset x fault: no single clear of $(RESET_X_FAULT_CELL) in $(RESET_X_TOP_NETLIST)'; exit 1; }
+	@echo 'reset x fault: $(RESET_X_FAULT_CELL) with its clear tied off'
+	$(call own_refused,$(RESET_X_NETLIST_FAULT),ifl_reset_x_tb,$(NETLIST_MODELS) $(RESET_X_NETLIST_FAULT)/netlist.v $(RESET_X_RSDEC_NETLIST) tb/reset_x/ifl_reset_x_tb.sv,,,RESET X)
+
 # Groups: what runs now, and what waits for the chip's stitched netlist
 .PHONY: own-sims own-sims-chip
 own-sims: scan-ifl_rsdec scan-fault scan-lockup-cases reset-x-ifl_rsdec-rtl reset-x-ifl_rsdec-netlist reset-x-matariki_ifl-rtl reset-x-fault
-own-sims-chip: scan-matariki_ifl scan-lockup-fault reset-x-matariki_ifl-netlist
+own-sims-chip: scan-matariki_ifl scan-lockup-fault reset-x-matariki_ifl-netlist reset-x-netlist-fault
