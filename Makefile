@@ -97,15 +97,26 @@ RSDEC_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 RSDEC_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(RSDEC_SRAM).lef
 RSDEC_CELL_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/$(RSDEC_SRAM).gds
 
-$(RSDEC)/final.gds.stamp: $(RSDEC)/final.def flow/common/stream_gds.py FORCE
+$(RSDEC)/unfilled.gds.stamp: $(RSDEC)/final.def flow/common/stream_gds.py FORCE
 	$(call stamp_inputs,$(RSDEC)/final.def flow/common/stream_gds.py,$(RSDEC_LEFS) $(RSDEC_CELL_GDS))
 
-$(RSDEC)/final.gds: $(RSDEC)/final.gds.stamp
+$(RSDEC)/unfilled.gds: $(RSDEC)/unfilled.gds.stamp
 	@echo "layout: GDS of ifl_rsdec"
 	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design_def=$(RSDEC)/final.def -rd gds_out=$@ -rd top=ifl_rsdec \
 	  -rd tech=$(KIT_PLATFORM)/sg13g2.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
 	  -rd lefs="$(RSDEC_LEFS)" -rd cells="$(RSDEC_CELL_GDS)" > $(RSDEC)/13_stream.log 2>&1 || { cat $(RSDEC)/13_stream.log; rm -f $@; exit 1; }
 	@tail -1 $(RSDEC)/13_stream.log
+
+# Fill of the partition's metals, in the GDS alone
+# The top leaves the partition's area to this fill, so the 800 um density windows over it depend on it. Activ and GatPoly
+# get none, since filler cells fill every row and the partition already holds 35.7% Activ and 21.1% GatPoly.
+$(RSDEC)/final.gds.stamp: $(RSDEC)/unfilled.gds flow/common/fill.py FORCE
+	$(call stamp_inputs,$(RSDEC)/unfilled.gds flow/common/fill.py,Metal1 to Metal5)
+
+$(RSDEC)/final.gds: $(RSDEC)/final.gds.stamp
+	@$(PYTHON) flow/common/fill.py $(RSDEC)/unfilled.gds $@ --metals Metal1,Metal2,Metal3,Metal4,Metal5 \
+	  > $(RSDEC)/13_fill.log 2>&1 || { cat $(RSDEC)/13_fill.log; rm -f $@; exit 1; }
+	@grep coverage $(RSDEC)/13_fill.log
 
 # Views of the routed partition for the top, one corner a session
 RSDEC_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(RSDEC)/views/ifl_rsdec_$(corner).lib)
