@@ -1,0 +1,8 @@
+# Simulator command of the latency bench, included by tools.mk
+
+LATENCY_SEED ?= 1
+
+# Four-state run (poppy) of the bench: $(call latency_simulation,FILE_LIST,PLUSARGS)
+# Timing checks stay off, since the netlists run with zero-delay cells and the kit's models would flag every edge.
+latency_simulation = poppy sim -nospecify -f $(1) --top ifl_latency_tb --seed $(LATENCY_SEED) --threads $(THREADS) \
+  --build-threads $(THREADS) +seed=$(LATENCY_SEED) $(2)
