@@ -6,13 +6,33 @@
 `include "tb/ifl_tb_adc_source.sv"
 `include "tb/ifl_tb_cable.sv"
 
+// Memory macro instances, by their names in the RTL or in the final netlists
+// A netlist keeps each flattened path as one escaped name, which the space before the pin ends.
+`ifdef LATENCY_NETLIST
+`define INGRESS_RAM(pin) dut.\u_core.u_ingress_fifo.u_ram.u_macro .pin
+`define INTERLEAVER0_RAM(pin) dut.\u_core.u_interleaver.u_bank0.u_macro .pin
+`define INTERLEAVER1_RAM(pin) dut.\u_core.u_interleaver.u_bank1.u_macro .pin
+`define DEINTERLEAVER0_RAM(pin) dut.\u_core.u_deinterleaver.u_bank0.u_macro .pin
+`define DEINTERLEAVER1_RAM(pin) dut.\u_core.u_deinterleaver.u_bank1.u_macro .pin
+`define BUFFER_RAM(pin) dut.\u_core.u_rsdec .\u_buffer.u_macro .pin
+`define EGRESS_RAM(pin) dut.\u_core.u_egress_fifo.u_ram.u_macro .pin
+`else
+`define INGRESS_RAM(pin) dut.u_core.u_ingress_fifo.u_ram.u_macro.pin
+`define INTERLEAVER0_RAM(pin) dut.u_core.u_interleaver.u_bank0.u_macro.pin
+`define INTERLEAVER1_RAM(pin) dut.u_core.u_interleaver.u_bank1.u_macro.pin
+`define DEINTERLEAVER0_RAM(pin) dut.u_core.u_deinterleaver.u_bank0.u_macro.pin
+`define DEINTERLEAVER1_RAM(pin) dut.u_core.u_deinterleaver.u_bank1.u_macro.pin
+`define BUFFER_RAM(pin) dut.u_core.u_rsdec.u_buffer.u_macro.pin
+`define EGRESS_RAM(pin) dut.u_core.u_egress_fifo.u_ram.u_macro.pin
+`endif
+
 module ifl_latency_tb;
 
   import ifl_tb_reference_pkg::*;
 
   localparam real ADC_PERIOD_NS = 32.552;
-  localparam real UPLINK_LIMIT = 11.0;
-  localparam real DOWNLINK_LIMIT = 14.0;
+  real uplink_limit = 11.0;
+  real downlink_limit = 14.0;
 
   // Chip pins
   wire        adc_clk;
@@ -79,48 +99,48 @@ module ifl_latency_tb;
   );
 
   // Memory pins
-  wire        ingress_clk = dut.u_core.u_ingress_fifo.u_ram.u_macro.B_CLK;
-  wire        ingress_read = dut.u_core.u_ingress_fifo.u_ram.u_macro.B_MEN & dut.u_core.u_ingress_fifo.u_ram.u_macro.B_REN;
-  wire [31:0] ingress_dout = dut.u_core.u_ingress_fifo.u_ram.u_macro.B_DOUT;
+  wire        ingress_clk = `INGRESS_RAM(B_CLK);
+  wire        ingress_read = `INGRESS_RAM(B_MEN) & `INGRESS_RAM(B_REN);
+  wire [31:0] ingress_dout = `INGRESS_RAM(B_DOUT);
 
   wire        interleaver_clk [2];
   wire        interleaver_write [2];
   wire        interleaver_read [2];
   wire [8:0]  interleaver_addr [2];
-  assign interleaver_clk[0] = dut.u_core.u_interleaver.u_bank0.u_macro.A_CLK;
-  assign interleaver_clk[1] = dut.u_core.u_interleaver.u_bank1.u_macro.A_CLK;
-  assign interleaver_write[0] = dut.u_core.u_interleaver.u_bank0.u_macro.A_MEN & dut.u_core.u_interleaver.u_bank0.u_macro.A_WEN;
-  assign interleaver_write[1] = dut.u_core.u_interleaver.u_bank1.u_macro.A_MEN & dut.u_core.u_interleaver.u_bank1.u_macro.A_WEN;
-  assign interleaver_read[0] = dut.u_core.u_interleaver.u_bank0.u_macro.A_MEN & dut.u_core.u_interleaver.u_bank0.u_macro.A_REN;
-  assign interleaver_read[1] = dut.u_core.u_interleaver.u_bank1.u_macro.A_MEN & dut.u_core.u_interleaver.u_bank1.u_macro.A_REN;
-  assign interleaver_addr[0] = dut.u_core.u_interleaver.u_bank0.u_macro.A_ADDR;
-  assign interleaver_addr[1] = dut.u_core.u_interleaver.u_bank1.u_macro.A_ADDR;
+  assign interleaver_clk[0] = `INTERLEAVER0_RAM(A_CLK);
+  assign interleaver_clk[1] = `INTERLEAVER1_RAM(A_CLK);
+  assign interleaver_write[0] = `INTERLEAVER0_RAM(A_MEN) & `INTERLEAVER0_RAM(A_WEN);
+  assign interleaver_write[1] = `INTERLEAVER1_RAM(A_MEN) & `INTERLEAVER1_RAM(A_WEN);
+  assign interleaver_read[0] = `INTERLEAVER0_RAM(A_MEN) & `INTERLEAVER0_RAM(A_REN);
+  assign interleaver_read[1] = `INTERLEAVER1_RAM(A_MEN) & `INTERLEAVER1_RAM(A_REN);
+  assign interleaver_addr[0] = `INTERLEAVER0_RAM(A_ADDR);
+  assign interleaver_addr[1] = `INTERLEAVER1_RAM(A_ADDR);
 
   wire        deinterleaver_clk [2];
   wire        deinterleaver_write [2];
   wire        deinterleaver_read [2];
   wire [8:0]  deinterleaver_addr [2];
   wire [31:0] deinterleaver_dout [2];
-  assign deinterleaver_clk[0] = dut.u_core.u_deinterleaver.u_bank0.u_macro.A_CLK;
-  assign deinterleaver_clk[1] = dut.u_core.u_deinterleaver.u_bank1.u_macro.A_CLK;
-  assign deinterleaver_write[0] = dut.u_core.u_deinterleaver.u_bank0.u_macro.A_MEN & dut.u_core.u_deinterleaver.u_bank0.u_macro.A_WEN;
-  assign deinterleaver_write[1] = dut.u_core.u_deinterleaver.u_bank1.u_macro.A_MEN & dut.u_core.u_deinterleaver.u_bank1.u_macro.A_WEN;
-  assign deinterleaver_read[0] = dut.u_core.u_deinterleaver.u_bank0.u_macro.A_MEN & dut.u_core.u_deinterleaver.u_bank0.u_macro.A_REN;
-  assign deinterleaver_read[1] = dut.u_core.u_deinterleaver.u_bank1.u_macro.A_MEN & dut.u_core.u_deinterleaver.u_bank1.u_macro.A_REN;
-  assign deinterleaver_addr[0] = dut.u_core.u_deinterleaver.u_bank0.u_macro.A_ADDR;
-  assign deinterleaver_addr[1] = dut.u_core.u_deinterleaver.u_bank1.u_macro.A_ADDR;
-  assign deinterleaver_dout[0] = dut.u_core.u_deinterleaver.u_bank0.u_macro.A_DOUT;
-  assign deinterleaver_dout[1] = dut.u_core.u_deinterleaver.u_bank1.u_macro.A_DOUT;
+  assign deinterleaver_clk[0] = `DEINTERLEAVER0_RAM(A_CLK);
+  assign deinterleaver_clk[1] = `DEINTERLEAVER1_RAM(A_CLK);
+  assign deinterleaver_write[0] = `DEINTERLEAVER0_RAM(A_MEN) & `DEINTERLEAVER0_RAM(A_WEN);
+  assign deinterleaver_write[1] = `DEINTERLEAVER1_RAM(A_MEN) & `DEINTERLEAVER1_RAM(A_WEN);
+  assign deinterleaver_read[0] = `DEINTERLEAVER0_RAM(A_MEN) & `DEINTERLEAVER0_RAM(A_REN);
+  assign deinterleaver_read[1] = `DEINTERLEAVER1_RAM(A_MEN) & `DEINTERLEAVER1_RAM(A_REN);
+  assign deinterleaver_addr[0] = `DEINTERLEAVER0_RAM(A_ADDR);
+  assign deinterleaver_addr[1] = `DEINTERLEAVER1_RAM(A_ADDR);
+  assign deinterleaver_dout[0] = `DEINTERLEAVER0_RAM(A_DOUT);
+  assign deinterleaver_dout[1] = `DEINTERLEAVER1_RAM(A_DOUT);
 
-  wire        buffer_clk = dut.u_core.u_rsdec.u_buffer.u_macro.A_CLK;
-  wire        buffer_write = dut.u_core.u_rsdec.u_buffer.u_macro.A_MEN & dut.u_core.u_rsdec.u_buffer.u_macro.A_WEN;
-  wire        buffer_read = dut.u_core.u_rsdec.u_buffer.u_macro.A_MEN & dut.u_core.u_rsdec.u_buffer.u_macro.A_REN;
-  wire [7:0]  buffer_addr = dut.u_core.u_rsdec.u_buffer.u_macro.A_ADDR;
-  wire [31:0] buffer_din = dut.u_core.u_rsdec.u_buffer.u_macro.A_DIN;
+  wire        buffer_clk = `BUFFER_RAM(A_CLK);
+  wire        buffer_write = `BUFFER_RAM(A_MEN) & `BUFFER_RAM(A_WEN);
+  wire        buffer_read = `BUFFER_RAM(A_MEN) & `BUFFER_RAM(A_REN);
+  wire [7:0]  buffer_addr = `BUFFER_RAM(A_ADDR);
+  wire [31:0] buffer_din = `BUFFER_RAM(A_DIN);
 
-  wire        egress_clk = dut.u_core.u_egress_fifo.u_ram.u_macro.A_CLK;
-  wire        egress_write = dut.u_core.u_egress_fifo.u_ram.u_macro.A_MEN & dut.u_core.u_egress_fifo.u_ram.u_macro.A_WEN;
-  wire [31:0] egress_din = dut.u_core.u_egress_fifo.u_ram.u_macro.A_DIN;
+  wire        egress_clk = `EGRESS_RAM(A_CLK);
+  wire        egress_write = `EGRESS_RAM(A_MEN) & `EGRESS_RAM(A_WEN);
+  wire [31:0] egress_din = `EGRESS_RAM(A_DIN);
 
   real    core_period_ns = 8.6806;
   int     error_count = 0;
@@ -275,6 +295,7 @@ module ifl_latency_tb;
   bit     down_seen [2040];
   longint down_measured = 0;
   int     frames_by_count [3] = '{0, 0, 0};
+  int     measured_by_count [3] = '{0, 0, 0};
   int     up_frames = 0;
 
   task automatic record(bit uplink, int position, real value);
@@ -319,6 +340,9 @@ module ifl_latency_tb;
       return;
     end
     frames_by_count[count - 543]++;
+    if (measuring) begin
+      measured_by_count[count - 543]++;
+    end
     up_frames++;
 
     // The interleaver read frame that feeds this line frame started last
@@ -631,6 +655,8 @@ module ifl_latency_tb;
     end
     $display("latency: %0d uplink frames (%0d/%0d/%0d of 543/544/545 samples)", up_frames, frames_by_count[0],
              frames_by_count[1], frames_by_count[2]);
+    $display("latency: %0d/%0d/%0d of them measured", measured_by_count[0], measured_by_count[1],
+             measured_by_count[2]);
     $display("latency: uplink %0d byte positions, %0d measurements, %0d not constant", up_positions, up_measured,
              up_moving);
     $display("latency: downlink %0d byte positions, %0d measurements, %0d not constant", down_positions,
@@ -644,14 +670,19 @@ module ifl_latency_tb;
                  up_seen[i], down_seen[i]);
       end
     end
+    for (int i = 0; i < 3; i++) begin
+      if (measured_by_count[i] == 0) begin
+        fail($sformatf("no frame of %0d samples measured", 543 + i));
+      end
+    end
     if (up_positions < 1635 || down_positions < 1635) begin
       fail("not every sample byte position was measured in both directions");
     end
-    if (up_worst > UPLINK_LIMIT) begin
-      fail($sformatf("uplink latency %0.2f cycles over the limit of %0.0f", up_worst, UPLINK_LIMIT));
+    if (up_worst > uplink_limit) begin
+      fail($sformatf("uplink latency %0.2f cycles over the limit of %0.1f", up_worst, uplink_limit));
     end
-    if (down_worst > DOWNLINK_LIMIT) begin
-      fail($sformatf("downlink latency %0.2f cycles over the limit of %0.0f", down_worst, DOWNLINK_LIMIT));
+    if (down_worst > downlink_limit) begin
+      fail($sformatf("downlink latency %0.2f cycles over the limit of %0.1f", down_worst, downlink_limit));
     end
   endtask
 
@@ -659,6 +690,8 @@ module ifl_latency_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("uplink_limit=%f", uplink_limit));
+    void'($value$plusargs("downlink_limit=%f", downlink_limit));
     void'($urandom(seed));
     reference_init();
     adc.running = 1;
