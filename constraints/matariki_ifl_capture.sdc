@@ -33,3 +33,8 @@ set_input_delay -clock clk_scan -max $scan_budget $scan_inputs
 set_input_delay -clock clk_scan -min 0.0 $scan_inputs
 set_output_delay -clock clk_scan -max $scan_budget [all_outputs]
 set_output_delay -clock clk_scan -min 0.0 [all_outputs]
+
+# Line-in inputs
+# The tester holds every primary input static around the capture pulse and applies the line-in bus at 20% of the
+# period, so that bus keeps its hold check against that time instead of the capture edge itself.
+set_input_delay -clock clk_scan -min $scan_budget [get_ports {li_data[*]}]

@@ -32,3 +32,8 @@ set_input_delay -clock clk_scan -max $scan_budget $scan_inputs
 set_input_delay -clock clk_scan -min 0.0 $scan_inputs
 set_output_delay -clock clk_scan -max $scan_budget [all_outputs]
 set_output_delay -clock clk_scan -min 0.0 [all_outputs]
+
+# Line-in capture registers
+# Every flip-flop takes its scan input while the chains shift, so the functional path from li_data to these registers'
+# D pins carries nothing that is captured, and neither its setup nor its hold against the scan clock applies.
+set_false_path -from [get_ports {li_data[*]}] -to [get_pins {u_core.u_li_rx.rise_half*/D u_core.u_li_rx.fall_half*/D}]

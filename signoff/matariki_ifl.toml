@@ -161,6 +161,12 @@ name = ["*"]
 modes = ["capture"]
 uncertainty_ns = [0.05, 0.25]
 
+# The tester applies the line-in bus at 20% of the period and holds it static around the capture pulse
+[[timing.port]]
+name = ["li_data*"]
+modes = ["capture"]
+input_pct = [20, 20]
+
 [[timing.port]]
 name = ["*"]
 modes = ["capture"]
