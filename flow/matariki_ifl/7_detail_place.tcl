@@ -4,6 +4,25 @@ source [file dirname [info script]]/settings.tcl
 load_stage 6_global_place
 
 set_dont_use [concat $dont_use_cells $pad_cells]
+
+# Move the core output registers beside their pads
+# The pad takes most of these ports' 80% of the period into the board's load, so the register must drive it over the
+# shortest wire. Legalizing keeps each register inside its unit's region.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set edge [expr {5 * $dbu}]
+foreach port {irq vcxo_ctl} {
+  set pad [$block findInst u_pad_$port.u_pad]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_$port.u_pad/c2p]] -filter "direction == output"]
+  set register [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set pin [[$pad findITerm c2p] getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin] + $edge), [$core xMax] - $edge)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin] + $edge), [$core yMax] - $edge)}]
+  $register setLocation $x $y
+  puts [format "port register: %s to %.1f, %.1f" [$register getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup

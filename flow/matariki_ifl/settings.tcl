@@ -108,6 +108,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_skew_limit 0.15
 
+# Output pads driven from a buffer beside them: the forwarded buses and clocks, and the core outputs
+set pad_drive_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk lock irq vcxo_ctl}
+
 # Constraints of the scan capture mode, in which the flow repairs hold between the domains
 set test_sdc $root/constraints/matariki_ifl_capture.sdc
 
