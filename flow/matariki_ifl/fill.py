@@ -8,15 +8,16 @@ import klayout.db as db
 source, output = sys.argv[1:3]
 
 # Tiles by layer: GDS layer, tile width and height, space between tiles and to the layer's own shapes (um)
-# Metal1 to Metal5 alternate their long side like their routing direction. TopMetal tiles keep the kit's 3 um.
+# Metal1 to Metal5 alternate their long side like their routing direction. TopMetal tiles keep the kit's 3 um from each
+# other and 3.5 um from drawn shapes, since at exactly 3 um a tile's corner met the pad ring corner's diagonal rings too close.
 METALS = {
     "Metal1": (8, 2.0, 5.0, 1.2, 0.6),
     "Metal2": (10, 5.0, 2.0, 1.2, 0.6),
     "Metal3": (30, 2.0, 5.0, 1.2, 0.6),
     "Metal4": (50, 5.0, 2.0, 1.2, 0.6),
     "Metal5": (67, 2.0, 5.0, 1.2, 0.6),
-    "TopMetal1": (126, 10.0, 5.0, 3.0, 3.0),
-    "TopMetal2": (134, 5.0, 10.0, 3.0, 3.0),
+    "TopMetal1": (126, 10.0, 5.0, 3.0, 3.5),
+    "TopMetal2": (134, 5.0, 10.0, 3.0, 3.5),
 }
 FILL_DATATYPE = 22
 NO_FILL_DATATYPE = 23
