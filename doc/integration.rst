@@ -248,12 +248,15 @@ gives each one's figure and cause.
    * - Output setup at the slow corner
      - -1.34 ns worst at ``lock``, with ``irq``, ``vcxo_ctl`` and the forwarded outputs (up to -0.56 ns) also
        failing, 20 of 29 outputs. The core outputs' pin budget leaves about 1.2 ns for the clock tree, which reaches
-       the registers at 2.5 ns on average.
+       the registers at 2.5 ns on average. The flow now places the core outputs' registers beside their pads and
+       buffers every output pad, which brings the forwarded outputs within their budget and the worst core output
+       to -1.15 ns, not yet through sign-off.
    * - Output setup at the typical corner
-     - -0.012 ns at ``lo_data[0]``, from the pad's slower rise than fall into 10 pF.
+     - -0.012 ns at ``lo_data[0]``, from the pad's slower rise than fall into 10 pF. The output change above meets
+       it, not yet through sign-off.
    * - Recovery at the slow corner
-     - -0.13 ns from the downlink reset synchronizer into the VCXO loop, 6 endpoints, which the flow does not
-       repair.
+     - -0.13 ns from the downlink reset synchronizer into the VCXO loop, 6 endpoints. The flow now builds the
+       domain resets as fanout trees, which gives +1.04 ns, not yet through sign-off.
    * - Hold in the shift and capture modes
      - -2.13 ns at the slow corner on the 12 ``li_data`` inputs, against the test clock's insertion delay. Padding
        them cost their functional setup, so they are left out of the repair.
@@ -268,7 +271,8 @@ gives each one's figure and cause.
      - 187 places where cells stood 0.88 um from an SRAM's well. The rows now stop 4 um from the macros, not yet
        through sign-off.
    * - TopMetal2 fill spacing
-     - 2 fill tiles within 3 um of TopMetal2 in the south-west corner of the pad ring.
+     - 2 fill tiles within 3 um of TopMetal2 in the south-west corner of the pad ring. The fill now keeps 3.5 um
+       from drawn shapes, not yet through sign-off.
    * - Sign-off record
      - No recorded sign-off row for the top until a run passes.
    * - Levels
