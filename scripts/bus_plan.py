@@ -241,7 +241,7 @@ def crossings(segments, strips):
     return found
 
 
-def partition_nets(partition, directions):
+def partition_nets(partition):
     inside = {}
     for pin, (net, _direction) in partition["pins"].items():
         if net in partition["nets"] and partition["nets"][net]["use"] == "SIGNAL":
@@ -422,7 +422,7 @@ def main():
         return 1
 
     # Trace every route through its repeaters
-    routes = build_routes(design, directions, arguments.partition_instance, partition_nets(partition, directions))
+    routes = build_routes(design, directions, arguments.partition_instance, partition_nets(partition))
     print(f"bus plan: {len(routes)} routes traced through repeaters", flush=True)
     long_routes = link_stations(routes, design)
     for route in long_routes:
