@@ -456,6 +456,12 @@ so that the registers at the north and south ends (``irq``, ``lock`` and ``vcxo_
 Each asynchronous clock has a small local tree near its pads. The divided line-out clock starts at the divider's OR
 gate, and the forwarded clocks leave through the same DDR output multiplexer and 16 mA pad as their data.
 
+The pad's rise into 10 pF slows with the slew at its input while its fall hardly changes, so every output pad is
+driven by a ``sg13g2_buf_8`` placed beside it, and the forwarded outputs' multiplexers are sized up. This keeps the
+rise and fall halves of each forwarded word inside the 1.5 ns window around its clock's edge. The registers of
+``irq`` and ``vcxo_ctl`` are placed beside their pads. The kit's 30 mA pad is not used, because its tables put it
+0.7 to 0.8 ns behind the 16 mA pad into 10 pF at the slow corner.
+
 Scan
 ----
 
