@@ -537,6 +537,86 @@ module matariki_ifl_tb;
     dac_sample(word);
   end
 
+  // Forwarded outputs change only with their clock
+
+  // The timing constraints check each output multiplexer's select path against the same edge of the forwarded clock.
+  // That holds only if every data change at the pins falls in the time step of an edge of that clock. A change and
+  // its edge can run in either order within the step, so a change without an edge is judged at the next event of
+  // a later step.
+  realtime lo_clk_edge_ns = -1.0;
+  realtime lo_unmatched_ns = -1.0;
+  realtime dac_clk_edge_ns = -1.0;
+  realtime dac_unmatched_ns = -1.0;
+  longint  lo_edge_checks = 0;
+  longint  dac_edge_checks = 0;
+  logic [11:0] lo_data_before = '0;
+  realtime test_mode_change_ns = -1.0;
+  bit      domain_reset_written = 0;
+
+  // Exempt the clear to zero while a reset is asserted, which is asynchronous and timed as recovery instead
+  function automatic bit cleared_by_reset(logic [12:0] value);
+    return (rst_n !== 1'b1 || domain_reset_written) && value === '0;
+  endfunction
+
+  task automatic check_lo_edges();
+    lo_data_on_lo_clk_edge: assert (lo_unmatched_ns < 0.0 || lo_unmatched_ns == $realtime)
+      lo_edge_checks++;
+    else begin
+      fail($sformatf("lo_data changed at %0.3f ns, with no lo_clk edge then (last at %0.3f ns)", lo_unmatched_ns,
+                     lo_clk_edge_ns));
+      lo_unmatched_ns = -1.0;
+    end
+  endtask
+
+  task automatic check_dac_edges();
+    dac_data_on_dac_clk_edge: assert (dac_unmatched_ns < 0.0 || dac_unmatched_ns == $realtime)
+      dac_edge_checks++;
+    else begin
+      fail($sformatf("dac_data or dac_frame changed at %0.3f ns, with no dac_clk edge then (last at %0.3f ns)",
+                     dac_unmatched_ns, dac_clk_edge_ns));
+      dac_unmatched_ns = -1.0;
+    end
+  endtask
+
+  always @(lo_clk) begin
+    check_lo_edges();
+    lo_clk_edge_ns = $realtime;
+    if (lo_unmatched_ns == $realtime) begin
+      lo_unmatched_ns = -1.0;
+    end
+  end
+
+  // Leave out lo_data[7:0] in test mode and as it changes, since they carry the scan chains then
+  always @(test_mode) begin
+    test_mode_change_ns = $realtime;
+  end
+
+  always @(lo_data) begin
+    logic [11:0] watched;
+    check_lo_edges();
+    watched = (test_mode === 1'b0 && test_mode_change_ns != $realtime) ? 12'hFFF : 12'hF00;
+    if ((lo_data & watched) !== (lo_data_before & watched) && lo_clk_edge_ns != $realtime
+        && !cleared_by_reset(13'(lo_data & watched))) begin
+      lo_unmatched_ns = $realtime;
+    end
+    lo_data_before = lo_data;
+  end
+
+  always @(dac_clk) begin
+    check_dac_edges();
+    dac_clk_edge_ns = $realtime;
+    if (dac_unmatched_ns == $realtime) begin
+      dac_unmatched_ns = -1.0;
+    end
+  end
+
+  always @(dac_data or dac_frame) begin
+    check_dac_edges();
+    if (dac_clk_edge_ns != $realtime && !cleared_by_reset({dac_frame, dac_data})) begin
+      dac_unmatched_ns = $realtime;
+    end
+  end
+
   // Count the loop's pulse-density output
   longint vcxo_ctl_pulses = 0;
 
@@ -627,7 +707,13 @@ module matariki_ifl_tb;
 
   task automatic reg_write(logic [6:0] address, logic [15:0] value);
     logic [15:0] unused;
+    if (address == REG_RESET && value[4:0] != 5'd0) begin
+      domain_reset_written = 1;
+    end
     spi_transfer(0, address, value, unused);
+    if (address == REG_RESET && value[4:0] == 5'd0) begin
+      domain_reset_written = 0;
+    end
     if (address >= REG_TX_TELEMETRY && address < REG_TX_TELEMETRY + 8) begin
       tx_telemetry_previous = tx_telemetry;
       telemetry_settle_frames = 3;
@@ -866,6 +952,11 @@ module matariki_ifl_tb;
                    up_samples_checked, dac_checked));
     note($sformatf("%0d cut frames dropped at line-out, %0d DAC samples dropped around disturbances",
                    up_discarded, dac_discarded));
+    check_lo_edges();
+    check_dac_edges();
+    if (lo_edge_checks == 0 || dac_edge_checks == 0) begin
+      fail($sformatf("edge assertions ran %0d times at lo_data and %0d at dac_data", lo_edge_checks, dac_edge_checks));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
