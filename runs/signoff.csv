@@ -8,7 +8,7 @@ ifl_rsdec,excepted_endpoints,0
 ifl_rsdec,exceptions,4
 ifl_rsdec,hold_slack_ns,0.06452
 ifl_rsdec,period_ns,8.6806
-ifl_rsdec,power_mw,7.23504
+ifl_rsdec,power_mw,7.22328
 ifl_rsdec,setup_slack_ns,2.50995
 ifl_rsdec,synth_cells,14677
 ifl_rsdec,timed_endpoints,9222
