@@ -27,8 +27,8 @@ Metal4   14.7%             28.5%            23.0%
 Metal5   2.5%              43.9%            40.5%
 =======  ================  ===============  ==============================
 
-Metal2 stays lowest because the router uses 36% of its tracks, and wires on a 0.48 um
-pitch leave few gaps of the 1.9 um that a 1 um tile needs. An 800 um window that holds
+Metal2 stays lowest because the router uses 36% of its tracks, and wires on tracks 0.42 or
+0.48 um apart leave few gaps of the 1.9 um that a 1 um tile needs. An 800 um window that holds
 the partition's densest 300 um therefore needs about 29% Metal2 over the other 500 um,
 which the top's fill must give.
 
