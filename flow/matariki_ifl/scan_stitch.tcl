@@ -127,7 +127,7 @@ proc link_chain {net elements} {
 # in functional mode. The core clock's flip-flops, ordered along a path that snakes across bands of the core, form the
 # chains. Each other clock's flip-flops go in as one group, falling-edge ones first, where its chain passes nearest.
 # Chains 0 to 3 each take one of the partition's segments and fewer core flip-flops, so that all eight are about as long.
-# No chain ends on a synchronizer stage.
+# No chain ends on a synchronizer stage, and none enters the partition from one.
 proc stitch_top_chains {band_height partition_segment} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -203,9 +203,10 @@ proc stitch_top_chains {band_height partition_segment} {
     set backbone [concat [lreplace $backbone $last $last] [list [lindex $backbone $last]]]
     set elements [lmap inst $backbone { list flop $inst 0 }]
 
-    # Put the partition's segment in the middle
+    # Put the partition's segment in the middle, behind a flip-flop that is no synchronizer stage
     if {$chain < $segments} {
       set half [expr {[llength $elements] / 2}]
+      while {$half > 1 && [regexp {\.stage[12]\W} [[lindex $elements $half-1 1] getName]]} { incr half -1 }
       set elements [linsert $elements $half [list segment $chain 0]]
     }
 
