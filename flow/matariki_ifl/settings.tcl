@@ -116,7 +116,7 @@ set test_sdc $root/constraints/matariki_ifl_capture.sdc
 
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.15
 
 # Routing
 set signal_layers Metal2-TopMetal1
