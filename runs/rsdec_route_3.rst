@@ -49,6 +49,13 @@ Sign-off
     SIGNOFF PASS ifl_rsdec: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
     ifl_rsdec: ...; own checks: 5 passed, 0 pending, 0 failed
 
+The same GDS was signed off once more without ``--record``, on the chip bench with the
+forwarded outputs' edge assertions, and held to the recorded figures in 13 minutes::
+
+    PASS  gatesim      14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ifl_rsdec: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 A first run read a chip bench that was being edited, and stopped with ERROR on coverage
 (the SPI run), so its result was not used.
 
