@@ -6,6 +6,8 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 THREADS ?= 4
+# Mutant and coverage runs are single-threaded simulations, so they take more jobs
+MUTANT_THREADS ?= 8
 PYTHON ?= python3
 .DEFAULT_GOAL := all
 
@@ -198,10 +200,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff-design signoff-design-ifl_rsdec signoff-design-matariki_ifl early-ifl_rsdec early-matariki_ifl early
 signoff-design-ifl_rsdec:
-	signoff run signoff/ifl_rsdec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ifl_rsdec.design -j $(THREADS)
+	signoff run signoff/ifl_rsdec.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ifl_rsdec.design -j $(MUTANT_THREADS)
 
 signoff-design-matariki_ifl:
-	signoff run signoff/matariki_ifl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/matariki_ifl.design -j $(THREADS)
+	signoff run signoff/matariki_ifl.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/matariki_ifl.design -j $(MUTANT_THREADS)
 
 signoff-design: signoff-design-ifl_rsdec signoff-design-matariki_ifl
 
@@ -255,7 +257,7 @@ model-test:
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
 CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault \
-  own-sims phys-cases
+  own-sims phys-cases latency-rtl latency-refused bus-plan-fault
 
 .PHONY: ci
 ci:
@@ -277,3 +279,15 @@ all: rsdec-place rsdec-final
 # Scan shift and reset simulations, and the physical checks
 include tb/own.mk
 include scripts/checks.mk
+include tb/latency/latency.mk
+include scripts/bus_plan.mk
+
+# Layout picture of the routed top, committed as doc/layout.png
+PICTURE_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/ifl_rsdec/views/ifl_rsdec.lef
+
+.PHONY: picture
+picture: build/matariki_ifl/final.def flow/common/picture.tcl
+	@mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/matariki_ifl/final.def \
+	  PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=2.5 openroad -exit -no_splash flow/common/picture.tcl > build/picture/picture.log 2>&1
+	@echo "picture: doc/layout.png"
