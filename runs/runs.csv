@@ -9,3 +9,4 @@ top_place_1,matariki_ifl,detailed placement (stitched),,11881,45.3,1.022,0.000,-
 top_route_1,matariki_ifl,GDS and whole sign-off (FAIL),,13249,55.3,-1.406,-8.091,-2.150,0,1123757,239365,top_route_1.rst
 top_route_2,matariki_ifl,GDS and whole sign-off (FAIL),,13263,55.4,-1.343,-7.942,-2.130,0,266254,240475,top_route_2.rst
 rsdec_route_3,ifl_rsdec,GDS with fill and whole sign-off (PASS),24,16190,65.3,0.000,0.000,0.065,0,0,291313,rsdec_route_3.rst
+top_route_3,matariki_ifl,GDS and whole sign-off (unfinished at the deadline),,,,-1.148,-2.382,0.039,0,,,top_route_3.rst
