@@ -289,5 +289,5 @@ PICTURE_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLO
 picture: build/matariki_ifl/final.def flow/common/picture.tcl
 	@mkdir -p build/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/matariki_ifl/final.def \
-	  PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=2.5 openroad -exit -no_splash flow/common/picture.tcl > build/picture/picture.log 2>&1
+	  PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 openroad -exit -no_splash flow/common/picture.tcl > build/picture/picture.log 2>&1
 	@echo "picture: doc/layout.png"
