@@ -555,3 +555,10 @@ The fill is drawn in the top cell of the GDS only. Tiles on Metal1 to TopMetal2 
 layers) from the layer's own shapes. Activ and GatPoly tiles of 4 x 4 um stand in a checkerboard of 6.2 um squares
 outside every cell's outline, so that each keeps 1.1 um from the other. The partition's area is left to its own
 fill.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c669a12. By then the chip bench covered 98.8% of the lines and 98.2% of the branches
+(the partition 100% and 99.1%), and coverage runs in CI. After the freeze an RTL change needs a reason from a report,
+a review or a failing test, and its record goes into ``runs/``.
