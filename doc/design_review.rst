@@ -169,7 +169,8 @@ and ``scripts/run_clock_checks.py``.
        hold.
      - The capture mode (``constraints/matariki_ifl_capture.sdc``) is a mode of the chip's sign-off
        configuration, with setup and hold at the slow and fast corners on the shift mode's clock and port
-       limits. Open until sign-off runs on the routed chip.
+       limits. The flow repairs hold in that mode after the tree, and the routed chip's sign-off (run
+       ``top_route_3``) met hold in the capture mode at the slow and fast corners.
    * - T1
      - After every reset the ADC side wrote into the ingress FIFO from the moment it was ready, but the framer read
        only in frames that started after that moment, one every 17.7 us. The first frame found anywhere from a few
