@@ -103,7 +103,7 @@ top-floorplan-check-final: $(TOP)/final.def
 # under its target's name.
 TOP_OWN_CHECKS := phys-tm2 phys-clock-slew-matariki_ifl phys-current-matariki_ifl phys-clock-slew-fault-matariki_ifl \
   phys-clock-tree scan-matariki_ifl reset-x-matariki_ifl-netlist top-floorplan-check-final scan-lockup-fault \
-  reset-x-netlist-fault latency-netlist
+  reset-x-netlist-fault latency-netlist flat-timing
 TOP_FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/final.v RESET_X_TOP_NETLIST=$(TOP)/final.v \
   SCAN_PARTITION_NETLIST=$(RSDEC)/final.v RESET_X_RSDEC_NETLIST=$(RSDEC)/final.v
 
