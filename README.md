@@ -17,7 +17,7 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 The chip is **not signed off**. The decoder partition is signed off: its whole sign-off ends SIGNOFF PASS (run
 `rsdec_route_3`, commit e31783c, and the partition's sources are unchanged since). The chip top has a routed and
 filled GDS, but its whole sign-off fails on the setup time of three core outputs and on die density, and its
-mutant check is open on a fault of the sign-off tool. Every open item is a row in `tb/pending`, with its figure and
+mutant check is open on a fault of the sign-off tool. The top's figures come from run `top_route_3`, made by the flow at commit 0fd6cd2; the flow since then adds the stitching and hold-margin fixes named below. Every open item is a row in `tb/pending`, with its figure and
 cause. The RTL is frozen at commit c669a12, its last change: a later RTL change needs a reason from a report, a review or a failing
 test, recorded in `runs/`.
 
