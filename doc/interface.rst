@@ -502,7 +502,7 @@ at a byte inside a word is never accepted and every relock gives the same latenc
 Lock is reached with two good frames (the hunt match and the check). The first frame passed to the decoder is the
 one that starts 2040 bytes after the check. While locked every frame is passed on, including those whose sync word
 missed, and is counted in RX_FRAMES. The slowest acquisition steps through all 24 offsets and takes about 98,100
-bytes (0.85 ms). The ``lock`` pin and STATUS.LOCKED show the LOCKED state.
+bytes (0.85 ms). STATUS.LOCKED shows the LOCKED state, and the ``lock`` pin follows it one core cycle later.
 
 Decoding and destuffing
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -612,6 +612,15 @@ module ifl_core (
     .integrator(loop_integrator)
   );
 
-  assign lock = locked;
+  // Register the lock pin on the free-running core clock
+  // Like irq and vcxo_ctl, the pin then comes straight from a register that the layout clocks early enough for the
+  // pad's delay into the board's load.
+  always_ff @(posedge clk_core or negedge rst_n_down) begin
+    if (!rst_n_down) begin
+      lock <= 1'b0;
+    end else begin
+      lock <= locked;
+    end
+  end
 
 endmodule
