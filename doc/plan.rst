@@ -441,7 +441,10 @@ Clock tree
    * - Target
      - Value
    * - Registers on port paths, from the mean arrival
-     - 150 ps planned, 2% of the period or 300 ps at most (3% or 500 ps with macros)
+     - 150 ps planned, 2% of the period or 300 ps at most (3% or 500 ps with macros), except the three core output
+       registers below
+   * - Core output registers (``irq``, ``lock``, ``vcxo_ctl``)
+     - clocked by 1.5 ns at the slow corner, from a branch of their own
    * - Clock pin slew at the typical corner
      - 150 ps at most
    * - Fanout of any clock buffer
@@ -452,15 +455,26 @@ Clock tree
      - fed by a branch matched to the top's leaves, on its north edge
 
 The ``clk_core`` trunk runs from the north clock pad down the west column to mid-height and feeds a balanced tree,
-so that the registers at the north and south ends (``irq``, ``lock`` and ``vcxo_ctl`` among them) arrive together.
+so that the registers at the north and south ends arrive together.
+
+The core outputs ``irq``, ``lock`` and ``vcxo_ctl`` cannot use that tree. Each is timed from the ``clk_core`` pin
+and must be valid 6.69 ns after it (80% of the period, less the setup uncertainty), and its 16 mA pad alone takes
+4.5 ns into 10 pF at the slow corner. With about 0.5 ns from the register's clock pin to the pad, the register must
+be clocked by about 1.7 ns, while the tree reaches the registers at 2.4 ns on average. Each of these outputs is
+therefore driven straight from one register, which is placed beside its pad and clocked from a chain of
+``sg13g2_buf_16`` of its own. The chain starts at the clock pad, with one buffer about every 700 um, and the chain to
+the south end runs down the channel east of the partition. This clocks the ``irq`` register at about 0.55 ns and the
+``lock`` and ``vcxo_ctl`` registers at about 1.3 ns. These registers feed only their pads and their scan links, whose
+hold is repaired like any other path, and sign-off lists them as registers clocked apart for pin timing.
 Each asynchronous clock has a small local tree near its pads. The divided line-out clock starts at the divider's OR
 gate, and the forwarded clocks leave through the same DDR output multiplexer and 16 mA pad as their data.
 
 The pad's rise into 10 pF slows with the slew at its input while its fall hardly changes, so every output pad is
 driven by a ``sg13g2_buf_8`` placed beside it, and the forwarded outputs' multiplexers are sized up. This keeps the
-rise and fall halves of each forwarded word inside the 1.5 ns window around its clock's edge. The registers of
-``irq`` and ``vcxo_ctl`` are placed beside their pads. The kit's 30 mA pad is not used, because its tables put it
-0.7 to 0.8 ns behind the 16 mA pad into 10 pF at the slow corner.
+rise and fall halves of each forwarded word inside the 1.5 ns window around its clock's edge. The multiplexers of
+each forwarded output, the DDR multiplexer and the test multiplexer behind it, are placed beside its pad, so that
+the data and the forwarded clock share the clock's long wire and differ only near the pads. The kit's 30 mA pad is
+not used, because its tables put it 0.7 to 0.8 ns behind the 16 mA pad into 10 pF at the slow corner.
 
 Scan
 ----
@@ -562,3 +576,8 @@ RTL freeze
 The RTL is frozen at commit c669a12. By then the chip bench covered 98.8% of the lines and 98.2% of the branches
 (the partition 100% and 99.1%), and coverage runs in CI. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and its record goes into ``runs/``.
+
+One change has been made since. The ``lock`` pin now comes from a register on the free-running core clock instead
+of the frame sync's state decode, so that all three core outputs leave from a register on the early clock branch
+(the output setup miss of -1.15 ns at ``lock`` in ``top_route_3``, recorded in ``runs/top_route_4.rst``). The pin
+follows STATUS.LOCKED one core cycle later.

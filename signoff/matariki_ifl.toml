@@ -124,6 +124,14 @@ lib = { slow = "build/ifl_rsdec/views/ifl_rsdec_slow_1p08V_125C.lib", typical = 
 name = ["u_pad_lo_clk.u_pad/pad", "u_pad_lo_data_*.u_pad/pad", "u_pad_dac_clk.u_pad/pad", "u_pad_dac_data_*.u_pad/pad", "u_pad_dac_frame.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad", "u_pad_lock.u_pad/pad", "u_pad_vcxo_ctl.u_pad/pad"]
 reason = "an output pad's outside pin drives the board's 10 pF, beyond the pad's own Liberty limits and within its tables"
 
+# Core output registers on an early clock branch
+# irq, lock and vcxo_ctl are timed from the clk_core pin with 80% of the period, of which their 16 mA pads take
+# 4.5 ns into 10 pF at the slow corner. Their registers are therefore clocked from a branch of their own, 1.1 to
+# 1.9 ns ahead of the tree's mean arrival, and drive nothing else but their scan links.
+[[timing.offset]]
+name = ["u_core.u_regs.irq$_DFF_PN0_", "u_core.lock$_DFF_PN0_", "u_core.u_vcxo_loop.vcxo_ctl$_DFFE_PN0P_"]
+reason = "pin timing of the core outputs into 10 pF leaves their registers about 1.5 ns of clock insertion, where the tree's mean is 2.4 ns at the slow corner; the layout clocks them from a buffer chain of their own from the clock pad"
+
 # Modes
 [[mode]]
 name = "func"

@@ -12,15 +12,41 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set edge [expr {5 * $dbu}]
-foreach port {irq vcxo_ctl} {
+foreach port $core_output_ports {
   set pad [$block findInst u_pad_$port.u_pad]
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_$port.u_pad/c2p]] -filter "direction == output"]
-  set register [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set register [port_register $port]
   set pin [[$pad findITerm c2p] getBBox]
   set x [expr {min(max([$pin xCenter], [$core xMin] + $edge), [$core xMax] - $edge)}]
   set y [expr {min(max([$pin yCenter], [$core yMin] + $edge), [$core yMax] - $edge)}]
   $register setLocation $x $y
   puts [format "port register: %s to %.1f, %.1f" [$register getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Move the forwarded outputs' multiplexers beside their pads
+# Each output's data and its clock leave through a chain of multiplexers switched by the clock. With every chain at
+# its pad, the data and the forwarded clock share the clock's long wire and differ only near the pads.
+proc mux_chain {input} {
+  set found {}
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match sg13g2_mux2_* [[$driver getMaster] getName]]} { return {} }
+  lappend found $driver
+  foreach pin {A0 A1} {
+    set found [concat $found [mux_chain [$driver findITerm $pin]]]
+  }
+  return $found
+}
+foreach port [get_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk}] {
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  set pad [$block findInst u_pad_$name.u_pad]
+  set pin [[$pad findITerm c2p] getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin] + $edge), [$core xMax] - $edge)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin] + $edge), [$core yMax] - $edge)}]
+  set muxes [mux_chain [$pad findITerm c2p]]
+  foreach mux $muxes { $mux setLocation $x $y }
+  puts "output muxes: [get_full_name $port] has [llength $muxes] beside its pad"
 }
 detailed_placement
 estimate_parasitics -placement

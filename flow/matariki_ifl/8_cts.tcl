@@ -13,6 +13,72 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
 
+# Clock the core output registers from a branch of their own
+# These outputs are timed from the clk_core pin with 80% of the period, and their pads take 4.5 ns into 10 pF at the
+# slow corner, so their registers must be clocked by about 1.5 ns, where the tree reaches the other registers at
+# 2.6 ns. The registers of each half of the core share a chain of buffers from the clock pad, which runs down the
+# channel east of the partition, since the partition blocks the layers below TopMetal1, and then along the core edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_pin [[$block findInst u_pad_clk_core.u_pad] findITerm p2c]
+set start_x [expr {min(max([[$clock_pin getBBox] xCenter], [$core xMin]), [$core xMax])}]
+set start_y [expr {min(max([[$clock_pin getBBox] yCenter], [$core yMin]), [$core yMax])}]
+set column_x [core_dbu $branch_column x]
+set buffer_master [[ord::get_db] findMaster $branch_buffer]
+set halves {}
+foreach port $core_output_ports {
+  set register [port_register $port]
+  lassign [$register getLocation] x y
+  dict lappend halves [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? "north" : "south"}] $register
+}
+dict for {half registers} $halves {
+  # Aim at the middle of the half's registers, along the pad's row, the channel and the edge's row
+  set end_x [expr {round([tcl::mathop::+ {*}[lmap register $registers { lindex [$register getLocation] 0 }]] / double([llength $registers]))}]
+  set end_y [expr {round([tcl::mathop::+ {*}[lmap register $registers { lindex [$register getLocation] 1 }]] / double([llength $registers]))}]
+  set corners [list $start_x $start_y $column_x $start_y $column_x $end_y $end_x $end_y]
+  if {abs($end_y - $start_y) < $branch_step * $dbu} { set corners [list $start_x $start_y $end_x $end_y] }
+  set legs {}
+  set length 0
+  for {set index 0} {$index + 3 < [llength $corners]} {incr index 2} {
+    lassign [lrange $corners $index [expr {$index + 3}]] x0 y0 x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $leg]
+    incr length $leg
+  }
+  set stages [expr {max(1, int(ceil($length / ($branch_step * $dbu))))}]
+
+  # Place a buffer at each step along the way
+  set net [$clock_pin getNet]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set distance [expr {$length * ($stage - 0.5) / $stages}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 leg_length
+      if {$distance <= $leg_length || $leg eq [lindex $legs end]} break
+      set distance [expr {$distance - $leg_length}]
+    }
+    set share [expr {$leg_length ? min(1.0, $distance / double($leg_length)) : 0.0}]
+    set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_${half}_$stage]
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block port_clock_${half}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+
+  # Move the registers' clock pins onto the branch
+  foreach register $registers {
+    set clock_input [$register findITerm CLK]
+    $clock_input disconnect
+    $clock_input connect $net
+    puts [format "port clock: %s on the %s branch, %d buffers over %.0f um" [$register getName] $half $stages \
+      [expr {$length / double($dbu)}]]
+  }
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+
 # Size up the forwarded outputs' multiplexers
 # Each drives its pad over a long wire, and its delay counts against the forwarded clock's own multiplexers, which
 # stay small. The timer counts these cells as clock network, so repair_timing leaves them alone.

@@ -108,6 +108,29 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_skew_limit 0.15
 
+# Core outputs, each driven by one register of the core clock, and the early clock branch that feeds those registers
+# The branch has one buffer about every branch_step um, and runs down the channel at core x branch_column.
+set core_output_ports {irq vcxo_ctl lock}
+set branch_buffer sg13g2_buf_16
+set branch_step 700.0
+set branch_column 600.0
+
+# Find the register behind a core output's pad, through the buffers and inverters that repair put in between
+proc port_register {port} {
+  set input [[[ord::get_db_block] findInst u_pad_$port.u_pad] findITerm c2p]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "port register: nothing drives the pad of $port" }
+    if {[$driver findITerm CLK] ne "NULL"} { return $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { error "port register: $port is driven by [$driver getName], neither register nor buffer" }
+  }
+  error "port register: no register within 20 cells of the pad of $port"
+}
+
 # Output pads driven from a buffer beside them: the forwarded buses and clocks, and the core outputs
 set pad_drive_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk lock irq vcxo_ctl}
 
