@@ -6,7 +6,8 @@ latency counts, pad and area sums, clock and reset sequences, and the power grid
 with a failing case is listed below with the change that closed it and the test or run that shows the fix. R1 to R15
 come from the review of the plan, S1 to S3 from the second review, which followed the changes to the line-in
 receiver, the SPI reset and the test modes. T1 was found in the RTL, and its fix changed how the ingress FIFO
-starts after a reset.
+starts after a reset. U1 to U4 come from the third review, which followed the early clock branch of the core
+outputs and the registered ``lock`` pin.
 
 Runs of the chip testbench ``tb/matariki_ifl_tb.sv`` are named by their ``+test=NAME``. The latency bench is in
 ``tb/latency/``, the scan shift simulation in ``tb/scan/`` and the four-state reset simulation in ``tb/reset_x/``.
@@ -185,3 +186,34 @@ and ``scripts/run_clock_checks.py``.
        with the ingress FIFO through ``rst_n``, an uplink reset and an ADC reset at random points of a frame, and
        with the uplink disabled: start 493 cycles ahead, fill at the first frame that reads, no sample dropped,
        read empty or out of order); ``tb/unit/ifl_sample_fifo_tb.sv`` (write side held until the start)
+   * - U1
+     - The plan's budget for the core output registers left out the 5% late derate. With it, the register must be
+       clocked by 6.694 / 1.05 - 5.0 = 1.38 ns, so the table's 1.5 ns target misses by 0.13 ns, and the 1.3 ns of
+       the south chain leaves about 80 ps.
+     - serious
+     - The plan now gives the budget with the derate (about 1.4 ns). The south chain has one ``sg13g2_buf_16``
+       about every 700 um down the channel east of the partition, which clocks ``lock`` and ``vcxo_ctl`` at 1.28 ns
+       and ``irq`` at 0.56 ns at the slow corner.
+     - Sign-off slack, output_setup/func/slow_1p08V_125C: ``lock`` +0.40 ns, ``vcxo_ctl`` +0.42 ns, ``irq``
+       +0.64 ns (``top_route_4``)
+   * - U2
+     - The early registers lie 1.1 to 1.85 ns from the mean arrival, far beyond the 300 ps limit on registers at
+       ports.
+     - moderate
+     - Sign-off lists the three registers as clocked apart for pin timing, with the reason. Every other register
+       on a port path stays within the limit.
+     - Sign-off clocks check, port_skew items of every mode and corner (``top_route_4``)
+   * - U3
+     - A downlink reset must put ``lock`` at 0 at once, and a register on the free-running clock would hold 1 for
+       up to a cycle if it were cleared only synchronously.
+     - minor
+     - The ``lock`` register is cleared asynchronously by the downlink reset, which ``rst_n`` also asserts.
+     - ``+test=resets`` (``lock`` 0 throughout a held RESET.DOWNLINK and while ``rst_n`` is low)
+   * - U4
+     - Most forwarded pads lie behind an SRAM strip (11 of the 13 line-out pads, 10 of the DAC pads), so their
+       multiplexers cannot stand beside the pad, and the data and clock paths differ by the wire across the strip.
+     - minor
+     - The multiplexers are placed as near the pad as the rows allow, the strip's face toward the logic, and the
+       plan says so. The window is timed on the routed layout.
+     - Sign-off slack, output_setup and output_hold of ``lo_data``, ``dac_data`` and ``dac_frame`` in every corner
+       (``top_route_4``)

@@ -444,7 +444,7 @@ Clock tree
      - 150 ps planned, 2% of the period or 300 ps at most (3% or 500 ps with macros), except the three core output
        registers below
    * - Core output registers (``irq``, ``lock``, ``vcxo_ctl``)
-     - clocked by 1.5 ns at the slow corner, from a branch of their own
+     - clocked by about 1.4 ns at the slow corner, from a branch of their own
    * - Clock pin slew at the typical corner
      - 150 ps at most
    * - Fanout of any clock buffer
@@ -458,22 +458,24 @@ The ``clk_core`` trunk runs from the north clock pad down the west column to mid
 so that the registers at the north and south ends arrive together.
 
 The core outputs ``irq``, ``lock`` and ``vcxo_ctl`` cannot use that tree. Each is timed from the ``clk_core`` pin
-and must be valid 6.69 ns after it (80% of the period, less the setup uncertainty), and its 16 mA pad alone takes
-4.5 ns into 10 pF at the slow corner. With about 0.5 ns from the register's clock pin to the pad, the register must
-be clocked by about 1.7 ns, while the tree reaches the registers at 2.4 ns on average. Each of these outputs is
-therefore driven straight from one register, which is placed beside its pad and clocked from a chain of
-``sg13g2_buf_16`` of its own. The chain starts at the clock pad, with one buffer about every 700 um, and the chain to
-the south end runs down the channel east of the partition. This clocks the ``irq`` register at about 0.55 ns and the
-``lock`` and ``vcxo_ctl`` registers at about 1.3 ns. These registers feed only their pads and their scan links, whose
-hold is repaired like any other path, and sign-off lists them as registers clocked apart for pin timing.
+and must be valid 6.69 ns after it (80% of the period, less the setup uncertainty). At the slow corner, with the
+5% late derate on every cell and wire of the path, its 16 mA pad takes 4.5 to 4.8 ns into 10 pF from a sharp edge,
+and the register's clock-to-output and the pad's driver about 0.5 ns. The register must therefore be clocked by
+about 1.4 ns, while the tree reaches the registers at 2.4 ns on average. Each of these outputs is driven straight
+from one register, which is placed beside its pad and clocked from a chain of ``sg13g2_buf_16`` of its own. The
+chain starts at the clock pad, with one buffer about every 700 um, and the chain to the south end runs down the
+channel east of the partition. This clocks the ``irq`` register at about 0.55 ns and the ``lock`` and ``vcxo_ctl``
+registers at about 1.3 ns. These registers feed only their pads and their scan links, whose hold is repaired like
+any other path, and sign-off lists them as registers clocked apart for pin timing.
 Each asynchronous clock has a small local tree near its pads. The divided line-out clock starts at the divider's OR
 gate, and the forwarded clocks leave through the same DDR output multiplexer and 16 mA pad as their data.
 
 The pad's rise into 10 pF slows with the slew at its input while its fall hardly changes, so every output pad is
 driven by a ``sg13g2_buf_8`` placed beside it, and the forwarded outputs' multiplexers are sized up. This keeps the
 rise and fall halves of each forwarded word inside the 1.5 ns window around its clock's edge. The multiplexers of
-each forwarded output, the DDR multiplexer and the test multiplexer behind it, are placed beside its pad, so that
-the data and the forwarded clock share the clock's long wire and differ only near the pads. The kit's 30 mA pad is
+each forwarded output, the DDR multiplexer and the test multiplexer behind it, are placed as near its pad as the
+rows allow, so that the data and the forwarded clock differ only near the pads. Where an SRAM strip stands between
+the pad and the rows, that is the strip's face toward the logic. The kit's 30 mA pad is
 not used, because its tables put it 0.7 to 0.8 ns behind the 16 mA pad into 10 pF at the slow corner.
 
 Scan
