@@ -46,6 +46,9 @@ $(foreach sram,$(PHYS_SRAMS),--liberty $(1)=$(PHYS_KIT)/sg13g2_sram/lib/$(sram)_
 $(if $(2),--liberty $(1)=build/ifl_rsdec/views/ifl_rsdec_$(call phys_macro_corner,$(1)).lib)
 endef
 
+# The bond pads of the chip top, a pin with no timing at every corner
+PHYS_BONDPAD := flow/matariki_ifl/views/bondpad_70x70.lib
+
 PHYS_LEFS := $(PHYS_PLATFORM)/lef/sg13g2_tech.lef $(PHYS_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(PHYS_SRAMS),$(PHYS_KIT)/sg13g2_sram/lef/$(sram).lef) $(PHYS_KIT)/sg13g2_io/lef/sg13g2_io.lef \
   $(PHYS_PLATFORM)/lef/bondpad_70x70.lef
@@ -114,9 +117,9 @@ phys-clock-tree:
 	@mkdir -p $(PHYS)
 	$(PYTHON) scripts/run_clock_checks.py tree --top $(PHYS_TOP) \
 	  --netlist $(PHYS_SIGNOFF_ifl_rsdec)/layout/final.v --netlist $(PHYS_SIGNOFF_matariki_ifl)/layout/final.v \
-	  $(foreach corner,$(PHYS_CORNERS),$(call phys_liberty,$(corner))) $(call phys_spef,matariki_ifl) \
+	  $(foreach corner,$(PHYS_CORNERS),$(call phys_liberty,$(corner)) --liberty $(corner)=$(PHYS_BONDPAD)) $(call phys_spef,matariki_ifl) \
 	  $(foreach corner,$(PHYS_CORNERS),--block-spef $(corner)=$(PHYS_PARTITION)=$(PHYS_SIGNOFF_ifl_rsdec)/parasitics/$(corner).spef) \
-	  $(call phys_modes,matariki_ifl) --out $(PHYS)/clock_tree | tee $(PHYS)/clock_tree.txt; exit $${PIPESTATUS[0]}
+	  $(call phys_modes,matariki_ifl) --apart-from signoff/matariki_ifl.toml --out $(PHYS)/clock_tree | tee $(PHYS)/clock_tree.txt; exit $${PIPESTATUS[0]}
 
 # Every check on the final layouts, each run also after another fails
 PHYS_STEPS := phys-tm2 $(foreach level,$(PHYS_LEVELS),phys-clock-slew-$(level) phys-current-$(level)) \

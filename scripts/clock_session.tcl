@@ -29,6 +29,8 @@ proc read_liberty_files {} {
 }
 
 # Refuse a clock net whose driver the parasitics leave out
+# A net that joins a pad's outside pin to the chip's port has no wire in the layout, since the pad meets its bond pad
+# by abutment, and it carries the board's load from the SDC, so it is left out.
 proc refuse_bare_clock_nets {spef_files} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set bare {}
@@ -39,7 +41,9 @@ proc refuse_bare_clock_nets {spef_files} {
     } elseif {$listing && [regexp {^ (\S+)$} $line -> driver]} {
       set pin [get_pins -quiet $driver]
       if {$pin eq "" || ![sta::is_clock $pin]} continue
-      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength [get_ports -quiet -of_objects $net]]} continue
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       if {[llength $loads]} {
         lappend bare $driver
       }

@@ -84,6 +84,28 @@ proc latency {pin clock edge} {
   return $found
 }
 
+# Tell whether any clock reaches a pin on a propagated path
+# The register list of a clock also holds registers behind a clock multiplexer that the mode's case analysis turns to
+# another clock, and those are sinks of that other clock only.
+proc propagated_clock_at {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found 0
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      if {[string match "*(clock prop)*" [[$paths next] tag]]} { set found 1 }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# A memory counts as a macro, since without a LEF the timer marks it only as a memory
+# A two-port memory also lists both of its clock pins under each of its two clocks.
+proc is_macro_cell {cell} {
+  expr {[get_property $cell is_macro] || [get_property $cell is_memory]}
+}
+
 proc summary {values} {
   set count [llength $values]
   if {!$count} {
@@ -93,6 +115,14 @@ proc summary {values} {
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
   list $count [format %.3f $low] [format %.3f $mean] [format %.3f $high] [format %.3f [expr {$high - $low}]]
+}
+
+# Registers clocked apart on purpose, such as those at ports with pin timing, which are reported on their own
+set apart [setting CHECK_APART none]
+foreach register $apart {
+  if {$register ne "none" && [get_cells -quiet $register] eq ""} {
+    cannot_run "no register $register to report apart"
+  }
 }
 
 # Gather the sinks of each clock by level
@@ -106,13 +136,18 @@ foreach clock $clocks {
   set missing {}
   foreach {option edge} {-rise_clock ^ -fall_clock v} {
     foreach pin [all_registers $option $clock -clock_pins -edge_triggered] {
-      if {[get_property [$pin instance] is_macro]} continue
+      if {[is_macro_cell [$pin instance]]} continue
       set value [latency $pin $clock $edge]
-      if {$value eq ""} {
+      if {$value eq "" && ![propagated_clock_at $pin]} {
         lappend missing [get_full_name $pin]
         continue
       }
+      if {$value eq ""} continue
       set name [get_full_name $pin]
+      if {[lsearch -exact $apart [get_full_name [$pin instance]]] >= 0} {
+        dict lappend groups apart $value
+        continue
+      }
       set group top
       foreach block $blocks {
         if {[string first "$block/" $name] == 0} {
@@ -124,7 +159,7 @@ foreach clock $clocks {
     }
   }
   foreach cell [get_cells -hierarchical *] {
-    if {![get_property $cell is_macro]} continue
+    if {![is_macro_cell $cell]} continue
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {![sta::is_clock $pin]} continue
       set value [latency $pin $clock ^]

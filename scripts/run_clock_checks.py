@@ -4,6 +4,7 @@
 import argparse
 import os
 import subprocess
+import tomllib
 import sys
 from pathlib import Path
 
@@ -42,6 +43,8 @@ def main():
     parser.add_argument("--mode", action="append", help="MODE=SDC, for each SDC of the mode")
     parser.add_argument("--env", action="append", default=[], help="VARIABLE=VALUE for the SDC, {mode} replaced")
     parser.add_argument("--limit", help="slew: clock-path slew limit in ns where the SDC sets none")
+    parser.add_argument("--apart-from", help="tree: sign-off configuration whose registers clocked apart for pin "
+                        "timing are reported in a group of their own")
     parser.add_argument("--out", required=True, help="folder for the sessions' logs")
     arguments = parser.parse_args()
 
@@ -59,6 +62,13 @@ def main():
         raise SystemExit("FAIL cannot run: the slew check needs --design")
     if arguments.check == "tree" and (not arguments.netlist or not arguments.top):
         raise SystemExit("FAIL cannot run: the clock tree report needs --netlist and --top")
+
+    apart = []
+    if arguments.apart_from:
+        with open(arguments.apart_from, "rb") as handle:
+            configuration = tomllib.load(handle)
+        apart = [name for entry in configuration.get("timing", {}).get("offset", []) for name in entry["name"]]
+        print(f"clock tree: {len(apart)} registers clocked apart, from {arguments.apart_from}")
 
     out = Path(arguments.out)
     failed = []
@@ -82,7 +92,8 @@ def main():
                 command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(SCRIPTS / "check_clock_slew.tcl")]
             else:
                 environment.update({"CHECK_NETLISTS": " ".join(arguments.netlist), "CHECK_TOP": arguments.top,
-                                    "CHECK_BLOCK_SPEF": " ".join(value for value in blocks.get(corner, []))})
+                                    "CHECK_BLOCK_SPEF": " ".join(value for value in blocks.get(corner, [])),
+                                    "CHECK_APART": " ".join(apart)})
                 command = ["sta", "-no_init", "-no_splash", "-exit", str(SCRIPTS / "report_clock_tree.tcl")]
             status, lines = session(command, environment, out / f"{arguments.check}_{mode}_{corner}.log")
             for line in lines:
