@@ -54,6 +54,7 @@ module ifl_destuffer (
   logic         vote_failed;
   logic [9:0]   samples_current;
   logic [127:0] telemetry_frame;
+  logic [3:0]   telemetry_lane;
   logic         frame_end;
 
   // Sample assembly
@@ -161,11 +162,18 @@ module ifl_destuffer (
   end
 
   // Collect telemetry bytes 2c and 2c+1 from codeword c
+  // Each byte lane is written by its own constant part-select, as in the interleaver's packing.
+  assign telemetry_lane = {codeword, index[0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       telemetry_frame <= '0;
     end else if (byte_valid && ((index == 8'd2) || (index == 8'd3))) begin
-      telemetry_frame[{codeword, index[0], 3'b000} +: 8] <= byte_value;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (telemetry_lane == 4'(lane)) begin
+          telemetry_frame[lane * 8 +: 8] <= byte_value;
+        end
+      end
     end
   end
 

@@ -25,6 +25,7 @@ module ifl_interleaver #(
   logic        write_open;
   logic [10:0] write_count;
   logic [31:0] pack;
+  logic [1:0]  write_lane;
   logic        write_pending;
   logic [8:0]  write_address;
   logic        write_bank;
@@ -54,6 +55,10 @@ module ifl_interleaver #(
   logic [31:0] read_word;
 
   // Pack four bytes a word in arrival order
+  // Each lane is written by its own constant part-select. The simulator of the mutant check misreads a part-select
+  // with a variable base as written into lane 0.
+  assign write_lane = in_sof ? 2'd0 : write_count[1:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_open    <= 1'b0;
@@ -64,7 +69,11 @@ module ifl_interleaver #(
     end else begin
       write_pending <= 1'b0;
       if (in_valid & (in_sof | write_open)) begin
-        pack[{(in_sof ? 2'd0 : write_count[1:0]), 3'd0} +: 8] <= in_byte;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (write_lane == 2'(lane)) begin
+            pack[lane * 8 +: 8] <= in_byte;
+          end
+        end
         write_open    <= in_sof | (write_count != LAST_BYTE);
         write_count   <= in_sof ? 11'd1 : write_count + 11'd1;
         write_pending <= ~in_sof & (write_count[1:0] == 2'd3);
