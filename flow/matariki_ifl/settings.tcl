@@ -9,6 +9,11 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Kit views, the pads' from the kit itself, whose LEF has the corner site, and the partition's abstract
 source $root/flow/common/settings.tcl
+
+# Keep repair off the delay gate of the ADC input delay lines
+# Simulation gives that cell the delay line's own delay, so a hold or rebuffer cell of that type on a forwarded
+# output's path would move the output off its clock's edge in the netlist simulation.
+lappend dont_use_cells sg13g2_dlygate4sd3_1
 set srams $sram_cells
 set io_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
 set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
