@@ -10,14 +10,15 @@ source, output = sys.argv[1:3]
 
 # Tiles by layer: GDS layer, then passes of tile width, height, space between tiles and clearance to drawn shapes (um)
 # Metal1 to Metal5 alternate the long side of their large tiles like their routing direction, and 1 um tiles on
-# shifted lattices then take the gaps between wires. TopMetal tiles keep the kit's 3 um from each other and 3.5 um
+# shifted lattices then take the gaps between wires. Metal5 takes the large tiles only, since with the small ones
+# as well it reached 62.6% of the die, over the kit's global maximum of 60%. TopMetal tiles keep the kit's 3 um from each other and 3.5 um
 # from drawn shapes, since at exactly 3 um a tile's corner met the pad ring corner's diagonal rings too close.
 METALS = {
     "Metal1": (8, [(2.0, 5.0, 0.6, 0.45), (1.0, 1.0, 0.5, 0.45)]),
     "Metal2": (10, [(5.0, 2.0, 0.6, 0.45), (1.0, 1.0, 0.5, 0.45)]),
     "Metal3": (30, [(2.0, 5.0, 0.6, 0.45), (1.0, 1.0, 0.5, 0.45)]),
     "Metal4": (50, [(5.0, 2.0, 0.6, 0.45), (1.0, 1.0, 0.5, 0.45)]),
-    "Metal5": (67, [(2.0, 5.0, 0.6, 0.45), (1.0, 1.0, 0.5, 0.45)]),
+    "Metal5": (67, [(2.0, 5.0, 0.6, 0.45)]),
     "TopMetal1": (126, [(10.0, 5.0, 3.0, 3.5)]),
     "TopMetal2": (134, [(5.0, 10.0, 3.0, 3.5)]),
 }
