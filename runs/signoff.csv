@@ -13,3 +13,19 @@ ifl_rsdec,setup_slack_ns,2.50995
 ifl_rsdec,synth_cells,14677
 ifl_rsdec,timed_endpoints,9222
 ifl_rsdec,wire_length_um,622967
+matariki_ifl,bench_coded_mbps,921.6
+matariki_ifl,bench_sample_mbps,737.28
+matariki_ifl,cell_area_um2,247869
+matariki_ifl,core_area_um2,2.18136e+06
+matariki_ifl,die_area_um2,5.1792e+06
+matariki_ifl,excepted_endpoints,1064
+matariki_ifl,exceptions,33
+matariki_ifl,hold_slack_ns,0.008928
+matariki_ifl,max_delays_ns,8.68
+matariki_ifl,multicycles,-1
+matariki_ifl,period_ns,8.6806
+matariki_ifl,power_mw,90.5797
+matariki_ifl,setup_slack_ns,0.080618
+matariki_ifl,synth_cells,9652
+matariki_ifl,timed_endpoints,15856
+matariki_ifl,wire_length_um,1.20659e+06
