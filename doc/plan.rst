@@ -579,7 +579,9 @@ The RTL is frozen at commit c669a12. By then the chip bench covered 98.8% of the
 (the partition 100% and 99.1%), and coverage runs in CI. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and its record goes into ``runs/``.
 
-One change has been made since. The ``lock`` pin now comes from a register on the free-running core clock instead
-of the frame sync's state decode, so that all three core outputs leave from a register on the early clock branch
-(the output setup miss of -1.15 ns at ``lock`` in ``top_route_3``, recorded in ``runs/top_route_4.rst``). The pin
-follows STATUS.LOCKED one core cycle later.
+Two changes have been made since, both recorded in ``runs/top_route_4.rst``. The ``lock`` pin now comes from a
+register on the free-running core clock instead of the frame sync's state decode, so that all three core outputs
+leave from a register on the early clock branch (the output setup miss of -1.15 ns at ``lock`` in
+``top_route_3``). The pin follows STATUS.LOCKED one core cycle later. The interleaver's packing lanes and the
+destuffer's telemetry lanes are written one constant part-select a lane, because the mutant check's simulator
+misread a write through a variable base. That change leaves the synthesized netlist as it was.

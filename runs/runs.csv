@@ -10,3 +10,4 @@ top_route_1,matariki_ifl,GDS and whole sign-off (FAIL),,13249,55.3,-1.406,-8.091
 top_route_2,matariki_ifl,GDS and whole sign-off (FAIL),,13263,55.4,-1.343,-7.942,-2.130,0,266254,240475,top_route_2.rst
 rsdec_route_3,ifl_rsdec,GDS with fill and whole sign-off (PASS),24,16190,65.3,0.000,0.000,0.065,0,0,291313,rsdec_route_3.rst
 top_route_3,matariki_ifl,GDS and whole sign-off (unfinished at the deadline),,,,-1.148,-2.382,0.039,0,,,top_route_3.rst
+top_route_4,matariki_ifl,GDS with fill and whole sign-off (PASS),,14036,55.7,0.000,0.000,0.009,0,0,247869,top_route_4.rst

@@ -15,8 +15,8 @@ set_propagated_clock [all_clocks]
 
 # Clock the core output registers from a branch of their own
 # These outputs are timed from the clk_core pin with 80% of the period, and their pads take 4.5 ns into 10 pF at the
-# slow corner, so their registers must be clocked by about 1.5 ns, where the tree reaches the other registers at
-# 2.6 ns. The registers of each half of the core share a chain of buffers from the clock pad, which runs down the
+# slow corner, so their registers must be clocked by about 1.4 ns, where the tree reaches the other registers at
+# 2.4 ns. The registers of each half of the core share a chain of buffers from the clock pad, which runs down the
 # channel east of the partition, since the partition blocks the layers below TopMetal1, and then along the core edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,6 +62,9 @@ dict for {half registers} $halves {
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
+
+    # Name the output net apart from its buffer
+    # With one name for both, the extraction's name map lets the timer read the net at its pin load alone.
     set net [odb::dbNet_create $block port_clock_${half}_$stage]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net

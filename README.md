@@ -9,53 +9,51 @@ hardened partition, the decoder `ifl_rsdec`.
 
 ![Routed chip top](doc/layout.png)
 
-The picture shows the routed top of run `top_route_3` (`make picture`): the pad ring, the sample FIFOs on the west
+The picture shows the routed top of run `top_route_4` (`make picture`): the pad ring, the sample FIFOs on the west
 edge, the interleaver and deinterleaver banks on the east edge and the decoder partition in the middle.
 
 ## Status
 
-The chip is **not signed off**. The decoder partition is signed off: its whole sign-off ends SIGNOFF PASS (run
-`rsdec_route_3`, commit e31783c, and the partition's sources are unchanged since). The chip top has a routed and
-filled GDS, but its whole sign-off fails on the setup time of three core outputs and on die density, and its
-mutant check is open on a fault of the sign-off tool. The top's figures come from run `top_route_3`, made by the flow at commit 0fd6cd2; the flow since then adds the stitching and hold-margin fixes named below. Every open item is a row in `tb/pending`, with its figure and
-cause. The RTL is frozen at commit c669a12, its last change: a later RTL change needs a reason from a report, a review or a failing
-test, recorded in `runs/`.
+Both levels are **signed off**. `make signoff` on a clean checkout of commit 6f26f6e rebuilt both levels to GDS in
+41 minutes and ended SIGNOFF PASS for the decoder partition and SIGNOFF PASS for the chip top, each followed by the
+project's own checks with none failed (run `top_route_4`, `runs/top_route_4.rst`). The figures below come from that
+run; later commits change documents and comments only. `tb/pending` is empty. The RTL was frozen at
+commit c669a12 and has changed twice since, each time for a report or a failing check recorded in `runs/`: the
+`lock` pin is registered on the free-running core clock, and two byte-lane writes are spelled one lane at a time.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty, partition | 8.68 ns | +2.51 ns slack | `rsdec_route_3` |
-| Setup, slow corner, chip top | 8.68 ns | -1.15 ns at `lock`, -0.66 ns at `vcxo_ctl`, -0.58 ns at `irq`; every internal path met | `top_route_3` |
-| Hold, every mode and corner, 50 ps uncertainty | 0 ns | +0.065 ns partition, +0.039 ns top | `rsdec_route_3`, `top_route_3` |
-| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_3` |
-| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met (+0.109 ns setup, +0.039 ns hold) | `top_route_3` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns | +2.51 ns partition, +0.081 ns top | `rsdec_route_3`, `top_route_4` |
+| Hold, every mode and corner, 50 ps uncertainty | 0 ns | +0.065 ns partition, +0.009 ns top | `rsdec_route_3`, `top_route_4` |
+| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met, +0.41 ns at `lock`, +0.43 ns at `vcxo_ctl`, +0.64 ns at `irq` | `top_route_4` |
+| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_4` |
+| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met | `top_route_4` |
 | Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
 | Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
-| Static IR drop, top / partition | 2.0% / 1.0% | 0.33% / 0.031% | `top_route_2`, `rsdec_route_2` |
-| Supply current density | DC limits of the technology LEF | 83.9% top, 11.8% partition of the limit | `top_route_2`, `rsdec_route_2` |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.33% / 0.031% | `top_route_4`, `rsdec_route_3` |
+| Supply current density | DC limits of the technology LEF | 84.2% top, 11.8% partition of the limit | `top_route_4`, `rsdec_route_2` |
 | Throughput, coded / samples | 920.7 / 736.5 Mb/s | 921.6 / 737.28 Mb/s | bench workload run |
-| Cells, both levels | about 32,000 | 24,296 at synthesis with 24 processing elements (14,677 partition, 9,619 top) | `rsdec_synth_1`, `top_synth_1`, `rsdec_place_2` |
+| Cells, both levels | about 32,000 | 24,329 at synthesis with 24 processing elements (14,677 partition, 9,652 top) | `rsdec_synth_1`, `top_route_4` |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 98.2% top, 100% / 99.1% partition | CI |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 partition; top open (tool fault) | CI |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC open on density | `rsdec_route_3`, `top_route_2` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 partition; 26 of 30, 16 of 20 top | CI, `top_route_4` |
+| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_3`, `top_route_4` |
 
 The cell count stays under the plan's estimate of 32,000 at every element count. With 24 processing elements the
 solver folds and is largest, so 24 comes nearest; the top's logic came out at about half of its planned 18,000
 cells. The count is reported as it is.
 
-### Open items
+### Notes on the sign-off
 
-- Core output setup (`lock`, `irq`, `vcxo_ctl`): each keeps 20% of the period outside the chip, the 16 mA pad takes
-  about 4.4 ns into 10 pF, and the clock tree reaches the registers at about 2.5 ns. Three attempts (an earlier
-  clock on the upper layers, the 30 mA pad, registers and drivers beside the pads) took `lock` from -1.34 to
-  -1.15 ns (`runs/top_route_3.rst`). The limit, as planned, cannot be met with these pads and this tree.
-- Die density: Activ, GatPoly and Metal1 to Metal5 over the partition's windows. The partition's GDS now carries
-  metal fill; the top's last whole run predates it.
-- The top's mutant check: the tool's simulator misreads a part-select that its Yosys front end writes, and its
-  mutated bench does not build with the pad cells as macros. The chip bench's coverage and the partition's mutant
-  run stand in.
-- `top_route_3`'s whole sign-off ran on the layout before the last stitching and hold-margin fixes. Its DRC verdict
-  and the top's record row were not seen. A layout from the committed flow passed crossings, hold in every mode and
-  the electrical checks in a quick run (`lock` at -1.03 ns).
+- The three core output registers are clocked from a buffer chain of their own, 1.1 to 1.9 ns ahead of the tree's
+  mean arrival, because the pad alone takes 4.5 ns into 10 pF. Sign-off lists them as registers clocked apart for
+  pin timing. The flat clock report (`make phys-clock-tree`) shows them in a group of their own; the rest of the
+  `clk_core` tree spreads over 0.82 ns at the slow corner across 3,114 sinks.
+- The pad cells simulate by the project's models (`tb/ifl_tb_pad_models.v`), whose outside pins take the direction
+  of their use, because the simulator refuses a top input port on the kit model's inout pin.
+- The top's DRC does not count 990 markers of the kit's recommended pad rules (Pad.fR) inside the black boxes
+  where a bond pad meets its I/O cell.
+- Hold at the fast corner is the thinnest margin: 9 ps at the top.
+- Mutant survivors, weaknesses of the bench, are listed in `runs/top_route_4.rst`.
 
 ## Building and testing
 
@@ -73,7 +71,7 @@ The whole sign-off of both levels, from a clean checkout to GDS, followed by the
 
     make signoff
 
-It runs outside CI and takes more than an hour.
+It runs outside CI and takes about 40 minutes on 8 threads.
 
 ## What you need
 
