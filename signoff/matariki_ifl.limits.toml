@@ -111,3 +111,9 @@ min = 920.7
 [[goal]]
 figure = "bench_sample_mbps"
 min = 736.5
+
+# Die outline: height set by the 33 west pads, width by the 11 north pads, which is wider than 52% starting
+# utilization asks for (1560 x 3320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5179200
