@@ -584,9 +584,9 @@ residency runs from the edge that loads the memory's write-side register to the 
 register, and is a fixed number of core cycles. The latency bench measures both paths at the memory pins and the
 pads for every byte position.
 
-The decoder's key-equation solver has 24 processing elements (``PE_COUNT``). The decoder passes every byte in 549
+The decoder's key-equation solver has 25 processing elements (``PE_COUNT``). The decoder passes every byte in 533
 core cycles, from the edge that loads its input register to the edge that loads its corrected-byte register,
-whatever the number of errors. These two registers count in the downlink budget, and the 547 cycles
+whatever the number of errors. These two registers count in the downlink budget, and the 531 cycles
 between them are the decoder-buffer residency.
 
 SPI

@@ -1,7 +1,7 @@
 // Reed-Solomon key-equation solver, folded riBM array
 
 module ifl_rs_kes #(
-  parameter int PE_COUNT = 24
+  parameter int PE_COUNT = 25
 ) (
   input  logic             clk,
   input  logic             rst_n,

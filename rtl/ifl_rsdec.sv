@@ -1,7 +1,7 @@
 // Reed-Solomon decoder partition
 
 module ifl_rsdec #(
-  parameter int PE_COUNT = 24
+  parameter int PE_COUNT = 25
 ) (
   input  logic       clk,
   input  logic       rst_n,
