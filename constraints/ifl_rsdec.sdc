@@ -23,6 +23,10 @@ create_clock -name $clock_name -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks $clock_name]
 set_clock_uncertainty -hold 0.05 [get_clocks $clock_name]
 
+# Clock-path slew
+# Every pin of the tree stays under 150 ps. The tree is built to it at the slow corner, where slews are longest.
+set_max_transition -clock_path 0.150 [get_clocks $clock_name]
+
 # Test controls
 # Hold the scan enable and test mode at their value in each mode. In func both are 0, in shift both are 1, so the
 # scan multiplexers and the clock gates' test enables are timed in the path that each mode uses.

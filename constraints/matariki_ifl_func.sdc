@@ -30,6 +30,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Clock-path slew
+# Every pin of the clock trees stays under 150 ps. The trees are built to it at the slow corner, where slews are longest.
+set_max_transition -clock_path 0.150 [all_clocks]
+
+# On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -26,6 +26,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set pad_cells {sg13g2_IOPad*}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# Tie cells, placed this far (um) from the one load that each drives
+set tie_separation 2.0
+
 # Flip-flops and their scan twins
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1

@@ -17,6 +17,11 @@ global_placement -timing_driven -density $place_density
 # Stitch the four scan chains by the places just found
 stitch_scan_chains 4 $scan_band
 
+# Give every constant load a tie cell of its own beside it
+# A tie net is no route. Left shared, the repair below buffers it across the block.
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 # Put a buffer on every data port, so that the top's wires meet no inner logic
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 

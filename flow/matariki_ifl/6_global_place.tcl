@@ -16,6 +16,11 @@ global_placement -timing_driven -density $place_density
 # Stitch the chains by the places just found
 stitch_top_chains $scan_band [partition_scan_segment]
 
+# Give every constant load a tie cell of its own beside it
+# A tie net is no route. Left shared, the repairs of later stages buffer it across the die.
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
