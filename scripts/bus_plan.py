@@ -544,6 +544,8 @@ def build_routes(design, geometry, partition_instance, inside):
             paths = geometry.paths(net_name)
             for instance, pin in design.loads.get(net_name, []):
                 found = paths.get((instance, pin))
+                if found is None and design.nets[net_name]["segments"]:
+                    route.setdefault("unreached", []).append(text_of((instance, pin)))
                 distance = reached + (found[0] if found else 0.0)
                 if design.kind(instance) == "repeater" and instance in output_net:
                     route["repeaters"].append(instance)
@@ -1222,6 +1224,10 @@ def plan(arguments, layers, design, partition, slacks):
                     route.setdefault("buses", set()).add(traced["bus"]["name"])
                     names.add(route["net"])
         traced["routes"] = [route for route in routes if route["net"] in names]
+
+    for route in routes:
+        for load in route.get("unreached", []):
+            failures.append(f"route {route['net']}: no wire from its driver reaches {load}")
 
     # Classify the long routes
     long_routes = sorted((route for route in routes if route["length"] > LENGTH_LIMIT_UM), key=lambda route: (-route["length"], route["net"]))
