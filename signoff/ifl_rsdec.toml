@@ -70,3 +70,16 @@ reason = "the layout flow swaps every flip-flop for its scan twin and stitches t
 # Delay gates of the ADC inputs, at their fast-corner delay, since the kit model has none
 [sim]
 models = ["tb/ifl_tb_delay_cell.v"]
+
+# Hand-off views, committed under views/ and built by make handoff from the routed layout
+[[rebuilt]]
+committed = "views/ifl_rsdec/*.lef"
+built = "build/handoff/ifl_rsdec/*.lef"
+
+[[rebuilt]]
+committed = "views/ifl_rsdec/*.lib"
+built = "build/handoff/ifl_rsdec/*.lib"
+
+[[rebuilt]]
+committed = "views/ifl_rsdec/*.sdc"
+built = "build/handoff/ifl_rsdec/*.sdc"

@@ -237,3 +237,16 @@ scheme = "other"
 from = ["u_core.u_clocks.u_core_reset.stage2"]
 modes = ["func"]
 reason = "the SPI shift logic is cleared by the core reset and by spi_cs_n high and released without a synchronizer, because spi_sclk runs only within a transfer, whose first edge comes at least 25 ns after spi_cs_n falls; recovery and removal against spi_sclk are timed"
+
+# Hand-off views, committed under views/ and built by make handoff from the routed layout
+[[rebuilt]]
+committed = "views/matariki_ifl/*.lef"
+built = "build/handoff/matariki_ifl/*.lef"
+
+[[rebuilt]]
+committed = "views/matariki_ifl/*.lib"
+built = "build/handoff/matariki_ifl/*.lib"
+
+[[rebuilt]]
+committed = "views/matariki_ifl/*.csv"
+built = "build/handoff/matariki_ifl/*.csv"
