@@ -11,44 +11,161 @@ the Implementation plan.
 Hand-off
 --------
 
-Every view is built by make from a checkout of the repository and the installed tools. ``make signoff`` rebuilds
-both levels from a clean checkout to GDS and runs the whole sign-off, the partition first, because the top reads the
-partition's views. The table gives the target that builds each view on its own.
+``make handoff`` writes every view of both levels into ``build/handoff/``, one folder a level, and lists each file
+with its SHA-256 hash in ``build/handoff/manifest.sha256``, which ``sha256sum -c manifest.sha256`` checks from inside
+that folder. It reads the routed layouts that the flows left in ``build/`` and never remakes them, so the views always
+belong to the layout that was signed off. Build the layouts first with ``make signoff``, which takes both levels from
+a clean checkout to GDS and signs them off. If a layout file is missing, ``make handoff`` stops and names it. The
+target ends by comparing the pad list with the interface specification (see `Pad list`_).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Location
-     - Target
-   * - Chip GDS with seal ring and fill
-     - ``build/matariki_ifl/final.gds``
-     - ``make top-gds``
-   * - Chip routed DEF and netlist
-     - ``build/matariki_ifl/final.def``, ``build/matariki_ifl/final.v``
-     - ``make top-final``
-   * - Partition GDS, routed DEF and netlist
-     - ``build/ifl_rsdec/final.gds``, ``final.def``, ``final.v``
-     - ``make rsdec-final``
-   * - Partition abstract and timing views
-     - ``build/ifl_rsdec/views/``: ``ifl_rsdec.lef`` and one Liberty file a corner (``slow_1p08V_125C``,
-       ``typ_1p20V_25C``, ``fast_1p32V_m55C``)
-     - ``make rsdec-views``
-   * - Constraints
-     - ``constraints/``: ``matariki_ifl_func.sdc``, ``matariki_ifl_shift.sdc``, ``matariki_ifl_capture.sdc`` and
-       ``ifl_rsdec.sdc``
-     - in the repository
-   * - Parasitics, one SPEF a corner
-     - ``build/signoff/matariki_ifl/parasitics/`` and ``build/signoff/ifl_rsdec/parasitics/``
-     - ``make signoff-matariki_ifl``, ``make signoff-ifl_rsdec``
-   * - Bus plan
-     - Bus plan document, generated from the routed DEFs
-     - ``make bus-plan``
+     - Chip top, in ``build/handoff/matariki_ifl/``
+     - Partition, in ``build/handoff/ifl_rsdec/``
+   * - Layout with seal ring and fill (GDS)
+     - ``matariki_ifl.gds``
+     - ``ifl_rsdec.gds``
+   * - Final netlist
+     - ``matariki_ifl.v``
+     - ``ifl_rsdec.v``
+   * - Abstract (LEF)
+     - ``matariki_ifl.lef``
+     - ``ifl_rsdec.lef``
+   * - Timing model (Liberty), one a corner
+     - ``matariki_ifl_<corner>.lib``
+     - ``ifl_rsdec_<corner>.lib``
+   * - Parasitics (SPEF), one a corner
+     - ``matariki_ifl_<corner>.spef``
+     - ``ifl_rsdec_<corner>.spef``
+   * - Constraints (SDC), one a mode
+     - ``matariki_ifl_func.sdc``, ``matariki_ifl_shift.sdc``, ``matariki_ifl_capture.sdc``
+     - ``ifl_rsdec_func.sdc``, ``ifl_rsdec_shift.sdc``
+   * - Pad list
+     - ``matariki_ifl_pads.csv``
+     -
 
-The chip netlist instantiates the partition as the block ``u_core.u_rsdec``, so you read it together with the
-partition's own netlist. The SDC files select their mode by file at the top and by the ``IFL_MODE`` variable
-(``func`` or ``shift``) for the partition. The pad list with every pad's cell and position is in the interface
-specification, section Pads.
+The chip GDS already contains the partition's layout, and the chip netlist instantiates the partition as the block
+``u_core.u_rsdec``, so you read it together with ``ifl_rsdec.v``. The partition's own files serve to time or check
+it alone. The routed DEFs stay in ``build/matariki_ifl/final.def`` and ``build/ifl_rsdec/final.def``, and the Bus
+plan document lists every route over 1 mm from them (``make bus-plan``).
+
+Each timing model and SPEF file belongs to one corner. The kit characterizes its SRAMs at -55 C where its cells and
+pads are at -40 C, so the fast corner pairs the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and pads
+     - SRAMs
+     - I/O supply
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 3.0 V
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - 3.3 V
+   * - ``fast_1p32V_m55C``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 3.6 V
+
+Abstracts
+~~~~~~~~~
+
+The chip's abstract is written from the routed die. Each signal pin is the TopMetal1 square on its bond pad, the
+supplies VDD, VSS, IOVDD and IOVSS are pins on their bond pads' TopMetal2, and every layer is blocked elsewhere. The
+partition's abstract is the one that the chip top was built with. It blocks Metal1 to Metal5 over the block and
+leaves TopMetal1 to its supply straps, which are its VDD and VSS pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session that holds only that corner's libraries, because with several corners
+loaded the fast model takes the slow corner's clock-to-output. The chip's model times the functional mode on the
+built clock trees with ``constraints/matariki_ifl_func.sdc``, read without its ``set_driving_cell`` line, since the
+model would otherwise count the board driver's delay into every input arc. The model leaves out the multicycle paths of the forwarded outputs, which pass through the output multiplexers'
+select pins, so its checks of ``lo_data``, ``dac_data`` and ``dac_frame`` against their forwarded clocks are tighter
+than the chip's. Time those outputs with the SDC and the SPEF. The partition's models are those that the chip top
+was built and signed off with, written from the routed partition in the same way by ``flow/ifl_rsdec/views.tcl``.
+
+Parasitics
+~~~~~~~~~~
+
+``make handoff`` extracts both routed layouts with the kit's extraction rules (``rcx_patterns.rules`` of the kit's
+flow platform) in the session of each corner, and computes the chip's timing models from that extraction. The kit
+gives one set of rules, for nominal interconnect, so the three files of a level describe the same wires. The chip's
+SPEF leaves out each pin's own net, which runs from the pad cell to the bond pad, because the pin budgets and the
+board's loads stand at that net. For flat timing, read the chip's SPEF for the top and the partition's with
+``read_spef -path u_core.u_rsdec``. Sign-off makes its own extraction for its timing checks and keeps it with its
+reports under ``build/signoff/``. That extraction is not part of the hand-off.
+
+Constraints
+~~~~~~~~~~~
+
+The chip's SDC files are copies of ``constraints/matariki_ifl_func.sdc``, ``matariki_ifl_shift.sdc`` and
+``matariki_ifl_capture.sdc``, one a mode. The partition's source ``constraints/ifl_rsdec.sdc`` selects its mode by the
+``IFL_MODE`` variable and measures its port budgets from the mean clock arrival of the built tree, so the hand-off
+holds each mode as the timer reads it on the routed partition at the slow corner. These files give every budget as
+a number against the clock pin of the register nearest that mean, and need neither the variable nor the helper
+that finds the register.
+
+Pad list
+~~~~~~~~
+
+``matariki_ifl_pads.csv`` is written from the routed top for the package's bonding diagram. It has one row a pad,
+after two comment lines and a header line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``pad``
+     - signal pads by their port, supply pads by their name in the interface specification
+   * - ``side``, ``position``
+     - edge of the die and place along it, from 1 at the north end of the west and east edges and at the west end
+       of the north and south edges
+   * - ``cell``, ``direction``
+     - pad cell and its use (``in``, ``out`` or ``supply``)
+   * - ``bond_x_um``, ``bond_y_um``
+     - centre of the 70 x 70 um bond pad in um from the die's lower left corner
+   * - ``net``
+     - the port, or VDD, VSS, IOVDD or IOVSS for a supply pad
+   * - ``supply_domain``
+     - the supply pair of the pad's pin, IOVDD/IOVSS for signal and I/O supply pads and VDD/VSS for core supply pads
+
+``make pad-list-check`` compares the committed pad list with the tables of the interface specification, section Pads,
+by side, position, name, cell and direction, and fails on any difference. ``make handoff`` runs the same check on the
+list that it has just built. ``make pad-list-check-fault`` shows the check refusing a copy with ``adc_data[4]`` and
+``adc_data[3]`` swapped (``tests/cases/pad_list_swapped.csv``).
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The text views that you read are also committed under ``views/``, so that you can see them without a build. Each
+begins with a comment that names the script that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``views/matariki_ifl/``
+     - ``matariki_ifl.lef``, ``matariki_ifl_<corner>.lib`` at the three corners, ``matariki_ifl_pads.csv``
+   * - ``views/ifl_rsdec/``
+     - ``ifl_rsdec.lef``, ``ifl_rsdec_<corner>.lib`` at the three corners, ``ifl_rsdec_func.sdc``,
+       ``ifl_rsdec_shift.sdc``
+
+``make views-check`` compares each committed view with the one in ``build/handoff/`` and fails on any difference,
+on a view that is missing on either side and on a committed file that no build writes. After a new layout, ``make
+views-update`` copies the built views into ``views/`` for the next commit. ``make views-check-fault`` shows the
+comparison refusing a timing model with one capacitance changed. The sign-off configurations compare the same files
+as rebuilt views, so run ``make handoff`` before a level's sign-off.
 
 Pad ring and die
 ----------------
@@ -230,51 +347,8 @@ design, because every uplink route must fit in one core cycle. The Bus plan list
 routed layout with its length, layers, repeaters and stations. The run of the latency testbench on the final
 netlists is not part of these figures.
 
-Open items
-----------
+Sign-off state
+--------------
 
-The design is not signed off yet. The items below are open on the latest routed layout, and the sign-off record
-gives each one's figure and cause.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State
-   * - Mutant check
-     - Open because of the simulator used by the check, which reads a byte written into a variable lane of a word as
-       lane 0. With no mutant the workload then never locks. Written lane by lane, the check catches 26 of 30 and 16
-       of 20 mutants.
-   * - Output setup at the slow corner
-     - -1.34 ns worst at ``lock``, with ``irq``, ``vcxo_ctl`` and the forwarded outputs (up to -0.56 ns) also
-       failing, 20 of 29 outputs. The core outputs' pin budget leaves about 1.2 ns for the clock tree, which reaches
-       the registers at 2.5 ns on average. The flow now places the core outputs' registers beside their pads and
-       buffers every output pad, which brings the forwarded outputs within their budget and the worst core output
-       to -1.15 ns, not yet through sign-off.
-   * - Output setup at the typical corner
-     - -0.012 ns at ``lo_data[0]``, from the pad's slower rise than fall into 10 pF. The output change above meets
-       it, not yet through sign-off.
-   * - Recovery at the slow corner
-     - -0.13 ns from the downlink reset synchronizer into the VCXO loop, 6 endpoints. The flow now builds the
-       domain resets as fanout trees, which gives +1.04 ns, not yet through sign-off.
-   * - Hold in the shift and capture modes
-     - -2.13 ns at the slow corner on the 12 ``li_data`` inputs, against the test clock's insertion delay. Padding
-       them cost their functional setup, so they are left out of the repair.
-   * - Activ and GatPoly density
-     - 31.9% and 12.6% of the die against 35% and 15%. The decap cells now in the flow raise them to 34.3% and
-       13.3%, not yet through sign-off.
-   * - Metal1 to Metal5 density
-     - Under 25% in the windows over the partition, whose area the top leaves to the partition's own fill.
-   * - Fill grid
-     - Fill tiles off the 5 nm grid. The fill now places every tile on one lattice, not yet through sign-off.
-   * - Well spacing at the SRAMs
-     - 187 places where cells stood 0.88 um from an SRAM's well. The rows now stop 4 um from the macros, not yet
-       through sign-off.
-   * - TopMetal2 fill spacing
-     - 2 fill tiles within 3 um of TopMetal2 in the south-west corner of the pad ring. The fill now keeps 3.5 um
-       from drawn shapes, not yet through sign-off.
-   * - Sign-off record
-     - No recorded sign-off row for the top until a run passes.
-   * - Levels
-     - The partition's own sign-off was open when the top's ran, which keeps the top open until both pass on the
-       same GDS and RTL.
+The README gives the sign-off state of both levels, with the run that made each figure, and ``tb/pending`` lists
+every item that is still open.
