@@ -344,8 +344,8 @@ one of the 1635 byte positions constant in each direction over 176 uplink frames
 Both figures exclude the fixed residencies of the interleaver, the deinterleaver and the decoder buffer. The output
 pad adds about 4.3 ns into 10 pF after the launching edge. The uplink has no pipeline station on any long route, by
 design, because every uplink route must fit in one core cycle. The Bus plan lists every route over 1 mm from the
-routed layout with its length, layers, repeaters and stations. The run of the latency testbench on the final
-netlists is not part of these figures.
+routed layout with its length, layers, repeaters and stations. The README gives the same measurement on the final
+netlists (``make latency-netlist``).
 
 Sign-off state
 --------------
