@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
   # Name a signal pad by its port and a supply pad by its instance
   set pad_net [[$bond findITerm pad] getNet]
   if {[$master getType] eq "PAD_POWER"} {
-    regexp {^u_pad_(\w+)\.u_pad$} [$inst getName] -> name
+    if {![regexp {^u_pad_(\w+)\.u_pad$} [$inst getName] -> name]} {
+      error "pad list: supply pad [$inst getName] is not named u_pad_NAME.u_pad"
+    }
     set direction supply
     set vdd [[$inst findITerm vdd] getNet]
     set vss [[$inst findITerm vss] getNet]
