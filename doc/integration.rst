@@ -111,7 +111,7 @@ The chip's SDC files are copies of ``constraints/matariki_ifl_func.sdc``, ``mata
 ``matariki_ifl_capture.sdc``, one a mode. The partition's source ``constraints/ifl_rsdec.sdc`` selects its mode by the
 ``IFL_MODE`` variable and measures its port budgets from the mean clock arrival of the built tree, so the hand-off
 holds each mode as the timer reads it on the routed partition at the slow corner. These files give every budget as
-a number against the clock pin of the register nearest that mean, and need neither the variable nor the helper
+a number against the clock pin of the register nearest that mean, and need neither the variable nor the procedure
 that finds the register.
 
 Pad list

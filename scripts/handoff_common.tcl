@@ -1,4 +1,4 @@
-# Hand-off helpers
+# Hand-off procedures
 
 # Copy an SDC without its set_driving_cell lines, and return the copy's path
 proc sdc_without_drivers {source target} {
