@@ -228,6 +228,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-ifl_rsdec
 signoff-ifl_rsdec: rsdec-final $(SYNTH_RSDEC)/netlist.v
 	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory handoff-ifl_rsdec
 	@signoff run signoff/ifl_rsdec.toml --out $(SIGNOFF_OUT)/ifl_rsdec -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/ifl_rsdec.log; \
 	status=$${PIPESTATUS[0]}; verdict=$$(tail -1 $(SIGNOFF_OUT)/ifl_rsdec.log); \
 	passed=0; open=0; failed=0; \
@@ -257,7 +258,7 @@ model-test:
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
 CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault \
-  own-sims phys-cases latency-rtl latency-refused bus-plan-fault
+  own-sims phys-cases latency-rtl latency-refused bus-plan-fault pad-list-check pad-list-check-fault views-check-fault
 
 .PHONY: ci
 ci:
