@@ -113,7 +113,7 @@ sta::find_timing
 refuse_bare_clock_nets $spef
 
 # Read the slew at every instance pin of every clock tree
-# Pad pins on a port's net carry the board's edge, not the tree's, so they are left out and counted.
+# Pad and bond pad pins on a port's net carry the board's edge, not the tree's, so they are left out and counted.
 set block [ord::get_db_block]
 set checked 0
 set board_side 0
@@ -124,7 +124,7 @@ foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} continue
   set instance [$pin instance]
   set master [[sta::sta_to_db_inst $instance] getMaster]
-  if {[string match PAD* [$master getType]]} {
+  if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]]} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]]} {
       incr board_side

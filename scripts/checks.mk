@@ -121,6 +121,20 @@ phys-clock-tree:
 	  $(foreach corner,$(PHYS_CORNERS),--block-spef $(corner)=$(PHYS_PARTITION)=$(PHYS_SIGNOFF_ifl_rsdec)/parasitics/$(corner).spef) \
 	  $(call phys_modes,matariki_ifl) --apart-from signoff/matariki_ifl.toml --out $(PHYS)/clock_tree | tee $(PHYS)/clock_tree.txt; exit $${PIPESTATUS[0]}
 
+# Core clock arrival by group on the routed top (north and south halves, edges, memories, partition pin, registers
+# clocked apart), with sign-off's parasitics at the slow and fast corners
+.PHONY: clock-spread
+clock-spread:
+	@mkdir -p $(PHYS)
+	@for corner in slow fast; do \
+	  spef=$$(ls $(PHYS_SIGNOFF_matariki_ifl)/parasitics/$${corner}_*.spef 2>/dev/null | head -1); \
+	  lib=$$(ls build/ifl_rsdec/views/ifl_rsdec_$${corner}_*.lib 2>/dev/null | head -1); \
+	  FLOW_CORNER=$$corner TOP_BUILD=build/matariki_ifl CHECK_DB=build/matariki_ifl/13_final.odb CHECK_SPEF=$$spef \
+	    CHECK_PARTITION_LIB=$$lib $(PNR) scripts/clock_spread.tcl > $(PHYS)/clock_spread_$$corner.log 2>&1 \
+	    || { tail -20 $(PHYS)/clock_spread_$$corner.log; exit 1; }; \
+	  grep "^clock spread" $(PHYS)/clock_spread_$$corner.log; \
+	done
+
 # Every check on the final layouts, each run also after another fails
 PHYS_STEPS := phys-tm2 $(foreach level,$(PHYS_LEVELS),phys-clock-slew-$(level) phys-current-$(level)) \
   phys-drop phys-clock-tree $(foreach level,$(PHYS_LEVELS),phys-clock-slew-fault-$(level))

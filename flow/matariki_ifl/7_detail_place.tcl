@@ -55,7 +55,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+hold_output_muxes FIRM
 repair_timing -setup -setup_margin 0.05
+hold_output_muxes PLACED
 detailed_placement
 check_placement
 

@@ -6,9 +6,26 @@ set_false_path -to [forwarded_ports]
 set_dont_use [concat $dont_use_cells $pad_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Size up the small cells that carry a clock
+# The clock multiplexers, the divider's gate and the inverters of falling-edge registers come from the RTL at their
+# smallest size, and the tree builder keeps them. At that size their edges miss the 150 ps clock-path limit.
+set clock_cell_sizes {sg13g2_mux2_1 sg13g2_mux2_2 sg13g2_or2_1 sg13g2_or2_2 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {![sta::is_clock $pin]} continue
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[dict exists $clock_cell_sizes $master]} {
+    replace_cell $cell [dict get $clock_cell_sizes $master]
+    set_dont_touch $cell
+    puts "clock cell: [get_full_name $cell] from $master to [dict get $clock_cell_sizes $master]"
+  }
+}
+
 # Build every clock's tree
+# The tree builder picks each root buffer itself, because a root of the largest size slows the edge of the clock
+# multiplexer that drives it beyond the 150 ps limit.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
@@ -48,10 +65,11 @@ dict for {half registers} $halves {
   }
   set stages [expr {max(1, int(ceil($length / ($branch_step * $dbu))))}]
 
-  # Place a buffer at each step along the way
+  # Place a buffer at the pad and one at each step along the way
+  # The pad's receiver has a slow falling edge, so it drives the branch only through a buffer beside it.
   set net [$clock_pin getNet]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set distance [expr {$length * ($stage - 0.5) / $stages}]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set distance [expr {$stage ? $length * ($stage - 0.5) / $stages : 0}]
     foreach leg $legs {
       lassign $leg x0 y0 x1 y1 leg_length
       if {$distance <= $leg_length || $leg eq [lindex $legs end]} break
@@ -75,19 +93,67 @@ dict for {half registers} $halves {
     set clock_input [$register findITerm CLK]
     $clock_input disconnect
     $clock_input connect $net
-    puts [format "port clock: %s on the %s branch, %d buffers over %.0f um" [$register getName] $half $stages \
+    puts [format "port clock: %s on the %s branch, %d buffers over %.0f um" [$register getName] $half [expr {$stages + 1}] \
       [expr {$length / double($dbu)}]]
   }
 }
+
+# Drive the tree and both branches from one buffer beside the clock pad
+# The receiver's falling edge takes 0.21 ns at the slow corner even into its smallest load, so it drives one pin alone.
+set receiver_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_clk_core.u_pad/p2c]] -filter "direction == input"]
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $receiver_loads \
+  -location [list [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu)}]] \
+  -buffer_name clock_pad_buffer -net_name clock_pad_core
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# Size up the tree's drivers whose edges come near the limit
+# The tree builder aims its edges at the registers, and some inner nets, across the north band and the ADC strip,
+# pass 150 ps once routed. Each driver whose edge passes 110 ps on the placed estimate goes up one size.
+set driver_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_mux2_1 sg13g2_mux2_2}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {![sta::is_clock $pin]} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.110} continue
+    if {[dict exists $driver_sizes $master]} {
+      unset_dont_touch $cell
+      replace_cell $cell [dict get $driver_sizes $master]
+      set_dont_touch $cell
+      incr resized
+    } elseif {[string match sg13g2_*lgcp_1 $master]} {
+      # The clock gates come in one size only, so each slow one gets a small buffer beside it
+      set location [[sta::sta_to_db_inst $cell] getLocation]
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      set load_cells [get_cells -of_objects $loads]
+      set name [string map {. _ [ _ ] _} [get_full_name $cell]]
+      unset_dont_touch $load_cells
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [lmap coordinate $location { expr {$coordinate / double($dbu)} }] \
+        -buffer_name gate_buffer_$name -net_name gate_clock_$name
+      set_dont_touch $load_cells
+      set_dont_touch [get_cells gate_buffer_$name*]
+      incr resized
+    }
+  }
+  puts "clock drivers: round $round sized up $resized"
+  if {!$resized} break
+}
+detailed_placement
 
 # Size up the forwarded outputs' multiplexers
 # Each drives its pad over a long wire, and its delay counts against the forwarded clock's own multiplexers, which
 # stay small. The timer counts these cells as clock network, so repair_timing leaves them alone.
 foreach cell [get_cells {u_core.u_lo_tx.g_data_out*.u_ddr.u_mux u_core.g_scan_out*.u_test_mux.u_mux
     u_core.g_line_out*.u_test_mux.u_mux u_core.u_dac_tx.g_data*.u_mux u_core.u_dac_tx.u_frame_out.u_mux}] {
-  replace_cell $cell sg13g2_mux2_2
+  if {[get_property $cell ref_name] ne "sg13g2_mux2_2"} {
+    replace_cell $cell sg13g2_mux2_2
+  }
 }
 
 # Drive the output pads from a buffer beside each
@@ -114,7 +180,9 @@ set_false_path -to [forwarded_ports]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
+hold_output_muxes FIRM
 repair_timing -setup -setup_margin $setup_margin
+hold_output_muxes PLACED
 
 # Rebuild the domain resets' buffer trees
 # Setup repair leaves these nets as chains of buffers, each feeding a few registers and the next one, which miss
@@ -137,7 +205,36 @@ foreach driver [get_pins {u_core.u_clocks.u_*_reset.u_bypass/X}] {
 }
 estimate_parasitics -placement
 repair_design
+
+# Buffer the scan enable as a tree
+# Every mode holds scan_en at a constant, so the timer gives its nets no slew, and the setup repair had strung them
+# into a chain of small buffers with edges of 3 ns at the far end. Take the buffers out and buffer the enable again
+# with its constant lifted. In this mode the forwarded outputs' multiplexers are clock network and stay as placed.
+proc chain_buffers {net} {
+  set found {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![get_property $cell dont_touch]} {
+      lappend found $cell
+      set found [concat $found [chain_buffers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]]
+    }
+  }
+  return $found
+}
+set enable_net [get_nets -of_objects [get_pins u_pad_scan_en.u_pad/p2c]]
+set enable_buffers [chain_buffers $enable_net]
+puts "scan enable: [llength $enable_buffers] buffers behind the pad"
+if {[llength $enable_buffers]} {
+  remove_buffers $enable_buffers
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+hold_output_muxes FIRM
 repair_timing -hold -hold_margin $hold_margin
+hold_output_muxes PLACED
 detailed_placement
 check_placement
 

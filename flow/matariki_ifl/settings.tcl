@@ -111,7 +111,9 @@ proc join_regions {} {
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_skew_limit 0.15
+# No skew on purpose: given a skew limit, the tree builder spends it on registers clocked early or late for slack,
+# which spread the core clock's registers over 0.36 ns. Balanced, they spread over about 0.26 ns.
+set clock_skew_limit 0
 
 # Core outputs, each driven by one register of the core clock, and the early clock branch that feeds those registers
 # The branch has one buffer about every branch_step um, and runs down the channel at core x branch_column.
@@ -145,6 +147,7 @@ set test_sdc $root/constraints/matariki_ifl_capture.sdc
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
 set hold_margin 0.15
+set routed_hold_margin 0.10
 
 # Routing
 set signal_layers Metal2-TopMetal1
@@ -188,6 +191,20 @@ proc load_corners {previous sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_kit_rc
+}
+
+# Forwarded outputs' multiplexers, placed beside their pads
+# Setup repair would move them back to the registers that feed them, since their outputs are not timed there, and the
+# long wire that follows would delay each forwarded bit against its clock. They are held while repairs run.
+proc output_muxes {} {
+  get_cells {u_core.u_lo_tx.g_data_out*.u_ddr.u_mux u_core.u_lo_tx.u_clock_out.u_mux u_core.u_lo_clk_mux.u_mux
+    u_core.g_scan_out*.u_test_mux.u_mux u_core.g_line_out*.u_test_mux.u_mux u_core.u_dac_tx.g_data*.u_mux
+    u_core.u_dac_tx.u_frame_out.u_mux u_core.u_dac_tx.u_clock_out.u_mux}
+}
+proc hold_output_muxes {status} {
+  foreach cell [output_muxes] {
+    [sta::sta_to_db_inst $cell] setPlacementStatus $status
+  }
 }
 
 proc forwarded_ports {} {

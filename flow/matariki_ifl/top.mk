@@ -33,7 +33,8 @@ $(eval $(call top_stage,8_cts.odb,8_cts,$(TOP)/7_detail_place.odb $(TOP_SDC) $(P
 $(eval $(call top_stage,9_test_hold.odb,9_test_hold,$(TOP)/8_cts.odb constraints/matariki_ifl_capture.sdc))
 $(eval $(call top_stage,10_global_route.odb,10_global_route,$(TOP)/9_test_hold.odb))
 $(eval $(call top_stage,11_detail_route.odb,11_detail_route,$(TOP)/10_global_route.odb))
-$(eval $(call top_stage,12_final.odb,12_final,$(TOP)/11_detail_route.odb))
+$(eval $(call top_stage,12_eco.odb,12_eco,$(TOP)/11_detail_route.odb))
+$(eval $(call top_stage,13_final.odb,13_final,$(TOP)/12_eco.odb))
 
 # Final layout: DEF and netlist, the kit's seal ring around the die, and the GDS with every cell's layout
 PARTITION_GDS ?= build/ifl_rsdec/final.gds
@@ -42,7 +43,7 @@ TOP_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_R
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
   $(foreach sram,1P_256x32 1P_512x32 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(sram)_c2_bm_bist.gds)
 
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/12_final.odb
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/13_final.odb
 
 $(TOP)/sealring.gds: $(TOP)/final.def $(TOP_FLOW)/top.mk
 	@read -r x0 y0 x1 y1 units <<< "$$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print $$3, $$4, $$7, $$8, u}' $<)"; \
@@ -103,13 +104,14 @@ top-floorplan-check-final: $(TOP)/final.def
 # under its target's name.
 TOP_OWN_CHECKS := phys-tm2 phys-clock-slew-matariki_ifl phys-current-matariki_ifl phys-clock-slew-fault-matariki_ifl \
   phys-clock-tree scan-matariki_ifl reset-x-matariki_ifl-netlist top-floorplan-check-final scan-lockup-fault \
-  reset-x-netlist-fault latency-netlist flat-timing
+  reset-x-netlist-fault latency-netlist flat-timing bus-plan-check bus-plan-check-fault
 TOP_FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/final.v RESET_X_TOP_NETLIST=$(TOP)/final.v \
   SCAN_PARTITION_NETLIST=$(RSDEC)/final.v RESET_X_RSDEC_NETLIST=$(RSDEC)/final.v
 
 .PHONY: signoff-matariki_ifl
 signoff-matariki_ifl: $(TOP)/final.def $(TOP)/final.gds $(SYNTH_TOP)/netlist.v
 	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory handoff-matariki_ifl
 	@signoff run signoff/matariki_ifl.toml --out $(SIGNOFF_OUT)/matariki_ifl -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/matariki_ifl.log; \
 	status=$${PIPESTATUS[0]}; verdict=$$(tail -1 $(SIGNOFF_OUT)/matariki_ifl.log); \
 	passed=0; open=0; failed=0; \

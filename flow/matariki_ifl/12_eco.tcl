@@ -1,0 +1,40 @@
+# Chip top repair on the routed layout
+
+source [file dirname [info script]]/settings.tcl
+load_corners 11_detail_route $::env(TOP_SDC)
+set_false_path -to [forwarded_ports]
+set_propagated_clock [all_clocks]
+set_dont_use [concat $dont_use_cells $pad_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the row fillers out, so that repairs find free sites
+remove_fillers
+global_route -start_incremental
+
+# Repair limits, setup and hold on the extracted wires
+# No buffer is taken out and no cell made smaller, since the hold cells of the test modes and the scan enable's
+# buffers serve paths that this mode holds constant. Hold keeps 0.1 ns in hand, because sign-off's extraction at the
+# fast corner has less capacitance than this session's and read the ADC inputs' hold 60 ps thinner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+hold_output_muxes FIRM
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
+repair_timing -hold -hold_margin $routed_hold_margin
+hold_output_muxes PLACED
+detailed_placement
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $build/12_eco.drc
+
+# Fill the rows again and check the repaired layout
+filler_placement $row_fill_cells
+global_connect
+check_placement
+check_antennas -report_file $build/12_antenna.rpt
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+save_stage 12_eco
