@@ -17,7 +17,7 @@ module ifl_tb_cable (
   int  extra_words = 0;
 
   // Error injection: 0 none, 1 up to 8 a codeword, 2 also 9 to 12 in two codewords,
-  // 3 three wrong sync bytes and nothing else
+  // 3 three wrong sync bytes and nothing else, 4 one or two wrong sync bytes and nothing else
   int  inject_mode = 0;
   int  inject_frames = 0;
 
@@ -82,6 +82,31 @@ module ifl_tb_cable (
     end
   endfunction
 
+  // Make the error values of codeword c add up to zero
+  // Its first syndrome is then zero, so the solver sees a zero discrepancy in its first step and moves its
+  // order past zero before the first swap, which random values almost never do.
+  function automatic void balance_codeword(int c);
+    int chosen [$];
+    logic [7:0] sum;
+    for (int d = 0; d < CODEWORD_BYTES; d++) begin
+      if (error_mask[d * 8 + c] != 8'd0) begin
+        chosen.push_back(d * 8 + c);
+      end
+    end
+    if (chosen.size() < 2) begin
+      return;
+    end
+    sum = 8'd0;
+    for (int i = 0; i < chosen.size() - 1; i++) begin
+      sum ^= error_mask[chosen[i]];
+    end
+    if (sum == 8'd0) begin
+      sum = (error_mask[chosen[0]] == 8'd1) ? 8'd2 : 8'd1;
+      error_mask[chosen[0]] ^= sum;
+    end
+    error_mask[chosen[chosen.size() - 1]] = sum;
+  endfunction
+
   // Plan the errors of the next frame
   function automatic void plan_frame();
     int count;
@@ -110,6 +135,17 @@ module ifl_tb_cable (
       return;
     end
 
+    // Damage one sync byte in one frame and two in the next, the next bytes of the word in turn
+    if (inject_mode == 4) begin
+      for (int k = 0; k <= inject_frames % 2; k++) begin
+        error_mask[sync_turn % CODEWORDS] = 8'($urandom_range(1, 255));
+        sync_turn++;
+        injected_errors++;
+      end
+      injected_sync_frames++;
+      return;
+    end
+
     // Damage one sync byte alone in each frame of mode 1, each byte in turn,
     // so that every byte of the sync word must count as wrong by itself
     sync_target = -1;
@@ -134,6 +170,9 @@ module ifl_tb_cable (
           pick_positions(c, count - 1, 0, sync_hits);
         end else begin
           pick_positions(c, count, 0, sync_hits);
+        end
+        if (inject_mode == 1 && c % 2 == 1) begin
+          balance_codeword(c);
         end
         injected_errors += count;
         if (count == 8) begin

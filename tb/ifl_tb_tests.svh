@@ -48,16 +48,22 @@
 
   // Byte errors injected by the cable
   task automatic test_errors();
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 3.0e6;
     bring_up_traffic();
     clear_counters();
     reg_write(REG_IRQ_ENABLE, IRQ_UNCORRECTABLE);
     lock_must_hold = 1;
     irq_must_stay_low = 1;
 
-    note("inject up to 8 errors a codeword, and each sync byte wrong alone in turn");
+    note("inject up to 8 errors a codeword, adding up to zero in odd codewords, and each sync byte wrong alone in turn");
     cable.inject_mode = 1;
     cable.inject_frames = 8;
+    wait (cable.inject_frames == 0);
+
+    // Run SYNC_ERRORS past 64, so that every bit of its lower byte counts
+    note("one or two wrong sync bytes in each of 60 frames");
+    cable.inject_mode = 4;
+    cable.inject_frames = 60;
     wait (cable.inject_frames == 0);
 
     // A sync word with three wrong bytes is a miss, which neither counts
@@ -307,7 +313,8 @@
     checks_on = 1;
     allow_resync();
 
-    // The divider is bypassed in test mode, and rst_n clears every domain
+    // The divider is bypassed in test mode, and rst_n clears every domain. The scan outputs on lo_data[7:0] then
+    // read 0 too, because every chain ends in a register that rst_n clears.
     note("test mode while rst_n is low");
     test_mode_drive = 1'b1;
     repeat (2) begin
@@ -317,11 +324,11 @@
       @(posedge clk_core);
       #1;
       expect_port("lo_clk", 12'(lo_clk), 12'd1, "after a rising clk_core edge in test mode");
-      expect_port("lo_data[11:8]", 12'(lo_data[11:8]), 12'd0, "in test mode with rst_n low");
+      expect_port("lo_data", lo_data, 12'd0, "in test mode with rst_n low");
       @(negedge clk_core);
       #1;
       expect_port("lo_clk", 12'(lo_clk), 12'd0, "after a falling clk_core edge in test mode");
-      expect_port("lo_data[11:8]", 12'(lo_data[11:8]), 12'd0, "in test mode with rst_n low");
+      expect_port("lo_data", lo_data, 12'd0, "in test mode with rst_n low");
     end
     test_mode_drive = 1'b0;
     #1;
