@@ -205,7 +205,37 @@ reset-x-netlist-fault:
 	@echo 'reset x fault: $(RESET_X_FAULT_CELL) with its clear tied off'
 	$(call own_refused,$(RESET_X_NETLIST_FAULT),ifl_reset_x_tb,$(NETLIST_MODELS) $(RESET_X_NETLIST_FAULT)/netlist.v $(RESET_X_RSDEC_NETLIST) tb/reset_x/ifl_reset_x_tb.sv,,,RESET X)
 
+# Equivalence proofs of mutant survivors, each a miter of the module and its mutant
+PROOFS := $(OWN)/mutant_proofs
+
+# $(call mutant_proof,TASK): write the mutant and run its proof task
+define mutant_proof
+	@mkdir -p $(PROOFS) build/proofs
+	@$(PYTHON) tb/mutants/mutate.py $(1) build/proofs/$(1).sv
+	@echo "proof: $(1) in $(PROOFS)/$(1)"
+	@sby -f -d $(PROOFS)/$(1) tb/mutants/mutants.sby $(1) > $(PROOFS)/$(1).log 2>&1; status=$$?; \
+	grep -E 'summary: (successful|engine_0 .* returned)|Assert failed' $(PROOFS)/$(1).log | head -4; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $(PROOFS)/$(1).log; then tail -3 $(PROOFS)/$(1).log; echo "proof: $(1) FAILED"; exit 1; fi
+endef
+
+.PHONY: mutant-proofs mutant-proofs-fault
+mutant-proofs:
+	$(call mutant_proof,chien_lambda_term)
+	$(call mutant_proof,chien_omega_term)
+	$(call mutant_proof,syndrome_q)
+
+# The same miter on a mutant that the outputs show must fail
+mutant-proofs-fault:
+	@mkdir -p $(PROOFS) build/proofs
+	@$(PYTHON) tb/mutants/mutate.py chien_stage1_valid build/proofs/chien_stage1_valid.sv
+	@echo "proof: chien_stage1_valid in $(PROOFS)/chien_stage1_valid, expected to fail"
+	@sby -f -d $(PROOFS)/chien_stage1_valid tb/mutants/mutants.sby chien_stage1_valid > $(PROOFS)/chien_stage1_valid.log 2>&1; \
+	status=$$?; grep -E 'Assert failed' $(PROOFS)/chien_stage1_valid.log | head -2; \
+	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $(PROOFS)/chien_stage1_valid.log; then echo "proof: refused as expected"; \
+	else echo "proof: the observable mutant passed"; exit 1; fi
+
 # Groups: what runs now, and what waits for the chip's stitched netlist
 .PHONY: own-sims own-sims-chip
-own-sims: scan-ifl_rsdec scan-fault scan-lockup-cases reset-x-ifl_rsdec-rtl reset-x-ifl_rsdec-netlist reset-x-matariki_ifl-rtl reset-x-fault
+own-sims: scan-ifl_rsdec scan-fault scan-lockup-cases reset-x-ifl_rsdec-rtl reset-x-ifl_rsdec-netlist reset-x-matariki_ifl-rtl reset-x-fault \
+  mutant-proofs mutant-proofs-fault
 own-sims-chip: scan-matariki_ifl scan-lockup-fault reset-x-matariki_ifl-netlist reset-x-netlist-fault
