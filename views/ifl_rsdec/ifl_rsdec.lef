@@ -18,13 +18,13 @@ MACRO ifl_rsdec
     ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 3.165013 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 14.534740 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
+    ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.871658 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 13.037980 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  153.02 1519.28 153.22 1520 ;
+        RECT  191.42 1519.28 191.62 1520 ;
     END
   END clk
   PIN cw_done
@@ -35,36 +35,36 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 691.64 0.72 691.84 ;
+        RECT  0 684.08 0.72 684.28 ;
     END
   END cw_done
   PIN cw_error_count[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.245000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.782500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 698.36 0.72 698.56 ;
+        RECT  0 695.84 0.72 696.04 ;
     END
   END cw_error_count[0]
   PIN cw_error_count[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.725000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.942500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.278500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 699.2 0.72 699.4 ;
+        RECT  0 696.68 0.72 696.88 ;
     END
   END cw_error_count[1]
   PIN cw_error_count[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -74,23 +74,23 @@ MACRO ifl_rsdec
   PIN cw_error_count[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.421000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.574500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 696.68 0.72 696.88 ;
+        RECT  0 698.36 0.72 698.56 ;
     END
   END cw_error_count[3]
   PIN cw_uncorrectable
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.778000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.681000 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 695.84 0.72 696.04 ;
+        RECT  0 699.2 0.72 699.4 ;
     END
   END cw_uncorrectable
   PIN enable
@@ -106,7 +106,7 @@ MACRO ifl_rsdec
     ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  278.78 1519.28 278.98 1520 ;
+        RECT  267.26 1519.28 267.46 1520 ;
     END
   END enable
   PIN in_byte[0]
@@ -117,12 +117,12 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.759158 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 78.594323 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.387363 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 71.927656 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 646.28 300 646.48 ;
+        RECT  299.28 679.04 300 679.24 ;
     END
   END in_byte[0]
   PIN in_byte[1]
@@ -138,7 +138,7 @@ MACRO ifl_rsdec
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 623.6 300 623.8 ;
+        RECT  299.28 691.64 300 691.84 ;
     END
   END in_byte[1]
   PIN in_byte[2]
@@ -149,15 +149,47 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 28.255495 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 125.334250 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 19.024726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.795788 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 616.04 300 616.24 ;
+        RECT  299.28 686.6 300 686.8 ;
     END
   END in_byte[2]
   PIN in_byte[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.229854 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 75.718865 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 382.52 300 382.72 ;
+    END
+  END in_byte[3]
+  PIN in_byte[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.262821 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 107.367217 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 684.92 300 685.12 ;
+    END
+  END in_byte[4]
+  PIN in_byte[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
@@ -165,47 +197,31 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.925825 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 78.850733 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 19.464286 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 85.773810 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 601.76 300 601.96 ;
-    END
-  END in_byte[3]
-  PIN in_byte[4]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 19.700550 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 87.330587 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 586.64 300 586.84 ;
-    END
-  END in_byte[4]
-  PIN in_byte[5]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 27.596154 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 122.367217 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 607.64 300 607.84 ;
+        RECT  299.28 408.56 300 408.76 ;
     END
   END in_byte[5]
   PIN in_byte[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.013000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.238500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.299451 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 107.532052 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 699.2 300 699.4 ;
+    END
+  END in_byte[6]
+  PIN in_byte[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
@@ -218,99 +234,100 @@ MACRO ifl_rsdec
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 595.04 300 595.24 ;
-    END
-  END in_byte[6]
-  PIN in_byte[7]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.350500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 34.366759 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 152.779305 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 580.76 300 580.96 ;
+        RECT  299.28 693.32 300 693.52 ;
     END
   END in_byte[7]
   PIN in_cw_start
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.229000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.710500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.324572 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 39.394024 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 8.745158 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 41.286663 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 666.44 300 666.64 ;
+        RECT  299.28 698.36 300 698.56 ;
     END
   END in_cw_start
   PIN in_sof
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.151900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.562000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.359500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.709000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 7.897898 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 11.008025 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 37.451578 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 52.443277 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via3 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAMAXAREACAR 8.855839 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 41.784727 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 663.92 300 664.12 ;
+        RECT  299.28 697.52 300 697.72 ;
     END
   END in_sof
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.861000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.054500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.612341 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 40.688988 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 699.2 300 699.4 ;
+        RECT  299.28 696.68 300 696.88 ;
     END
   END in_valid
   PIN out_byte[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.526000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.547000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 476.6 0.72 476.8 ;
+        RECT  0 301.88 0.72 302.08 ;
     END
   END out_byte[0]
   PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.958000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 112.491000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 302.72 0.72 302.92 ;
+    END
+  END out_byte[1]
+  PIN out_byte[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.682000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.974000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 111.249000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 121.563000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -318,58 +335,8 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 300.2 0.72 300.4 ;
     END
-  END out_byte[1]
-  PIN out_byte[2]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 469.04 0.72 469.24 ;
-    END
   END out_byte[2]
   PIN out_byte[3]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.900000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 121.410000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 301.04 0.72 301.24 ;
-    END
-  END out_byte[3]
-  PIN out_byte[4]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 463.16 0.72 463.36 ;
-    END
-  END out_byte[4]
-  PIN out_byte[5]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 485 0.72 485.2 ;
-    END
-  END out_byte[5]
-  PIN out_byte[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
@@ -383,43 +350,97 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 320.36 0.72 320.56 ;
+        RECT  0 303.56 0.72 303.76 ;
+    END
+  END out_byte[3]
+  PIN out_byte[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.732900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.914000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.474000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 121.293000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 301.04 0.72 301.24 ;
+    END
+  END out_byte[4]
+  PIN out_byte[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.202000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 122.589000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 312.8 0.72 313 ;
+    END
+  END out_byte[5]
+  PIN out_byte[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 328.76 0.72 328.96 ;
     END
   END out_byte[6]
   PIN out_byte[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 18.202000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 82.089000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 356.48 0.72 356.68 ;
+        RECT  0 304.4 0.72 304.6 ;
     END
   END out_byte[7]
   PIN out_cw_start
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 643.76 0.72 643.96 ;
+        RECT  0 550.52 0.72 550.72 ;
     END
   END out_cw_start
   PIN out_sof
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 655.52 0.72 655.72 ;
+        RECT  0 535.4 0.72 535.6 ;
     END
   END out_sof
   PIN out_valid
@@ -430,54 +451,51 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 551.36 0.72 551.56 ;
+        RECT  0 518.6 0.72 518.8 ;
     END
   END out_valid
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 12.767900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 57.631500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 18.537000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 83.596500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.938600 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 32.313319 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 146.135345 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.415573 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 28.295975 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 127.375931 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  152.06 1519.28 152.26 1520 ;
+        RECT  142.46 1519.28 142.66 1520 ;
     END
   END rst_n
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.085000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 36.562500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 36.293000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 163.858500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.735500 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 19.605340 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 89.447760 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.620137 LAYER Via4 ;
+    ANTENNAGATEAREA 1.823900 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 45.298694 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 205.794965 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.493531 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  81.02 1519.28 81.22 1520 ;
+        RECT  129.02 1519.28 129.22 1520 ;
     END
   END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.278500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.146000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.337000 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.093249 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 56.353072 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.654400 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 49.878252 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -487,14 +505,17 @@ MACRO ifl_rsdec
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.338000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.201000 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.692585 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 63.550084 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 14.931655 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 70.099613 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 301.04 300 301.24 ;
@@ -503,13 +524,13 @@ MACRO ifl_rsdec
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.603000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.393500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.540261 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 71.817931 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.394300 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 48.707803 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -519,13 +540,13 @@ MACRO ifl_rsdec
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.495000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.087500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.573000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.758500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.378049 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 39.997655 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.389658 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 43.691370 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -535,18 +556,18 @@ MACRO ifl_rsdec
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.648900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.758000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.096000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.591000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 301.88 0.72 302.08 ;
+        RECT  0 306.08 0.72 306.28 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -554,50 +575,50 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.842000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 26.746000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.969000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.537000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 302.72 0.72 302.92 ;
+        RECT  0 308.6 0.72 308.8 ;
     END
   END scan_out[1]
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.790000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 111.735000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 307.76 0.72 307.96 ;
+        RECT  0 311.12 0.72 311.32 ;
     END
   END scan_out[2]
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.626000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 119.997000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 309.44 0.72 309.64 ;
+        RECT  0 313.64 0.72 313.84 ;
     END
   END scan_out[3]
   PIN test_mode
