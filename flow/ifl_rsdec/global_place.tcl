@@ -29,6 +29,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 
+# Take out cells whose outputs drive nothing
+# The placer's timing repair can leave a chain of buffers behind a tie cell whose load went to a scan chain.
+eliminate_dead_logic
+
 write_db $build_dir/6_global_place.odb
 
 # Write the netlist and DEF that the equivalence check and the early sign-off read

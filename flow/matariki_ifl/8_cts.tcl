@@ -98,6 +98,9 @@ dict for {half registers} $halves {
   }
 }
 
+# Take out the tree's leaf buffers that drove only the registers moved onto the branches
+eliminate_dead_logic
+
 # Drive the tree and both branches from one buffer beside the clock pad
 # The receiver's falling edge takes 0.21 ns at the slow corner even into its smallest load, so it drives one pin alone.
 set receiver_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_clk_core.u_pad/p2c]] -filter "direction == input"]
