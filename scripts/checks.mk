@@ -135,6 +135,20 @@ clock-spread:
 	  grep "^clock spread" $(PHYS)/clock_spread_$$corner.log; \
 	done
 
+# Discrepancy broadcast of the partition's solver: load trees per register copy and the worst paths at the slow
+# corner, on the routed partition
+BROADCAST := $(PHYS)/broadcast
+
+.PHONY: broadcast-report
+broadcast-report:
+	@mkdir -p $(BROADCAST)
+	BROADCAST_DB=build/ifl_rsdec/13_final.odb BROADCAST_TAG=final BROADCAST_OUT=$(BROADCAST) \
+	  $(PNR) scripts/broadcast_trees.tcl > $(BROADCAST)/trees.log 2>&1 || { tail -20 $(BROADCAST)/trees.log; exit 1; }
+	$(PYTHON) scripts/broadcast_summary.py $(BROADCAST) final
+	IFL_MODE=func BROADCAST_DB=build/ifl_rsdec/13_final.odb \
+	  $(PNR) scripts/broadcast_slack.tcl > $(BROADCAST)/slack.log 2>&1 || { tail -20 $(BROADCAST)/slack.log; exit 1; }
+	@grep -A3 "^=== worst from each copy" $(BROADCAST)/slack.log; grep "slack (" $(BROADCAST)/slack.log | head -8
+
 # Every check on the final layouts, each run also after another fails
 PHYS_STEPS := phys-tm2 $(foreach level,$(PHYS_LEVELS),phys-clock-slew-$(level) phys-current-$(level)) \
   phys-drop phys-clock-tree $(foreach level,$(PHYS_LEVELS),phys-clock-slew-fault-$(level))
