@@ -19,8 +19,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 2.871658 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 13.037980 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.474635 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 11.251379 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -288,12 +288,12 @@ MACRO ifl_rsdec
   PIN out_byte[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.526000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.502000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.547000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.439000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -305,12 +305,12 @@ MACRO ifl_rsdec
   PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.958000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 112.491000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -323,11 +323,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.974000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.806000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 121.563000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.807000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -356,12 +356,12 @@ MACRO ifl_rsdec
   PIN out_byte[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.732900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.914000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.474000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 121.293000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.648900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.650000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.096000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.105000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -375,10 +375,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.202000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 26.818000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 122.589000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.861000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -409,10 +409,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -473,13 +473,13 @@ MACRO ifl_rsdec
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 36.293000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 163.858500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 36.545000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 164.992500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 1.823900 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 45.298694 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 205.794965 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 45.337603 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 205.970059 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.493531 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -489,13 +489,13 @@ MACRO ifl_rsdec
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.146000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.337000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.654400 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 49.878252 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.436913 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 44.399558 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -513,8 +513,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 14.931655 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 70.099613 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 19.762867 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 91.840067 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
@@ -558,10 +558,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -575,10 +575,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.746000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.250000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.537000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.305000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -608,11 +608,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.626000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 119.997000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
