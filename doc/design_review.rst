@@ -136,7 +136,8 @@ and ``scripts/run_clock_checks.py``.
        cycles to its launching edge and about 10 at the pin, so no pipeline station fits.
      - minor
      - The budget table was corrected. The uplink has no stations and every uplink route fits in one cycle.
-     - ``tb/latency/``; the bus plan read from the routed database (open until the top is routed)
+     - ``tb/latency/``; the bus plan's table of planned buses, regenerated from the routed database and held to it
+       by ``make bus-plan-check``
    * - R15
      - A clock trunk from the north pad put the taps at the north and south ends 0.4 to 0.7 ns apart, beyond the
        300 ps allowed at the port registers, and ran through the partition.

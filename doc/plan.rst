@@ -25,6 +25,11 @@ Levels and clocks
      - Syndromes, key-equation solver, Chien search and Forney correction, codeword buffer
      - 1
 
+The requirements estimate about 32,000 cells for both levels, most of them set by the solver's processing
+elements. With the planned 25 elements, synthesis gives 13,617 cells in the partition and 9,634 at the top, 23,251
+in all (runs ``rsdec_route_4`` and ``top_route_5``). No element count from 9 to 25 reaches 32,000, so the plan works
+with the measured count, which is reported as it is.
+
 .. list-table::
    :header-rows: 1
 
@@ -323,6 +328,73 @@ The 512x32 banks set the limit. Their read data must reach the capture register 
 clock skew, so the register is placed at the macro's pins, and the macro's clock pin may be clocked up to 0.3 ns
 ahead of the register. The SRAM inputs have about 5 ns to spare and may come from up to 800 um away.
 
+Discrepancy broadcast
+---------------------
+
+With 25 processing elements the key-equation solver does not fold, so each of its 16 iterations takes one cycle.
+Every element forms its new delta as gamma times its neighbour's delta plus the discrepancy times its theta, and the
+discrepancy of the next iteration is the new delta of element 0. Its path therefore starts and ends at the
+discrepancy register within one cycle: the broadcast to the elements, two GF(2^8) multiplies, their XOR and the
+register's load multiplexer, which takes the syndrome at the start and the new value at the end of an iteration.
+
+One register would drive all 25 elements, 200 bit inputs. The solver keeps one copy of the discrepancy and gamma
+registers for every group of at most seven elements (``GROUP_SIZE`` = 7), so there are four copies, for groups of
+7, 7, 7 and 4 elements, and no copy drives more than 56 bit inputs. A multiplier takes each discrepancy bit into
+several gates, so the gate inputs are more. The table counts, in the final netlist of run ``rsdec_route_4``, the
+gate input pins that each copy's eight outputs reach through buffers and inverters, scan inputs left out. Synthesis
+gave 663 such pins. The layout's repair restructured them to 534 and rebuilt every tree, so that no net of a tree
+has more than eight loads.
+
+.. list-table:: Discrepancy copies in ``rsdec_route_4``, slow corner
+   :header-rows: 1
+
+   * - Copy
+     - Elements
+     - Gate inputs
+     - Buffers and inverters
+     - Levels
+     - Wire (um)
+     - Farthest load (um)
+     - Worst setup slack (ns)
+   * - 0
+     - 0 to 6
+     - 146
+     - 24
+     - 6
+     - 4,291
+     - 502
+     - +3.56
+   * - 1
+     - 7 to 13
+     - 139
+     - 27
+     - 5
+     - 3,149
+     - 286
+     - +3.35
+   * - 2
+     - 14 to 20
+     - 187
+     - 33
+     - 5
+     - 5,417
+     - 364
+     - +3.40
+   * - 3
+     - 21 to 24
+     - 62
+     - 7
+     - 2
+     - 1,298
+     - 242
+     - +3.78
+
+The elements of group 0 are placed over 500 um of the partition's east edge, so copy 0 reaches farthest. The worst
+path from a copy, from copy 1 into element 7, has +3.35 ns of setup slack, and the loop from copy 0 through element
+0 back into copy 2 has +3.56 ns. Both stay above the partition's worst path of +2.52 ns, the codeword buffer's read.
+These slacks come from the layout's own extraction of the routed partition, timed with its constraints at the slow
+corner (``make broadcast-report``), and its worst path agrees with sign-off's (+2.519 ns) within 1 ps.
+
 Latency
 -------
 
@@ -445,8 +517,11 @@ Clock tree
        registers below
    * - Core output registers (``irq``, ``lock``, ``vcxo_ctl``)
      - clocked by about 1.4 ns at the slow corner, from a branch of their own
-   * - Clock pin slew at the typical corner
-     - 150 ps at most
+   * - Clock-path slew, every pin of every tree
+     - 150 ps at most at every corner and mode (``set_max_transition -clock_path`` in every mode's constraints),
+       the trees built to it at the slow corner
+   * - Spread of the ``clk_core`` registers, rising edge, both levels
+     - 0.35 ns at most at the slow corner, the means of the north and south halves within 50 ps of each other
    * - Fanout of any clock buffer
      - 8 at most (the kit's Liberty limit)
    * - SRAM clock pins
@@ -455,7 +530,54 @@ Clock tree
      - fed by a branch matched to the top's leaves, on its north edge
 
 The ``clk_core`` trunk runs from the north clock pad down the west column to mid-height and feeds a balanced tree,
-so that the registers at the north and south ends arrive together.
+so that the registers at the north and south ends arrive together. The tree is built without skew on purpose.
+Given a skew limit, the tree builder spends it on registers clocked early or late for slack, and a tree built that
+way spread the rising-edge registers over 0.36 ns. The 0.35 ns bound is 4% of the period, and it keeps the
+registers that face the ports well inside sign-off's 300 ps from their mean.
+
+The pad's receiver drives one ``sg13g2_buf_8`` beside it, which drives the tree's root and both branches of the
+core output registers. After the tree is built, every tree driver whose edge passes 110 ps on the placement's
+estimate is sized up, and each slow clock gate gets a small buffer beside it, since the kit has one size of clock
+gate. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
+before the tree is built. The kit's input receiver falls in 0.208 ns into its smallest tabulated load at the slow
+corner, so the receiver's own net stays over the 150 ps limit there. Every other pin of the trees meets it at every
+corner.
+
+The flat clock report of run ``top_route_5`` (``make phys-clock-tree``, and ``make clock-spread`` for the top's
+halves) breaks the ``clk_core`` arrival down at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - ``top_route_4`` (ns)
+     - ``top_route_5`` (ns)
+   * - Top registers, rising edge, north half
+     - 2.397 to 2.699, mean 2.586
+     - 2.567 to 2.852, mean 2.705
+   * - Top registers, rising edge, south half
+     - 2.336 to 2.616, mean 2.513
+     - 2.533 to 2.787, mean 2.683
+   * - Partition leaves
+     - 2.655 to 2.720
+     - 2.681 to 2.760
+   * - Rising-edge registers of both levels
+     - 2.336 to 2.720, spread 0.384
+     - 2.533 to 2.852, spread 0.319
+   * - SRAM clock pins
+     - 2.301 to 2.604
+     - 2.587 to 2.737
+   * - Divider's falling-edge register
+     - 3.157
+     - 3.221
+   * - Core output registers, clocked apart
+     - 0.557 to 1.272
+     - 0.655 to 1.391
+
+The 0.82 ns that the flat report gave for the whole ``clk_core`` tree in ``top_route_4`` is the distance from the
+earliest rising-edge register to the divider's falling-edge register. That register starts ``clk_lo``, so its
+arrival is part of the line-out clock's insertion delay and not a skew between registers that exchange data on one
+edge. The SRAM clock pins arrive within their allowed lead of the registers' mean.
 
 The core outputs ``irq``, ``lock`` and ``vcxo_ctl`` cannot use that tree. Each is timed from the ``clk_core`` pin
 and must be valid 6.69 ns after it (80% of the period, less the setup uncertainty). At the slow corner, with the
@@ -547,8 +669,8 @@ its own into ``build/matariki_ifl/``, and make redoes a stage only when the cont
      - repair, detailed placement and the slow-corner timing report, with the placed DEF for the early sign-off run
    * - ``make top-final``
      - clock tree with setup and hold repair at the slow and fast corners, hold repair in the capture mode, diodes
-       at the partition's pins, global routing with antenna repair, fillers and detailed routing, the final DEF and
-       netlist
+       at the partition's pins, global routing with antenna repair, fillers and detailed routing, setup, hold and
+       limit repair on the extracted routed layout, the final DEF and netlist
    * - ``make top-gds``
      - the GDS from the routed DEF with every cell's layout, the kit's seal ring and the project's own fill
    * - ``make top-scan``
@@ -579,9 +701,16 @@ The RTL is frozen at commit c669a12. By then the chip bench covered 98.8% of the
 (the partition 100% and 99.1%), and coverage runs in CI. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and its record goes into ``runs/``.
 
-Two changes have been made since, both recorded in ``runs/top_route_4.rst``. The ``lock`` pin now comes from a
+Three changes have been made since. The first two are recorded in ``runs/top_route_4.rst``. The ``lock`` pin now comes from a
 register on the free-running core clock instead of the frame sync's state decode, so that all three core outputs
 leave from a register on the early clock branch (the output setup miss of -1.15 ns at ``lock`` in
 ``top_route_3``). The pin follows STATUS.LOCKED one core cycle later. The interleaver's packing lanes and the
 destuffer's telemetry lanes are written one constant part-select a lane, because the mutant check's simulator
 misread a write through a variable base. That change leaves the synthesized netlist as it was.
+
+The third change sets ``PE_COUNT`` to 25, the value that the requirements plan for, in place of 24. With 24
+elements the solver folded the 25 elements of the array onto 24 in two passes, kept register banks for 2 x 24 = 48
+elements, of which 23 served no function, and took 16 more cycles (1,515 solver flip-flops against 1,147 at 25, run
+``rsdec_synth_1``). The solver's function is unchanged, and the decoder's latency falls from 549 to 533 core cycles,
+which lies inside the decoder-buffer residency and leaves both latency budgets as they were. The record is in
+``runs/rsdec_route_4.rst``.
