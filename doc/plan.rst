@@ -26,7 +26,7 @@ Levels and clocks
      - 1
 
 The requirements estimate about 32,000 cells for both levels, most of them set by the solver's processing
-elements. With the planned 25 elements, synthesis gives 13,617 cells in the partition and 9,634 at the top, 23,251
+elements. With the planned 25 elements, synthesis gives 13,617 cells in the partition and 9,638 at the top, 23,255
 in all (runs ``rsdec_route_4`` and ``top_route_5``). No element count from 9 to 25 reaches 32,000, so the plan works
 with the measured count, which is reported as it is.
 
@@ -532,7 +532,7 @@ Clock tree
 The ``clk_core`` trunk runs from the north clock pad down the west column to mid-height and feeds a balanced tree,
 so that the registers at the north and south ends arrive together. The tree is built without skew on purpose.
 Given a skew limit, the tree builder spends it on registers clocked early or late for slack, and a tree built that
-way spread the rising-edge registers over 0.36 ns. The 0.35 ns bound is 4% of the period, and it keeps the
+way spread the rising-edge registers of both levels over 0.38 ns. The 0.35 ns bound is 4% of the period, and it keeps the
 registers that face the ports well inside sign-off's 300 ps from their mean.
 
 The pad's receiver drives one ``sg13g2_buf_8`` beside it, which drives the tree's root and both branches of the
@@ -554,25 +554,25 @@ halves) breaks the ``clk_core`` arrival down at the slow corner:
      - ``top_route_5`` (ns)
    * - Top registers, rising edge, north half
      - 2.397 to 2.699, mean 2.586
-     - 2.567 to 2.852, mean 2.705
+     - 2.373 to 2.593, mean 2.521
    * - Top registers, rising edge, south half
      - 2.336 to 2.616, mean 2.513
-     - 2.533 to 2.787, mean 2.683
+     - 2.393 to 2.600, mean 2.521
    * - Partition leaves
      - 2.655 to 2.720
-     - 2.681 to 2.760
+     - 2.468 to 2.564
    * - Rising-edge registers of both levels
      - 2.336 to 2.720, spread 0.384
-     - 2.533 to 2.852, spread 0.319
+     - 2.373 to 2.600, spread 0.227
    * - SRAM clock pins
      - 2.301 to 2.604
-     - 2.587 to 2.737
+     - 2.374 to 2.507
    * - Divider's falling-edge register
      - 3.157
-     - 3.221
+     - 3.021
    * - Core output registers, clocked apart
      - 0.557 to 1.272
-     - 0.655 to 1.391
+     - 0.664 to 1.394
 
 The 0.82 ns that the flat report gave for the whole ``clk_core`` tree in ``top_route_4`` is the distance from the
 earliest rising-edge register to the divider's falling-edge register. That register starts ``clk_lo``, so its

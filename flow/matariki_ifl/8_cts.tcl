@@ -175,6 +175,20 @@ foreach port [get_ports $pad_drive_ports] {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_$name.u_pad/c2p] -location [list $x $y] \
     -buffer_name pad_drive_$name -net_name pad_drive_$name
 }
+
+# Delay the forwarded line-out clock against its data
+# Each data bit rises through its pad in 4.48 ns into 10 pF at the slow corner where the clock falls in 3.85 ns, and
+# sign-off gives the two different generated clocks no common-path credit, so the window had 0.01 ns of setup slack
+# and 0.27 ns of hold. A small buffer ahead of the clock's pad driver moves its edges about 0.1 ns later.
+set pad_pin [[[ord::get_db_block] findInst u_pad_lo_clk.u_pad] findITerm c2p]
+set pad_box [$pad_pin getBBox]
+set location [list [expr {min(max([$pad_box xCenter], [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu) / double($dbu)}] \
+  [expr {min(max([$pad_box yCenter], [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu) / double($dbu)}]]
+set pad_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_lo_clk.u_pad/c2p]] \
+  -filter "direction == output"]]
+insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins -of_objects $pad_driver -filter "direction == input"] \
+  -location $location -buffer_name lo_clk_delay -net_name lo_clk_delay
+set_dont_touch [get_cells lo_clk_delay*]
 detailed_placement
 
 # Read the constraints again on the built tree, then repair setup and hold at both corners

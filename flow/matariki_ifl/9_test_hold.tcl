@@ -22,6 +22,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# Give the loads behind repeated tie nets tie cells of their own
+retie_repeated_loads
+detailed_placement
+check_placement
+
 estimate_parasitics -placement
 report_worst_slack -min
 save_stage 9_test_hold

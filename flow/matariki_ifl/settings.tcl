@@ -207,6 +207,79 @@ proc hold_output_muxes {status} {
   }
 }
 
+# Give each load behind a repeated tie net a tie cell of its own
+# Repair can put buffers and inverters on a tie net after the tie cells were spread. Each load at the end of such a
+# chain gets a tie cell of the level that it sees, placed on it in its region for the legalizer, and the chain is
+# taken out.
+proc collect_tie_loads {net level} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set instance [$iterm getInst]
+    set master [[$instance getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$instance isDoNotTouch]} {
+      set next [expr {[string match sg13g2_inv_* $master] ? !$level : $level}]
+      set output [$instance findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      lappend ::tie_repeaters $instance
+      set found [concat $found [collect_tie_loads [$output getNet] $next]]
+    } else {
+      lappend found [list $iterm $level]
+    }
+  }
+  return $found
+}
+proc retie_repeated_loads {} {
+  set block [ord::get_db_block]
+  set masters [dict create 1 [[ord::get_db] findMaster sg13g2_tiehi] 0 [[ord::get_db] findMaster sg13g2_tielo]]
+  set outputs [dict create 1 L_HI 0 L_LO]
+  set ties 0
+  set chains 0
+  foreach tie [$block getInsts] {
+    set level [dict get {sg13g2_tiehi 1 sg13g2_tielo 0 other -1} [expr {[[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} ? [[$tie getMaster] getName] : "other"}]]
+    if {$level < 0} continue
+    set net [[$tie findITerm [dict get $outputs $level]] getNet]
+    if {$net eq "NULL"} continue
+    set ::tie_repeaters {}
+    set loads [collect_tie_loads $net $level]
+    if {![llength $::tie_repeaters]} continue
+    incr chains
+    foreach load $loads {
+      lassign $load iterm load_level
+      set instance [$iterm getInst]
+      set new_tie [odb::dbInst_create $block [dict get $masters $load_level] "retie_$ties"]
+      set new_net [odb::dbNet_create $block "retie_net_$ties"]
+      [$new_tie findITerm [dict get $outputs $load_level]] connect $new_net
+      set kept [$instance isDoNotTouch]
+      $instance setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $new_net
+      $instance setDoNotTouch $kept
+      lassign [$instance getLocation] x y
+      $new_tie setLocation $x $y
+      $new_tie setPlacementStatus PLACED
+      set group [$instance getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $new_tie
+      }
+      incr ties
+    }
+    foreach repeater $::tie_repeaters {
+      foreach iterm [$repeater getITerms] {
+        set old [$iterm getNet]
+        if {$old ne "NULL" && [$old getSigType] eq "SIGNAL"} {
+          $iterm disconnect
+          if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+        }
+      }
+      odb::dbInst_destroy $repeater
+    }
+    [$tie findITerm [dict get $outputs $level]] disconnect
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    odb::dbInst_destroy $tie
+  }
+  puts "ties: $chains repeated tie nets replaced by $ties tie cells"
+}
+
 proc forwarded_ports {} {
   get_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk}
 }
