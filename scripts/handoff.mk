@@ -12,7 +12,7 @@ HANDOFF_RSDEC_MODES := func shift
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR)
 
 # Layouts, netlists and partition views that the hand-off reads
-HANDOFF_TOP_LAYOUT := build/matariki_ifl/12_final.odb build/matariki_ifl/final.gds build/matariki_ifl/final.v
+HANDOFF_TOP_LAYOUT := build/matariki_ifl/13_final.odb build/matariki_ifl/final.gds build/matariki_ifl/final.v
 HANDOFF_RSDEC_LAYOUT := build/ifl_rsdec/13_final.odb build/ifl_rsdec/final.gds build/ifl_rsdec/final.v \
   build/ifl_rsdec/views/ifl_rsdec.lef $(foreach corner,$(HANDOFF_CORNERS),build/ifl_rsdec/views/ifl_rsdec_$(corner).lib)
 HANDOFF_SCRIPTS := scripts/handoff.mk scripts/handoff_common.tcl flow/common/settings.tcl

@@ -5,7 +5,7 @@ source scripts/handoff_common.tcl
 set design matariki_ifl
 set handoff $::env(HANDOFF_DIR)/$design
 file mkdir $handoff
-read_db build/matariki_ifl/12_final.odb
+read_db build/matariki_ifl/13_final.odb
 
 # Write the abstract of the die
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef

@@ -13,7 +13,7 @@ file mkdir $handoff
 read_kit_liberty 1
 read_liberty flow/matariki_ifl/views/bondpad_70x70.lib
 read_liberty build/ifl_rsdec/views/ifl_rsdec_$corner_name.lib
-read_db build/matariki_ifl/12_final.odb
+read_db build/matariki_ifl/13_final.odb
 puts "handoff: $design at the $corner corner ($corner_name)"
 
 # Extract the routed wires with the kit's rules
