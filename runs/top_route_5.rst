@@ -90,10 +90,34 @@ the window's slack between setup (0.011 ns before) and hold (0.27 ns before).
      - 606
    * - Clock power (workload)
      - 4.63 mW
-     - @CLKPWR@ mW
+     - 4.58 mW
    * - Tie nets into a buffer or inverter
      - 2 (5,276 and 3,079 um)
      - 0, longest tie net 24 um
    * - Clock-tree pins over 150 ps
      - 122 at the slow corner (no limit in the SDC then)
      - 7, the receiver nets, at the slow corner only
+
+Release run
+-----------
+
+``make signoff THREADS=8`` ran on a clean checkout of commit 1facbfa with an empty build folder. It built both
+levels, signed the partition off and stopped at the top's hand-off step, whose scripts still read the top's final
+database under the stage name it had before the routed repair stage came in. The working tree had kept a database
+of that name from an earlier layout, so the chip's committed timing models had been written from it. The scripts
+now read ``13_final``, the timing models were written again from the final layout, and ``make signoff`` ran again in
+the same clone on commit 84d3ac9, whose flow, RTL and constraints are those of 1facbfa, so make rebuilt no layout::
+
+    SIGNOFF PASS ifl_rsdec: 29 passed; not applicable: lock, frozen, levels, goals, faults; own checks: 5 passed, 0 pending, 0 failed
+    PASS  rebuilt      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS matariki_ifl: 31 passed; not applicable: lock, frozen, faults
+
+The top's own checks then ran on the final layout and netlists: 12 passed, the clock-slew check failed on the
+receiver nets only and counted open through ``tb/pending``, and the bus plan check failed on one line, the hash of
+the sign-off timing file. The committed plan had been written from a run of the slack check alone, whose timing
+file differs from the whole run's in content but not in any figure of the plan (the routed DEFs were identical, to
+the byte). The plan was written again from the release run's timing file, and ``make bus-plan-check`` then passed
+in the same clone. CI (``bash .ci/run``) passed on a clean checkout of 84d3ac9 with
+an empty HOME: 20 passed, 0 failed.

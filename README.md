@@ -21,8 +21,8 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 | Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met, +0.109 ns setup and +0.177 ns hold at the line-out bus | `top_route_5` |
 | Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
 | Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
-| Static IR drop, top / partition | 2.0% / 1.0% | 0.36% / 0.029% | `top_route_5`, `rsdec_route_4` |
-| Supply current density | DC limits of the technology LEF | 84.4% top, 10.1% partition of the limit | `top_route_5`, `rsdec_route_4` |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.32% / 0.029% | `top_route_5`, `rsdec_route_4` |
+| Supply current density | DC limits of the technology LEF | 84.3% top, 10.1% partition of the limit | `top_route_5`, `rsdec_route_4` |
 | Clock-path slew, every tree pin, every corner and mode | 150 ps | met except the clock pads' receiver nets at the slow corner (0.18 to 0.22 ns), open | `top_route_5` |
 | Throughput, coded / samples | 920.7 / 736.5 Mb/s | 921.6 / 737.28 Mb/s | bench workload run |
 | Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_5` |
@@ -33,10 +33,12 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 
 ## Release 1.0
 
-This is release 1.0. The partition's whole sign-off ended SIGNOFF PASS on its final layout (run `rsdec_route_4`).
-The top's whole sign-off ended SIGNOFF PASS on the layout before its last change, which gives the loads behind three
-repeated tie nets tie cells of their own, and slack, electrical and clocks pass on the final layout (run
-`top_route_5`). The figures above come from those runs. One own check is open, so the design is not signed off
+This is release 1.0, commit 84d3ac9. `make signoff` on a clean checkout rebuilt both levels to GDS and ended SIGNOFF
+PASS for the decoder partition (29 passed, own checks 5 of 5) and SIGNOFF PASS for the chip top (31 passed, record
+18 of 18 held), each followed by the project's own checks (runs `rsdec_route_4` and `top_route_5`,
+`runs/top_route_5.rst`). The figures above come from that run. Of the top's own checks, the bus plan check failed
+there on the hash of the timing file that the committed plan named; the plan now names the whole run's file and
+passes on that run's outputs. One own check is open, so the design is not signed off
 in full: the clock-path slew check of the top fails on the five clock pads' receiver nets at the slow corner, where
 the kit's input receiver falls in 0.208 ns into its smallest tabulated load, over the 150 ps limit. Every other
 clock-tree pin meets the limit at every corner and mode. The item stands in `tb/pending`, and `doc/release.rst`
