@@ -33,12 +33,14 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 
 ## Release 1.0
 
-This is release 1.0, commit 84d3ac9. `make signoff` on a clean checkout rebuilt both levels to GDS and ended SIGNOFF
-PASS for the decoder partition (29 passed, own checks 5 of 5) and SIGNOFF PASS for the chip top (31 passed, record
+This is release 1.0, commit 84d3ac9. `make signoff` on a clean checkout with an empty build folder rebuilt both
+levels to GDS, at commit 1facbfa, whose flow, RTL and constraints are those of 84d3ac9. It stopped at the top's
+hand-off step, which read a stage by its old name. With that fixed in 84d3ac9, `make signoff` in the same clone
+rebuilt no layout and ended SIGNOFF PASS for the decoder partition (29 passed, own checks 5 of 5) and SIGNOFF PASS for the chip top (31 passed, record
 18 of 18 held), each followed by the project's own checks (runs `rsdec_route_4` and `top_route_5`,
 `runs/top_route_5.rst`). The figures above come from that run. Of the top's own checks, the bus plan check failed
 there on the hash of the timing file that the committed plan named; the plan now names the whole run's file and
-passes on that run's outputs. One own check is open, so the design is not signed off
+passes on that run's outputs. Commits after 84d3ac9 change documents only. One own check is open, so the design is not signed off
 in full: the clock-path slew check of the top fails on the five clock pads' receiver nets at the slow corner, where
 the kit's input receiver falls in 0.208 ns into its smallest tabulated load, over the 150 ps limit. Every other
 clock-tree pin meets the limit at every corner and mode. The item stands in `tb/pending`, and `doc/release.rst`
