@@ -112,6 +112,74 @@ read_spef $spef
 sta::find_timing
 refuse_bare_clock_nets $spef
 
+# Read each library's slew measure from its header
+# Liberty gives the thresholds between which a slew is measured, 20% and 80% of the swing unless stated, and a
+# derate from the tabulated values. The timer reports a pin's slew in its own library's measure, and converts it
+# from driver to load where two libraries meet.
+proc slew_measure {liberty} {
+  set stream [open $liberty]
+  set name ""
+  set values [dict create lower_rise 20.0 lower_fall 20.0 upper_rise 80.0 upper_fall 80.0 derate 1.0]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(} $line]} break
+    if {$name eq "" && [regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} continue
+    if {[regexp {^\s*slew_(lower|upper)_threshold_pct_(rise|fall)\s*:\s*([^;\s]+)\s*;} $line -> end edge value]} {
+      if {![string is double -strict $value]} { cannot_run "unreadable line in $liberty: $line" }
+      dict set values ${end}_$edge $value
+    } elseif {[regexp {^\s*slew_derate_from_library\s*:\s*([^;\s]+)\s*;} $line -> value]} {
+      if {![string is double -strict $value] || $value <= 0} { cannot_run "unreadable line in $liberty: $line" }
+      dict set values derate $value
+    }
+  }
+  close $stream
+  if {$name eq ""} {
+    cannot_run "no library name in $liberty"
+  }
+  set spans {}
+  foreach edge {rise fall} {
+    set span [expr {[dict get $values upper_$edge] - [dict get $values lower_$edge]}]
+    if {$span <= 0} { cannot_run "slew thresholds of $liberty leave no span" }
+    dict set spans $edge [expr {$span / [dict get $values derate]}]
+  }
+  return [list $name $spans]
+}
+set measures {}
+foreach liberty [setting CHECK_LIBERTY] {
+  lassign [slew_measure $liberty] name spans
+  dict set measures $name $spans
+}
+
+# Compare every slew in the standard cells' measure
+# The pad library tabulates slews from 10% to 90% of the swing and the SRAMs from 30% to 70% with a derate of 0.5,
+# where the standard cells that build the trees use 20% to 80%. Each pin's slew is converted to the measure of the
+# library that holds most tree pins, as the timer converts a slew between a driver and its loads.
+proc pin_library {pin} {
+  set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+  if {$cell in {"" NULL} || [$cell liberty_library] eq "NULL"} {
+    cannot_run "no Liberty cell for [get_full_name $pin]"
+  }
+  set name [get_name [$cell liberty_library]]
+  if {![dict exists $::measures $name]} {
+    cannot_run "no slew measure read for library $name of [get_full_name $pin]"
+  }
+  return $name
+}
+set counts {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+  if {$cell in {"" NULL} || [$cell liberty_library] eq "NULL"} continue
+  dict incr counts [get_name [$cell liberty_library]]
+}
+if {![dict size $counts]} {
+  cannot_run "no clock tree pin with a Liberty cell found"
+}
+set reference [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+foreach edge {rise fall} {
+  puts [format "clock slew: %s: slews compared in the measure of %s, %s span %.0f%%" $label $reference $edge \
+    [dict get $measures $reference $edge]]
+}
+
 # Read the slew at every instance pin of every clock tree
 # Pad and bond pad pins on a port's net carry the board's edge, not the tree's, so they are left out and counted.
 set block [ord::get_db_block]
@@ -119,6 +187,8 @@ set checked 0
 set board_side 0
 set unclocked 0
 set violations {}
+set converted {}
+set limit_floor [tcl::mathfunc::min {*}[dict values $clock_limits]]
 set worst {}
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} continue
@@ -137,10 +207,16 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   incr checked
+  set library [pin_library $pin]
   foreach edge {rise fall} {
     set slew [get_property $pin slew_max_$edge]
     if {$slew eq ""} {
       cannot_run "no $edge slew at [get_full_name $pin]"
+    }
+    set own_slew $slew
+    set slew [expr {$slew * [dict get $measures $reference $edge] / [dict get $measures $library $edge]}]
+    if {$library ne $reference && $own_slew > $limit_floor} {
+      lappend converted [list $own_slew $slew [get_full_name $pin] $library $edge]
     }
     foreach name $pin_clocks {
       if {![dict exists $clock_limits [list $name $edge]]} continue
@@ -164,6 +240,11 @@ foreach name $clocks {
     lassign [dict get $worst $name] slew pin edge limit
     puts [format "clock slew: %s: clock %s worst %.3f ns (%s) at %s, limit %.3f ns" $label $name $slew $edge $pin $limit]
   }
+}
+foreach pin_slew [lsort -real -decreasing -index 0 $converted] {
+  lassign $pin_slew own_slew slew pin library edge
+  puts [format "clock slew: %s: %s %s %.3f ns in %s's measure, %.3f ns in the reference's" $label $pin $edge \
+    $own_slew $library $slew]
 }
 foreach violation [lsort -real -decreasing -index 0 $violations] {
   lassign $violation slew pin master name edge limit
