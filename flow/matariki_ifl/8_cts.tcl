@@ -107,6 +107,24 @@ set receiver_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_c
 insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $receiver_loads \
   -location [list [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu)}]] \
   -buffer_name clock_pad_buffer -net_name clock_pad_core
+
+# Keep the pad buffer inside the north band, under the pad
+# The legalizer keeps cells without a group out of the regions, and it had moved this buffer 110 um east to the
+# band's edge, so that the receiver's wire brought its edge to 0.152 ns at the slow corner.
+set pad_buffer [sta::sta_to_db_inst [get_cells clock_pad_buffer*]]
+[$block findGroup north_band] addInst $pad_buffer
+
+# Buffer the ADC clock beside its pad
+# The ingress FIFO's SRAM stands between the pad and the clock multiplexer, and the 270 um wire around it slowed the
+# receiver's edge to 0.167 ns at the slow corner. The buffer stands on the nearest free row, above the SRAM.
+set adc_clock_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_adc_clk.u_pad/p2c]] -filter "direction == input"]
+set adc_clock_pin [[[$block findInst u_pad_adc_clk.u_pad] findITerm p2c] getBBox]
+unset_dont_touch [get_cells -of_objects $adc_clock_loads]
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $adc_clock_loads \
+  -location [list [expr {[$core xMin] / double($dbu) + 5}] [expr {[$adc_clock_pin yCenter] / double($dbu)}]] \
+  -buffer_name adc_clock_pad_buffer -net_name adc_clock_pad
+set_dont_touch [get_cells -of_objects $adc_clock_loads]
+set_dont_touch [get_cells adc_clock_pad_buffer*]
 detailed_placement
 set_propagated_clock [all_clocks]
 
