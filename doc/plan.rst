@@ -539,12 +539,20 @@ The pad's receiver drives one ``sg13g2_buf_8`` beside it, which drives the tree'
 core output registers. After the tree is built, every tree driver whose edge passes 110 ps on the placement's
 estimate is sized up, and each slow clock gate gets a small buffer beside it, since the kit has one size of clock
 gate. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
-before the tree is built. The kit's input receiver falls in 0.208 ns into its smallest tabulated load at the slow
-corner, so the receiver's own net stays over the 150 ps limit there. Every other pin of the trees meets it at every
-corner.
+before the tree is built.
 
-The flat clock report of run ``top_route_5`` (``make phys-clock-tree``, and ``make clock-spread`` for the top's
-halves) breaks the ``clk_core`` arrival down at the slow corner:
+The limit is a slew between 20% and 80% of the swing, the measure of the standard cells that build the trees. The
+pad library tabulates its slews between 10% and 90%, and the SRAMs' between 30% and 70% with a derate of 0.5, so
+the timer reports each pin's slew in its own library's measure and converts it where a driver and its load come
+from different libraries. A receiver that reads 0.187 ns at its output in the pad's measure gives its load
+0.140 ns in the cells' measure, the same edge. The clock-slew check converts every pin to the cells' measure in the
+same way before it compares. The receiver's edge grows with the wire behind it, so each receiver drives a
+single cell placed close to its pad. The core clock's pad buffer is kept in the north band's region under the pad,
+and the ADC clock has a ``sg13g2_buf_4`` above the ingress FIFO's SRAM, which lies between its pad and its
+multiplexer. The receivers' edges are then 0.136 to 0.141 ns at the slow corner.
+
+The flat clock report (``make phys-clock-tree``, and ``make clock-spread`` for the top's halves) of each run
+breaks the ``clk_core`` arrival down at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -552,27 +560,35 @@ halves) breaks the ``clk_core`` arrival down at the slow corner:
    * - Sinks
      - ``top_route_4`` (ns)
      - ``top_route_5`` (ns)
+     - ``top_route_6`` (ns)
    * - Top registers, rising edge, north half
      - 2.397 to 2.699, mean 2.586
      - 2.373 to 2.593, mean 2.521
+     - 2.381 to 2.593, mean 2.531
    * - Top registers, rising edge, south half
      - 2.336 to 2.616, mean 2.513
      - 2.393 to 2.600, mean 2.521
+     - 2.374 to 2.608, mean 2.517
    * - Partition leaves
      - 2.655 to 2.720
      - 2.468 to 2.564
+     - 2.471 to 2.567
    * - Rising-edge registers of both levels
      - 2.336 to 2.720, spread 0.384
      - 2.373 to 2.600, spread 0.227
+     - 2.374 to 2.608, spread 0.234
    * - SRAM clock pins
      - 2.301 to 2.604
      - 2.374 to 2.507
+     - 2.354 to 2.522
    * - Divider's falling-edge register
      - 3.157
      - 3.021
+     - 3.026
    * - Core output registers, clocked apart
      - 0.557 to 1.272
      - 0.664 to 1.394
+     - 0.652 to 1.392
 
 The 0.82 ns that the flat report gave for the whole ``clk_core`` tree in ``top_route_4`` is the distance from the
 earliest rising-edge register to the divider's falling-edge register. That register starts ``clk_lo``, so its

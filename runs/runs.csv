@@ -13,3 +13,4 @@ top_route_3,matariki_ifl,GDS and whole sign-off (unfinished at the deadline),,,,
 top_route_4,matariki_ifl,GDS with fill and whole sign-off (PASS),,14036,55.7,0.000,0.000,0.009,0,0,247869,top_route_4.rst
 rsdec_route_4,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,14881,47.2,0.000,0.000,0.060,2,0,210469,rsdec_route_4.rst
 top_route_5,matariki_ifl,GDS with fill and whole sign-off (PASS; one own check open),,13956,55.9,0.000,0.000,0.033,0,0,247945,top_route_5.rst
+top_route_6,matariki_ifl,GDS with fill and whole sign-off (PASS),,13965,55.7,0.000,0.000,0.052,0,0,247687,top_route_6.rst
