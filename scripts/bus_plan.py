@@ -1143,8 +1143,12 @@ def load_unit(design, route, partition_instance):
 
 
 def file_digest(path):
+    # The timing file names the constraints by their full path, so the checkout's folder is taken out first, and a
+    # clean checkout elsewhere gives the same digest
     with open(path, "rb") as handle:
-        return hashlib.sha256(handle.read()).hexdigest()[:12]
+        content = handle.read()
+    root = (os.path.realpath(os.getcwd()) + os.sep).encode()
+    return hashlib.sha256(content.replace(root, b"")).hexdigest()[:12]
 
 
 def macro_overlaps(design):
