@@ -45,7 +45,9 @@ Three RTL changes were made after the freeze, each for a report or a failing che
 
 The layouts changed as well. Every constant load has a tie cell of its own, and cells that drive nothing are taken
 out. The clock-path slew is limited to 150 ps in every mode's constraints and the trees are built to it, without
-skew on purpose. The scan enable is buffered as a tree, and the top has a repair stage on the extracted routed
+skew on purpose. Each clock pad's receiver drives one cell close to the pad, and the slew check compares every pin
+in the standard cells' measure (20% to 80% of the swing), into which the timer converts the pads' and the SRAMs'
+own measures. The scan enable is buffered as a tree, and the top has a repair stage on the extracted routed
 layout. The bus plan is organized by the planned buses and held to the routed layout, and the hand-off views are
 built by make.
 
@@ -57,9 +59,6 @@ Open items
 
    * - Item
      - Reason
-   * - Clock-path slew on the clock pads' receiver nets, slow corner
-     - The kit's input receiver falls in 0.208 ns into its smallest tabulated load at the slow corner, over the
-       150 ps limit. Every other clock pin meets the limit at every corner. The item stays in ``tb/pending``.
    * - Recommended pad rules (Pad.fR)
      - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
        its I/O cell.

@@ -80,3 +80,24 @@ caught 27 of 30 and 17 of 20 in control logic.
 The kit's antenna deck, run by hand in the stricter form that counts no diode (a diode that only a higher metal
 joins otherwise passes the gate), gave no marker on the GDS of this layout nor on the partition's (``rsdec_route_4``).
 That form is not part of ``make signoff``.
+
+The own checks then passed, but for the bus plan check, whose committed plan still came from ``top_route_5``. The
+plan was written again from this run. Its digest of the sign-off timing file now leaves out the checkout's folder,
+because the file names the constraints by full path, and two checkouts of one commit had given two digests. Every
+own check of the top then passed: 14 of 14, with the clock-slew check at 6 of 6 sessions.
+
+Release run
+-----------
+
+``make signoff`` ran on a clean checkout of commit b9515fb with an empty build folder, in 83 minutes at 4 threads.
+Both routed DEFs were identical, byte for byte, to this run's::
+
+    ifl_rsdec: SIGNOFF PASS ifl_rsdec: 29 passed; not applicable: lock, frozen, levels, goals, faults; own checks: 5 passed, 0 pending, 0 failed
+    PASS  rebuilt      5 of 5 items passed
+    PASS  record       18 of 18 items passed
+    matariki_ifl: SIGNOFF PASS matariki_ifl: 31 passed; not applicable: lock, frozen, faults; own checks: 14 passed, 0 pending, 0 failed
+    signoff: 0 of 3 steps failed
+
+The lock check has no reference copy of the locked limits in a clean checkout, so it was not applicable there. It
+passed in this run's working tree. CI (``bash .ci/run``) passed on a clean checkout of b9515fb with an empty HOME:
+20 passed, 0 failed.

@@ -9,41 +9,42 @@ hardened partition, the decoder `ifl_rsdec`.
 
 ![Routed chip top](doc/layout.png)
 
-The picture shows the routed top of run `top_route_5` (`make picture`): the pad ring, the sample FIFOs on the west
+The picture shows the routed top of run `top_route_6` (`make picture`): the pad ring, the sample FIFOs on the west
 edge, the interleaver and deinterleaver banks on the east edge and the decoder partition in the middle.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns | +2.519 ns partition, +0.109 ns top | `rsdec_route_4`, `top_route_5` |
-| Hold, every mode and corner, 50 ps uncertainty | 0 ns | +0.060 ns partition, +0.033 ns top | `rsdec_route_4`, `top_route_5` |
-| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met, +0.30 ns at `lock`, +0.30 ns at `vcxo_ctl`, +0.65 ns at `irq` | `top_route_5` |
-| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_5` |
-| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met, +0.109 ns setup and +0.177 ns hold at the line-out bus | `top_route_5` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns | +2.519 ns partition, +0.110 ns top | `rsdec_route_4`, `top_route_6` |
+| Hold, every mode and corner, 50 ps uncertainty | 0 ns | +0.060 ns partition, +0.052 ns top | `rsdec_route_4`, `top_route_6` |
+| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met, +0.29 ns at `lock`, +0.30 ns at `vcxo_ctl`, +0.67 ns at `irq` | `top_route_6` |
+| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_6` |
+| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met, +0.110 ns setup and +0.188 ns hold at the line-out bus | `top_route_6` |
 | Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
 | Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
-| Static IR drop, top / partition | 2.0% / 1.0% | 0.32% / 0.029% | `top_route_5`, `rsdec_route_4` |
-| Supply current density | DC limits of the technology LEF | 84.3% top, 10.1% partition of the limit | `top_route_5`, `rsdec_route_4` |
-| Clock-path slew, every tree pin, every corner and mode | 150 ps | met except the clock pads' receiver nets at the slow corner (0.18 to 0.22 ns), open | `top_route_5` |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.35% / 0.029% | `top_route_6`, `rsdec_route_4` |
+| Supply current density | DC limits of the technology LEF | 84.3% top, 10.1% partition of the limit | `top_route_6`, `rsdec_route_4` |
+| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | met, 0.141 ns worst (clock pads' receivers, slow corner) | `rsdec_route_4`, `top_route_6` |
 | Throughput, coded / samples | 920.7 / 736.5 Mb/s | 921.6 / 737.28 Mb/s | bench workload run |
-| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_5` |
-| Cells, both levels | about 32,000 | 23,255 at synthesis with 25 processing elements (13,617 partition, 9,638 top) | `rsdec_route_4`, `top_route_5` |
+| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_6` |
+| Cells, both levels | about 32,000 | 23,255 at synthesis with 25 processing elements (13,617 partition, 9,638 top) | `rsdec_route_4`, `top_route_6` |
 | Coverage, lines / branches | 90% / 90% | 98.6% / 98.0% top, 99.4% / 98.1% partition | CI |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 27 of 30, 17 of 20 top | `mutants_2` |
-| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_4`, `top_route_5` |
+| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_4`, `top_route_6` |
 
 ## Release 1.0
 
-This is release 1.0, commit 84d3ac9. `make signoff` on a clean checkout with an empty build folder rebuilt both
-levels to GDS, at commit 1facbfa, whose flow, RTL and constraints are those of 84d3ac9. It stopped at the top's
-hand-off step, which read a stage by its old name. With that fixed in 84d3ac9, `make signoff` in the same clone
-rebuilt no layout and ended SIGNOFF PASS for the decoder partition (29 passed, own checks 5 of 5) and SIGNOFF PASS for the chip top (31 passed, record
-18 of 18 held), each followed by the project's own checks (runs `rsdec_route_4` and `top_route_5`,
-`runs/top_route_5.rst`). The figures above come from that run. Of the top's own checks, the bus plan check failed
-there on the hash of the timing file that the committed plan named; the plan now names the whole run's file and
-passes on that run's outputs. Commits after 84d3ac9 change documents only. One own check is open, so the design is not signed off
-in full: the clock-path slew check of the top fails on the five clock pads' receiver nets at the slow corner, where
-the kit's input receiver falls in 0.208 ns into its smallest tabulated load, over the 150 ps limit. Every other
-clock-tree pin meets the limit at every corner and mode. The item stands in `tb/pending`, and `doc/release.rst`
+This is release 1.0, commit b9515fb. `make signoff` ran on a clean checkout of that commit with an empty build
+folder, rebuilt both levels to GDS and ended with no step failed (83 minutes on 4 threads). Each level ended SIGNOFF PASS and the
+project's own checks passed in full:
+
+| Level | Sign-off | Own checks | Run |
+|---|---|---|---|
+| `ifl_rsdec` | SIGNOFF PASS, 29 passed | 5 of 5 | `rsdec_route_4` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, record 18 of 18 held | 14 of 14, then the supply drop split | `top_route_6` |
+
+The routed DEFs of both levels were identical, byte for byte, to those of the working tree's run `top_route_6`,
+whose whole sign-off gave the figures above (`runs/top_route_6.rst`). Sign-off's lock check passed in the working tree's run and was
+not applicable in the clean checkout, which has no reference copy of the locked limits beside it. Commits after b9515fb change documents only. `tb/pending` is empty, and `doc/release.rst`
 lists what the release contains, what changed since the RTL freeze and what is open.
 
 The RTL was frozen at commit c669a12 and has changed three times since, each time for a report or a failing check:
@@ -85,7 +86,7 @@ The whole sign-off of both levels, from a clean checkout to GDS, followed by the
 
     make signoff
 
-It runs outside CI and takes about an hour on 8 threads.
+It runs outside CI and takes about 80 minutes at the default of 4 threads.
 
 The hand-off views of both levels, from the routed layouts, into `build/handoff/`:
 
