@@ -77,14 +77,14 @@ The whole sign-off of the new layout, with ``--record``::
 IR drop is 0.35% on VDD and 0.32% on VSS, coverage 98.6% of lines and 98.0% of branches, and the mutant check
 caught 27 of 30 and 17 of 20 in control logic.
 
-The kit's antenna deck, run by hand in the stricter form that counts no diode (a diode that only a higher metal
-joins otherwise passes the gate), gave no marker on the GDS of this layout nor on the partition's (``rsdec_route_4``).
-That form is not part of ``make signoff``.
-
 The own checks then passed, but for the bus plan check, whose committed plan still came from ``top_route_5``. The
 plan was written again from this run. Its digest of the sign-off timing file now leaves out the checkout's folder,
 because the file names the constraints by full path, and two checkouts of one commit had given two digests. Every
 own check of the top then passed: 14 of 14, with the clock-slew check at 6 of 6 sessions.
+
+The kit's antenna deck, run by hand in the stricter form that counts no diode (a diode that only a higher metal
+joins otherwise passes the gate), gave no marker on the GDS of this layout nor on the partition's (``rsdec_route_4``).
+That form is not part of ``make signoff``.
 
 Release run
 -----------
