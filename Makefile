@@ -60,7 +60,7 @@ synth: synth-ifl_rsdec synth-matariki_ifl
 
 # Partition flow, one database a stage
 RSDEC := build/ifl_rsdec
-RSDEC_SETTINGS := flow/common/settings.tcl flow/ifl_rsdec/settings.tcl
+RSDEC_SETTINGS := flow/common/settings.tcl flow/ifl_rsdec/settings.tcl flow/common/spare_cells.tcl
 
 # $(call rsdec_stage,OUTPUT,SCRIPT,INPUTS)
 define rsdec_stage
@@ -77,7 +77,8 @@ $(eval $(call rsdec_stage,2_macro_place.odb,macro_place,$(RSDEC)/1_floorplan.odb
 $(eval $(call rsdec_stage,3_scan_swap.odb,scan_swap,$(RSDEC)/2_macro_place.odb flow/common/scan_swap.tcl))
 $(eval $(call rsdec_stage,4_power_grid.odb,power_grid,$(RSDEC)/3_scan_swap.odb))
 $(eval $(call rsdec_stage,5_grid_check.ok,grid_check,$(RSDEC)/4_power_grid.odb))
-$(eval $(call rsdec_stage,6_global_place.odb,global_place,$(RSDEC)/4_power_grid.odb $(RSDEC)/5_grid_check.ok constraints/ifl_rsdec.sdc flow/common/scan_stitch.tcl))
+$(eval $(call rsdec_stage,5_spare_cells.odb,spare_cells,$(RSDEC)/4_power_grid.odb $(RSDEC)/5_grid_check.ok flow/common/spare_cells.tcl))
+$(eval $(call rsdec_stage,6_global_place.odb,global_place,$(RSDEC)/5_spare_cells.odb constraints/ifl_rsdec.sdc flow/common/scan_stitch.tcl))
 $(eval $(call rsdec_stage,7_detail_place.odb,detail_place,$(RSDEC)/6_global_place.odb))
 $(eval $(call rsdec_stage,8_placed_report.ok,placed_report,$(RSDEC)/7_detail_place.odb constraints/ifl_rsdec.sdc))
 

@@ -655,6 +655,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
     parser.add_argument("--fixed", action="append", default=[], help="PORT=VALUE held during shift")
     parser.add_argument("--hold", action="append", default=[], help="INSTANCE_GLOB=VALUE loaded into matching flops")
+    parser.add_argument("--off-chain", action="append", default=[], help="INSTANCE_GLOB of scan flops kept off the chains")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--json")
     parser.add_argument("--include")
@@ -710,6 +711,17 @@ def main():
                 on_chain[element["instance"]] = chain["output"]
         scan_flops = {instance for instance, cell, pin, net in design.pins
                       if cell.sequential and cell.scan_data_pin() is not None}
+
+        # Spare flip-flops stay off the chains
+        for pattern in arguments.off_chain:
+            spares = {instance for instance in scan_flops if fnmatch.fnmatchcase(instance, pattern)}
+            if not spares:
+                raise TraceError(f"no scan flip-flop matches {pattern}, which should stay off the chains")
+            chained = sorted(spares & set(on_chain))
+            if chained:
+                raise TraceError(f"{len(chained)} flip-flops of {pattern} are on a chain, first {chained[0]}")
+            print(f"scan chains: {len(spares)} flip-flops of {pattern} off the chains")
+            scan_flops -= spares
         missing = sorted(scan_flops - set(on_chain))
         if missing:
             raise TraceError(f"{len(missing)} scan flip-flops on no chain, first {missing[0]}")

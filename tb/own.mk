@@ -47,9 +47,12 @@ define own_refused
 	else echo "simulation: the bad input passed"; exit 1; fi
 endef
 
+# Spare flip-flops, which stay off the chains until an ECO uses them
+SCAN_SPARES := --off-chain '*spare_g*_flop0'
+
 # Scan shift through the partition's four chains, traced afresh each run
 SCAN_RSDEC := $(OWN)/scan/ifl_rsdec
-SCAN_RSDEC_CHAINS := --top ifl_rsdec --scan-in scan_in --scan-out scan_out --chains 4 $(SCAN_FIXED)
+SCAN_RSDEC_CHAINS := --top ifl_rsdec --scan-in scan_in --scan-out scan_out --chains 4 $(SCAN_FIXED) $(SCAN_SPARES)
 
 .PHONY: scan-ifl_rsdec-chains scan-ifl_rsdec
 scan-ifl_rsdec-chains: $(SCAN_RSDEC_NETLIST)
@@ -88,7 +91,7 @@ scan-matariki_ifl:
 	done
 	@mkdir -p $(SCAN_TOP)
 	$(PYTHON) scripts/scan_chains.py $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) --top matariki_ifl \
-	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_TOP_FIXED) $(SCAN_TOP_HOLD) \
+	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_TOP_FIXED) $(SCAN_TOP_HOLD) $(SCAN_SPARES) \
 	  --json $(SCAN_TOP)/chains.json --include $(SCAN_TOP)/chains.svh
 	$(call own_run,$(SCAN_TOP),ifl_scan_tb,$(NETLIST_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) tb/scan/ifl_scan_tb.sv,$(SCAN_TOP),SCAN_CHIP,SCAN)
 
@@ -101,7 +104,7 @@ scan-lockup-fault: scan-matariki_ifl
 	@mkdir -p $(SCAN_LOCKUP_FAULT)
 	$(PYTHON) tb/scan/remove_lockup_latch.py $(SCAN_TOP_NETLIST) $(SCAN_LOCKUP_FAULT)/netlist.v
 	@if $(PYTHON) scripts/scan_chains.py $(SCAN_LOCKUP_FAULT)/netlist.v $(SCAN_PARTITION_NETLIST) --top matariki_ifl \
-	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_TOP_FIXED) $(SCAN_TOP_HOLD) > $(SCAN_LOCKUP_FAULT)/trace.log 2>&1; then \
+	  --scan-in adc_data --scan-out lo_data --chains 8 $(SCAN_TOP_FIXED) $(SCAN_TOP_HOLD) $(SCAN_SPARES) > $(SCAN_LOCKUP_FAULT)/trace.log 2>&1; then \
 	  cat $(SCAN_LOCKUP_FAULT)/trace.log; echo "scan lockup fault: the tracer passed a chain without its latch"; exit 1; \
 	elif grep -q 'FAIL falling-edge .* follows rising-edge .* with no lockup latch between' $(SCAN_LOCKUP_FAULT)/trace.log; then \
 	  grep FAIL $(SCAN_LOCKUP_FAULT)/trace.log; echo "scan lockup fault: tracer refused as expected"; \

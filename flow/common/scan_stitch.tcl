@@ -11,7 +11,7 @@ proc stitch_scan_chains {chain_count band_height} {
   # Collect the scan flip-flops with their band and place
   set flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL" || [is_spare $inst]} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -76,3 +76,6 @@ proc set_kit_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
 }
+
+# Spare cells and their count at the end of each stage
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -39,4 +39,5 @@ foreach scene {slow fast} {
   }
 }
 
+report_spare_cells 9_clock_tree
 write_db $build_dir/9_clock_tree.odb

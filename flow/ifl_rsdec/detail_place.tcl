@@ -14,4 +14,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+report_spare_cells 7_detail_place
 write_db $build_dir/7_detail_place.odb

@@ -23,6 +23,7 @@ close $report
 check_antennas -report_file $build_dir/12_antennas.rpt
 puts "detailed route: $violations violations"
 
+report_spare_cells 12_detail_route
 write_db $build_dir/12_detail_route.odb
 if {$violations > 0} {
   error "detailed route: $violations violations remain"

@@ -17,6 +17,7 @@ global_connect
 check_placement
 
 # Write the layout, its DEF and the netlist without fillers
+report_spare_cells 13_final
 write_db $build_dir/13_final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v

@@ -4,7 +4,7 @@ source flow/common/settings.tcl
 source flow/ifl_rsdec/settings.tcl
 source flow/common/scan_stitch.tcl
 
-read_db $build_dir/4_power_grid.odb
+read_db $build_dir/5_spare_cells.odb
 read_kit_liberty
 read_sdc $sdc_file
 set_kit_rc
@@ -33,6 +33,7 @@ repair_design
 # The placer's timing repair can leave a chain of buffers behind a tie cell whose load went to a scan chain.
 eliminate_dead_logic
 
+report_spare_cells 6_global_place
 write_db $build_dir/6_global_place.odb
 
 # Write the netlist and DEF that the equivalence check and the early sign-off read

@@ -52,6 +52,7 @@ check_antennas -report_file $build_dir/11_antennas.rpt
 # Judge timing on the global routes
 estimate_parasitics -global_routing
 lassign [report_stage_timing "global route" $build_dir/11_global_route.rpt] setup
+report_spare_cells 11_global_route
 write_db $build_dir/11_global_route.odb
 
 # Stop ahead of detailed routing where setup is far from met

@@ -28,4 +28,5 @@ check_placement
 estimate_parasitics -placement
 report_stage_timing "repaired" $build_dir/10_repair.rpt
 
+report_spare_cells 10_repair
 write_db $build_dir/10_repair.odb

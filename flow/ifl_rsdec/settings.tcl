@@ -27,6 +27,10 @@ set buffer_halo 10.0
 set strap_width 2.2
 set strap_pitch 37.8
 
+# Spare cells: one group on every point of this grid that has free rows within half its pitch
+set spare_pitch 150.0
+set spare_reach_limit 180.0
+
 # Placement
 set place_density 0.70
 set port_buffer sg13g2_buf_2

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/scan_stitch.tcl
-load_stage 5_scan_swap
+load_stage 5_spare_cells
 
 set_dont_use [concat $dont_use_cells $pad_cells]
 

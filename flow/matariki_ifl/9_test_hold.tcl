@@ -18,9 +18,22 @@ foreach port [get_ports {li_data[*]}] {
 # The library's scan and data checks carry no condition on the enable, so this mode times the scan links and the
 # functional paths between the clock domains alike, the inputs' paths from the tester too.
 estimate_parasitics -placement
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# Keep this mode's hold cells as they are
+# The functional mode's repairs that follow see the scan inputs' paths as free, and the routed repair had sized
+# their delay cells down to shorter ones, which left the scan paths from the ADC pads 0.21 ns short of hold.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+puts "test hold: $kept new cells kept from later repairs"
 
 # Give the loads behind repeated tie nets tie cells of their own
 retie_repeated_loads

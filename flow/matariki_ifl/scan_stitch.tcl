@@ -138,7 +138,7 @@ proc stitch_top_chains {band_height partition_segment} {
   # Sort the flip-flops by clock, along the snake
   set snake {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [is_spare $inst]} continue
     lassign [$inst getLocation] x y
     set row [expr {([$core yMax] - $y) / $band}]
     if {$row % 2} { set x [expr {-$x}] }

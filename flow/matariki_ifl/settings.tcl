@@ -74,6 +74,11 @@ set regions {
   {south_band   240    0 540  200 {u_core.u_vcxo_loop.}}
 }
 
+# Spare cells: one group on every point of this grid that has free rows within half its pitch, outside the bands
+set spare_pitch 160.0
+set spare_reach_limit 200.0
+set spare_free_regions {north_band south_band}
+
 # Placement
 set place_density 0.55
 
@@ -236,7 +241,7 @@ proc retie_repeated_loads {} {
   set chains 0
   foreach tie [$block getInsts] {
     set level [dict get {sg13g2_tiehi 1 sg13g2_tielo 0 other -1} [expr {[[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} ? [[$tie getMaster] getName] : "other"}]]
-    if {$level < 0} continue
+    if {$level < 0 || [is_spare $tie]} continue
     set net [[$tie findITerm [dict get $outputs $level]] getNet]
     if {$net eq "NULL"} continue
     set ::tie_repeaters {}
@@ -285,6 +290,9 @@ proc forwarded_ports {} {
 }
 
 proc save_stage {name} {
+  if {[odb::dbIntProperty_find [ord::get_db_block] spare_cells] ne "NULL"} {
+    report_spare_cells $name
+  }
   write_db $::build/$name.odb
 }
 

@@ -2,7 +2,7 @@
 
 TOP := build/matariki_ifl
 TOP_FLOW := flow/matariki_ifl
-TOP_SETTINGS := flow/common/settings.tcl flow/common/tracks.tcl $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS := flow/common/settings.tcl flow/common/spare_cells.tcl flow/common/tracks.tcl $(TOP_FLOW)/settings.tcl
 
 export TOP_BUILD := $(TOP)
 export TOP_NETLIST ?= build/synth/matariki_ifl/netlist.v
@@ -27,7 +27,8 @@ $(eval $(call top_stage,2_macros.odb,2_macros,$(TOP)/1_floorplan.odb))
 $(eval $(call top_stage,3_pdn.odb,3_pdn,$(TOP)/2_macros.odb))
 $(eval $(call top_stage,4_grid_check.ok,4_grid_check,$(TOP)/3_pdn.odb))
 $(eval $(call top_stage,5_scan_swap.odb,5_scan_swap,$(TOP)/3_pdn.odb $(TOP)/4_grid_check.ok flow/common/scan_swap.tcl))
-$(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_scan_swap.odb $(TOP_SDC) $(TOP_FLOW)/scan_stitch.tcl))
+$(eval $(call top_stage,5_spare_cells.odb,5_spare_cells,$(TOP)/5_scan_swap.odb))
+$(eval $(call top_stage,6_global_place.odb,6_global_place,$(TOP)/5_spare_cells.odb $(TOP_SDC) $(TOP_FLOW)/scan_stitch.tcl))
 $(eval $(call top_stage,7_detail_place.odb,7_detail_place,$(TOP)/6_global_place.odb $(TOP_SDC)))
 $(eval $(call top_stage,8_cts.odb,8_cts,$(TOP)/7_detail_place.odb $(TOP_SDC) $(PARTITION_FAST_LIB)))
 $(eval $(call top_stage,9_test_hold.odb,9_test_hold,$(TOP)/8_cts.odb constraints/matariki_ifl_capture.sdc))
