@@ -222,7 +222,7 @@ early: early-ifl_rsdec early-matariki_ifl
 # under its target's name, as sign-off counts its own items.
 PENDING := tb/pending
 RSDEC_OWN_CHECKS := phys-clock-slew-ifl_rsdec phys-current-ifl_rsdec phys-clock-slew-fault-ifl_rsdec \
-  scan-ifl_rsdec reset-x-ifl_rsdec-netlist
+  scan-ifl_rsdec reset-x-ifl_rsdec-netlist eco-check-ifl_rsdec eco-pair-ifl_rsdec eco-fault-ifl_rsdec
 RSDEC_FINAL_NETLIST := SCAN_RSDEC_NETLIST=$(RSDEC)/final.v RESET_X_RSDEC_NETLIST=$(RSDEC)/final.v
 SIGNOFF_FLAGS ?=
 
@@ -259,7 +259,8 @@ model-test:
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
 CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault \
-  own-sims phys-cases latency-rtl latency-refused bus-plan-fault pad-list-check pad-list-check-fault views-check-fault
+  own-sims phys-cases latency-rtl latency-refused bus-plan-fault pad-list-check pad-list-check-fault views-check-fault \
+  eco-check-ifl_rsdec eco-pair-ifl_rsdec eco-fault-ifl_rsdec
 
 .PHONY: ci
 ci:
@@ -277,6 +278,9 @@ all: rsdec-place rsdec-final
 
 # Chip top flow
 -include flow/matariki_ifl/top.mk
+
+# Metal-only ECO variants
+include flow/common/eco.mk
 
 # Scan shift and reset simulations, and the physical checks
 include tb/own.mk

@@ -3,10 +3,14 @@
 include = "signoff/ifl_rsdec.limits.toml"
 design = "designs/ifl_rsdec.json"
 
+# Layout folder: the released layout, or a metal-only ECO's variant under build/ifl_rsdec/eco/
+[vars]
+layout = "build/ifl_rsdec"
+
 [files]
 synth = "build/synth/ifl_rsdec/netlist.v"
-def = "build/ifl_rsdec/final.def"
-gds = "build/ifl_rsdec/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Codeword buffer, and the top's SRAMs, which the chip's bench holds
 [[macro]]
@@ -83,3 +87,7 @@ built = "build/handoff/ifl_rsdec/*.lib"
 [[rebuilt]]
 committed = "views/ifl_rsdec/*.sdc"
 built = "build/handoff/ifl_rsdec/*.sdc"
+
+[[rebuilt]]
+committed = "views/ifl_rsdec/*.csv"
+built = "build/handoff/ifl_rsdec/*.csv"

@@ -3,10 +3,14 @@
 include = "signoff/matariki_ifl.limits.toml"
 design = "design.json"
 
+# Layout folder: the released layout, or a metal-only ECO's variant under build/matariki_ifl/eco/
+[vars]
+layout = "build/matariki_ifl"
+
 [files]
 synth = "build/synth/matariki_ifl/netlist.v"
-def = "build/matariki_ifl/final.def"
-gds = "build/matariki_ifl/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # SRAMs of the top and of the partition
 [[macro]]
