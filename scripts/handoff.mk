@@ -15,13 +15,13 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR)
 HANDOFF_TOP_LAYOUT := build/matariki_ifl/13_final.odb build/matariki_ifl/final.gds build/matariki_ifl/final.v
 HANDOFF_RSDEC_LAYOUT := build/ifl_rsdec/13_final.odb build/ifl_rsdec/final.gds build/ifl_rsdec/final.v \
   build/ifl_rsdec/views/ifl_rsdec.lef $(foreach corner,$(HANDOFF_CORNERS),build/ifl_rsdec/views/ifl_rsdec_$(corner).lib)
-HANDOFF_SCRIPTS := scripts/handoff.mk scripts/handoff_common.tcl flow/common/settings.tcl
+HANDOFF_SCRIPTS := scripts/handoff.mk scripts/handoff_common.tcl flow/common/settings.tcl scripts/handoff_spares.tcl
 
 # Files of each level
-HANDOFF_TOP_TEXT := matariki_ifl.lef matariki_ifl_pads.csv $(foreach corner,$(HANDOFF_CORNERS),matariki_ifl_$(corner).lib)
+HANDOFF_TOP_TEXT := matariki_ifl.lef matariki_ifl_pads.csv matariki_ifl_spares.csv $(foreach corner,$(HANDOFF_CORNERS),matariki_ifl_$(corner).lib)
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,matariki_ifl.gds matariki_ifl.v $(HANDOFF_TOP_TEXT) \
   $(foreach corner,$(HANDOFF_CORNERS),matariki_ifl_$(corner).spef) $(foreach mode,$(HANDOFF_TOP_MODES),matariki_ifl_$(mode).sdc))
-HANDOFF_RSDEC_TEXT := ifl_rsdec.lef $(foreach corner,$(HANDOFF_CORNERS),ifl_rsdec_$(corner).lib) \
+HANDOFF_RSDEC_TEXT := ifl_rsdec.lef ifl_rsdec_spares.csv $(foreach corner,$(HANDOFF_CORNERS),ifl_rsdec_$(corner).lib) \
   $(foreach mode,$(HANDOFF_RSDEC_MODES),ifl_rsdec_$(mode).sdc)
 HANDOFF_RSDEC_FILES := $(addprefix $(HANDOFF_RSDEC)/,ifl_rsdec.gds ifl_rsdec.v $(HANDOFF_RSDEC_TEXT) \
   $(foreach corner,$(HANDOFF_CORNERS),ifl_rsdec_$(corner).spef))
@@ -47,6 +47,9 @@ $(HANDOFF_RSDEC_FILES) &: $(HANDOFF_WORK)/ifl_rsdec.stamp
 	@echo "handoff: ifl_rsdec layout and netlist"
 	@cp build/ifl_rsdec/final.gds $(HANDOFF_RSDEC)/ifl_rsdec.gds
 	@cp build/ifl_rsdec/final.v $(HANDOFF_RSDEC)/ifl_rsdec.v
+	@SPARE_DATABASE=build/ifl_rsdec/13_final.odb SPARE_LIST=$(HANDOFF_RSDEC)/ifl_rsdec_spares.csv $(HANDOFF_RUN) scripts/handoff_spares.tcl \
+	  > $(HANDOFF_WORK)/ifl_rsdec_spares.log 2>&1 || { tail -30 $(HANDOFF_WORK)/ifl_rsdec_spares.log; exit 1; }
+	@grep -h "^handoff:" $(HANDOFF_WORK)/ifl_rsdec_spares.log
 	@for corner in slow typical fast; do \
 	  echo "handoff: ifl_rsdec parasitics and views at the $$corner corner"; \
 	  FLOW_CORNER=$$corner $(HANDOFF_RUN) scripts/handoff_partition.tcl > $(HANDOFF_WORK)/ifl_rsdec_$$corner.log 2>&1 \
@@ -70,6 +73,9 @@ $(HANDOFF_TOP_FILES) &: $(HANDOFF_WORK)/matariki_ifl.stamp
 	@cp build/matariki_ifl/final.gds $(HANDOFF_TOP)/matariki_ifl.gds
 	@cp build/matariki_ifl/final.v $(HANDOFF_TOP)/matariki_ifl.v
 	@for mode in $(HANDOFF_TOP_MODES); do cp constraints/matariki_ifl_$$mode.sdc $(HANDOFF_TOP)/; done
+	@SPARE_DATABASE=build/matariki_ifl/13_final.odb SPARE_LIST=$(HANDOFF_TOP)/matariki_ifl_spares.csv $(HANDOFF_RUN) scripts/handoff_spares.tcl \
+	  > $(HANDOFF_WORK)/matariki_ifl_spares.log 2>&1 || { tail -30 $(HANDOFF_WORK)/matariki_ifl_spares.log; exit 1; }
+	@grep -h "^handoff:" $(HANDOFF_WORK)/matariki_ifl_spares.log
 	@echo "handoff: matariki_ifl abstract and pad list"
 	@$(HANDOFF_RUN) scripts/handoff_pads.tcl > $(HANDOFF_WORK)/matariki_ifl_pads.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/matariki_ifl_pads.log; exit 1; }

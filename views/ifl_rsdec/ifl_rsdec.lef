@@ -14,14 +14,17 @@ MACRO ifl_rsdec
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.199900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 4.954000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.575500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 22.473000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 2.474635 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 11.251379 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
+    ANTENNAGATEAREA 1.450800 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 3.982700 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 18.034878 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
         RECT  191.42 1519.28 191.62 1520 ;
@@ -74,8 +77,8 @@ MACRO ifl_rsdec
   PIN cw_error_count[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -85,8 +88,8 @@ MACRO ifl_rsdec
   PIN cw_uncorrectable
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.778000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.681000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.245000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.782500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -112,13 +115,13 @@ MACRO ifl_rsdec
   PIN in_byte[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.350500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.387363 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 71.927656 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 22.101649 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 97.641942 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -128,13 +131,13 @@ MACRO ifl_rsdec
   PIN in_byte[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 20.563187 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 90.718865 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 33.750000 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 150.059524 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -149,8 +152,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 19.024726 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 83.795788 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 22.101649 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 97.641942 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -176,13 +179,13 @@ MACRO ifl_rsdec
   PIN in_byte[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.262821 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.367217 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.229854 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 75.718865 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -197,8 +200,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 19.464286 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 85.773810 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 22.541209 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 99.619964 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -208,13 +211,13 @@ MACRO ifl_rsdec
   PIN in_byte[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.013000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.238500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.725000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.942500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.299451 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.532052 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 21.662088 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 95.663920 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -256,13 +259,13 @@ MACRO ifl_rsdec
   PIN in_sof
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.855839 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 41.784727 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.940510 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 46.665745 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -272,13 +275,13 @@ MACRO ifl_rsdec
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.477000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.326500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.231046 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 70.473160 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -288,12 +291,12 @@ MACRO ifl_rsdec
   PIN out_byte[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.502000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.439000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.984900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.310000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.608000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.575000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -305,12 +308,12 @@ MACRO ifl_rsdec
   PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.526000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.547000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -324,10 +327,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.806000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.526000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.807000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.547000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -340,10 +343,10 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
@@ -357,11 +360,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.648900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.650000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.564900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.622000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.096000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.105000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.718000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.979000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -375,10 +378,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.818000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.610000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.861000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.925000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -392,10 +395,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 26.938000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 121.401000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -407,12 +410,12 @@ MACRO ifl_rsdec
   PIN out_byte[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -457,13 +460,13 @@ MACRO ifl_rsdec
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 18.537000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 83.596500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 28.295975 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 127.375931 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.650814 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 11.972705 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -473,14 +476,14 @@ MACRO ifl_rsdec
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 36.545000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 164.992500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.823900 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 45.337603 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 205.970059 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.493531 LAYER Via4 ;
+    ANTENNAGATEAREA 0.967200 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 17.565240 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 78.465158 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.111973 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  129.02 1519.28 129.22 1520 ;
@@ -489,13 +492,13 @@ MACRO ifl_rsdec
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 9.436913 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 44.399558 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -505,17 +508,14 @@ MACRO ifl_rsdec
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 19.762867 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 91.840067 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.475651 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 44.573880 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 301.04 300 301.24 ;
@@ -524,13 +524,13 @@ MACRO ifl_rsdec
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.603000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.393500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.394300 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 48.707803 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.540261 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 71.817931 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -540,14 +540,14 @@ MACRO ifl_rsdec
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.687000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.951500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 9.389658 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 43.691370 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.859159 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 51.795795 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 302.72 300 302.92 ;
@@ -556,11 +556,11 @@ MACRO ifl_rsdec
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.564900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.718000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
@@ -573,12 +573,12 @@ MACRO ifl_rsdec
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.250000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.305000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -592,10 +592,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.790000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.598000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 111.735000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.871000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -608,11 +608,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.802000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 111.789000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
