@@ -16,6 +16,24 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer each clock gate whose edge comes near the limit
+# The gates come in one size only, and the tree builder may hang a large root buffer on a gate's output some way off.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [get_pins -hierarchical */GCLK] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_gate_slew} continue
+  set cell [get_cells -of_objects $pin]
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set name [string map {. _} [get_full_name $cell]]
+  set location [[sta::sta_to_db_inst $cell] getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [lmap coordinate $location { expr {$coordinate / double($dbu)} }] \
+    -buffer_name gate_buffer_$name -net_name gate_clock_$name
+  puts [format "clock tree: %s edge %.3f ns, buffered beside the gate" [get_full_name $pin] $slew]
+}
+estimate_parasitics -placement
+
 # Legalize the tree's buffers
 detailed_placement
 check_placement

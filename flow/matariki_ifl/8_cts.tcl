@@ -147,8 +147,10 @@ for {set round 1} {$round <= 3} {incr round} {
       replace_cell $cell [dict get $driver_sizes $master]
       set_dont_touch $cell
       incr resized
-    } elseif {[string match sg13g2_*lgcp_1 $master]} {
-      # The clock gates come in one size only, so each slow one gets a small buffer beside it
+    } elseif {[string match sg13g2_*lgcp_1 $master]
+        || ($master eq "sg13g2_mux2_2" && [string match u_core.u_clocks.* [get_full_name $cell]])} {
+      # The clock gates come in one size only and the clock multiplexers in two, so each slow one at its largest size
+      # gets a small buffer beside it
       set location [[sta::sta_to_db_inst $cell] getLocation]
       set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
       set load_cells [get_cells -of_objects $loads]

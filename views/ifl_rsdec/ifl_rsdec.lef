@@ -292,11 +292,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.984900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.310000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.658000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.608000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.575000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 124.641000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -308,12 +308,12 @@ MACRO ifl_rsdec
   PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.526000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.547000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -327,10 +327,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.526000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.982000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.547000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 112.599000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -342,12 +342,12 @@ MACRO ifl_rsdec
   PIN out_byte[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.058000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 108.441000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -360,11 +360,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.564900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.622000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.656900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.118000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.718000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.979000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.632000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 122.211000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -395,10 +395,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.938000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 26.554000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 121.401000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 119.673000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -492,13 +492,13 @@ MACRO ifl_rsdec
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.105977 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 60.910349 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -508,14 +508,14 @@ MACRO ifl_rsdec
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 9.475651 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 44.573880 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 20.579671 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 91.286631 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 301.04 300 301.24 ;
@@ -575,10 +575,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -590,12 +590,12 @@ MACRO ifl_rsdec
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.598000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.871000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.650000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.105000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
