@@ -348,6 +348,10 @@ def check_scan(design):
     plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     scan = {name for name, c in components.items() if re.match(r"sg13g2_sdf", c["master"])}
     report(not plain, f"{len(scan)} scan flip-flops, {len(plain)} plain ones" + (f" (first {plain[0]})" if plain else ""))
+
+    # Spare flip-flops stay off the enable and the chains until an ECO uses them
+    spares = {name for name in scan if name.startswith("spare_")}
+    scan -= spares
     enable = None
     for net, pins in design["nets"].items():
         if ("PIN", "scan_en") in pins:
@@ -375,10 +379,12 @@ def check_scan(design):
         loose = sorted(scan - joined)
         report(enable is not None and not loose, f"scan enable {enable}: {len(joined)} SCE pins" + (f", {len(loose)} not joined (first {loose[0]})" if loose else "")
                + (f", {len(inverted)} inverted" if inverted else ""))
-    check_chains(design, scan)
+        enabled = sorted(spares & (joined | inverted))
+        report(not enabled, f"{len(spares)} spare flip-flops off the scan enable" + (f", {len(enabled)} on it (first {enabled[0]})" if enabled else ""))
+    check_chains(design, scan, spares)
 
 
-def check_chains(design, scan):
+def check_chains(design, scan, spares):
     """Follow each chain from its scan input pad, through the partition's segments, to its tail buffer"""
     nets = design["nets"]
     components = design["components"]
@@ -440,6 +446,8 @@ def check_chains(design, scan):
     report(segments == {f"[{index}]" for index in range(4)}, f"partition segments in the chains: {', '.join(sorted(segments)) or 'none'}")
     loose = sorted(scan - seen)
     report(not loose, f"{len(seen & scan)} of {len(scan)} scan flip-flops on a chain" + (f" (first loose {loose[0]})" if loose else ""))
+    chained = sorted(spares & seen)
+    report(not chained, f"{len(spares)} spare flip-flops off the chains" + (f", {len(chained)} on one (first {chained[0]})" if chained else ""))
 
 
 def check_layers(design, settings):
