@@ -33,6 +33,7 @@ proc find_pin {inst_name pin_name} {
 }
 
 # Read the change list, and find every net named by a pin before anything changes
+set arity [dict create net 2 connect 4 disconnect 3 swap 3 move 4]
 set changes {}
 set file [open $change_list r]
 set line_number 0
@@ -41,7 +42,6 @@ while {[gets $file text] >= 0} {
   set words [regexp -all -inline {\S+} [regsub {#.*} $text {}]]
   if {![llength $words]} continue
   set command [lindex $words 0]
-  set arity [dict create net 2 connect 4 disconnect 3 swap 3 move 4]
   if {![dict exists $arity $command] || [llength $words] != [dict get $arity $command]} {
     error "eco: line $line_number: cannot read '$text'"
   }

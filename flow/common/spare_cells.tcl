@@ -2,7 +2,8 @@
 
 # One spare group, left to right in one row
 # Each tie cell holds the inputs of the cells that follow it, up to the next tie cell, so that no tie net has more
-# than the library's eight loads or runs more than about 20 um. The flip-flop's clock pin joins the level's clock.
+# than the library's eight loads or runs more than about 20 um. The flip-flop's clock pin is tied low too, so that
+# the spare flip-flops stay out of the clock trees.
 set spare_prefix spare_
 set spare_group {
   tie0  sg13g2_tielo
@@ -18,9 +19,9 @@ set spare_group {
   tie2  sg13g2_tielo
   mux0  sg13g2_mux2_1
   aoi0  sg13g2_a21oi_1
+  buf0  sg13g2_buf_2
   tie3  sg13g2_tielo
   oai0  sg13g2_o21ai_1
-  buf0  sg13g2_buf_2
   flop0 sg13g2_sdfrbpq_1
 }
 
@@ -54,7 +55,7 @@ proc row_free_intervals {row obstacles} {
 # its grid point
 # Grid points with no free stretch within half a pitch (over a macro or a keep-out) get no group. The keep-outs are
 # boxes in um, in die coordinates.
-proc insert_spare_cells {pitch clock_net_name keep_outs} {
+proc insert_spare_cells {pitch keep_outs} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -66,11 +67,6 @@ proc insert_spare_cells {pitch clock_net_name keep_outs} {
   set step_x [expr {[$core dx] / $columns}]
   set step_y [expr {[$core dy] / $lines}]
   set reach [expr {min($step_x, $step_y) / 2}]
-
-  set clock_net [$block findNet $clock_net_name]
-  if {$clock_net eq "NULL"} {
-    error "spare cells: no clock net $clock_net_name"
-  }
 
   # Measure the group
   set group_width 0
@@ -149,11 +145,7 @@ proc insert_spare_cells {pitch clock_net_name keep_outs} {
         }
         foreach iterm [$inst getITerms] {
           if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
-          if {[[$iterm getMTerm] getName] eq "CLK"} {
-            $iterm connect $clock_net
-          } else {
-            $iterm connect $tie_net
-          }
+          $iterm connect $tie_net
         }
         lappend members $inst
       }
@@ -172,9 +164,9 @@ proc insert_spare_cells {pitch clock_net_name keep_outs} {
 
   set cells [expr {[llength $groups] * [llength $::spare_group] / 2}]
   odb::dbIntProperty_create $block spare_cells $cells
-  puts [format "spare cells: %d groups of %d cells, %d cells, %.1f um wide, on a grid of %.1f by %.1f um, clocks on %s" \
+  puts [format "spare cells: %d groups of %d cells, %d cells, %.1f um wide, on a grid of %.1f by %.1f um" \
     [llength $groups] [expr {[llength $::spare_group] / 2}] $cells [expr {$group_width / double($dbu)}] \
-    [expr {$step_x / double($dbu)}] [expr {$step_y / double($dbu)}] $clock_net_name]
+    [expr {$step_x / double($dbu)}] [expr {$step_y / double($dbu)}]]
   return $groups
 }
 

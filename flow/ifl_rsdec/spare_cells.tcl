@@ -5,9 +5,8 @@ source flow/ifl_rsdec/settings.tcl
 
 read_db $build_dir/4_power_grid.odb
 
-# Place the groups on the free rows, clocked from the partition's clock port
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-set groups [insert_spare_cells $spare_pitch [$clock_net getName] {}]
+# Place the groups on the free rows
+set groups [insert_spare_cells $spare_pitch {}]
 if {[spare_reach $groups {}] > $spare_reach_limit} {
   error "spare cells: a row point lies farther than $spare_reach_limit um from every group"
 }

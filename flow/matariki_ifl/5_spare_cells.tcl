@@ -16,14 +16,8 @@ foreach name $spare_free_regions {
   }
 }
 
-# Clock the spare flip-flops from the core clock pad's free-running net
-# A gated or divided clock would leave an ECO register without a clock in some modes or cycles.
-set clock_net [[[$block findInst u_pad_clk_core.u_pad] findITerm p2c] getNet]
-if {$clock_net eq "NULL"} { error "spare cells: the core clock pad drives no net" }
-set clock_net [$clock_net getName]
-
 # Place the groups on the free rows
-set groups [insert_spare_cells $spare_pitch $clock_net $keep_outs]
+set groups [insert_spare_cells $spare_pitch $keep_outs]
 if {[spare_reach $groups $keep_outs] > $spare_reach_limit} {
   error "spare cells: a row point outside the bands lies farther than $spare_reach_limit um from every group"
 }

@@ -239,7 +239,14 @@ proc retie_repeated_loads {} {
   set outputs [dict create 1 L_HI 0 L_LO]
   set ties 0
   set chains 0
-  foreach tie [$block getInsts] {
+
+  # Collect the tie cells first, since each chain's repeaters are taken out on the way
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend names [$inst getName] }
+  }
+  foreach name $names {
+    set tie [$block findInst $name]
     set level [dict get {sg13g2_tiehi 1 sg13g2_tielo 0 other -1} [expr {[[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} ? [[$tie getMaster] getName] : "other"}]]
     if {$level < 0 || [is_spare $tie]} continue
     set net [[$tie findITerm [dict get $outputs $level]] getNet]
