@@ -14,17 +14,14 @@ MACRO ifl_rsdec
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.199900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 4.954000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.575500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 22.473000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 3.982700 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 18.034878 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
+    ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.408465 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 10.953612 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  191.42 1519.28 191.62 1520 ;
@@ -44,8 +41,8 @@ MACRO ifl_rsdec
   PIN cw_error_count[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -55,8 +52,8 @@ MACRO ifl_rsdec
   PIN cw_error_count[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.278500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -66,8 +63,8 @@ MACRO ifl_rsdec
   PIN cw_error_count[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.278500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -115,13 +112,13 @@ MACRO ifl_rsdec
   PIN in_byte[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.350500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 22.101649 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 97.641942 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.220696 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 71.671246 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -131,13 +128,13 @@ MACRO ifl_rsdec
   PIN in_byte[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 33.750000 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 150.059524 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 20.396521 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 90.462455 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -152,8 +149,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 22.101649 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 97.641942 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.858059 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.539378 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -168,8 +165,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.229854 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.718865 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.063187 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 75.462455 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -179,13 +176,13 @@ MACRO ifl_rsdec
   PIN in_byte[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.229854 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.718865 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.096154 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 107.110806 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -200,8 +197,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 22.541209 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 99.619964 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.387363 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 71.927656 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -211,13 +208,13 @@ MACRO ifl_rsdec
   PIN in_byte[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.725000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.942500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.013000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.238500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 21.662088 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 95.663920 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.132784 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 107.275642 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -232,8 +229,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 19.097986 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 84.125458 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.931319 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.869048 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -259,13 +256,13 @@ MACRO ifl_rsdec
   PIN in_sof
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 9.940510 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 46.665745 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 8.855839 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 41.784727 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -275,13 +272,13 @@ MACRO ifl_rsdec
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.477000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.326500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.231046 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 70.473160 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -292,11 +289,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.658000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.188000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 124.641000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 122.706000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -310,10 +307,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 27.130000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 122.265000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -327,10 +324,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.982000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.598000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 112.599000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.871000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -342,12 +339,12 @@ MACRO ifl_rsdec
   PIN out_byte[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.058000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 108.441000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -360,11 +357,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.656900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.118000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.190000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.632000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 122.211000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 122.535000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -378,10 +375,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.610000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.514000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.925000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.493000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -395,10 +392,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.554000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 26.542000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 119.673000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 119.619000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -410,12 +407,12 @@ MACRO ifl_rsdec
   PIN out_byte[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -460,14 +457,21 @@ MACRO ifl_rsdec
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 37.307900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.210000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 168.061500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.625000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 2.650814 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 11.972705 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.938600 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 177.035648 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 178.324802 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 798.918856 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 804.911824 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.677299 LAYER Via4 ;
+    ANTENNAMAXCUTCAR 0.677299 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
         RECT  142.46 1519.28 142.66 1520 ;
@@ -480,10 +484,10 @@ MACRO ifl_rsdec
     ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.967200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 17.565240 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 78.465158 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.111973 LAYER Via4 ;
+    ANTENNAGATEAREA 0.483600 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 3.304798 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 16.351324 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.223946 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  129.02 1519.28 129.22 1520 ;
@@ -492,13 +496,13 @@ MACRO ifl_rsdec
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.105977 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 60.910349 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.604594 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 49.654123 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -508,14 +512,14 @@ MACRO ifl_rsdec
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 20.579671 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 91.286631 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.643885 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 81.330936 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 301.04 300 301.24 ;
@@ -524,14 +528,17 @@ MACRO ifl_rsdec
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.562000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.709000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.540261 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 71.817931 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 16.127007 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 75.478694 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 301.88 300 302.08 ;
@@ -540,14 +547,14 @@ MACRO ifl_rsdec
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.687000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.951500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.859159 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 51.795795 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 8.893997 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 41.475141 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 302.72 300 302.92 ;
@@ -556,12 +563,12 @@ MACRO ifl_rsdec
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.564900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.718000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.648900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.096000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -573,12 +580,12 @@ MACRO ifl_rsdec
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 25.282000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 113.949000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -590,12 +597,12 @@ MACRO ifl_rsdec
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.650000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.105000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.826000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 111.897000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -608,11 +615,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.802000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.734000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 111.789000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.483000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
