@@ -45,6 +45,9 @@ target ends by comparing the pad list with the interface specification (see `Pad
    * - Pad list
      - ``matariki_ifl_pads.csv``
      -
+   * - Spare cells
+     - ``matariki_ifl_spares.csv``
+     - ``ifl_rsdec_spares.csv``
 
 The chip GDS already contains the partition's layout, and the chip netlist instantiates the partition as the block
 ``u_core.u_rsdec``, so you read it together with ``ifl_rsdec.v``. The partition's own files serve to time or check
@@ -156,10 +159,11 @@ begins with a comment that names the script that wrote it.
    * - Folder
      - Files
    * - ``views/matariki_ifl/``
-     - ``matariki_ifl.lef``, ``matariki_ifl_<corner>.lib`` at the three corners, ``matariki_ifl_pads.csv``
+     - ``matariki_ifl.lef``, ``matariki_ifl_<corner>.lib`` at the three corners, ``matariki_ifl_pads.csv``,
+       ``matariki_ifl_spares.csv``
    * - ``views/ifl_rsdec/``
      - ``ifl_rsdec.lef``, ``ifl_rsdec_<corner>.lib`` at the three corners, ``ifl_rsdec_func.sdc``,
-       ``ifl_rsdec_shift.sdc``
+       ``ifl_rsdec_shift.sdc``, ``ifl_rsdec_spares.csv``
 
 ``make views-check`` compares each committed view with the one in ``build/handoff/`` and fails on any difference,
 on a view that is missing on either side and on a committed file that no build writes. After a new layout, ``make
@@ -346,6 +350,106 @@ pad adds about 4.3 ns into 10 pF after the launching edge. The uplink has no pip
 design, because every uplink route must fit in one core cycle. The Bus plan lists every route over 1 mm from the
 routed layout with its length, layers, repeaters and stations. The README gives the same measurement on the final
 netlists (``make latency-netlist``).
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry groups of spare cells in their base layers, so that a fix found after the base masks are made
+can be taken by changing metal and via layers only. The partition holds 20 groups and the chip top 65, each of 17
+cells: four tie-low cells, two inverters, two NAND2, two NOR2, an XOR2, an XNOR2, a two-input multiplexer, an
+AOI21, an OAI21, a buffer and a scan flip-flop with reset. The Implementation plan, section Spare cells, gives their
+placement rule and area. ``LEVEL_spares.csv`` lists every spare cell with its group and origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``level``
+     - ``matariki_ifl`` or ``ifl_rsdec``
+   * - ``instance``
+     - ``spare_gNNN_KIND``, where ``gNNN`` is the group and ``KIND`` the cell's place in it (``tie0`` to
+       ``tie3``, ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``xor0``, ``xnor0``, ``mux0``,
+       ``aoi0``, ``oai0``, ``buf0``, ``flop0``)
+   * - ``master``
+     - the library cell
+   * - ``x_um``, ``y_um``
+     - the cell's origin in um in the level's own coordinates
+   * - ``group``
+     - ``gNNN``
+
+Every input of a spare cell is tied low through the tie cell to its left in the group, and every output is open.
+The spare flip-flop's clock pin is tied low too, so it sits in reset with its output at 0, outside every clock tree
+and on no scan chain.
+
+Writing a change list
+~~~~~~~~~~~~~~~~~~~~~
+
+A change list is a text file with one change a line. A ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+   * - ``net NAME``
+     - makes a new net
+   * - ``connect INST PIN NET``
+     - the pin leaves its net, if it has one, and joins ``NET``
+   * - ``disconnect INST PIN``
+     - the pin leaves its net
+   * - ``connect INST PIN @INST2/PIN2``
+     - the pin joins the net that was on ``INST2/PIN2`` before the list ran
+
+Names are those of the routed database, with the escapes that it holds (``u_kes.gamma_copy\[0\]\[4\]$_DFFE_PN0P_``).
+To use a spare gate, move its inputs from its tie net to the nets that it must read, join its output to a new net,
+and move the loads that must read the new function onto that net. A constant comes from the group's tie cells. A
+spare flip-flop's clock pin must join the nearest leaf net of the clock that it needs (a net driven by a
+``clkbuf_leaf_*`` buffer of the tree), and its reset pin the reset net of that domain. ``tests/cases/eco/`` holds a
+list that puts two spare inverters in series ahead of one register's data input at each level.
+
+The released change lists, ``eco/ifl_rsdec.eco`` and ``eco/matariki_ifl.eco``, hold no change.
+
+Running and checking an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/common/metal_eco.tcl``) reads the level's routed database ``build/LEVEL/13_final.odb`` and a
+change list, makes the changes with the spare and tie cells already placed, takes the wires off every net whose pins
+changed, routes those nets again incrementally, and stops if the router's check finds a violation. It adds, removes,
+resizes and moves no cell. It writes a variant into ``build/LEVEL/eco/NAME/``: ``final.odb``, ``final.def``,
+``final.v`` and ``final.gds``, streamed and filled as the released layout is. The released layout stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Variant and check
+   * - ``make eco-check-LEVEL``
+     - the level's own change list. With no change, the DEF must equal the released one byte for byte and the GDS
+       on every layer.
+   * - ``make eco-pair-LEVEL``
+     - the inverter pair of ``tests/cases/eco/``. The GDS must equal the released one on every base layer, and
+       sign-off's frozen check must pass.
+   * - ``make eco-fault-LEVEL``
+     - a list that swaps one spare NAND2 for a NOR2 of the same width. The base-layer check must refuse it.
+
+The base-layer check (``scripts/check_base_layers.py``) reads the layer map of the kit's flow platform, takes every
+GDS layer that is not Metal1 to TopMetal2 or a via between them, with all its datatypes, as a base layer (NWell,
+Activ, GatPoly, pSD, Cont, ThickGateOx and the fill of Activ and GatPoly among them), and XORs each one between the
+released GDS and the variant's. It fails on any difference, and it cannot pass on a GDS without Activ, GatPoly and
+Contact shapes. Text is not compared. The sign-off configuration ``signoff/LEVEL_eco.toml`` holds the level's
+configuration with a ``[frozen]`` table against the released DEF (placement, base layers, pins, pin order and
+outline). Run it on a variant with ``signoff run signoff/LEVEL_eco.toml -D layout=build/LEVEL/eco/NAME``, the whole
+run for a real ECO, or ``--only frozen`` for the placement alone.
+
+What an ECO cannot do
+~~~~~~~~~~~~~~~~~~~~~
+
+An ECO can only rewire the cells that the layout already holds. It cannot add a cell, make one larger or smaller,
+or move one, so a fix that needs more gates than the nearest groups hold, a stronger driver or a hold buffer is
+beyond it. Timing is not repaired. A longer wire or an added gate must be timed with a whole sign-off run of the
+variant, and a register taken from the spares is not scan-tested. An ECO at the chip top cannot change the
+partition, whose layout the chip's GDS contains as it is.
 
 Sign-off state
 --------------

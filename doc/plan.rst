@@ -26,9 +26,11 @@ Levels and clocks
      - 1
 
 The requirements estimate about 32,000 cells for both levels, most of them set by the solver's processing
-elements. With the planned 25 elements, synthesis gives 13,617 cells in the partition and 9,638 at the top, 23,255
-in all (runs ``rsdec_route_4`` and ``top_route_5``). No element count from 9 to 25 reaches 32,000, so the plan works
-with the measured count, which is reported as it is.
+elements. With the planned 25 elements, synthesis gives 13,617 cells in the partition and 9,640 at the top, 23,257
+in all (runs ``rsdec_route_5`` and ``top_route_7``; the top's count moves by a few cells with the partition's timing
+view, 9,638 in ``top_route_5``). No element count from 9 to 25 reaches 32,000, so the plan works with the measured
+count, which is reported as it is. The layouts add 1,445 spare cells (see Spare cells), which serve no function
+until an ECO uses them and are not counted here.
 
 .. list-table::
    :header-rows: 1
@@ -664,6 +666,103 @@ flip-flops, so that all eight chains hold about 456 flip-flops.
 A chain never ends on a synchronizer stage. Hold on the scan links is repaired in the capture mode, where every
 register is on the one scan clock.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found after the masks are made can be taken by a
+metal-only ECO. An ECO in this design will most likely touch control and status logic, register fields or the
+GF(2^8) arithmetic of the decoder, so one spare group holds the gates of that logic:
+
+.. list-table:: One spare group, left to right in one row
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Inputs held by
+   * - tie-low
+     - ``sg13g2_tielo``
+     - none, it drives the six inputs that follow
+   * - 2 inverters, 2 two-input NAND
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``
+     - the first tie cell
+   * - tie-low
+     - ``sg13g2_tielo``
+     - none, it drives the eight inputs that follow
+   * - 2 two-input NOR, XOR, XNOR
+     - ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - the second tie cell
+   * - tie-low
+     - ``sg13g2_tielo``
+     - none, it drives the seven inputs that follow
+   * - two-input multiplexer, AOI21, buffer
+     - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_2``
+     - the third tie cell
+   * - tie-low
+     - ``sg13g2_tielo``
+     - none, it drives the eight inputs that follow
+   * - OAI21, scan flip-flop with reset
+     - ``sg13g2_o21ai_1``, ``sg13g2_sdfrbpq_1``
+     - the fourth tie cell, the flip-flop's clock included
+
+A group is 54.72 um long and takes 206.8 um2. No tie net has more than the library's eight loads or spans more than
+about 20 um, and every output stays unconnected. The XOR and XNOR gates serve a GF(2^8) addition, and NAND, NOR, AOI
+and OAI a bit of control logic or a register field's decode.
+
+The flip-flop's clock, data, scan data, scan enable and reset pins are all tied low, so it holds its output at 0
+and stays out of the clock trees. An ECO that uses it joins its clock pin to the nearest leaf net of the clock that
+it needs, and its reset pin to that domain's reset. On the core clock's tree, 65 spare flip-flops as sinks at the
+leaves had moved the north half's mean arrival 0.11 ns behind the south's (run ``top_route_7``). Tied, they cost no
+clock power, and an ECO register can take any of the chip's clocks, not only the one that a spare was built on. The
+spare flip-flops stay off the scan chains. The chains are stitched by location and balanced at global placement,
+and a spare on a chain would make every ECO that uses it rewire the chain and change the test patterns. A register
+added by an ECO is therefore not scan-tested, which its ECO record must say.
+
+The groups stand on a grid fitted to each level's core with a pitch of at most 150 um in the partition and 160 um at
+the top. Each grid point takes the free row stretch nearest to it within half a pitch, and a point over a macro, its
+halo or the partition gets no group. At the top the north and south bands get none either, since their rows are kept
+for the clock, reset, SPI and register logic beside the north pads and the VCXO loop beside the south pads. The
+groups are placed after the power grid and before global placement as fixed cells, so that placement, the tree and
+every repair work around them.
+
+.. list-table:: Spare cells by level (runs ``rsdec_route_5`` and ``top_route_7``)
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the level's cell area
+     - Farthest row point from a group
+     - Utilization, release 1.0 and with spares
+   * - ``ifl_rsdec``
+     - 147.6 x 137.5 um, 22 points
+     - 20
+     - 340
+     - 4,137
+     - 1.9% of 213,145 um2
+     - 160 um
+     - 58.2%, 58.8%
+   * - ``matariki_ifl``
+     - 140.0 x 152.8 um, 102 points
+     - 65
+     - 1,105
+     - 13,445
+     - 5.2% of 260,397 um2
+     - 162 um outside the bands, 290 um inside
+     - 55.7%, 56.3%
+
+Distances are measured along x plus y from points sampled every 10 um on every fourth row, and the stage fails where
+one exceeds 180 um in the partition or 200 um at the top outside the bands. The utilization is sign-off's: the
+placed cells and macros over the core, the partition counted as a macro at the top.
+
+The spare cells are fixed in place and marked don't-touch, with their tie nets, so that no later stage removes,
+resizes, moves or reconnects them: not the removal of dead logic after the partition's global placement and after
+the top's clock branches, the tie fanout repair, the timing repairs, the routed repair or the fill. The scan stitch
+and the tie repeater removal pass them by name (``spare_gNNN_``). Every stage counts them at its end and stops if
+one is missing, no longer fixed, of another master or driving a net. ``make handoff`` lists them with their origins in
+``views/LEVEL/LEVEL_spares.csv``.
+
 Building the layout
 -------------------
 
@@ -680,7 +779,7 @@ its own into ``build/matariki_ifl/``, and make redoes a stage only when the cont
    * - ``make top-grid``
      - the power grid check: every supply net connected from the supply pads, every macro supply pin reached
    * - ``make top-global-place``
-     - scan flip-flop swap and global placement
+     - scan flip-flop swap, spare cells and global placement
    * - ``make top-place``
      - repair, detailed placement and the slow-corner timing report, with the placed DEF for the early sign-off run
    * - ``make top-final``
@@ -697,6 +796,10 @@ its own into ``build/matariki_ifl/``, and make redoes a stage only when the cont
      - the floorplan check on the placed DEF
    * - ``make top-floorplan-check-fault``
      - the same check on a placed top with a macro moved into the partition, which must fail
+   * - ``make eco-check-matariki_ifl``
+     - the metal-only ECO stage with the top's change list, and the base-layer check of its GDS
+   * - ``make eco-pair-matariki_ifl``, ``make eco-fault-matariki_ifl``
+     - the same with a test list that must pass and one that swaps a cell's master, which must fail
 
 The floorplan check (``scripts/check_floorplan.py``) prints every item it checks and exits with 1 on any failure:
 the pad order and fillers, the die against the pad list, each macro's slot, orientation, pin side and keep-outs, the

@@ -14,3 +14,5 @@ top_route_4,matariki_ifl,GDS with fill and whole sign-off (PASS),,14036,55.7,0.0
 rsdec_route_4,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,14881,47.2,0.000,0.000,0.060,2,0,210469,rsdec_route_4.rst
 top_route_5,matariki_ifl,GDS with fill and whole sign-off (PASS; one own check open),,13956,55.9,0.000,0.000,0.033,0,0,247945,top_route_5.rst
 top_route_6,matariki_ifl,GDS with fill and whole sign-off (PASS),,13965,55.7,0.000,0.000,0.052,0,0,247687,top_route_6.rst
+rsdec_route_5,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15106,58.8,0.000,0.000,0.066,0,0,213145,rsdec_route_5.rst
+top_route_7,matariki_ifl,GDS with fill and whole sign-off (PASS after drc lvs levels power and ir ran again),,14937,56.3,0.000,0.000,0.067,0,0,260397,top_route_7.rst

@@ -11,10 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 global_route -start_incremental
 
-# Repair limits, setup and hold on the extracted wires
-# No buffer is taken out and no cell made smaller, since the hold cells of the test modes and the scan enable's
-# buffers serve paths that this mode holds constant. Hold keeps 0.1 ns in hand, because sign-off's extraction at the
-# fast corner has less capacitance than this session's and read the ADC inputs' hold 60 ps thinner.
+# Repair limits, setup and hold on the routed layout
+# The timer keeps the placement's estimate here, since the extraction reaches it only through -for_timing, and with
+# that option this session read the clock latencies about 0.8 ns above sign-off's. No buffer is taken out and no cell
+# made smaller, since the hold cells of the test modes and the scan enable's buffers serve paths that this mode holds
+# constant. Hold keeps 0.1 ns in hand for the difference to sign-off's extraction at the fast corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
