@@ -763,6 +763,11 @@ and the tie repeater removal pass them by name (``spare_gNNN_``). Every stage co
 one is missing, no longer fixed, of another master or driving a net. ``make handoff`` lists them with their origins in
 ``views/LEVEL/LEVEL_spares.csv``.
 
+The sign-off configurations of the released layouts list no spare cell. Their outputs are open, so sign-off's
+structure check finds no constant output among them, and an ``[[allow]]`` entry for ``constant_output`` on
+``spare_*`` failed as a name that matches nothing. The spare cells matter to the ECO variants' configurations
+(``signoff/LEVEL_eco.toml``), whose frozen table holds every cell in its place.
+
 Building the layout
 -------------------
 
