@@ -1,9 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 is the Matariki-IFL chip, both levels routed to GDS in IHP SG13G2 with spare cells in their base layers,
-and run through the whole sign-off from a clean checkout. The README gives the targets against the measured figures
-and the commit they come from. Release 1.0, commit b9515fb, stays buildable from its commit.
+Release 1.1, commit 4e52951, is the Matariki-IFL chip, both levels routed to GDS in IHP SG13G2 with spare cells in
+their base layers, and run through the whole sign-off from a clean checkout. The README gives the targets against
+the measured figures and the commit they come from. Release 1.0, commit b9515fb, stays buildable from its commit.
 
 Changes since release 1.0
 -------------------------

@@ -267,3 +267,19 @@ partition's own hold cells are not counted.
 On this run's final layout the script counts 941 hold cells: 508 at SRAM inputs, 173 at flip-flop data pins, 124 at
 scan inputs, 110 ahead of the ADC delay lines and 26 others. Of the 85 more than in ``top_route_6``, 51 are at SRAM
 inputs. Their causes on this layout were not broken down further.
+
+Release run
+-----------
+
+``make signoff`` ran on a clean checkout of commit 4e52951 with an empty build folder, in 98 minutes at 4 threads.
+Both routed DEFs were identical, byte for byte, to this run's and ``rsdec_route_5``'s::
+
+    ifl_rsdec: SIGNOFF PASS ifl_rsdec: 29 passed; not applicable: lock, frozen, levels, goals, faults; own checks: 8 passed, 0 pending, 0 failed
+    PASS  levels       1 of 1 items passed
+    PASS  record       18 of 18 items passed
+    matariki_ifl: SIGNOFF PASS matariki_ifl: 31 passed; not applicable: lock, frozen, faults; own checks: 17 passed, 0 pending, 0 failed
+    drop VDD over all levels: 0.356% of the supply, limit 3.000%
+    signoff: 0 of 3 steps failed
+
+The lock check has no reference copy of the locked limits in a clean checkout. It passed in this run's working tree.
+CI (``bash .ci/run``) passed on a clean checkout of 4e52951 with an empty HOME: 23 passed, 0 failed, in 19 minutes.

@@ -33,11 +33,22 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 
 ## Release 1.1
 
-This is release 1.1. It adds spare cells to both levels and a scripted metal-only ECO stage, and changes nothing
-in the function, the constraints or the targets. Both levels ended SIGNOFF PASS in the working tree's runs
-`rsdec_route_5` and `top_route_7`, with every own check passing, and those runs gave the figures above.
-`doc/release.rst` lists what changed since release 1.0 and what is open, and the integration notes tell you how to
-write, run and check an ECO. Release 1.0 is commit b9515fb, and it still builds from its commit.
+This is release 1.1, commit 4e52951. It adds spare cells to both levels and a scripted metal-only ECO stage, and
+changes nothing in the function, the constraints or the targets. `make signoff` ran on a clean checkout of that
+commit with an empty build folder, rebuilt both levels to GDS and ended with no step failed (98 minutes on 4
+threads). Each level ended SIGNOFF PASS and the project's own checks passed in full:
+
+| Level | Sign-off | Own checks | Run |
+|---|---|---|---|
+| `ifl_rsdec` | SIGNOFF PASS, 29 passed, record 16 of 16 held | 8 of 8 | `rsdec_route_5` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, record 18 of 18 held | 17 of 17, then the supply drop split | `top_route_7` |
+
+The routed DEFs of both levels were identical, byte for byte, to those of the working tree's runs `rsdec_route_5`
+and `top_route_7`, whose sign-off gave the figures above. Sign-off's lock check passed in the working tree and was
+not applicable in the clean checkout, which has no reference copy of the locked limits beside it. Commits after
+4e52951 change documents only. `doc/release.rst` lists what changed since release 1.0 and what is open, and the
+integration notes tell you how to write, run and check an ECO. Release 1.0 is commit b9515fb, and it still builds
+from its commit.
 
 The RTL was frozen at commit c669a12 and has changed three times since, each time for a report or a failing check:
 the `lock` pin is registered on the free-running core clock, two byte-lane writes are spelled one lane at a time,
@@ -93,7 +104,7 @@ The whole sign-off of both levels, from a clean checkout to GDS, followed by the
 
     make signoff
 
-It runs outside CI and takes about 80 minutes at the default of 4 threads.
+It runs outside CI and takes about 100 minutes at the default of 4 threads.
 
 The hand-off views of both levels, from the routed layouts, into `build/handoff/`:
 
