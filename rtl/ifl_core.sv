@@ -398,14 +398,15 @@ module ifl_core (
   );
 
   ifl_interleaver #(.DEINTERLEAVE(1'b0)) u_interleaver (
-    .clk      (clk_uplink),
-    .rst_n    (rst_n_up),
-    .in_valid (enc_valid),
-    .in_byte  (enc_byte),
-    .in_sof   (enc_sof),
-    .out_valid(il_valid),
-    .out_byte (il_byte),
-    .out_sof  (il_sof)
+    .clk        (clk_uplink),
+    .rst_n      (rst_n_up),
+    .test_enable(scan_en),
+    .in_valid   (enc_valid),
+    .in_byte    (enc_byte),
+    .in_sof     (enc_sof),
+    .out_valid  (il_valid),
+    .out_byte   (il_byte),
+    .out_sof    (il_sof)
   );
 
   // Line-out transmitter on the free-running core clock
@@ -488,14 +489,15 @@ module ifl_core (
   );
 
   ifl_interleaver #(.DEINTERLEAVE(1'b1)) u_deinterleaver (
-    .clk      (clk_downlink),
-    .rst_n    (rst_n_down),
-    .in_valid (fs_valid),
-    .in_byte  (fs_byte),
-    .in_sof   (fs_sof),
-    .out_valid(dl_valid),
-    .out_byte (dl_byte),
-    .out_sof  (dl_sof)
+    .clk        (clk_downlink),
+    .rst_n      (rst_n_down),
+    .test_enable(scan_en),
+    .in_valid   (fs_valid),
+    .in_byte    (fs_byte),
+    .in_sof     (fs_sof),
+    .out_valid  (dl_valid),
+    .out_byte   (dl_byte),
+    .out_sof    (dl_sof)
   );
 
   // Mark byte 0 of every codeword for the decoder

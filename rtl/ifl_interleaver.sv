@@ -5,6 +5,7 @@ module ifl_interleaver #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable = 1'b0,
   input  logic       in_valid,
   input  logic [7:0] in_byte,
   input  logic       in_sof,
@@ -13,76 +14,145 @@ module ifl_interleaver #(
   output logic       out_sof
 );
 
-  localparam logic [10:0] LAST_BYTE = 11'd2039;
-  localparam logic [8:0]  LAST_WORD = 9'd509;
+  // A bank holds each codeword in 64 words of its own, four bytes a word in codeword order. Word 63 holds bytes
+  // 252 to 254, and its top lane is unused.
+  localparam logic [2:0] LAST_CODEWORD = 3'd7;
+  localparam logic [7:0] LAST_BYTE     = 8'd254;
 
-  // The read order walks the other order's inner counter first. Line byte n
-  // holds codeword n mod 8, byte n div 8.
-  localparam logic [7:0]  INNER_LAST = DEINTERLEAVE ? 8'd254 : 8'd7;
-  localparam logic [7:0]  OUTER_LAST = DEINTERLEAVE ? 8'd7 : 8'd254;
-  localparam logic [10:0] STEP       = DEINTERLEAVE ? 11'd8 : 11'd255;
-
-  logic        write_open;
-  logic [10:0] write_count;
+  logic       write_open;
+  logic [2:0] write_codeword;
+  logic [7:0] write_byte;
+  logic [2:0] next_codeword;
+  logic [7:0] next_byte;
+  logic       write_accept;
+  logic [1:0] write_lane;
+  logic       write_word_end;
+  logic       write_frame_end;
   logic [31:0] pack;
-  logic [1:0]  write_lane;
-  logic        write_pending;
-  logic [8:0]  write_address;
-  logic        write_bank;
-  logic        write_done;
+  logic       write_pending;
+  logic [8:0] write_address;
+  logic       write_done;
+  logic       write_bank;
 
-  logic        read_run;
-  logic        read_bank;
-  logic [7:0]  read_inner;
-  logic [7:0]  read_outer;
-  logic [10:0] read_source;
-  logic        read_first;
-  logic        read_last;
+  logic       read_run;
+  logic       read_first;
+  logic       read_bank;
+  logic [2:0] read_codeword;
+  logic [7:0] read_byte;
+  logic       read_last;
+  logic       read_word;
 
-  logic        stage1_valid;
-  logic        stage1_sof;
-  logic        stage1_bank;
-  logic [1:0]  stage1_lane;
-  logic        stage2_valid;
-  logic        stage2_sof;
-  logic        stage2_bank;
-  logic [1:0]  stage2_lane;
+  logic       stage1_valid;
+  logic       stage1_sof;
+  logic       stage1_bank;
+  logic [1:0] stage1_lane;
+  logic [2:0] stage1_codeword;
+  logic       stage2_valid;
+  logic       stage2_sof;
+  logic       stage2_bank;
+  logic [1:0] stage2_lane;
+  logic [2:0] stage2_codeword;
 
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
   logic [8:0]  bank_address [2];
   logic [31:0] bank_read_data [2];
-  logic [31:0] read_word;
+  logic [31:0] read_data;
+  logic [7:0]  selected_byte;
 
-  // Pack four bytes a word in arrival order
-  // Each lane is written by its own constant part-select. The simulator of the mutant check misreads a part-select
-  // with a variable base as written into lane 0.
-  assign write_lane = in_sof ? 2'd0 : write_count[1:0];
+  // Place the incoming byte
+  // The interleaver takes codeword order, so the byte count runs first. The deinterleaver takes line order, so the
+  // codeword count runs first.
+  assign write_codeword  = in_sof ? 3'd0 : next_codeword;
+  assign write_byte      = in_sof ? 8'd0 : next_byte;
+  assign write_accept    = in_valid & (in_sof | write_open);
+  assign write_lane      = write_byte[1:0];
+  assign write_word_end  = (write_lane == 2'd3) | (write_byte == LAST_BYTE);
+  assign write_frame_end = (write_codeword == LAST_CODEWORD) & (write_byte == LAST_BYTE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_open    <= 1'b0;
-      write_count   <= 11'd0;
-      pack          <= 32'd0;
-      write_pending <= 1'b0;
-      write_address <= 9'd0;
-    end else begin
-      write_pending <= 1'b0;
-      if (in_valid & (in_sof | write_open)) begin
+      next_codeword <= 3'd0;
+      next_byte     <= 8'd0;
+    end else if (write_accept) begin
+      write_open <= ~write_frame_end;
+      if (DEINTERLEAVE) begin
+        next_codeword <= write_codeword + 3'd1;
+        next_byte     <= (write_codeword == LAST_CODEWORD) ? write_byte + 8'd1 : write_byte;
+      end else begin
+        next_codeword <= (write_byte == LAST_BYTE) ? write_codeword + 3'd1 : write_codeword;
+        next_byte     <= (write_byte == LAST_BYTE) ? 8'd0 : write_byte + 8'd1;
+      end
+    end
+  end
+
+  // Assemble each word before its one write
+  if (DEINTERLEAVE) begin : g_gather
+    // Line order brings a word's bytes eight cycles apart, so each codeword gathers its first bytes in a slot of
+    // its own until the last one arrives.
+    logic [23:0] gather [8];
+    logic [7:0]  gather_clock;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      ifl_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (write_accept & ~write_word_end & (write_codeword == 3'(slot))),
+        .test_enable(test_enable),
+        .clk_gated  (gather_clock[slot])
+      );
+
+      always_ff @(posedge gather_clock[slot] or negedge rst_n) begin
+        if (!rst_n) begin
+          gather[slot] <= '0;
+        end else begin
+          gather[slot] <= {in_byte, gather[slot][23:8]};
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pack <= '0;
+      end else if (write_accept & write_word_end) begin
+        if (write_lane == 2'd3) begin
+          pack <= {in_byte, gather[write_codeword]};
+        end else begin
+          pack <= {8'd0, in_byte, gather[write_codeword][23:8]};
+        end
+      end
+    end
+  end else begin : g_pack
+    // Each lane is written by its own constant part-select. The simulator of the mutant check misreads a
+    // part-select with a variable base as written into lane 0.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pack <= '0;
+      end else if (write_accept) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (write_lane == 2'(lane)) begin
             pack[lane * 8 +: 8] <= in_byte;
           end
         end
-        write_open    <= in_sof | (write_count != LAST_BYTE);
-        write_count   <= in_sof ? 11'd1 : write_count + 11'd1;
-        write_pending <= ~in_sof & (write_count[1:0] == 2'd3);
-        write_address <= write_count[10:2];
       end
     end
   end
 
-  assign write_done = write_pending & (write_address == LAST_WORD);
+  // Write each word the cycle after its last byte
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_address <= 9'd0;
+    end else begin
+      write_pending <= write_accept & write_word_end;
+      if (write_accept & write_word_end) begin
+        write_address <= {write_codeword, write_byte[7:2]};
+      end
+    end
+  end
+
+  // Word 511 is the last of a frame in either order
+  assign write_done = write_pending & (write_address == 9'd511);
 
   // Swap banks when a frame is complete and start reading it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,34 +165,32 @@ module ifl_interleaver #(
     end
   end
 
-  // Step the read address through the other order
-  assign read_last = (read_inner == INNER_LAST) & (read_outer == OUTER_LAST);
+  // Step through the other order, reading a word at its first byte
+  assign read_last = (read_codeword == LAST_CODEWORD) & (read_byte == LAST_BYTE);
+  assign read_word = read_run & (read_byte[1:0] == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_run    <= 1'b0;
-      read_first  <= 1'b0;
-      read_inner  <= 8'd0;
-      read_outer  <= 8'd0;
-      read_source <= 11'd0;
+      read_run      <= 1'b0;
+      read_first    <= 1'b0;
+      read_codeword <= 3'd0;
+      read_byte     <= 8'd0;
     end else if (write_done) begin
-      read_run    <= 1'b1;
-      read_first  <= 1'b1;
-      read_inner  <= 8'd0;
-      read_outer  <= 8'd0;
-      read_source <= 11'd0;
+      read_run      <= 1'b1;
+      read_first    <= 1'b1;
+      read_codeword <= 3'd0;
+      read_byte     <= 8'd0;
     end else if (read_run) begin
       read_first <= 1'b0;
       if (read_last) begin
         read_run <= 1'b0;
       end
-      if (read_inner == INNER_LAST) begin
-        read_inner  <= 8'd0;
-        read_outer  <= read_outer + 8'd1;
-        read_source <= {3'd0, read_outer} + 11'd1;
+      if (DEINTERLEAVE) begin
+        read_codeword <= (read_byte == LAST_BYTE) ? read_codeword + 3'd1 : read_codeword;
+        read_byte     <= (read_byte == LAST_BYTE) ? 8'd0 : read_byte + 8'd1;
       end else begin
-        read_inner  <= read_inner + 8'd1;
-        read_source <= read_source + STEP;
+        read_codeword <= read_codeword + 3'd1;
+        read_byte     <= (read_codeword == LAST_CODEWORD) ? read_byte + 8'd1 : read_byte;
       end
     end
   end
@@ -130,8 +198,8 @@ module ifl_interleaver #(
   // Drive the banks. The write bank only writes and the read bank only reads.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_port
     assign bank_write[bank]   = write_pending & (write_bank == 1'(bank));
-    assign bank_enable[bank]  = bank_write[bank] | (read_run & (read_bank == 1'(bank)));
-    assign bank_address[bank] = bank_write[bank] ? write_address : read_source[10:2];
+    assign bank_enable[bank]  = bank_write[bank] | (read_word & (read_bank == 1'(bank)));
+    assign bank_address[bank] = bank_write[bank] ? write_address : {read_codeword, read_byte[7:2]};
   end
 
   ifl_sram_sp512x32 u_bank0 (
@@ -154,31 +222,70 @@ module ifl_interleaver #(
     .rdata (bank_read_data[1])
   );
 
-  // Follow each read to the capture register
+  // Follow each byte to the capture register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_sof   <= 1'b0;
-      stage1_bank  <= 1'b0;
-      stage1_lane  <= 2'd0;
-      stage2_valid <= 1'b0;
-      stage2_sof   <= 1'b0;
-      stage2_bank  <= 1'b0;
-      stage2_lane  <= 2'd0;
+      stage1_valid    <= 1'b0;
+      stage1_sof      <= 1'b0;
+      stage1_bank     <= 1'b0;
+      stage1_lane     <= 2'd0;
+      stage1_codeword <= 3'd0;
+      stage2_valid    <= 1'b0;
+      stage2_sof      <= 1'b0;
+      stage2_bank     <= 1'b0;
+      stage2_lane     <= 2'd0;
+      stage2_codeword <= 3'd0;
     end else begin
-      stage1_valid <= read_run;
-      stage1_sof   <= read_run & read_first;
-      stage1_bank  <= read_bank;
-      stage1_lane  <= read_source[1:0];
-      stage2_valid <= stage1_valid;
-      stage2_sof   <= stage1_sof;
-      stage2_bank  <= stage1_bank;
-      stage2_lane  <= stage1_lane;
+      stage1_valid    <= read_run;
+      stage1_sof      <= read_run & read_first;
+      stage1_bank     <= read_bank;
+      stage1_lane     <= read_byte[1:0];
+      stage1_codeword <= read_codeword;
+      stage2_valid    <= stage1_valid;
+      stage2_sof      <= stage1_sof;
+      stage2_bank     <= stage1_bank;
+      stage2_lane     <= stage1_lane;
+      stage2_codeword <= stage1_codeword;
     end
   end
 
-  // Select the byte into the output register
-  assign read_word = bank_read_data[stage2_bank];
+  assign read_data = bank_read_data[stage2_bank];
+
+  // Take the byte from the word read for it or held since
+  if (DEINTERLEAVE) begin : g_direct
+    // Codeword order reads a word's bytes in four cycles in a row, and the capture register holds it until the next
+    // read.
+    assign selected_byte = read_data[{stage2_lane, 3'd0} +: 8];
+  end else begin : g_hold
+    // Line order reads a word's bytes eight cycles apart, so each codeword keeps the upper three bytes of its last
+    // word in a slot of its own.
+    logic [23:0] hold [8];
+    logic [7:0]  hold_clock;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      ifl_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (stage2_valid & (stage2_lane == 2'd0) & (stage2_codeword == 3'(slot))),
+        .test_enable(test_enable),
+        .clk_gated  (hold_clock[slot])
+      );
+
+      always_ff @(posedge hold_clock[slot] or negedge rst_n) begin
+        if (!rst_n) begin
+          hold[slot] <= '0;
+        end else begin
+          hold[slot] <= read_data[31:8];
+        end
+      end
+    end
+
+    always_comb begin
+      selected_byte = read_data[7:0];
+      if (stage2_lane != 2'd0) begin
+        selected_byte = hold[stage2_codeword][{stage2_lane - 2'd1, 3'd0} +: 8];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,7 +294,7 @@ module ifl_interleaver #(
       out_sof   <= 1'b0;
     end else begin
       out_valid <= stage2_valid;
-      out_byte  <= stage2_valid ? read_word[{stage2_lane, 3'd0} +: 8] : 8'd0;
+      out_byte  <= stage2_valid ? selected_byte : 8'd0;
       out_sof   <= stage2_sof;
     end
   end

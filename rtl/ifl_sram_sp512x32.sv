@@ -17,7 +17,7 @@ module ifl_sram_sp512x32 (
     .A_CLK      (clk),
     .A_MEN      (enable),
     .A_WEN      (write),
-    .A_REN      (~write),
+    .A_REN      (enable & ~write),
     .A_ADDR     (addr),
     .A_DIN      (wdata),
     .A_DLY      (1'b1),
