@@ -11,9 +11,9 @@ module ifl_adc_rx (
   output logic        frame_error
 );
 
-  // Seven stages keep the data at least 2.3 ns behind the clock at the
-  // fast corner, taking 0.35 ns as the shortest stage delay there.
-  localparam int DELAY_STAGES = 7;
+  // Thirteen stages keep the data at least 2.3 ns behind the clock at the
+  // fast corner, where a stage of the routed layout gives 0.233 ns.
+  localparam int DELAY_STAGES = 13;
 
   logic [11:0] data_delayed;
   logic        frame_delayed;
