@@ -157,7 +157,7 @@ def check_figures(data):
     sums = {f"{group}_power_mw": sum(cell.total for cell in cells if cell.group == group) for group in GROUPS}
     for part, key in POWERS.items():
         sums[key] = sum(getattr(cell, part) for cell in cells) - (inner["figures"][key] if inner and part != "total" else 0)
-    rows = [[key, f"{value:.4f}", f"{figures[key]:.4f}", f"{value - figures[key]:+.4f}"] for key, value in sums.items()]
+    rows = [[key, f"{value:.4f}", f"{figures[key]:.4f}", f"{round(value - figures[key], 4) + 0.0:+.4f}"] for key, value in sums.items()]
     return rows, [f"{data['level']} {key}" for key, value in sums.items() if abs(value - figures[key]) > TOLERANCE_MW]
 
 
@@ -174,7 +174,7 @@ def class_rows(data):
         sums[cell.category].update({"cells": 1, **{part: getattr(cell, part) for part in POWERS}})
         groups[cell.category] = cell.group
     order = sorted(sums, key=lambda name: (GROUPS.index(groups[name]), -sums[name]["total"]))
-    return [[name, groups[name], sums[name]["cells"], *(f"{sums[name][part]:.3f}" for part in POWERS)] for name in order]
+    return [[name, groups[name], sums[name]["cells"], *(f"{round(sums[name][part], 3) + 0.0:.3f}" for part in POWERS)] for name in order]
 
 
 def unit_rows(data, base):
