@@ -159,9 +159,9 @@ module ifl_latency_word_tb;
   endfunction
 
   // Bank accesses by frame: interleaver writes and reads, deinterleaver writes and reads
-  // A bank's frame ends at a change of bank, after its 512th word, or at a pause of over 32 cycles. Within a frame
-  // and between frames the accesses pause at most 25 cycles, so a longer pause is a reset or a loss of lock, which
-  // may cut the frame short.
+  // A bank's frame ends at a change of bank or after its 512th word. In steady traffic the accesses pause at most 25
+  // cycles, so a longer pause comes from a reset, a loss of lock or a gap in the line bytes. After it the frame
+  // either goes on at its next word or, cut short, starts again at word 0.
   localparam int  BANK_WORDS = 512;
   localparam real ACCESS_PAUSE_CYCLES = 32.0;
 
@@ -185,8 +185,16 @@ module ifl_latency_word_tb;
   task automatic count_access(input int stream, input int bank, input int address, output int index,
                               output bit first);
     bit pause;
+    bit resume;
     pause = cycles(access_last_ns[stream], $realtime) > ACCESS_PAUSE_CYCLES;
-    first = access_bank[stream] < 0 || bank != access_bank[stream] || pause || access_count[stream] == BANK_WORDS;
+    resume = pause && bank == access_bank[stream] && access_count[stream] < BANK_WORDS
+             && address == expected_word(stream, access_count[stream]);
+    first = access_bank[stream] < 0 || bank != access_bank[stream] || (pause && !resume)
+            || access_count[stream] == BANK_WORDS;
+    if (resume) begin
+      $display("%0.1f ns latency: %s frame of bank %0d goes on at word %0d after a pause of %0.0f cycles", $realtime,
+               access_name[stream], bank, address, cycles(access_last_ns[stream], $realtime));
+    end
     if (first && access_bank[stream] >= 0) begin
       if (access_count[stream] == BANK_WORDS) begin
         access_frames[stream][access_bank[stream]]++;
