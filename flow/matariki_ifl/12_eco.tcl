@@ -7,18 +7,18 @@ set_propagated_clock [all_clocks]
 set_dont_use [concat $dont_use_cells $pad_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Time the routed wires at both corners
+read_routed_parasitics 12_eco_routed
+report_worst_slack -max
+report_worst_slack -min
+
 # Take the row fillers out, so that repairs find free sites
 remove_fillers
 global_route -start_incremental
 
 # Repair limits, setup and hold on the routed layout
-# The timer keeps the placement's estimate here, since the extraction reaches it only through -for_timing, and with
-# that option this session read the clock latencies about 0.8 ns above sign-off's. No buffer is taken out and no cell
-# made smaller, since the hold cells of the test modes and the scan enable's buffers serve paths that this mode holds
-# constant. Hold keeps 0.1 ns in hand for the difference to sign-off's extraction at the fast corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
+# No buffer is taken out and no cell made smaller, since the hold cells of the test modes and the scan enable's
+# buffers serve paths that this mode holds constant.
 repair_design
 hold_output_muxes FIRM
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
@@ -36,7 +36,7 @@ filler_placement $row_fill_cells
 global_connect
 check_placement
 check_antennas -report_file $build/12_antenna.rpt
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics 12_eco
 report_worst_slack -max
 report_worst_slack -min
 save_stage 12_eco

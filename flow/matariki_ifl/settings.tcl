@@ -159,6 +159,78 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set antenna_diode sg13g2_antennanp
 
+# Routed parasitics: capacitance scale of each corner's RC, the slow corner at maximum and the fast at minimum
+set rc_corner_scale {slow 1.12 fast 0.88}
+
+# Via resistance of each cut layer in the technology LEF
+proc lef_cut_resistance {} {
+  set found {}
+  set layer ""
+  set cut 0
+  set lef [open $::tech_lef]
+  foreach line [split [read $lef] \n] {
+    set words [regsub {#.*} $line {}]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $words -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $words]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $words -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)\s*$} $words -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $lef
+  if {![dict size $found]} { error "routed parasitics: no via resistance in $::tech_lef" }
+  return $found
+}
+
+# Extract the routed wires and give each corner of the session its own parasitics
+proc read_routed_parasitics {name} {
+  global platform_dir build rc_corner_scale
+
+  # Extract with the LEF's via resistances
+  # The platform's wire values, which set_kit_rc writes into the technology and every stage's database keeps, give
+  # each via 2 ohm where the LEF gives 20, and the extraction takes a cut's resistance from its layer. The wire
+  # values are put back afterwards for the estimates of repaired nets.
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {layer ohms} [lef_cut_resistance] {
+    set cut [$tech findLayer $layer]
+    dict set kept $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  dict for {layer ohms} $kept {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+
+  # Write only the nets that have wires
+  # A port's net to its pad has none, since the pad meets its bond pad by abutment, and the extraction would give it
+  # the pad pin's shapes, 1.6 pF, on top of the pin capacitance that the pad's Liberty already holds. Driven by the
+  # board's buffer, the core clock pad's input then took 1.07 ns in place of 0.15 ns at the slow corner.
+  set routed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { lappend routed $net }
+  }
+  write_spef -nets $routed $build/$name.spef
+
+  # Read one copy a corner with its capacitance scaled
+  set source [open $build/$name.spef]
+  set text [read $source]
+  close $source
+  if {![regexp {\*C_UNIT 1 PF} $text]} { error "routed parasitics: $build/$name.spef has no capacitance unit of 1 PF" }
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set target [open $build/${name}_$corner.spef w]
+    puts -nonewline $target [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $rc_corner_scale $corner] PF"]
+    close $target
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+  puts "routed parasitics: [llength $routed] nets with wires, capacitance scaled by corner ($rc_corner_scale)"
+}
+
 # Row fill: decap cells first, placed ahead of the router, whose diffusion and poly lift the die's density
 set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
