@@ -34,6 +34,14 @@ foreach pin [get_pins -hierarchical */GCLK] {
 }
 estimate_parasitics -placement
 
+# Clock the codeword buffer ahead of its registers
+# Its own hold times exceed the short paths from the registers beside it, so its clock pin moves up the tree until it
+# leads the registers' mean by the target at the slow corner, within the limit at both corners.
+set ::clock_tree_built 1
+source flow/common/clock_lead.tcl
+lead_macro_clock $buffer_inst/A_CLK {slow fast} $sram_clock_lead_target $sram_clock_lead_limit
+eliminate_dead_logic
+
 # Legalize the tree's buffers
 detailed_placement
 check_placement

@@ -128,6 +128,26 @@ set_dont_touch [get_cells adc_clock_pad_buffer*]
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# Clock the SRAMs ahead of their registers
+# The SRAMs' own hold times (0.28 to 0.36 ns at the fast corner) exceed the short paths from the registers beside
+# them, which took over 500 hold cells. Each clock pin moves up its tree until it leads the mean of its clock's
+# registers by 0.2 ns at the slow corner, and never by more than the plan's 0.3 ns at either corner.
+source /opt/signoff/sdc.tcl
+source $root/flow/common/clock_lead.tcl
+foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+  lead_macro_clock [get_full_name $pin] {slow fast} $sram_lead_target $sram_lead_limit
+}
+
+# Bring the interleavers' slot registers in with the rest
+foreach gate [$block getInsts] {
+  if {[string match {u_core.u_*interleaver.g_*.g_slot*.u_gate.u_gate} [$gate getName]]} {
+    balance_gated_clock $gate {slow fast}
+  }
+}
+eliminate_dead_logic
+detailed_placement
+set_propagated_clock [all_clocks]
+
 # Size up the tree's drivers whose edges come near the limit
 # The tree builder aims its edges at the registers, and some inner nets, across the north band and the ADC strip,
 # pass 150 ps once routed. Each driver whose edge passes 110 ps on the placed estimate goes up one size.

@@ -149,10 +149,14 @@ set pad_drive_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk lock irq vc
 # Constraints of the scan capture mode, in which the flow repairs hold between the domains
 set test_sdc $root/constraints/matariki_ifl_capture.sdc
 
+# SRAM clock lead on the mean of the registers, aimed at the slow corner and bounded at both
+set sram_lead_target 0.20
+set sram_lead_limit 0.30
+
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
-set hold_margin 0.15
-set routed_hold_margin 0.10
+set hold_margin 0.06
+set routed_hold_margin 0.06
 
 # Routing
 set signal_layers Metal2-TopMetal1

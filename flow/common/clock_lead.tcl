@@ -1,0 +1,124 @@
+# Early SRAM clocks
+
+# Clock and rising-edge arrival at one pin in one scene, the arrival the mean of its early and late figures
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $pin]}
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "clock lead: no clock arrival at $pin in the $scene scene"
+  }
+  return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+# Lead of a pin on the mean arrival of its clock's registers, in each scene
+proc clock_pin_leads {pin scenes} {
+  set leads {}
+  foreach scene $scenes {
+    lassign [clock_pin_arrival $pin $scene] clock arrival
+    lappend leads [expr {[mean_clock_arrival $clock $scene] - $arrival}]
+  }
+  return $leads
+}
+
+# Move an SRAM clock pin up its tree until it leads its clock's registers
+# The pin joins the input net of the buffer that drives it, one buffer at a time, while its lead at the first scene
+# stays under the low bound. A move that would take the lead in any scene past the high bound is undone. Only buffers
+# are passed, so every clock gate and multiplexer stays between the pin and the clock's source.
+proc lead_macro_clock {pin scenes low high} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] instance_name terminal_name
+  set terminal [[$block findInst $instance_name] findITerm $terminal_name]
+  set moves 0
+  while 1 {
+    estimate_parasitics -placement
+    set leads [clock_pin_leads $pin $scenes]
+    if {[lindex $leads 0] >= $low} break
+    set net [$terminal getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $terminal disconnect
+    $terminal connect $upper
+    estimate_parasitics -placement
+    set moved [clock_pin_leads $pin $scenes]
+    if {[tcl::mathfunc::max {*}$moved] > $high} {
+      $terminal disconnect
+      $terminal connect $net
+      break
+    }
+    incr moves
+  }
+  estimate_parasitics -placement
+  set leads [clock_pin_leads $pin $scenes]
+  puts [format "clock lead: %s %d buffers up, lead %s ns" $pin $moves \
+    [join [lmap scene $scenes lead $leads { format "%.3f %s" $lead $scene }] ", "]]
+  return $leads
+}
+
+# Clock pins of the registers behind a clock gate, through the buffers of its own tree
+proc gated_clock_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach terminal [$net getITerms] {
+      if {[$terminal getIoType] ne "INPUT"} continue
+      set instance [$terminal getInst]
+      set master [[$instance getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$instance findITerm X] getNet]
+      } elseif {[$terminal getMTerm] ne "NULL" && [[$terminal getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$instance getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Lateness of a gate's registers on the mean arrival of their clock's registers, in each scene
+proc gated_clock_lateness {sinks scenes} {
+  set lateness {}
+  foreach scene $scenes {
+    set total 0.0
+    foreach sink $sinks {
+      lassign [clock_pin_arrival $sink $scene] clock arrival
+      set total [expr {$total + $arrival}]
+    }
+    lappend lateness [expr {$total / [llength $sinks] - [mean_clock_arrival $clock $scene]}]
+  }
+  return $lateness
+}
+
+# Move a clock gate's clock pin up its tree until its registers arrive with the rest
+# The gate's own delay makes its registers late, and their scan inputs then need hold cells from the registers before
+# them on the chain. The pin moves up one buffer at a time while that brings the registers' mean arrival at the first
+# scene nearer to their clock's mean.
+proc balance_gated_clock {gate scenes} {
+  set terminal [$gate findITerm CLK]
+  set sinks [gated_clock_sinks $gate]
+  if {![llength $sinks]} {
+    return
+  }
+  set moves 0
+  estimate_parasitics -placement
+  set lateness [gated_clock_lateness $sinks $scenes]
+  while {[lindex $lateness 0] > 0.0} {
+    set net [$terminal getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    $terminal disconnect
+    $terminal connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [gated_clock_lateness $sinks $scenes]
+    if {abs([lindex $moved 0]) >= abs([lindex $lateness 0])} {
+      $terminal disconnect
+      $terminal connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set lateness $moved
+    incr moves
+  }
+  puts [format "clock lead: gate %s, %d registers, %d buffers up, late by %s ns" [$gate getName] [llength $sinks] $moves \
+    [join [lmap scene $scenes value $lateness { format "%.3f %s" $value $scene }] ", "]]
+}
