@@ -53,6 +53,16 @@ set_input_delay -clock adc_clk -min -2.0 $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -add_delay -max 2.0 $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -add_delay -min -2.0 $adc_inputs
 
+# Chain heads' scan inputs on the ADC pads
+# The kit's hold check on a scan flip-flop's scan input carries no condition on its scan enable, so this mode timed the
+# chain heads' hold against the ADC budget above, and repair put about 25 cells there. The scan enable is held low in
+# this mode, and make scan-enable-check shows on the final netlist that every scan enable pin is driven from the scan_en
+# pad through buffers alone. The synthesized netlist has no scan inputs yet.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+  set_false_path -hold -from $adc_inputs -to $scan_data_pins
+}
+
 # Line-in bus, double data rate, centered on the li_clk edges
 # Each half word is valid from 3.0 ns before to 3.0 ns after its edge, so it settles 10.02 ns after the edge before.
 set li_inputs [get_ports {li_data[*]}]

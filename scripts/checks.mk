@@ -191,3 +191,25 @@ phys-cases:
 	$(call phys_expect,drop_bad,1,drop: 2 over the limit,$(PYTHON) scripts/check_em.py drop --total 3.0 \
 	  --level matariki_ifl=$(PHYS_CASES)/drop_top.json$(comma)signoff/matariki_ifl.limits.toml \
 	  --level ifl_rsdec=$(PHYS_CASES)/drop_rsdec_bad.json$(comma)signoff/ifl_rsdec.limits.toml)
+
+# Scan enable pins driven from the scan_en pad through buffers alone
+# This is the proof behind the functional mode's hold exception on the chain heads' scan inputs.
+SCAN_ENABLE_TOP ?= $(TOP)/final.v
+SCAN_ENABLE_PARTITION ?= $(RSDEC)/final.v
+SCAN_ENABLE_FAULT := build/phys_checks/scan_enable_fault
+
+.PHONY: scan-enable-check scan-enable-check-fault
+scan-enable-check:
+	$(PYTHON) scripts/check_scan_enable.py --top $(SCAN_ENABLE_TOP) --partition $(SCAN_ENABLE_PARTITION)
+
+# A copy of the top's netlist with one scan flip-flop's enable on its own data net, which the check must refuse
+scan-enable-check-fault:
+	@mkdir -p $(SCAN_ENABLE_FAULT)
+	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	match = re.search(r'sg13g2_sdfrbpq_\d+ \\\\?u_core\S* +\(.*?\.D\(([^)]*)\).*?\.SCE\(([^)]*)\)', text, re.S); \
+	text = text[:match.start(2)] + match.group(1) + text[match.end(2):]; \
+	open(sys.argv[2], 'w').write(text); print('scan enable fault: one enable moved onto', match.group(1).strip())" \
+	  $(SCAN_ENABLE_TOP) $(SCAN_ENABLE_FAULT)/final.v
+	@if $(PYTHON) scripts/check_scan_enable.py --top $(SCAN_ENABLE_FAULT)/final.v --partition $(SCAN_ENABLE_PARTITION); then \
+	  echo "scan enable fault: the moved enable passed"; exit 1; \
+	else echo "scan enable fault: refused as expected"; fi
