@@ -285,6 +285,7 @@ include flow/common/eco.mk
 # Scan shift and reset simulations, and the physical checks
 include tb/own.mk
 include scripts/checks.mk
+include scripts/lead.mk
 include tb/latency/latency.mk
 include tb/latency/word.mk
 include scripts/bus_plan.mk
