@@ -58,7 +58,8 @@ if {![llength $pins]} {
 }
 
 # Rising-edge arrival of each clock at a pin, midway between early and late
-# Every line of the report must read as a clock edge's rise and fall arrivals, so that no clock goes unseen.
+# Every line of the report must read as a clock edge's rise and fall arrivals, so that no clock goes unseen. A clock
+# that reaches the pin inverted has no rising arrival and is left out.
 proc pin_arrivals {pin} {
   with_output_to_variable text {report_arrival -digits 6 $pin}
   set found {}
@@ -67,9 +68,9 @@ proc pin_arrivals {pin} {
       puts "FAIL sram lead: unparsed arrival at [get_full_name $pin]: $line"
       exit 1
     }
-    if {$edge ne "^"} continue
+    if {$edge ne "^" || ($early eq "---" && $late eq "---")} continue
     if {![string is double -strict $early] || ![string is double -strict $late]} {
-      puts "FAIL sram lead: [get_full_name $pin] has no rising arrival of $clock"
+      puts "FAIL sram lead: unparsed arrival of $clock at [get_full_name $pin]: $line"
       exit 1
     }
     set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
@@ -78,24 +79,30 @@ proc pin_arrivals {pin} {
   return $found
 }
 
+# Count each clock's rising-edge registers, as the sign-off helper chooses them
+# Macros and the clock gates and dividers, whose outputs are clocks, are no sinks of the tree.
+set register_counts [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_macro]} continue
+  if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+  foreach clock [dict keys [pin_arrivals $pin]] {
+    dict incr register_counts $clock
+  }
+}
+
 # Mean rising-edge arrival of a clock's registers at this level
 # The sign-off helper leaves out a register whose arrival it can't read, and gives 0 for a clock without one, so its
-# count of registers is held against the level's own.
+# count of registers is held against the count above.
 proc register_mean {clock} {
   if {[info exists ::register_means($clock)]} {
     return $::register_means($clock)
   }
-  set expected 0
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
-    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-    incr expected
-  }
+  set expected [expr {[dict exists $::register_counts $clock] ? [dict get $::register_counts $clock] : 0}]
   set sinks [::clock_arrival::sinks $clock]
   set counted [expr {[dict size $sinks] ? [dict size [lindex [dict values $sinks] 0]] : 0}]
   if {$expected == 0 || $counted != $expected} {
-    puts "FAIL sram lead: $clock has $expected rising-edge registers, of which $counted have an arrival"
+    puts "FAIL sram lead: $clock has $expected rising-edge registers, of which the helper reads $counted"
     exit 1
   }
   set ::register_means($clock) [list [mean_clock_arrival $clock] $counted]

@@ -4,7 +4,7 @@
 # slow and fast corners, with the parasitics of each level's sign-off run. Point LEAD_PARASITICS_LEVEL at another
 # run's parasitics folder, or set it to "extract" to extract them in the session.
 
-LEAD := build/phys_checks/sram_lead
+LEAD ?= build/phys_checks/sram_lead
 LEAD_LOW := 0.05
 LEAD_HIGH := 0.30
 LEAD_LEVELS := matariki_ifl ifl_rsdec
@@ -41,7 +41,7 @@ phys-sram-lead:
 	    FLOW_CORNER=$$corner IFL_MODE=func THREADS=$(THREADS) LEAD_LEVEL=$$level LEAD_DB=$$db LEAD_SDC=$$sdc LEAD_SPEF=$$spef \
 	      LEAD_PARTITION_LIB=$$partition LEAD_LOW=$(LEAD_LOW) LEAD_HIGH=$(LEAD_HIGH) LEAD_WORK=$(LEAD) \
 	      $(PNR) scripts/check_sram_lead.tcl > $$log 2>&1; status=$$?; \
-	    grep -E "^(FAIL )?sram lead:" $$log; \
+	    grep -E "^(FAIL|sram lead:)" $$log; \
 	    leads=$$(sed -n "s/^sram lead: $$level $$corner: PASS, \([0-9]*\) leads within .*/\1/p" $$log); \
 	    passed=$$(grep -c "^sram lead: $$level $$corner [^ :]* .* lead -*[0-9.]* ns, pass$$" $$log); \
 	    if [ $$status -ne 0 ] || [ -z "$$leads" ] || [ "$$leads" -ne "$$passed" ] || grep -q "^FAIL" $$log; then \
