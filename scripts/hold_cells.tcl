@@ -1,25 +1,40 @@
 # Hold cells by end point
 
-source [file join [file dirname [info script]] .. flow matariki_ifl settings.tcl]
 source [file join [file dirname [info script]] clock_session.tcl]
 
-set database [setting HOLD_DB]
+# Take the level's settings, the top's by default
+# The partition's one SDC takes its mode from IFL_MODE, as its sign-off configuration sets it.
+set level [setting HOLD_LEVEL matariki_ifl]
 set mode [setting HOLD_MODE func]
-set partition_lib [setting HOLD_PARTITION_LIB]
+if {$level eq "ifl_rsdec"} {
+  set root [file normalize [file join [file dirname [info script]] ..]]
+  source $root/flow/common/settings.tcl
+  source $root/flow/ifl_rsdec/settings.tcl
+  set partition_lib none
+  set sdc $root/constraints/ifl_rsdec.sdc
+  set ::env(IFL_MODE) $mode
+} else {
+  source [file join [file dirname [info script]] .. flow matariki_ifl settings.tcl]
+  set partition_lib [setting HOLD_PARTITION_LIB]
+  set sdc $root/constraints/matariki_ifl_$mode.sdc
+}
+
+set database [setting HOLD_DB]
 set spef [setting HOLD_SPEF none]
 set stage_logs [setting HOLD_LOGS none]
 set samples [setting HOLD_SAMPLES 3]
 set causes_file [setting HOLD_CAUSES none]
 set sessions_files [setting HOLD_SESSIONS none]
-set sdc $root/constraints/matariki_ifl_$mode.sdc
-foreach file [concat $database $partition_lib $sdc [expr {$spef eq "none" ? {} : $spef}]] {
+foreach file [concat $database [expr {$partition_lib eq "none" ? {} : $partition_lib}] $sdc [expr {$spef eq "none" ? {} : $spef}]] {
   require_file $file
 }
 puts "hold cells: [file tail $database], $mode mode at the $corner corner"
 
 # Read the layout, its views, the mode's constraints and the parasitics
 read_kit_liberty 1
-read_liberty $partition_lib
+if {$partition_lib ne "none"} {
+  read_liberty $partition_lib
+}
 read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -28,7 +43,12 @@ if {$spef ne "none"} {
   read_spef $spef
   puts "hold cells: parasitics from [file tail $spef]"
 } else {
+  # Write the extraction and read it back, because the timer sees extracted wires only through a SPEF file
+  set extracted [file join [setting HOLD_WORK build/review] ${level}_${mode}_$corner.spef]
+  file mkdir [file dirname $extracted]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $extracted
+  read_spef $extracted
   puts "hold cells: parasitics extracted in this session"
 }
 set block [ord::get_db_block]
@@ -115,11 +135,12 @@ proc sram_group {pin} {
 }
 proc unit_of {name} {
   if {[regexp {^(u_core\.u_[a-z_]+)} $name -> unit]} { return $unit }
+  if {$::level eq "ifl_rsdec" && [string first . $name] < 0} { return "ifl_rsdec" }
   return [lindex [split $name .] 0]
 }
 proc end_class {load} {
   if {[string match *dbBTerm* $load]} {
-    return [list pad "port [$load getName]"]
+    return [list [expr {$::level eq "ifl_rsdec" ? "port" : "pad"}] "port [$load getName]"]
   }
   set inst [$load getInst]
   set name [$inst getName]
@@ -151,7 +172,7 @@ proc end_class {load} {
 
 # Sort every hold cell into the class of its chain's end points
 # A cell whose chain ends in more than one class counts under the first of them in the table's order.
-set class_order {SRAM "flip-flop D" "scan input" "ADC delay line" pad partition other}
+set class_order {SRAM "flip-flop D" "scan input" "ADC delay line" pad port partition other}
 set table [dict create]
 set class_of [dict create]
 set end_points [dict create]

@@ -5,7 +5,7 @@ REVIEW := build/review
 # Supply rails on Metal1 that reach no strap
 RAIL_DB ?= $(TOP)/13_final.odb
 
-.PHONY: rail-reach rail-reach-fault hold-cells
+.PHONY: rail-reach rail-reach-fault hold-cells hold-cells-partition
 rail-reach:
 	@mkdir -p $(REVIEW)
 	@RAIL_DB=$(RAIL_DB) $(PNR) scripts/rail_reach.tcl > $(REVIEW)/rail_reach.log 2>&1; status=$$?; \
@@ -57,3 +57,27 @@ hold-cells:
 	done
 	@sed -n '/^hold cells: count by end point/,/^hold cells: .* in more than one class/p' $(REVIEW)/hold_func_fast.log
 	@sed -n '/^hold cells: over /,$$p' $(REVIEW)/hold_func_fast.log
+
+# Hold cells of the partition by end point and cause, in its func and shift modes
+# Its sign-off parasitics are taken where its run left them, and extracted in the session where not.
+HOLD_PARTITION_DB ?= $(RSDEC)/13_final.odb
+HOLD_PARTITION_PARASITICS ?= build/signoff/ifl_rsdec/parasitics
+HOLD_PARTITION_LOGS = $(RSDEC)/10_repair.log
+HOLD_PARTITION_RUNS := shift_slow shift_fast func_slow func_fast
+HOLD_PARTITION_ORDER := func_fast func_slow shift_fast shift_slow
+
+hold-cells-partition:
+	@mkdir -p $(REVIEW)
+	@for run in $(HOLD_PARTITION_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  if [ $$corner = fast ]; then spef=$(HOLD_PARTITION_PARASITICS)/fast_1p32V_m40C.spef; \
+	  else spef=$(HOLD_PARTITION_PARASITICS)/slow_1p08V_125C.spef; fi; \
+	  [ -f $$spef ] || { echo "hold cells: no $$spef, so $$run extracts its own"; spef=none; }; \
+	  sessions=none; [ $$run = func_fast ] && sessions="$(foreach run,$(HOLD_PARTITION_ORDER),$(REVIEW)/hold_partition_$(run).causes)"; \
+	  FLOW_CORNER=$$corner HOLD_LEVEL=ifl_rsdec HOLD_MODE=$$mode HOLD_DB=$(HOLD_PARTITION_DB) HOLD_SPEF=$$spef HOLD_WORK=$(REVIEW) \
+	    HOLD_LOGS="$(HOLD_PARTITION_LOGS)" HOLD_CAUSES=$(REVIEW)/hold_partition_$$run.causes HOLD_SESSIONS="$$sessions" \
+	    $(PNR) scripts/hold_cells.tcl > $(REVIEW)/hold_partition_$$run.log 2>&1 || { tail -20 $(REVIEW)/hold_partition_$$run.log; exit 1; }; \
+	  echo "hold cells: partition, $$mode mode at the $$corner corner in $(REVIEW)/hold_partition_$$run.log"; \
+	done
+	@sed -n '/^hold cells: count by end point/,/^hold cells: .* in more than one class/p' $(REVIEW)/hold_partition_func_fast.log
+	@sed -n '/^hold cells: over /,$$p' $(REVIEW)/hold_partition_func_fast.log
