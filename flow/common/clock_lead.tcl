@@ -21,9 +21,10 @@ proc clock_pin_leads {pin scenes} {
 
 # Move an SRAM clock pin up its tree until it leads its clock's registers
 # The pin joins the input net of the buffer that drives it, one buffer at a time, while its lead at the first scene
-# stays under the low bound. A move that would take the lead in any scene past the high bound is undone. Only buffers
-# are passed, so every clock gate and multiplexer stays between the pin and the clock's source.
-proc lead_macro_clock {pin scenes low high} {
+# stays under the low bound or its lead at any scene under the least. A move that would take the lead in any scene
+# past the high bound is undone. Only buffers are passed, so every clock gate and multiplexer stays between the pin
+# and the clock's source.
+proc lead_macro_clock {pin scenes low least high} {
   set block [ord::get_db_block]
   lassign [split $pin /] instance_name terminal_name
   set terminal [[$block findInst $instance_name] findITerm $terminal_name]
@@ -31,7 +32,7 @@ proc lead_macro_clock {pin scenes low high} {
   while 1 {
     estimate_parasitics -placement
     set leads [clock_pin_leads $pin $scenes]
-    if {[lindex $leads 0] >= $low} break
+    if {[lindex $leads 0] >= $low && [tcl::mathfunc::min {*}$leads] >= $least} break
     set net [$terminal getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
@@ -40,12 +41,24 @@ proc lead_macro_clock {pin scenes low high} {
     $terminal connect $upper
     estimate_parasitics -placement
     set moved [clock_pin_leads $pin $scenes]
-    if {[tcl::mathfunc::max {*}$moved] > $high} {
-      $terminal disconnect
-      $terminal connect $net
-      break
-    }
     incr moves
+    if {[tcl::mathfunc::max {*}$moved] <= $high} continue
+
+    # Give back part of a step that went too far by a buffer of the pin's own beside it
+    set name [string map {. _ / _ [ _ ] _} $pin]
+    set location [[[ord::get_db_block] findInst $instance_name] getLocation]
+    insert_buffer -buffer_cell $::clock_lead_buffer -load_pins [get_pins $pin] \
+      -location [lmap coordinate $location { expr {$coordinate / double([[ord::get_db_block] getDbUnitsPerMicron])} }] \
+      -buffer_name lead_buffer_$name -net_name lead_clock_$name
+    estimate_parasitics -placement
+    set trimmed [clock_pin_leads $pin $scenes]
+    if {[tcl::mathfunc::max {*}$trimmed] <= $high && [tcl::mathfunc::min {*}$trimmed] >= [tcl::mathfunc::min {*}$leads]} break
+    remove_buffers [get_cells lead_buffer_$name*]
+    set terminal [[[ord::get_db_block] findInst $instance_name] findITerm $terminal_name]
+    $terminal disconnect
+    $terminal connect $net
+    incr moves -1
+    break
   }
   estimate_parasitics -placement
   set leads [clock_pin_leads $pin $scenes]

@@ -39,7 +39,7 @@ estimate_parasitics -placement
 # leads the registers' mean by the target at the slow corner, within the limit at both corners.
 set ::clock_tree_built 1
 source flow/common/clock_lead.tcl
-lead_macro_clock $buffer_inst/A_CLK {slow fast} $sram_clock_lead_target $sram_clock_lead_limit
+lead_macro_clock $buffer_inst/A_CLK {slow fast} $sram_clock_lead_target $sram_clock_lead_least $sram_clock_lead_limit
 eliminate_dead_logic
 
 # Legalize the tree's buffers

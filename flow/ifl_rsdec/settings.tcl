@@ -47,6 +47,8 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_lead_target 0.2
+set sram_clock_lead_least 0.08
+set clock_lead_buffer sg13g2_buf_2
 set sram_clock_lead_limit 0.3
 set clock_gate_slew 0.110
 

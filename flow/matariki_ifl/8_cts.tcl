@@ -135,7 +135,7 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 source $root/flow/common/clock_lead.tcl
 foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
-  lead_macro_clock [get_full_name $pin] {slow fast} $sram_lead_target $sram_lead_limit
+  lead_macro_clock [get_full_name $pin] {slow fast} $sram_lead_target $sram_lead_least $sram_lead_limit
 }
 
 # Bring the interleavers' slot registers in with the rest
@@ -219,14 +219,14 @@ foreach port [get_ports $pad_drive_ports] {
 # Delay the forwarded line-out clock against its data
 # Each data bit rises through its pad in 4.48 ns into 10 pF at the slow corner where the clock falls in 3.85 ns, and
 # sign-off gives the two different generated clocks no common-path credit, so the window had 0.01 ns of setup slack
-# and 0.27 ns of hold. A small buffer ahead of the clock's pad driver moves its edges about 0.1 ns later.
+# and 0.27 ns of hold. A small buffer ahead of the clock's pad driver moves its edges about 0.14 ns later.
 set pad_pin [[[ord::get_db_block] findInst u_pad_lo_clk.u_pad] findITerm c2p]
 set pad_box [$pad_pin getBBox]
 set location [list [expr {min(max([$pad_box xCenter], [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu) / double($dbu)}] \
   [expr {min(max([$pad_box yCenter], [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu) / double($dbu)}]]
 set pad_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_lo_clk.u_pad/c2p]] \
   -filter "direction == output"]]
-insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins -of_objects $pad_driver -filter "direction == input"] \
+insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins -of_objects $pad_driver -filter "direction == input"] \
   -location $location -buffer_name lo_clk_delay -net_name lo_clk_delay
 set_dont_touch [get_cells lo_clk_delay*]
 detailed_placement

@@ -149,14 +149,21 @@ set pad_drive_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk lock irq vc
 # Constraints of the scan capture mode, in which the flow repairs hold between the domains
 set test_sdc $root/constraints/matariki_ifl_capture.sdc
 
-# SRAM clock lead on the mean of the registers, aimed at the slow corner and bounded at both
+# SRAM clock lead on the mean of the registers, aimed at the slow corner, at least the least at both corners and
+# bounded at both
 set sram_lead_target 0.20
+set sram_lead_least 0.08
+set clock_lead_buffer sg13g2_buf_2
 set sram_lead_limit 0.30
 
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
 set hold_margin 0.06
 set routed_hold_margin 0.06
+
+# The test modes' hold is repaired on the placement's estimate alone, which read up to 60 ps above sign-off at the
+# chain heads in the shift mode
+set test_hold_margin 0.15
 
 # Routing
 set signal_layers Metal2-TopMetal1
