@@ -14,13 +14,18 @@ foreach port [get_ports {li_data[*]}] {
   }
 }
 
+# Hold the chain heads on the ADC pads 0.1 ns harder
+# The functional mode no longer times their scan inputs, so only this repair holds them, on the placement's estimate,
+# which read up to 60 ps above sign-off there.
+set_input_delay -clock clk_scan -min -0.10 [get_ports {adc_data[*]}]
+
 # Repair hold with every register on the one test clock
 # The library's scan and data checks carry no condition on the enable, so this mode times the scan links and the
 # functional paths between the clock domains alike, the inputs' paths from the tester too.
 estimate_parasitics -placement
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $test_hold_margin
 detailed_placement
 check_placement
 
