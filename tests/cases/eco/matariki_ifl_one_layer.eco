@@ -1,0 +1,9 @@
+# The inverter pair held to Metal2 alone, which runs north-south only, so the stage must refuse the range
+layers Metal2 Metal2
+net eco_pair_middle
+net eco_pair_data
+connect spare_g020_inv0 A @u_core.u_destuffer.copy1\[1\]$_DFFE_PN0P_/D
+connect spare_g020_inv0 Y eco_pair_middle
+connect spare_g020_inv1 A eco_pair_middle
+connect spare_g020_inv1 Y eco_pair_data
+connect u_core.u_destuffer.copy1\[1\]$_DFFE_PN0P_ D eco_pair_data
