@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_design
 hold_output_muxes FIRM
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin
 hold_output_muxes PLACED
 retie_repeated_loads
 detailed_placement

@@ -290,7 +290,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 hold_output_muxes FIRM
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 hold_output_muxes PLACED
 detailed_placement
 check_placement

@@ -25,7 +25,7 @@ set_input_delay -clock clk_scan -min -0.10 [get_ports {adc_data[*]}]
 estimate_parasitics -placement
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $test_hold_margin
+repair_hold $test_hold_margin
 detailed_placement
 check_placement
 

@@ -158,12 +158,12 @@ set sram_lead_limit 0.30
 
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
-set hold_margin 0.06
-set routed_hold_margin 0.06
+set hold_margin 0.05
+set routed_hold_margin 0.05
 
-# The test modes' hold is repaired on the placement's estimate alone, which read up to 60 ps above sign-off at the
-# chain heads in the shift mode
-set test_hold_margin 0.15
+# The test modes' hold is repaired on the placement's estimate alone, with 0.1 ns more at the chain heads on the ADC
+# pads in that stage
+set test_hold_margin 0.06
 
 # Routing
 set signal_layers Metal2-TopMetal1
@@ -244,6 +244,16 @@ proc read_routed_parasitics {name} {
 
 # Row fill: decap cells first, placed ahead of the router, whose diffusion and poly lift the die's density
 set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hold repair with the longest delay gate as well
+# Repair may use the input delay lines' gate for hold alone, where one cell does the work of two shorter ones. Its
+# simulation model carries the delay line's own delay, which a hold cell's path can take, while a repeater on a
+# forwarded output's path could not, so every other repair keeps off it.
+proc repair_hold {margin} {
+  unset_dont_use sg13g2_dlygate4sd3_1
+  repair_timing -hold -hold_margin $margin
+  set_dont_use sg13g2_dlygate4sd3_1
+}
 
 # Stage entry: libraries, the previous stage's database and the constraints
 proc load_stage {previous} {
