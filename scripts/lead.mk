@@ -1,11 +1,13 @@
 # SRAM clock lead on the final layouts, included by the Makefile
 
-# Every SRAM clock pin must lead the mean rising-edge arrival of its clock's registers by 0.05 to 0.30 ns, at the
-# slow and fast corners, with the parasitics of each level's sign-off run. Point LEAD_PARASITICS_LEVEL at another
+# Every SRAM clock pin must lead the mean rising-edge arrival of its clock's registers by 0.02 to 0.30 ns, at the
+# slow and fast corners, with the parasitics of each level's sign-off run. The plan bounds the lead at 0.3 ns. The low
+# end tells a lead built into the tree from the spread of the leaves, where the release 1.1 tree read -0.005 to 0.006
+# ns at five pins. Point LEAD_PARASITICS_LEVEL at another
 # run's parasitics folder, or set it to "extract" to extract them in the session.
 
 LEAD ?= build/phys_checks/sram_lead
-LEAD_LOW := 0.05
+LEAD_LOW := 0.02
 LEAD_HIGH := 0.30
 LEAD_LEVELS := matariki_ifl ifl_rsdec
 LEAD_CORNERS := slow fast

@@ -138,12 +138,15 @@ foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
   lead_macro_clock [get_full_name $pin] {slow fast} $sram_lead_target $sram_lead_least $sram_lead_limit
 }
 
-# Bring the interleavers' slot registers in with the rest
-foreach gate [$block getInsts] {
-  if {[string match {u_core.u_*interleaver.g_*.g_slot*.u_gate.u_gate} [$gate getName]]} {
-    balance_gated_clock $gate {slow fast}
-  }
+# Start the line-out clock early
+# clk_lo's tree starts behind the divider's registers, so it reached the line-out DDR registers about 1 ns (slow)
+# after clk_core reached the word registers that feed them, and each word bit took hold cells for that. The
+# rising-edge divider registers, whose phase bit starts each clk_lo cycle, move up the core clock's tree as the SRAM
+# clock pins do.
+foreach pin [get_pins {u_core.u_lo_tx.divider_phase*/CLK}] {
+  lead_macro_clock [get_full_name $pin] {slow fast} $divider_lead_target $divider_lead_least $divider_lead_limit
 }
+
 eliminate_dead_logic
 detailed_placement
 set_propagated_clock [all_clocks]

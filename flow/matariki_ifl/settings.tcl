@@ -154,6 +154,11 @@ set test_sdc $root/constraints/matariki_ifl_capture.sdc
 set sram_lead_target 0.20
 set sram_lead_least 0.08
 set clock_lead_buffer sg13g2_buf_2
+
+# Line-out divider's lead on the core clock's registers
+set divider_lead_target 0.40
+set divider_lead_least 0.15
+set divider_lead_limit 0.60
 set sram_lead_limit 0.30
 
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
