@@ -290,6 +290,7 @@ include scripts/bus_plan.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/review.mk
+include scripts/correlation.mk
 
 # Layout picture of the routed top, committed as doc/layout.png
 PICTURE_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef build/ifl_rsdec/views/ifl_rsdec.lef
