@@ -159,7 +159,7 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set antenna_diode sg13g2_antennanp
 
-# Routed parasitics: capacitance scale of each corner's RC, the slow corner at maximum and the fast at minimum
+# Capacitance scale of the routed parasitics by corner, maximum RC at the slow corner and minimum at the fast
 set rc_corner_scale {slow 1.12 fast 0.88}
 
 # Via resistance of each cut layer in the technology LEF
