@@ -8,8 +8,9 @@ read_sdc [file join [file dirname [info script]] .. constraints ifl_rsdec.sdc]
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires with the kit's rules
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BROADCAST_OUT)/broadcast.spef
+read_spef $::env(BROADCAST_OUT)/broadcast.spef
 
 set copies [get_cells {u_kes.discrepancy_copy*}]
 set gammas [get_cells {u_kes.gamma_copy*}]

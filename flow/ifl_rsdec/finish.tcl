@@ -24,8 +24,9 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_verilog -remove_cells $fill_cells -include_pwr_gnd $build_dir/final_pg.v
 
 # Time the extracted layout at both corners
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/13_final.spef
+read_spef $build_dir/13_final.spef
 report_stage_timing "extracted" $build_dir/13_final.rpt
 report_clock_skew -setup
 report_clock_skew -hold

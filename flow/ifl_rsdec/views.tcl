@@ -22,8 +22,9 @@ close $target
 set ::clock_tree_built 1
 read_sdc $build_dir/views/views_$corner.sdc
 set_kit_rc
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/views/views_$corner.spef
+read_spef $build_dir/views/views_$corner.spef
 
 # Write the abstract once and one timing view per session, so that each corner keeps its own delays
 if {$corner eq "slow"} {
