@@ -19,37 +19,26 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 2.408465 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 10.953612 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.143783 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 9.762545 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  191.42 1519.28 191.62 1520 ;
+        RECT  192.38 1519.28 192.58 1520 ;
     END
   END clk
   PIN cw_done
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 684.08 0.72 684.28 ;
+        RECT  0 683.24 0.72 683.44 ;
     END
   END cw_done
   PIN cw_error_count[0]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 695.84 0.72 696.04 ;
-    END
-  END cw_error_count[0]
-  PIN cw_error_count[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
@@ -59,8 +48,8 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 696.68 0.72 696.88 ;
     END
-  END cw_error_count[1]
-  PIN cw_error_count[2]
+  END cw_error_count[0]
+  PIN cw_error_count[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
@@ -69,6 +58,17 @@ MACRO ifl_rsdec
     PORT
       LAYER Metal3 ;
         RECT  0 697.52 0.72 697.72 ;
+    END
+  END cw_error_count[1]
+  PIN cw_error_count[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 698.36 0.72 698.56 ;
     END
   END cw_error_count[2]
   PIN cw_error_count[3]
@@ -79,14 +79,14 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 698.36 0.72 698.56 ;
+        RECT  0 693.32 0.72 693.52 ;
     END
   END cw_error_count[3]
   PIN cw_uncorrectable
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.245000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.782500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -101,44 +101,44 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 10.500831 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 50.127283 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 11.039569 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 52.517986 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  267.26 1519.28 267.46 1520 ;
+        RECT  278.78 1519.28 278.98 1520 ;
     END
   END enable
   PIN in_byte[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.350500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.861000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.054500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.220696 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 71.671246 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.288047 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 30.229663 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 679.04 300 679.24 ;
+        RECT  299.28 689.96 300 690.16 ;
     END
   END in_byte[0]
   PIN in_byte[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 20.396521 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 90.462455 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 7.815440 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 37.102934 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 691.64 300 691.84 ;
+        RECT  299.28 376.64 300 376.84 ;
     END
   END in_byte[1]
   PIN in_byte[2]
@@ -154,42 +154,74 @@ MACRO ifl_rsdec
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 686.6 300 686.8 ;
+        RECT  299.28 673.16 300 673.36 ;
     END
   END in_byte[2]
   PIN in_byte[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.861000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.054500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.063187 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.462455 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.288047 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 30.229663 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 382.52 300 382.72 ;
+        RECT  299.28 372.44 300 372.64 ;
     END
   END in_byte[3]
   PIN in_byte[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.573000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.758500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.096154 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.110806 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.781960 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 45.769231 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 684.92 300 685.12 ;
+        RECT  299.28 680.72 300 680.92 ;
     END
   END in_byte[4]
   PIN in_byte[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.941000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.414500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.730770 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 32.221915 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 686.6 300 686.8 ;
+    END
+  END in_byte[5]
+  PIN in_byte[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.335000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.187500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.770615 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 50.401218 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 679.88 300 680.08 ;
+    END
+  END in_byte[6]
+  PIN in_byte[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
@@ -197,109 +229,77 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.387363 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 71.927656 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 14.848902 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 65.004579 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 408.56 300 408.76 ;
-    END
-  END in_byte[5]
-  PIN in_byte[6]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.013000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.238500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.132784 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.275642 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 699.2 300 699.4 ;
-    END
-  END in_byte[6]
-  PIN in_byte[7]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 18.931319 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 83.869048 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 693.32 300 693.52 ;
+        RECT  299.28 628.64 300 628.84 ;
     END
   END in_byte[7]
   PIN in_cw_start
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.399000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.655500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.745158 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 41.286663 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.265357 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 44.623686 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 698.36 300 698.56 ;
+        RECT  299.28 699.2 300 699.4 ;
     END
   END in_cw_start
   PIN in_sof
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.325000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.142500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.725000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.942500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.855839 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 41.784727 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.393747 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 62.205313 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 697.52 300 697.72 ;
+        RECT  299.28 698.36 300 698.56 ;
     END
   END in_sof
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.941000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.414500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.730770 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 32.221915 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 696.68 300 696.88 ;
+        RECT  299.28 697.52 300 697.72 ;
     END
   END in_valid
   PIN out_byte[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.188000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 26.554000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 122.706000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 119.673000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 301.88 0.72 302.08 ;
+        RECT  0 306.92 0.72 307.12 ;
     END
   END out_byte[0]
   PIN out_byte[1]
@@ -307,44 +307,10 @@ MACRO ifl_rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.130000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 122.265000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 302.72 0.72 302.92 ;
-    END
-  END out_byte[1]
-  PIN out_byte[2]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.598000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.871000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 300.2 0.72 300.4 ;
-    END
-  END out_byte[2]
-  PIN out_byte[3]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -352,16 +318,16 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 303.56 0.72 303.76 ;
     END
-  END out_byte[3]
-  PIN out_byte[4]
+  END out_byte[1]
+  PIN out_byte[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.190000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 122.535000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.732900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.914000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.474000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 121.293000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -369,56 +335,90 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 301.04 0.72 301.24 ;
     END
-  END out_byte[4]
-  PIN out_byte[5]
+  END out_byte[2]
+  PIN out_byte[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.514000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.493000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.878000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 121.131000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 312.8 0.72 313 ;
+        RECT  0 300.2 0.72 300.4 ;
+    END
+  END out_byte[3]
+  PIN out_byte[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.418000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 123.561000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 301.88 0.72 302.08 ;
+    END
+  END out_byte[4]
+  PIN out_byte[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.458000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 119.241000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 307.76 0.72 307.96 ;
     END
   END out_byte[5]
   PIN out_byte[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.542000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.794000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 119.619000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 120.753000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 328.76 0.72 328.96 ;
+        RECT  0 302.72 0.72 302.92 ;
     END
   END out_byte[6]
   PIN out_byte[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 304.4 0.72 304.6 ;
+        RECT  0 322.88 0.72 323.08 ;
     END
   END out_byte[7]
   PIN out_cw_start
@@ -429,52 +429,45 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 550.52 0.72 550.72 ;
+        RECT  0 553.04 0.72 553.24 ;
     END
   END out_cw_start
   PIN out_sof
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 535.4 0.72 535.6 ;
+        RECT  0 542.12 0.72 542.32 ;
     END
   END out_sof
   PIN out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 518.6 0.72 518.8 ;
+        RECT  0 522.8 0.72 523 ;
     END
   END out_valid
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 37.307900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 1.210000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 168.061500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.625000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
-    ANTENNAGATEAREA 0.938600 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 177.035648 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 178.324802 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 798.918856 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 804.911824 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.677299 LAYER Via4 ;
-    ANTENNAMAXCUTCAR 0.677299 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.639337 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 11.916874 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  142.46 1519.28 142.66 1520 ;
+        RECT  147.26 1519.28 147.46 1520 ;
     END
   END rst_n
   PIN scan_en
@@ -484,13 +477,13 @@ MACRO ifl_rsdec
     ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.483600 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 3.304798 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 16.351324 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.223946 LAYER Via4 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 43.111867 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 196.252346 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.507974 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  129.02 1519.28 129.22 1520 ;
+        RECT  116.54 1519.28 116.74 1520 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -512,13 +505,13 @@ MACRO ifl_rsdec
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.306000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.057000 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.643885 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 81.330936 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.399281 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 62.230216 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -529,15 +522,15 @@ MACRO ifl_rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.562000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.990000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.709000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.135000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 16.127007 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 75.478694 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 17.123133 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 79.961262 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
@@ -547,14 +540,14 @@ MACRO ifl_rsdec
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.783000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.383500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 8.893997 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 41.475141 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 11.390427 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 54.186497 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 302.72 300 302.92 ;
@@ -563,12 +556,12 @@ MACRO ifl_rsdec
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.648900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.096000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -581,11 +574,11 @@ MACRO ifl_rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 25.282000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 113.949000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -597,35 +590,35 @@ MACRO ifl_rsdec
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.826000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 111.897000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.622000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.979000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 311.12 0.72 311.32 ;
+        RECT  0 310.28 0.72 310.48 ;
     END
   END scan_out[2]
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.734000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.483000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.514000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.493000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 313.64 0.72 313.84 ;
+        RECT  0 312.8 0.72 313 ;
     END
   END scan_out[3]
   PIN test_mode
