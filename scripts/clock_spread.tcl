@@ -32,8 +32,12 @@ read_sdc $root/constraints/matariki_ifl_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# Registers clocked apart for the core outputs' pin timing
+# Registers clocked apart: the core outputs' registers for their pin timing, and the line-out divider's rising-edge
+# registers, which start clk_lo early
 set apart [lmap port $core_output_ports { [port_register $port] getName }]
+foreach register [get_cells {u_core.u_lo_tx.divider_phase*}] {
+  lappend apart [get_full_name $register]
+}
 
 # Arrival of one clk_core edge at a pin, from the clock's own propagated paths
 proc arrival {pin edge} {
