@@ -349,7 +349,7 @@ Both figures exclude the fixed residencies of the interleaver, the deinterleaver
 pad adds about 4.3 ns into 10 pF after the launching edge. The uplink has no pipeline station on any long route, by
 design, because every uplink route must fit in one core cycle. The Bus plan lists every route over 1 mm from the
 routed layout with its length, layers, repeaters and stations. The README gives the same measurement on the final
-netlists (``make latency-netlist``).
+netlists (``make latency-word-netlist``).
 
 Spare cells and metal-only ECOs
 -------------------------------

@@ -581,8 +581,8 @@ position in every frame, for frames of 543, 544 and 545 samples, after every res
 
 Both limits exclude the residency of a frame in the interleaver, the deinterleaver and the decoder buffer. Each
 residency runs from the edge that loads the memory's write-side register to the edge that loads its read-side byte
-register, and is a fixed number of core cycles. The latency bench measures both paths at the memory pins and the
-pads for every byte position.
+register, and is a fixed number of core cycles for each byte position. The latency bench measures both paths at
+the memory pins and the pads for every byte position.
 
 The decoder's key-equation solver has 25 processing elements (``PE_COUNT``). The decoder passes every byte in 533
 core cycles, from the edge that loads its input register to the edge that loads its corrected-byte register,

@@ -330,6 +330,35 @@ The 512x32 banks set the limit. Their read data must reach the capture register 
 clock skew, so the register is placed at the macro's pins, and the macro's clock pin may be clocked up to 0.3 ns
 ahead of the register. The SRAM inputs have about 5 ns to spare and may come from up to 800 um away.
 
+Interleaver memories
+--------------------
+
+Each bank of the interleaver and of the deinterleaver holds one frame, codeword by codeword. Codeword c fills words
+64c to 64c + 63 with four bytes a word in codeword order, so byte d lies in word 64c + d div 4, lane d mod 4. Word
+64c + 63 holds bytes 252 to 254, and its top lane is unused. Eight codewords fill the 512 words exactly. Each word
+is written once and read once a frame, so a bank sees 512 writes and 512 reads a frame. In release 1.1 the banks
+were read once for every byte (2,040 reads and 510 writes a frame), and those reads took most of the SRAMs' power.
+
+The side of each unit that works in codeword order needs no storage of its own. The interleaver packs four bytes of
+its input into the write data register and writes the word in the cycle after its last byte, as before. The
+deinterleaver reads a word at its first byte, and the read capture register beside the macro holds the word for the
+three bytes that follow.
+
+The side that works in line order meets a word's bytes eight cycles apart, so it keeps a 24-bit slot for each
+codeword:
+
+- The interleaver reads the eight codewords' words of a group of four line rows in eight consecutive cycles, sends
+  each word's lowest byte on, and keeps the upper three bytes in the codeword's slot for the next three rows.
+- The deinterleaver shifts the first bytes of each word into the codeword's slot and writes the slot with the
+  word's last byte, in the cycle after that byte arrives.
+
+Each slot is clocked through a clock gate of its own, which opens once in 32 cycles in the interleaver and three
+times in the deinterleaver. The two units add 384 flip-flops and 16 clock gates. Every byte reaches the unit's output register on
+the same cycle as in release 1.1, so the residencies and both latency budgets stay as they were. The latency bench
+for word-wide banks (``make latency-word-rtl``, ``make latency-word-netlist``) follows each byte through its word's
+write and read at the macro pins and checks every access against this map. The single-port SRAMs' read enable is
+raised only with their macro enable, because an idle macro with it high still draws energy on each clock edge.
+
 Discrepancy broadcast
 ---------------------
 
@@ -402,7 +431,8 @@ Latency
 
 The counts below are core cycles of the worst byte, from the edge at which the FIFO memory samples the request.
 The residencies of the interleaver, the deinterleaver and the decoder buffer are excluded and constant. The latency
-bench measures the real figures on the RTL and on the final netlist at the memory pins and the pads.
+bench for word-wide banks measures the real figures on the RTL and on the final netlist at the memory pins and the
+pads.
 
 .. list-table:: Uplink, limit 11
    :header-rows: 1
@@ -527,7 +557,10 @@ Clock tree
    * - Fanout of any clock buffer
      - 8 at most (the kit's Liberty limit)
    * - SRAM clock pins
-     - up to 0.3 ns ahead of their capture registers
+     - 0.02 to 0.3 ns ahead of the mean of their clock's registers at the slow and fast corners, aimed at 0.2 ns at
+       the slow corner (``make phys-sram-lead``)
+   * - Line-out divider's rising-edge registers
+     - led by about 0.5 ns at the slow corner, and counted as clocked apart
    * - Partition clock pin
      - fed by a branch matched to the top's leaves, on its north edge
 
@@ -595,7 +628,23 @@ breaks the ``clk_core`` arrival down at the slow corner:
 The 0.82 ns that the flat report gave for the whole ``clk_core`` tree in ``top_route_4`` is the distance from the
 earliest rising-edge register to the divider's falling-edge register. That register starts ``clk_lo``, so its
 arrival is part of the line-out clock's insertion delay and not a skew between registers that exchange data on one
-edge. The SRAM clock pins arrive within their allowed lead of the registers' mean.
+edge.
+
+Each SRAM clock pin leads the mean of its clock's registers, because the SRAMs' own hold times (0.28 to 0.36 ns at
+the fast corner and 0.70 to 0.91 ns at the slow one) exceed the short paths from the registers beside them. After
+the tree is built, each pin moves up its tree to the input net of the buffer that drives it, one buffer at a time,
+until it leads by 0.2 ns at the slow corner and by 0.08 ns at the fast one. A step that would pass 0.3 ns at either
+corner gives part of itself back through a buffer beside the pin, and a step that still passes is undone. Only
+buffers are passed, so the ingress FIFO's read clock, which sits one buffer below the uplink clock gate, keeps the
+lead that one buffer gives. The same is done for the partition's codeword buffer. The lead check measures every pin
+at both corners on the final layout with sign-off's parasitics.
+
+The divided line-out clock starts behind the divider's registers, so ``clk_lo`` reached the line-out DDR registers
+about 1 ns after ``clk_core`` reached the word registers that feed them, at the slow corner, and each word bit took
+hold cells for that. The divider's three rising-edge registers move up the core clock's tree in the same way, to a
+lead of about 0.5 ns at the slow corner. The falling-edge divider register, which ends each ``clk_lo`` high phase,
+stays on the tree. The three registers feed the divider's gate and the uplink's phase logic, and their own hold is repaired
+like any other path.
 
 The core outputs ``irq``, ``lock`` and ``vcxo_ctl`` cannot use that tree. Each is timed from the ``clk_core`` pin
 and must be valid 6.69 ns after it (80% of the period, less the setup uncertainty). At the slow corner, with the
@@ -617,6 +666,21 @@ each forwarded output, the DDR multiplexer and the test multiplexer behind it, a
 rows allow, so that the data and the forwarded clock differ only near the pads. Where an SRAM strip stands between
 the pad and the rows, that is the strip's face toward the logic. The kit's 30 mA pad is
 not used, because its tables put it 0.7 to 0.8 ns behind the 16 mA pad into 10 pF at the slow corner.
+
+Hold repair
+-----------
+
+Hold is repaired three times at the top: after the tree at the slow and fast corners on the placement's estimate,
+in the scan capture mode on the same estimate, and on the routed layout with the router's extraction, read as
+sign-off reads it (only nets with wires, the technology LEF's via resistance, and the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast). Each keeps 0.05 ns in hand, the capture mode 0.06 ns, and the chain heads on
+the ADC pads, which the functional mode does not time, 0.1 ns more in the capture mode. Repair may use the input
+delay lines' longest delay gate for hold, where one cell does the work of two shorter ones. Its simulation model
+carries the delay line's 0.33 ns, which a hold cell's path can take. Every other repair keeps off it, because a
+repeater on a forwarded output's path would move the output off its clock's edge in simulation.
+
+The ADC input delay lines have 13 stages, since a stage of the routed layout gives 0.233 ns at the fast corner, and
+the data then arrives at least 2.3 ns behind the capture clock there.
 
 Scan
 ----
@@ -838,3 +902,11 @@ elements, of which 23 served no function, and took 16 more cycles (1,515 solver 
 ``rsdec_synth_1``). The solver's function is unchanged, and the decoder's latency falls from 549 to 533 core cycles,
 which lies inside the decoder-buffer residency and leaves both latency budgets as they were. The record is in
 ``runs/rsdec_route_4.rst``.
+
+Release 1.2 makes two more, both for the power and hold-cell reports of release 1.1. The interleaver and the
+deinterleaver read and write each SRAM word once a frame (section Interleaver memories), because the power report
+of release 1.1 (``runs/power_baseline.rst``) put 8.8 mW of the core side's 33.6 mW in their banks, most of it in reads
+of one word for every byte. The single-port SRAMs' read enable follows the macro enable. The ADC input delay lines
+have 13 stages in place of seven, because the hold-cell review of release 1.1 (``runs/top_route_7.rst``) found about
+140 hold cells on the ADC inputs, where each stage gives 0.233 ns at the fast corner against the 0.35 ns that the RTL
+assumed. Both leave the ports, the registers and the latencies as they were.
