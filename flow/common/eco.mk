@@ -104,14 +104,14 @@ endef
 
 # A change list whose stated layers cannot carry its nets, which the stage must refuse: $(call eco_range_fault,LEVEL,LIST)
 define eco_range_fault
-	@mkdir -p build/$(1)/eco/one_layer
-	@if ECO_DATABASE=build/$(1)/13_final.odb ECO_LIST=$(2) ECO_OUT=build/$(1)/eco/one_layer \
-	  $(PNR) flow/common/metal_eco.tcl > build/$(1)/eco/one_layer/eco.log 2>&1; then \
+	@mkdir -p build/$(1)/eco/above_pins
+	@if ECO_DATABASE=build/$(1)/13_final.odb ECO_LIST=$(2) ECO_OUT=build/$(1)/eco/above_pins \
+	  $(PNR) flow/common/metal_eco.tcl > build/$(1)/eco/above_pins/eco.log 2>&1; then \
 	  echo "eco fault: the stage routed $(2)"; exit 1; \
-	elif grep -q "does not route clean on the stated" build/$(1)/eco/one_layer/eco.log; then \
-	  grep -h "^eco: .* fails:" build/$(1)/eco/one_layer/eco.log; echo "eco fault: refused as expected"; \
+	elif grep -q "does not route clean on the stated" build/$(1)/eco/above_pins/eco.log; then \
+	  grep -h "^eco: .* fails:" build/$(1)/eco/above_pins/eco.log; echo "eco fault: refused as expected"; \
 	else \
-	  tail -5 build/$(1)/eco/one_layer/eco.log; echo "eco fault: the stage stopped for another reason"; exit 1; \
+	  tail -5 build/$(1)/eco/above_pins/eco.log; echo "eco fault: the stage stopped for another reason"; exit 1; \
 	fi
 endef
 
@@ -128,7 +128,7 @@ eco-pair-ifl_rsdec: build/ifl_rsdec/final.gds build/ifl_rsdec/eco/inverter_pair/
 eco-fault-ifl_rsdec: build/ifl_rsdec/final.gds build/ifl_rsdec/eco/swapped_master/final.gds build/ifl_rsdec/eco/release/final.def
 	$(call eco_check_fault,ifl_rsdec,swapped_master,tests/cases/eco/ifl_rsdec_swapped_master.eco)
 	$(call eco_masks_fault,ifl_rsdec,swapped_master,build/ifl_rsdec/eco/release/routing.txt)
-	$(call eco_range_fault,ifl_rsdec,tests/cases/eco/ifl_rsdec_one_layer.eco)
+	$(call eco_range_fault,ifl_rsdec,tests/cases/eco/ifl_rsdec_above_pins.eco)
 
 eco-check-matariki_ifl: $(TOP)/final.gds build/matariki_ifl/eco/release/final.gds
 	$(call eco_check,matariki_ifl,release,eco/matariki_ifl.eco)
@@ -142,4 +142,4 @@ eco-pair-matariki_ifl: $(TOP)/final.gds build/matariki_ifl/eco/inverter_pair/fin
 eco-fault-matariki_ifl: $(TOP)/final.gds build/matariki_ifl/eco/swapped_master/final.gds build/matariki_ifl/eco/release/final.def
 	$(call eco_check_fault,matariki_ifl,swapped_master,tests/cases/eco/matariki_ifl_swapped_master.eco)
 	$(call eco_masks_fault,matariki_ifl,swapped_master,build/matariki_ifl/eco/release/routing.txt)
-	$(call eco_range_fault,matariki_ifl,tests/cases/eco/matariki_ifl_one_layer.eco)
+	$(call eco_range_fault,matariki_ifl,tests/cases/eco/matariki_ifl_above_pins.eco)

@@ -9,8 +9,8 @@
 #   move INST X Y             move the instance's origin to x, y in um (changes the base layers)
 # NET may be written @INST/PIN, the net on that pin before the change list runs. Only the first four keep the base
 # layers. The last two are refused unless ECO_ALLOW_BASE is 1, which only the base-layer check's fault case sets.
-# Without a layers line the changed nets get the lowest two routing layers that reach their pins, and one more
-# layer at a time while the router fails there or makes a net much longer than on all of the level's layers.
+# Without a layers line the stage tries each range that reaches every pin of the changed nets, those that change the
+# fewest masks first, and keeps the first that routes clean with no net much longer than on all of the level's layers.
 
 set database $::env(ECO_DATABASE)
 set change_list $::env(ECO_LIST)
@@ -301,10 +301,21 @@ proc layer_union {result key} {
   return [lmap entry [lsort -integer -index 0 $levels] {lindex $entry 1}]
 }
 
+# Masks that wiring on routing levels low to high draws on, with the vias down to pins below low
+proc range_masks {low high pin_levels} {
+  set masks {}
+  for {set level [tcl::mathfunc::min $low {*}$pin_levels]} {$level <= $high} {incr level} {
+    set layer [$::tech findRoutingLayer $level]
+    lappend masks [$layer getName]
+    if {$level < $high} { lappend masks [[$layer getUpperLayer] getName] }
+  }
+  return $masks
+}
+
 # Route the changed nets again, and leave every other wire as it is
 # A first route on all of the level's layers gives each net the length that a narrower range is held to. There a
-# net may be at most 20% and 10 um longer, since a detour on the thin lower layers costs delay. Each range is tried
-# in a trial of its own, which keeps the first that routes clean.
+# net may be at most 20% and 10 um longer, since a detour costs delay. Each range is tried in a trial of its own,
+# which keeps the first that routes clean.
 set detour_ratio 1.2
 set detour_um 10.0
 set kind none
@@ -316,17 +327,29 @@ if {[llength $changes]} {
     error "eco: the change does not route even on [dict get $reference range]: [join $faults {, }]"
   }
 
-  # Start from the lowest two layers that reach every pin, with pins below the level reached from its lowest layer
+  # Order the ranges that reach every pin by the masks that they and the nets' old wiring change together
+  # The old wiring's masks are made again whatever the range, so a range within them costs nothing more, and of
+  # ranges that change equally many masks the widest is tried first. Pins below the level's lowest layer are
+  # reached from that layer.
+  set levels [concat {*}[dict values [dict get $reference pins]]]
+  if {![llength $levels]} { set levels [list $level_low] }
   if {[llength $stated_range]} {
     lassign $stated_range low high
     set candidates [list [list $low $high]]
     set kind stated
   } else {
-    set levels [concat {*}[dict values [dict get $reference pins]]]
-    set low [expr {max($level_low, min($level_high - 1, [tcl::mathfunc::min {*}$levels]))}]
-    set high [expr {min($level_high, max($low + 1, [tcl::mathfunc::max {*}$levels]))}]
-    set candidates {}
-    for {} {$high <= $level_high} {incr high} { lappend candidates [list $low $high] }
+    set low [expr {max($level_low, min($level_high, [tcl::mathfunc::min {*}$levels]))}]
+    set old_masks [layer_union $reference before]
+    set costs {}
+    for {set high [expr {max($low, [tcl::mathfunc::max {*}$levels])}]} {$high <= $level_high} {incr high} {
+      set masks [lsort -unique [concat $old_masks [range_masks $low $high $levels]]]
+      lappend costs [list $low $high [llength $masks]]
+    }
+    set ordered [lsort -integer -index 2 [lsort -integer -decreasing -index 1 $costs]]
+    set candidates [lmap entry $ordered {lrange $entry 0 1}]
+    puts "eco: ranges in order: [join [lmap entry $ordered {
+      format "%s-%s up to %d masks" [layer_name [lindex $entry 0]] [layer_name [lindex $entry 1]] [lindex $entry 2]
+    }] {, }]"
     set kind derived
   }
   set routed {}

@@ -1,5 +1,5 @@
-# The inverter pair held to Metal2 alone, which runs north-south only, so the stage must refuse the range
-layers Metal2 Metal2
+# The inverter pair held to Metal4 and Metal5, above the cells' Metal1 pins, so the stage must refuse the range
+layers Metal4 Metal5
 net eco_pair_middle
 net eco_pair_data
 connect spare_g020_inv0 A @u_core.u_destuffer.copy1\[1\]$_DFFE_PN0P_/D
