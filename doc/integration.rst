@@ -400,6 +400,8 @@ A change list is a text file with one change a line. A ``#`` starts a comment.
      - the pin leaves its net
    * - ``connect INST PIN @INST2/PIN2``
      - the pin joins the net that was on ``INST2/PIN2`` before the list ran
+   * - ``layers LOW HIGH``
+     - the changed nets are routed on the layers ``LOW`` to ``HIGH`` alone (``layers Metal2 Metal3``)
 
 Names are those of the routed database, with the escapes that it holds (``u_kes.gamma_copy\[0\]\[4\]$_DFFE_PN0P_``).
 To use a spare gate, move its inputs from its tie net to the nets that it must read, join its output to a new net,
@@ -410,14 +412,27 @@ list that puts two spare inverters in series ahead of one register's data input 
 
 The released change lists, ``eco/ifl_rsdec.eco`` and ``eco/matariki_ifl.eco``, hold no change.
 
+Every metal or via layer that the changed nets' wiring draws on, before or after the change, is a mask that must be
+made again, so the stage keeps that wiring as low and as few as it can. Without a ``layers`` line it tries each
+range of the level's routing layers that reaches every pin of the changed nets, starting at the lowest pin's layer
+(Metal2 for standard cells, whose Metal1 pins it reaches through Via1). The ranges that add the fewest masks to
+those of the nets' old wiring, which are made again in any case, come first, and of equal ones the wider. The stage
+keeps the first range in which the router leaves no violation or open, draws the nets on no other layer, and makes
+no net more than 20% and 10 um longer than on all of the level's layers. A stated range is the only one tried, and
+the stage stops if the nets do not route clean in it. State a range where you know the masks that the fix may
+change, and leave it out otherwise.
+
 Running and checking an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (``flow/common/metal_eco.tcl``) reads the level's routed database ``build/LEVEL/13_final.odb`` and a
 change list, makes the changes with the spare and tie cells already placed, takes the wires off every net whose pins
-changed, routes those nets again incrementally, and stops if the router's check finds a violation. It adds, removes,
-resizes and moves no cell. It writes a variant into ``build/LEVEL/eco/NAME/``: ``final.odb``, ``final.def``,
-``final.v`` and ``final.gds``, streamed and filled as the released layout is. The released layout stays as it is.
+changed, routes those nets again incrementally within their layer range, and stops if no range routes them clean.
+Every other net keeps its wiring. It adds, removes, resizes and moves no cell. It writes a variant into
+``build/LEVEL/eco/NAME/``: ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``, streamed and filled as the
+released layout is, and ``routing.txt`` with the range used and the layers of the changed nets' wiring before and
+after. Its log ``eco.log`` gives each net's length against its length on all of the level's layers. The released
+layout stays as it is.
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +441,14 @@ resizes and moves no cell. It writes a variant into ``build/LEVEL/eco/NAME/``: `
      - Variant and check
    * - ``make eco-check-LEVEL``
      - the level's own change list. With no change, the DEF must equal the released one byte for byte and the GDS
-       on every layer.
+       on every layer, and the mask report must find no changed mask.
    * - ``make eco-pair-LEVEL``
-     - the inverter pair of ``tests/cases/eco/``. The GDS must equal the released one on every base layer, and
-       sign-off's frozen check must pass.
+     - the inverter pair of ``tests/cases/eco/``. The GDS must equal the released one on every base layer, the mask
+       report must pass, and sign-off's frozen check must pass.
    * - ``make eco-fault-LEVEL``
-     - a list that swaps one spare NAND2 for a NOR2 of the same width. The base-layer check must refuse it.
+     - a list that swaps one spare NAND2 for a NOR2 of the same width, which the base-layer check must refuse, and
+       the mask report too when it is held to the routing record of the empty list. The stage must refuse the
+       inverter pair held to Metal4 and Metal5, which cannot reach the cells' Metal1 pins.
 
 The base-layer check (``scripts/check_base_layers.py``) reads the layer map of the kit's flow platform, takes every
 GDS layer that is not Metal1 to TopMetal2 or a via between them, with all its datatypes, as a base layer (NWell,
@@ -441,6 +458,15 @@ Contact shapes. Text is not compared. The sign-off configuration ``signoff/LEVEL
 configuration with a ``[frozen]`` table against the released DEF (placement, base layers, pins, pin order and
 outline). Run it on a variant with ``signoff run signoff/LEVEL_eco.toml -D layout=build/LEVEL/eco/NAME``, the whole
 run for a real ECO, or ``--only frozen`` for the placement alone.
+
+The mask report (``scripts/eco_masks.py``) is written to ``build/LEVEL/eco/NAME/masks.txt``. It compares every metal
+and via layer, Metal1 to TopMetal2 and Via1 to TopVia2 as the kit's layer map numbers them, between the released GDS
+and the variant's. A layer's mask is its drawn shapes and its fill together. Its pin shapes and the level's own
+labels are compared and listed as well, although they print nothing, because a change there means a changed port.
+Each line gives the layer's state, its polygon counts in both layouts, the polygons added and removed, and the XOR.
+The last line lists the changed masks, which are the masks that the ECO makes again. The report fails where a mask
+changed on which no net that the stage routed again draws, since the router must then have moved other wiring, and
+it cannot pass without routing in the released GDS.
 
 What an ECO cannot do
 ~~~~~~~~~~~~~~~~~~~~~
