@@ -91,10 +91,11 @@ forwarded_outputs dac_clk $dac_outputs
 # dac_data_on_dac_clk_edge hold that every output changes only in the time step of an edge of its forwarded clock,
 # which makes the same edge the true capture edge.
 set lo_selects [get_pins {u_core.u_lo_tx.g_data_out*u_mux/S}]
-set_multicycle_path 0 -setup -rise_from [get_clocks clk_lo] -through $lo_selects -rise_to [get_clocks lo_clk]
-set_multicycle_path 0 -setup -fall_from [get_clocks clk_lo] -through $lo_selects -fall_to [get_clocks lo_clk]
-set_multicycle_path -1 -hold -rise_from [get_clocks clk_lo] -through $lo_selects -rise_to [get_clocks lo_clk]
-set_multicycle_path -1 -hold -fall_from [get_clocks clk_lo] -through $lo_selects -fall_to [get_clocks lo_clk]
+# The divided clock is used as data from the divider's gate, where it is defined, so that pin starts those paths.
+set_multicycle_path 0 -setup -rise_from $divider_out -through $lo_selects -rise_to [get_clocks lo_clk]
+set_multicycle_path 0 -setup -fall_from $divider_out -through $lo_selects -fall_to [get_clocks lo_clk]
+set_multicycle_path -1 -hold -rise_from $divider_out -through $lo_selects -rise_to [get_clocks lo_clk]
+set_multicycle_path -1 -hold -fall_from $divider_out -through $lo_selects -fall_to [get_clocks lo_clk]
 set dac_selects [get_pins {u_core.u_dac_tx.g_data*u_mux/S u_core.u_dac_tx.u_frame_out.u_mux/S}]
 # The VCXO clock is used as data from its own port, since no divider stands between, so the port starts those paths.
 set_multicycle_path 0 -setup -rise_from [get_ports vcxo_clk] -through $dac_selects -rise_to [get_clocks dac_clk]
