@@ -16,6 +16,22 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 
+# Size up the tree's drivers whose routed edges come near the limit
+# The tree stage sizes them on the placement's estimate, which read the net behind one interleaver slot gate's first
+# buffer under 110 ps where its routed wires gave 152 ps at the slow corner.
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {![sta::is_clock $pin]} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $routed_clock_slew} continue
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![dict exists $clock_driver_sizes $master]} continue
+  unset_dont_touch $cell
+  replace_cell $cell [dict get $clock_driver_sizes $master]
+  set_dont_touch $cell
+  puts [format "clock driver: %s edge %.3f ns, from %s to %s" [get_full_name $cell] $slew $master [dict get $clock_driver_sizes $master]]
+}
+
 # Repair limits, setup and hold on the routed layout
 # No buffer is taken out and no cell made smaller, since the hold cells of the test modes and the scan enable's
 # buffers serve paths that this mode holds constant.

@@ -154,8 +154,6 @@ set_propagated_clock [all_clocks]
 # Size up the tree's drivers whose edges come near the limit
 # The tree builder aims its edges at the registers, and some inner nets, across the north band and the ADC strip,
 # pass 150 ps once routed. Each driver whose edge passes 110 ps on the placed estimate goes up one size.
-set driver_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
-  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_mux2_1 sg13g2_mux2_2}
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set resized 0
@@ -165,9 +163,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set master [get_property $cell ref_name]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= 0.110} continue
-    if {[dict exists $driver_sizes $master]} {
+    if {[dict exists $clock_driver_sizes $master]} {
       unset_dont_touch $cell
-      replace_cell $cell [dict get $driver_sizes $master]
+      replace_cell $cell [dict get $clock_driver_sizes $master]
       set_dont_touch $cell
       incr resized
     } elseif {[string match sg13g2_*lgcp_1 $master]

@@ -25,7 +25,15 @@ set_input_delay -clock clk_scan -min -0.10 [get_ports {adc_data[*]}]
 estimate_parasitics -placement
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+
+# Repair the paths to the output ports apart
+# The delay lines' gate carries the delay line's own delay in simulation, which would move a scan output on lo_data
+# off its clock's edge, so the first repair sees no hold check at the outputs and the second, without that gate,
+# gives them back their check as the capture mode's constraints set it.
+set_output_delay -clock clk_scan -min -100.0 [all_outputs]
 repair_hold $test_hold_margin
+set_output_delay -clock clk_scan -min 0.0 [all_outputs]
+repair_timing -hold -hold_margin $test_hold_margin
 detailed_placement
 check_placement
 

@@ -149,6 +149,13 @@ set pad_drive_ports {lo_data[*] lo_clk dac_data[*] dac_frame dac_clk lock irq vc
 # Constraints of the scan capture mode, in which the flow repairs hold between the domains
 set test_sdc $root/constraints/matariki_ifl_capture.sdc
 
+# Clock tree drivers one size up
+set clock_driver_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_mux2_1 sg13g2_mux2_2}
+
+# Routed clock edge above which a tree driver goes up one size, below the 150 ps limit
+set routed_clock_slew 0.140
+
 # SRAM clock lead on the mean of the registers, aimed at the slow corner, at least the least at both corners and
 # bounded at both
 set sram_lead_target 0.20
@@ -258,6 +265,41 @@ proc repair_hold {margin} {
   unset_dont_use sg13g2_dlygate4sd3_1
   repair_timing -hold -hold_margin $margin
   set_dont_use sg13g2_dlygate4sd3_1
+
+  # Take the longest gate off the reset pins
+  # Its model delays a register's reset in simulation, which moved lo_data off its clock's edge when the line-out
+  # registers came out of their random start. Each such hold cell becomes the next shorter gate, and a second repair
+  # makes up the rest.
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
+    if {![reaches_reset_pin [$inst findITerm X] 0]} continue
+    set cell [get_cells [$inst getName]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell sg13g2_dlygate4sd2_1
+    $inst setDoNotTouch $kept
+    incr swapped
+  }
+  puts "hold repair: $swapped delay gates on reset paths made shorter"
+  if {$swapped} {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
+# Whether an output reaches a register's reset pin through buffers and delay gates alone
+proc reaches_reset_pin {terminal depth} {
+  set net [$terminal getNet]
+  if {$net eq "NULL" || $depth > 32} { return 0 }
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    if {[[$load getMTerm] getName] in {RESET_B SET_B}} { return 1 }
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      if {[reaches_reset_pin [[$load getInst] findITerm X] [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
 }
 
 # Stage entry: libraries, the previous stage's database and the constraints
