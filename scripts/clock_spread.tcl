@@ -36,7 +36,7 @@ read_spef $spef
 # registers, which start clk_lo early
 set apart [lmap port $core_output_ports { [port_register $port] getName }]
 foreach register [get_cells {u_core.u_lo_tx.divider_phase*}] {
-  lappend apart [get_full_name $register]
+  lappend apart [[sta::sta_to_db_inst $register] getName]
 }
 
 # Arrival of one clk_core edge at a pin, from the clock's own propagated paths
