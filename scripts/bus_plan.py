@@ -65,7 +65,8 @@ PLANNED_BUSES = [
         "to": "line-out pads, east edge",
         "sources": ["u_core.u_interleaver.u_bank*.u_macro/A_DOUT*"],
         "destinations": ["u_pad_lo_data_*.u_pad/c2p"],
-        "planned": ["u_core.u_interleaver.u_bank*.rdata*", "u_core.u_interleaver.out_byte*", "u_core.u_lo_tx.*"],
+        "planned": ["u_core.u_interleaver.u_bank*.rdata*", "u_core.u_interleaver.g_hold.hold*", "u_core.u_interleaver.out_byte*",
+                    "u_core.u_lo_tx.*"],
         "cycles": "4.5 after the residency (gearbox word, DDR register)",
     },
     {
@@ -85,7 +86,8 @@ PLANNED_BUSES = [
         "sources": ["u_core.u_li_rx.entry*/Q"],
         "destinations": ["u_core.u_deinterleaver.u_bank*.u_macro/A_DIN*"],
         "key": r"A_DIN\[(\d+)\]",
-        "planned": ["u_core.u_li_rx.current_word*", "u_core.u_li_rx.previous_word*", "u_core.u_li_rx.rx_byte*", "u_core.u_deinterleaver.pack*"],
+        "planned": ["u_core.u_li_rx.current_word*", "u_core.u_li_rx.previous_word*", "u_core.u_li_rx.rx_byte*",
+                    "u_core.u_deinterleaver.g_gather.gather*", "u_core.u_deinterleaver.pack*"],
         "cycles": "4 (byte unpack, 2 waiting, packing register), then the residency",
     },
     {
