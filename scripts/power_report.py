@@ -255,13 +255,19 @@ def report(top, inner):
     macros = [[cell.name, cell.master, *(f"{getattr(cell, part):.3f}" for part in POWERS)]
               for cell in sorted(top["cells"].values(), key=lambda cell: -cell.total) if cell.group == "macro"]
     table(out, f"Macros of {top['level']}", ["Instance", "Cell", "Internal", "Switching", "Leakage", "Total mW"], macros, [-40, -32, 9, 9, 9, 9])
+    srams = sram_rows(top, "") + sram_rows(inner, f"{top['path']}.")
     table(out, f"SRAM accesses per frame of {FRAME_CYCLES} core cycles, averaged over the workload run",
           ["Instance", "Enabled", "Writes", "Reads", "pJ/read", "pJ/write", "Access mW", "Internal mW"],
-          sram_rows(top, "") + sram_rows(inner, f"{top['path']}."), [-40, 8, 8, 8, 8, 8, 10, 11])
+          srams, [-40, 8, 8, 8, 8, 8, 10, 11])
     out += ["", "Enabled cycles are each port's MEN duty times its clock cycles in a frame, writes its WEN duty likewise (the wrappers",
             "raise WEN only with MEN), reads the rest. Energies are the clock pin's in the macro's Liberty at the power corner, and",
             "Access mW is those accesses at those energies. Sign-off's internal power weighs each Liberty state by the pins' duties",
             "taken as independent, so the two differ."]
+
+    # Price the SRAMs by their counted accesses in place of sign-off's internal power
+    access = core + sum(float(row[6]) - float(row[7]) for row in srams)
+    state = f"{access - TARGET_MW:.2f} mW over" if access > TARGET_MW else "met"
+    out += ["", f"Core side with each SRAM at its counted accesses: {access:.2f} mW; target at most {TARGET_MW:.1f} mW, {state}"]
 
     everything = [(cell.name, cell) for cell in top["cells"].values()] + [(f"{top['path']}.{cell.name}", cell) for cell in inner["cells"].values()]
     largest = sorted((item for item in everything if item[1].group not in ("pad", "macro")), key=lambda item: -item[1].total)[:15]
