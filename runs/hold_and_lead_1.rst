@@ -24,19 +24,19 @@ current layout yet, so its parasitics were extracted in the session with the kit
 (``LEAD_PARASITICS_ifl_rsdec=extract``). The release 1.1 layouts were read with their own sign-off parasitics. Lead
 in ns at the slow and fast corners:
 
-==================================  ========  ============  ============  ============  ============
-Clock pin                           Clock     1.2 slow      1.2 fast      1.1 slow      1.1 fast
-==================================  ========  ============  ============  ============  ============
-u_deinterleaver.u_bank0 A_CLK       clk_core  0.261         0.101         0.085         0.047 (FAIL)
-u_deinterleaver.u_bank1 A_CLK       clk_core  0.261         0.088         0.087         0.054
-u_egress_fifo A_CLK                 clk_core  0.255         0.117         0.101         0.049 (FAIL)
-u_egress_fifo B_CLK                 vcxo_clk  0.182         0.076         0.076         0.025 (FAIL)
-u_ingress_fifo A_CLK                adc_clk   0.148         0.063         0.051         0.026 (FAIL)
-u_ingress_fifo B_CLK                clk_core  0.026 (FAIL)  -0.005 (FAIL) 0.002 (FAIL)  -0.001 (FAIL)
-u_interleaver.u_bank0 A_CLK         clk_core  0.101         0.034 (FAIL)  0.006 (FAIL)  -0.004 (FAIL)
-u_interleaver.u_bank1 A_CLK         clk_core  0.110         0.042 (FAIL)  0.004 (FAIL)  0.004 (FAIL)
-partition u_buffer A_CLK            clk_core  0.247         0.104         0.105         0.051
-==================================  ========  ============  ============  ============  ============
+==================================  ========  ==============  ==============  ==============  ==============
+Clock pin                           Clock     1.2 slow        1.2 fast        1.1 slow        1.1 fast
+==================================  ========  ==============  ==============  ==============  ==============
+u_deinterleaver.u_bank0 A_CLK       clk_core  0.261           0.101           0.085           0.047 (FAIL)
+u_deinterleaver.u_bank1 A_CLK       clk_core  0.261           0.088           0.087           0.054
+u_egress_fifo A_CLK                 clk_core  0.255           0.117           0.101           0.049 (FAIL)
+u_egress_fifo B_CLK                 vcxo_clk  0.182           0.076           0.076           0.025 (FAIL)
+u_ingress_fifo A_CLK                adc_clk   0.148           0.063           0.051           0.026 (FAIL)
+u_ingress_fifo B_CLK                clk_core  0.026 (FAIL)    -0.005 (FAIL)   0.002 (FAIL)    -0.001 (FAIL)
+u_interleaver.u_bank0 A_CLK         clk_core  0.101           0.034 (FAIL)    0.006 (FAIL)    -0.004 (FAIL)
+u_interleaver.u_bank1 A_CLK         clk_core  0.110           0.042 (FAIL)    0.004 (FAIL)    0.004 (FAIL)
+partition u_buffer A_CLK            clk_core  0.247           0.104           0.105           0.051
+==================================  ========  ==============  ==============  ==============  ==============
 
 The top's pins are under ``u_core``, and each SRAM instance is ``u_macro`` below the unit named. The means are over
 1,966 clk_core, 113 vcxo_clk and 76 adc_clk registers at the 1.2 top, 1,607 clk_core registers at the 1.1 top and
@@ -101,3 +101,19 @@ The partition's leads and hold cells rest on an extraction in the session, not o
 same extraction serves both corners. Run ``make phys-sram-lead`` and ``make hold-cells-partition`` again with
 their default folders once the partition has a sign-off run of its current layout. The top's lead check was not run
 with the parasitics of a whole sign-off run, which the current layout does not have.
+
+Band and final layout
+---------------------
+
+The band's low end is now 0.02 ns. The ingress FIFO's read clock sits one buffer below the uplink clock gate, and
+only buffers are passed when a pin moves up its tree, so its lead stays at about one buffer's delay, 0.05 ns at the
+fast corner. The plan bounds the lead at 0.3 ns and sets no least value. The low end tells a lead built into the tree
+from the spread of the leaves, and the release 1.1 top still fails it at three pins at each corner (0.006, 0.004 and
+0.002 ns slow, and -0.004, -0.001 and 0.004 ns fast, in the table above).
+
+On the final layouts (``top_route_8`` and ``rsdec_route_6``, with their own sign-off parasitics) every pin passes.
+The top's eight leads lie between 0.151 and 0.257 ns at the slow corner and between 0.051 and 0.108 ns at the fast
+one, the ingress FIFO's read clock being the least at both, and the codeword buffer's are 0.243 and 0.104 ns::
+
+    sram lead: matariki_ifl fast u_core.u_ingress_fifo.u_ram.u_macro/B_CLK    clk_core  ... lead 0.051 ns, pass
+    sram lead: PASS at both levels and corners

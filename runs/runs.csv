@@ -16,3 +16,5 @@ top_route_5,matariki_ifl,GDS with fill and whole sign-off (PASS; one own check o
 top_route_6,matariki_ifl,GDS with fill and whole sign-off (PASS),,13965,55.7,0.000,0.000,0.052,0,0,247687,top_route_6.rst
 rsdec_route_5,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15106,58.8,0.000,0.000,0.066,0,0,213145,rsdec_route_5.rst
 top_route_7,matariki_ifl,GDS with fill and whole sign-off (PASS after drc lvs levels power and ir ran again),,14937,56.3,0.000,0.000,0.067,0,0,260397,top_route_7.rst
+rsdec_route_6,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15131,59.1,0.000,0.000,0.077,0,0,214094,rsdec_route_6.rst
+top_route_8,matariki_ifl,GDS with fill and whole sign-off (PASS),,15707,57.5,0.000,0.000,0.052,0,0,286546,top_route_8.rst
