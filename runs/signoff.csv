@@ -13,6 +13,20 @@ ifl_rsdec,setup_slack_ns,2.53631
 ifl_rsdec,synth_cells,13617
 ifl_rsdec,timed_endpoints,7014
 ifl_rsdec,wire_length_um,554590
+ifl_rsdec-eco,bench_coded_mbps,921.6
+ifl_rsdec-eco,bench_sample_mbps,737.28
+ifl_rsdec-eco,cell_area_um2,213145
+ifl_rsdec-eco,core_area_um2,446342
+ifl_rsdec-eco,die_area_um2,456000
+ifl_rsdec-eco,excepted_endpoints,0
+ifl_rsdec-eco,exceptions,4
+ifl_rsdec-eco,hold_slack_ns,0.065744
+ifl_rsdec-eco,period_ns,8.6806
+ifl_rsdec-eco,power_mw,6.69788
+ifl_rsdec-eco,setup_slack_ns,2.53631
+ifl_rsdec-eco,synth_cells,13617
+ifl_rsdec-eco,timed_endpoints,7014
+ifl_rsdec-eco,wire_length_um,554915
 matariki_ifl,bench_coded_mbps,921.6
 matariki_ifl,bench_sample_mbps,737.28
 matariki_ifl,cell_area_um2,260397
