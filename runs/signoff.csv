@@ -43,3 +43,19 @@ matariki_ifl,setup_slack_ns,0.128583
 matariki_ifl,synth_cells,9640
 matariki_ifl,timed_endpoints,15856
 matariki_ifl,wire_length_um,1.17309e+06
+matariki_ifl-eco,bench_coded_mbps,921.6
+matariki_ifl-eco,bench_sample_mbps,737.28
+matariki_ifl-eco,cell_area_um2,260397
+matariki_ifl-eco,core_area_um2,2.18136e+06
+matariki_ifl-eco,die_area_um2,5.1792e+06
+matariki_ifl-eco,excepted_endpoints,1064
+matariki_ifl-eco,exceptions,33
+matariki_ifl-eco,hold_slack_ns,0.067162
+matariki_ifl-eco,max_delays_ns,8.68
+matariki_ifl-eco,multicycles,-1
+matariki_ifl-eco,period_ns,8.6806
+matariki_ifl-eco,power_mw,89.9963
+matariki_ifl-eco,setup_slack_ns,0.128583
+matariki_ifl-eco,synth_cells,9640
+matariki_ifl-eco,timed_endpoints,15856
+matariki_ifl-eco,wire_length_um,1.17317e+06
