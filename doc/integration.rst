@@ -408,7 +408,9 @@ To use a spare gate, move its inputs from its tie net to the nets that it must r
 and move the loads that must read the new function onto that net. A constant comes from the group's tie cells. A
 spare flip-flop's clock pin must join the nearest leaf net of the clock that it needs (a net driven by a
 ``clkbuf_leaf_*`` buffer of the tree), and its reset pin the reset net of that domain. ``tests/cases/eco/`` holds a
-list that puts two spare inverters in series ahead of one register's data input at each level.
+list that puts two spare inverters in series ahead of one register's data input at each level. At both levels it
+changes the Via1, Metal2, Via2 and Metal3 masks. Both variants passed every check of a whole sign-off run but the
+record of their figures, which had no rows yet and passed once they were added (run ``eco_signoff_1``).
 
 The released change lists, ``eco/ifl_rsdec.eco`` and ``eco/matariki_ifl.eco``, hold no change.
 

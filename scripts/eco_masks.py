@@ -25,8 +25,7 @@ def stack_datatypes(layer_map):
             continue
         name, purposes, layer, datatype = fields
         if name == "NAME":
-            name, _, purpose = purposes.partition("/")
-            purposes = "NAME"
+            name, purposes = purposes.partition("/")[0], "NAME"
         if name not in stack:
             continue
         if not (layer.isdigit() and datatype.isdigit()):
