@@ -1,14 +1,105 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1, commit 4e52951, is the Matariki-IFL chip, both levels routed to GDS in IHP SG13G2 with spare cells in
-their base layers, and run through the whole sign-off from a clean checkout. The README gives the targets against
-the measured figures and the commit they come from. Release 1.0, commit b9515fb, stays buildable from its commit.
+Release 1.2, commit 1600276, is the Matariki-IFL chip with its core-side power and hold cells cut down: both levels
+routed to GDS in IHP SG13G2 and run through the whole sign-off from a clean checkout. Its function, ports, registers,
+constraints' budgets and latencies are those of release 1.1, and it keeps the spare cells and the metal-only ECO
+stage. The README gives the targets against the measured figures and the commit they come from. Releases 1.0
+(commit b9515fb) and 1.1 (commit 4e52951) stay buildable from their commits.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
 
-The function, the constraints and the targets are those of release 1.0. The layouts changed:
+Each change answers a report of release 1.1, named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report that called for it
+   * - The interleaver and the deinterleaver read and write each SRAM word once a frame (512 reads and 512 writes a
+       bank, where 2,040 reads and 510 writes were made). The line-order side keeps a 24-bit slot a codeword behind
+       a clock gate of its own. The single-port SRAMs' read enable follows their macro enable.
+     - ``make power-report`` on release 1.1 (``runs/power_baseline.rst``): 8.8 mW of the 33.6 mW core side in the
+       four interleaver banks, most of it in one read a byte
+   * - The ADC input delay lines have 13 stages in place of seven.
+     - The hold-cell review of release 1.1 (``runs/top_route_7.rst``): a stage gives 0.233 ns at the fast corner
+       where the RTL assumed 0.35 ns, and about 140 hold cells stood on the ADC inputs
+   * - Every SRAM clock pin leads the mean of its clock's registers by 0.2 ns at the slow corner, within the plan's
+       0.3 ns at both corners, and ``make phys-sram-lead`` measures the lead on the final layout.
+     - The same review: 457 hold cells on SRAM inputs, with the SRAM clocks not early
+   * - The line-out divider's rising-edge registers lead the core clock's tree by about 0.5 ns, so that ``clk_lo``
+       reaches the line-out DDR registers closer to the word registers' clock. A later clock for the word registers
+       themselves moved the hold cells onto their input paths and was not kept.
+     - The same review: 69 hold cells on the word-to-DDR paths
+   * - The functional mode takes the chain heads' scan inputs on the ADC pads out of its hold check, and
+       ``make scan-enable-check`` proves on the final netlists that every scan enable pin follows the ``scan_en``
+       pad through buffers alone.
+     - The same review: 23 hold cells at one scan input timed against the ADC budget
+   * - Hold repair may use the delay lines' longest delay gate, and keeps 0.05 ns in hand, where it kept 0.15 ns on
+       the placement's estimate.
+     - The same review: margin-only cells in every class
+   * - The routed repair stage times the router's extraction read as sign-off reads it, where it timed the
+       placement's estimate, and ``make timing-correlation`` records both timers at placement, tree and route.
+     - The correlation study (``runs/correlation_1.rst``): the extraction handed to the timer whole read the clock
+       latency 0.8 ns high, mostly from 1.6 pF of pad pin shapes on each port's net
+   * - The metal-only ECO stage routes a change on the layers it needs and reports the masks it remakes. An
+       inverter-pair variant of each level's release 1.1 layout was signed off whole once (``runs/eco_signoff_1.rst``),
+       and on the release 1.2 layouts the stage runs in the own checks of ``make signoff``.
+     - The open item of release 1.1 on ECO variants
+   * - ``make power-report`` breaks sign-off's workload power down by unit, cell class and SRAM.
+     - Release 1.2's power target
+   * - The latency bench for word-wide banks (``tb/latency/ifl_latency_word_tb.sv``) measures the latencies at the
+       macro pins of the new banks. The locked bench of release 1.1 assumes one read a byte and fails on them.
+     - The new SRAM organization
+
+Open items
+----------
+
+These hold for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Core clock spread
+     - The rising-edge registers of ``clk_core`` spread over 0.47 ns at the slow corner against the plan's 0.35 ns
+       (0.27 ns in release 1.1), while the means of the north and south halves lie 36 ps apart, inside the plan's
+       50 ps. The interleaver's slot registers, behind their own clock gates at the east strip, arrive up to 0.28 ns
+       after the mean on the routed wires, where the placement's estimate put them within 0.04 ns. Moving the slot
+       gates up the tree on the estimate made the north half 96 ps late, and moving them on the routed arrivals
+       loaded the uplink branch and made it later still (``runs/top_route_8.rst``).
+   * - Core-side power by counted accesses
+     - Sign-off gives 25.58 mW for the core side, within the release's 30.0 mW. It prices an SRAM's access states by
+       the product of its enable pins' own probabilities, which counts far fewer reads than the banks make once the
+       read enable follows the macro enable. Priced at the Liberty energies by the accesses that ``make power-report``
+       counts, the seven SRAMs take 8.97 mW where sign-off gives 3.80 mW, and the core side is 30.74 mW, 0.74 mW
+       over. The clock trees (4.81 mW at the top) and the registers without clock gates are what is left to cut.
+   * - Thin hold margins
+     - Hold at the fast corner is +0.052 ns at the top, against the release's +0.05 ns, because the routed repair keeps
+       only 0.05 ns in hand to hold the cell count down.
+   * - Timing correlation
+     - On the routed layout the flow's extraction gives clock nets about 8% more capacitance than sign-off's, so the
+       flow reads the core clock 0.06 ns later at the slow corner (``make timing-correlation``,
+       ``runs/correlation_1.rst``).
+   * - Locked latency bench
+     - The latency bench of release 1.1 reads one SRAM word for every byte and fails on the word-wide banks. The bench
+       for word-wide banks measures the same budgets and is the one that CI and sign-off run.
+   * - Recommended pad rules (Pad.fR)
+     - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
+       its I/O cell.
+   * - Mutant survivors
+     - Each survivor is argued in ``runs/mutants_2.rst``. One of them stays untestable until the specification says what
+       a line FIFO error in the cycle before a downlink reset does.
+   * - Cell count
+     - About 23,990 cells at synthesis against the requirements' estimate of about 32,000. The count is reported
+       as it is.
+
+Release 1.1
+-----------
+
+Release 1.1, commit 4e52951, kept the function, the constraints and the targets of release 1.0. The layouts changed:
 
 - Both levels carry spare cells for metal-only ECOs, 20 groups in the partition and 65 at the top, each of four
   tie-low cells, two inverters, two NAND2, two NOR2, an XOR2, an XNOR2, a two-input multiplexer, an AOI21, an OAI21,
@@ -31,7 +122,7 @@ The function, the constraints and the targets are those of release 1.0. The layo
 Release 1.0
 -----------
 
-The rest of this note describes release 1.0, which release 1.1 contains.
+The rest of this note describes release 1.0, commit b9515fb, which the later releases contain.
 
 Contents
 ~~~~~~~~
@@ -80,35 +171,3 @@ in the standard cells' measure (20% to 80% of the swing), into which the timer c
 own measures. The scan enable is buffered as a tree, and the top has a repair stage on the routed layout. The bus plan is organized by the planned buses and held to the routed layout, and the hand-off views are
 built by make.
 
-Open items
-----------
-
-These hold for release 1.1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Reason
-   * - Recommended pad rules (Pad.fR)
-     - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
-       its I/O cell.
-   * - Mutant survivors
-     - Five survive at the two levels. Each is argued in ``runs/mutants_2.rst``, one of them as untestable until the
-       specification says what a line FIFO error in the cycle before a downlink reset does.
-   * - Core clock halves
-     - The means of the top's north and south halves of rising-edge registers lie 75 ps apart at the slow corner,
-       against the plan's 50 ps, while their whole spread (0.273 ns) meets the plan's 0.35 ns. Three attempts are
-       recorded in ``runs/top_route_7.rst``. The flow's estimates do not see the gap between the gated branches.
-   * - Estimates of the routed repair
-     - The top's routed repair stage times the placement's estimate, since the flow's extraction reaches the timer
-       only through ``-for_timing``, and with it the flow read the clock latencies about 0.8 ns above sign-off's.
-   * - ADC delay lines
-     - Each stage of the seven-stage input delay lines gives 0.233 ns at the fast corner where the RTL assumes
-       0.35 ns, so hold repair puts about 140 cells on the ADC inputs. A longer line would need an RTL change.
-   * - ECO variants
-     - The ECO stage's variants are checked for their base layers and placement only. A real ECO needs a whole
-       sign-off run of its variant, with ``signoff/LEVEL_eco.toml``.
-   * - Cell count
-     - About 23,260 cells at synthesis against the requirements' estimate of about 32,000. No element count reaches
-       the estimate, and the count is reported as it is.

@@ -9,82 +9,96 @@ hardened partition, the decoder `ifl_rsdec`.
 
 ![Routed chip top](doc/layout.png)
 
-The picture shows the routed top of run `top_route_7` (`make picture`): the pad ring, the sample FIFOs on the west
+The picture shows the routed top of run `top_route_8` (`make picture`): the pad ring, the sample FIFOs on the west
 edge, the interleaver and deinterleaver banks on the east edge and the decoder partition in the middle.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns | +2.536 ns partition, +0.129 ns top | `rsdec_route_5`, `top_route_7` |
-| Hold, every mode and corner, 50 ps uncertainty | 0 ns | +0.066 ns partition, +0.067 ns top | `rsdec_route_5`, `top_route_7` |
-| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met, +0.32 ns at `lock`, +0.33 ns at `vcxo_ctl`, +0.75 ns at `irq` | `top_route_7` |
-| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_7` |
-| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met, +0.129 ns setup and +0.112 ns hold at the line-out bus | `top_route_7` |
-| Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
-| Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-rtl`, `make latency-netlist` |
-| Static IR drop, top / partition | 2.0% / 1.0% | 0.33% / 0.031% | `top_route_7`, `rsdec_route_5` |
-| Supply current density | DC limits of the technology LEF | 84.1% top, 12.6% partition of the limit | `top_route_7`, `rsdec_route_5` |
-| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | met, 0.143 ns worst at the slow corner | `rsdec_route_5`, `top_route_7` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns, and +0.10 ns for this release at the top | +2.628 ns partition, +0.115 ns top | `rsdec_route_6`, `top_route_8` |
+| Hold, every mode and corner, 50 ps uncertainty | 0 ns, and +0.05 ns for this release | +0.077 ns partition, +0.052 ns top | `rsdec_route_6`, `top_route_8` |
+| Core-side power (all but the pad cells) on the chip bench's workload, typical corner | 30.0 mW | 25.58 mW by sign-off (33.58 mW in release 1.1); 30.74 mW with each SRAM priced at its counted accesses, open | `top_route_8`, `make power-report` |
+| Hold cells at the top | 470 | 445 (941 in release 1.1), and 70 in the partition | `top_route_8`, `make hold-cells` |
+| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met | `top_route_8` |
+| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_8` |
+| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met, +0.115 ns setup and +0.099 ns hold at the line-out bus | `top_route_8` |
+| Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
+| Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.26% / 0.027% | `top_route_8`, `rsdec_route_6` |
+| Supply current density | DC limits of the technology LEF | 64.6% top, 10.9% partition of the limit | `top_route_8`, `rsdec_route_6` |
+| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | met, 0.147 ns worst at the slow corner | `rsdec_route_6`, `top_route_8` |
+| Core clock halves, means of the north and south rising-edge registers | 50 ps apart | 36 ps at the slow corner | `top_route_8`, `make clock-spread` |
+| SRAM clock lead on their registers' mean, both corners | 0.3 ns at most | 0.05 to 0.26 ns | `top_route_8`, `make phys-sram-lead` |
 | Throughput, coded / samples | 920.7 / 736.5 Mb/s | 921.6 / 737.28 Mb/s | bench workload run |
-| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_7` |
-| Cells, both levels | about 32,000 | 23,257 at synthesis with 25 processing elements (13,617 partition, 9,640 top), and 1,445 spare cells in the layouts | `rsdec_route_5`, `top_route_7` |
-| Coverage, lines / branches | 90% / 90% | 98.6% / 98.0% top, 99.4% / 98.1% partition | CI |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 27 of 30, 17 of 20 top | `mutants_2`, `rsdec_route_5`, `top_route_7` |
-| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_5`, `top_route_7` |
+| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_8` |
+| Cells, both levels | about 32,000 | 23,994 at synthesis with 25 processing elements (13,617 partition, 10,377 top), and 1,445 spare cells in the layouts | `rsdec_route_6`, `top_route_8` |
+| Coverage, lines / branches | 90% / 90% | 98.6% / 98.1% top, 99.4% / 98.1% partition | `top_route_8`, `rsdec_route_6` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 28 of 30, 17 of 20 top | `rsdec_route_6`, `top_route_8` |
+| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_6`, `top_route_8` |
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1, commit 4e52951. It adds spare cells to both levels and a scripted metal-only ECO stage, and
-changes nothing in the function, the constraints or the targets. `make signoff` ran on a clean checkout of that
-commit with an empty build folder, rebuilt both levels to GDS and ended with no step failed (98 minutes on 4
-threads). Each level ended SIGNOFF PASS and the project's own checks passed in full:
+This is release 1.2, commit 1600276. It cuts the core-side power and the hold cells of release 1.1 and changes
+nothing at the ports, in the registers, in the constraints' budgets or in the latencies. `make signoff` ran on a
+clean checkout of that commit with an empty build folder and rebuilt both levels to GDS (142 minutes on 4
+threads, beside other runs). It ended with no step failed. Each level ended SIGNOFF PASS and the project's own checks passed in full:
 
 | Level | Sign-off | Own checks | Run |
 |---|---|---|---|
-| `ifl_rsdec` | SIGNOFF PASS, 29 passed, record 16 of 16 held | 8 of 8 | `rsdec_route_5` |
-| `matariki_ifl` | SIGNOFF PASS, 31 passed, record 18 of 18 held | 17 of 17, then the supply drop split | `top_route_7` |
+| `ifl_rsdec` | SIGNOFF PASS, 28 passed, lock not applicable | 8 of 8 | `rsdec_route_6` |
+| `matariki_ifl` | SIGNOFF PASS, 30 passed, lock not applicable | 22 of 22, then the supply drop split | `top_route_8` |
 
-The routed DEFs of both levels were identical, byte for byte, to those of the working tree's runs `rsdec_route_5`
-and `top_route_7`, whose sign-off gave the figures above. Sign-off's lock check passed in the working tree and was
-not applicable in the clean checkout, which has no reference copy of the locked limits beside it. Commits after
-4e52951 change documents only. `doc/release.rst` lists what changed since release 1.0 and what is open, and the
-integration notes tell you how to write, run and check an ECO. Release 1.0 is commit b9515fb, and it still builds
-from its commit.
+Sign-off ran with `--record`, and the figures that it wrote equal those committed from the working tree's runs
+`rsdec_route_6` and `top_route_8`, whose routed DEFs the clean checkout's equal byte for byte. In the working tree
+the same layouts ended SIGNOFF PASS with the lock check too (29 and 31 checks passed), and every own check passed
+(8 of 8 and 22 of 22). Commits after 1600276 change documents and run records, and add one line, the core side by
+counted SRAM accesses, to the power report. `doc/release.rst` lists each change since release 1.1 with the report
+that called for it, and what is open. Releases 1.0 (commit b9515fb) and 1.1 (commit 4e52951) still build from
+their commits.
 
-The RTL was frozen at commit c669a12 and has changed three times since, each time for a report or a failing check:
-the `lock` pin is registered on the free-running core clock, two byte-lane writes are spelled one lane at a time,
-and the solver has its planned 25 processing elements in place of 24, which kept register banks for 23 elements
-without a function.
+The RTL was frozen at commit c669a12. Release 1.2 makes two changes after the freeze, each for a report of release
+1.1: the interleaver and the deinterleaver read and write each SRAM word once a frame, and the ADC input delay
+lines have 13 stages in place of seven. The earlier three are in the implementation plan.
 
-### Spare cells and ECOs
+### Power
 
-- The partition holds 20 spare groups and the top 65, each of 17 cells: four tie-low cells, two inverters, two
-  NAND2, two NOR2, an XOR2, an XNOR2, a multiplexer, an AOI21, an OAI21, a buffer and a scan flip-flop with reset.
-  They take 1.9% of the partition's cell area and 5.2% of the top's, and every point of the rows outside the top's
-  north and south bands lies within 162 um of a group. The implementation plan gives the rule.
-- `make eco-check-LEVEL` runs the metal-only ECO stage with the level's change list in `eco/` and checks that the
-  variant's GDS equals the released one on every layer outside the metal stack. `make eco-pair-LEVEL` and
-  `make eco-fault-LEVEL` show the stage and the check on a list that must pass and one that must fail. `make ci`
-  runs the three on the partition and `make signoff` on both levels.
-- `make handoff` lists the spare cells of each level in `views/LEVEL/LEVEL_spares.csv`.
+`make power-report` breaks sign-off's workload power down by unit, cell class and SRAM. On the typical corner and
+the chip bench's workload:
+
+| Figure, mW | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Whole chip, sign-off | 90.00 | 82.00 |
+| Core side (all but the pad cells), sign-off | 33.58 | 25.58 |
+| Core side with each SRAM priced at its counted accesses | 35.85 | 30.74 |
+| Seven SRAMs, sign-off / counted accesses | 12.11 / 14.38 | 3.80 / 8.97 |
+| Four interleaver and deinterleaver banks, counted accesses | 9.49 | 4.07 |
+| Registers, top | 9.40 | 9.48 |
+| Clock trees, top / partition | 4.71 / 1.23 | 4.81 / 1.34 |
+| Hold cells, top | 0.31 | 0.14 |
+
+Sign-off prices an SRAM's access states by the product of its enable pins' own probabilities. With the read enable
+raised only with the macro enable, that product counts far fewer reads than the banks make, so its SRAM figures are
+low. The report also prices each SRAM's reads and writes, counted from the same activity, at its Liberty energies.
+By sign-off's figure the core side meets the target of 30.0 mW. Priced by its counted accesses it is 0.74 mW over,
+and this item is open (`tb/pending`).
 
 ### Notes on the sign-off
 
 - The three core output registers are clocked from a buffer chain of their own, about 1.5 ns ahead of the tree's
-  mean arrival, because the pad alone takes 4.5 ns into 10 pF. Sign-off lists them as registers clocked apart for
-  pin timing. The other rising-edge registers of `clk_core` spread over 0.27 ns at the slow corner, against a
-  target of 0.35 ns. The means of the north and south halves are 75 ps apart, against the plan's 50 ps, and this
-  item is open (`runs/top_route_7.rst`).
+  mean arrival, because the pad alone takes 4.5 ns into 10 pF, and the line-out divider's three rising-edge
+  registers lead the tree by about 0.5 ns so that `clk_lo` starts early. Sign-off lists the first as registers
+  clocked apart for pin timing. The other rising-edge registers of `clk_core` spread over 0.47 ns at the slow
+  corner, against the plan's 0.35 ns, and this item is open (`runs/top_route_8.rst`).
 - The pad cells simulate by the project's models (`tb/ifl_tb_pad_models.v`), whose outside pins take the direction
   of their use, because the simulator refuses a top input port on the kit model's inout pin.
 - The top's DRC does not count the markers of the kit's recommended pad rules (Pad.fR) inside the black boxes
   where a bond pad meets its I/O cell.
-- The thinnest margins are hold into the ingress FIFO's SRAM in the scan modes at the fast corner and the forwarded
-  line-out window.
-- The cell count stays under the requirements' estimate of about 32,000 at every element count. It is reported as
-  measured.
+- The thinnest margins are hold at the fast corner (+0.052 ns) and the forwarded line-out window.
+- The locked latency bench of release 1.1 assumes one SRAM read a byte and fails on the word-wide banks. The bench
+  for word-wide banks (`tb/latency/ifl_latency_word_tb.sv`) measures the same figures and runs in CI and sign-off.
+- The cell count stays under the requirements' estimate of about 32,000. It is reported as measured.
 - Mutant survivors, with the argument for each, are listed in `runs/mutants_2.rst`.
 - The hand-off views are built by `make handoff` into `build/handoff/`, and their text views are committed in
-  `views/`. The integration notes list them.
+  `views/`. The integration notes list them, and tell you how to write, run and check a metal-only ECO.
 
 ## Building and testing
 
@@ -96,15 +110,14 @@ It installs pytest if it is missing and runs `make ci`: the sign-off checks of t
 mutants at both levels; the partition's flow through routing and its views; equivalence of the partition's
 netlists with the RTL; the early constraint checks of both levels; the model's tests; the floorplan check; the scan,
 reset and latency simulations; the proofs of the mutants that are equal to the design; the pad list against the
-interface specification; the metal-only ECO stage with its base-layer check on the partition; and the refused inputs
-of the project's own checks. It ends with a line
-`N passed, N failed`.
+interface specification; the metal-only ECO stage with its base-layer and mask checks on the partition; and the
+refused inputs of the project's own checks. It ends with a line `N passed, N failed`.
 
 The whole sign-off of both levels, from a clean checkout to GDS, followed by the project's own checks:
 
     make signoff
 
-It runs outside CI and takes about 100 minutes at the default of 4 threads.
+It runs outside CI and takes 100 to 140 minutes at the default of 4 threads.
 
 The hand-off views of both levels, from the routed layouts, into `build/handoff/`:
 
@@ -128,8 +141,8 @@ The hand-off views of both levels, from the routed layouts, into `build/handoff/
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, for each level |
 | `tools/` | the tool layer: commands, synthesis script, versions |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | interface specification, implementation plan, design review, integration notes, bus plan, release note |
-| `views/` | hand-off text views (abstracts, timing models, partition constraints, pad list), written by `make handoff` |
+| `views/` | hand-off text views (abstracts, timing models, partition constraints, pad list, spare cells), written by `make handoff` |
 | `runs/` | run table `runs/runs.csv` and a record of each run that decided something |
