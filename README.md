@@ -40,7 +40,8 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 This is release 1.2, commit 1600276. It cuts the core-side power and the hold cells of release 1.1 and changes
 nothing at the ports, in the registers, in the constraints' budgets or in the latencies. `make signoff` ran on a
 clean checkout of that commit with an empty build folder and rebuilt both levels to GDS (142 minutes on 4
-threads, beside other runs). It ended with no step failed. Each level ended SIGNOFF PASS and the project's own checks passed in full:
+threads, beside other runs), with no step failed. Each level ended SIGNOFF PASS and the project's own checks passed
+in full:
 
 | Level | Sign-off | Own checks | Run |
 |---|---|---|---|
