@@ -10,11 +10,11 @@ SRAM clock lead
 ---------------
 
 ``make phys-sram-lead`` runs one session of the router's timer for each level and corner. The lead of a pin is the
-mean rising-edge arrival of its clock's registers at that level (as the sign-off helper's ``mean_clock_arrival``
+mean rising-edge arrival of its clock's registers at that level (as sign-off's procedure ``mean_clock_arrival``
 gives it) minus the pin's own arrival, each taken midway between early and late. A pin passes when its lead lies
 between 0.05 and 0.30 ns at the slow and the fast corner. The check fails on a lead outside that band, a missing
 file, a pin without an arrival, a clock net without parasitics, a line of the arrival report that it cannot read,
-and a register count that differs from the helper's. The parasitics folder of each level is the make variable
+and a register count that differs from the procedure's. The parasitics folder of each level is the make variable
 ``LEAD_PARASITICS_matariki_ifl`` or ``LEAD_PARASITICS_ifl_rsdec``, which you can point at another run, or set to
 ``extract`` to extract the layout in the session.
 

@@ -79,7 +79,7 @@ proc pin_arrivals {pin} {
   return $found
 }
 
-# Count each clock's rising-edge registers, as the sign-off helper chooses them
+# Count each clock's rising-edge registers, as sign-off's procedure chooses them
 # Macros and the clock gates and dividers, whose outputs are clocks, are no sinks of the tree.
 set register_counts [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -92,7 +92,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # Mean rising-edge arrival of a clock's registers at this level
-# The sign-off helper leaves out a register whose arrival it can't read, and gives 0 for a clock without one, so its
+# Sign-off's procedure leaves out a register whose arrival it can't read, and gives 0 for a clock without one, so its
 # count of registers is held against the count above.
 proc register_mean {clock} {
   if {[info exists ::register_means($clock)]} {
@@ -102,7 +102,7 @@ proc register_mean {clock} {
   set sinks [::clock_arrival::sinks $clock]
   set counted [expr {[dict size $sinks] ? [dict size [lindex [dict values $sinks] 0]] : 0}]
   if {$expected == 0 || $counted != $expected} {
-    puts "FAIL sram lead: $clock has $expected rising-edge registers, of which the helper reads $counted"
+    puts "FAIL sram lead: $clock has $expected rising-edge registers, of which the procedure reads $counted"
     exit 1
   }
   set ::register_means($clock) [list [mean_clock_arrival $clock] $counted]
