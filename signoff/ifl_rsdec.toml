@@ -1,6 +1,7 @@
 # Decoder partition sign-off
 
-include = "signoff/ifl_rsdec.limits.toml"
+# Limits, and the power of counted SRAM accesses, which make power-macro-update writes
+include = ["signoff/ifl_rsdec.limits.toml", "signoff/ifl_rsdec.power.toml"]
 design = "designs/ifl_rsdec.json"
 
 # Layout folder: the released layout, or a metal-only ECO's variant under build/ifl_rsdec/eco/

@@ -1,6 +1,7 @@
 # Chip top sign-off
 
-include = "signoff/matariki_ifl.limits.toml"
+# Limits, and the power of counted SRAM accesses, which make power-macro-update writes
+include = ["signoff/matariki_ifl.limits.toml", "signoff/matariki_ifl.power.toml"]
 design = "design.json"
 
 # Layout folder: the released layout, or a metal-only ECO's variant under build/matariki_ifl/eco/
