@@ -272,7 +272,7 @@ proc chain_buffers {net} {
   set found {}
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
-    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![get_property $cell dont_touch]} {
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
       lappend found $cell
       set found [concat $found [chain_buffers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]]
     }
