@@ -234,6 +234,7 @@ module ifl_core (
   ifl_regs u_regs (
     .clk                   (clk_core),
     .rst_n                 (rst_n_core),
+    .test_enable           (scan_en),
     .reg_write             (reg_write),
     .reg_address           (reg_address),
     .reg_write_data        (reg_write_data),
@@ -547,6 +548,7 @@ module ifl_core (
   ifl_destuffer u_destuffer (
     .clk                (clk_downlink),
     .rst_n              (rst_n_down),
+    .test_enable        (scan_en),
     .in_valid           (dec_valid),
     .in_byte            (dec_byte),
     .in_sof             (dec_sof),

@@ -3,6 +3,7 @@
 module ifl_destuffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable = 1'b0,
   input  logic         in_valid,
   input  logic [7:0]   in_byte,
   input  logic         in_sof,
@@ -59,6 +60,13 @@ module ifl_destuffer (
 
   // Sample assembly
   logic [23:0]  assembly;
+
+  // Gated clocks of the frame fields
+  logic         justification_load;
+  logic         telemetry_load;
+  logic         justification_clock;
+  logic         telemetry_clock;
+  logic         publish_clock;
 
   // Follow frames that start while locked
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,35 +148,60 @@ module ifl_destuffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the copies and the vote only at the three justification bytes
+  // Each gate of this unit also opens while the reset is asserted, because a simulation that starts in reset has no
+  // reset edge and would load the reset values only at a clock edge.
+  assign justification_load = byte_valid && (index == 8'd1) && (codeword <= 3'd2);
+
+  ifl_clock_gate u_justification_gate (
+    .clk        (clk),
+    .enable     (justification_load | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (justification_clock)
+  );
+
+  always_ff @(posedge justification_clock or negedge rst_n) begin
     if (!rst_n) begin
       copy0 <= '0;
       copy1 <= '0;
       samples_current <= SAMPLES_NOMINAL;
-      justification_error <= 1'b0;
     end else begin
-      justification_error <= 1'b0;
-      if (byte_valid && (index == 8'd1) && (codeword == 3'd0)) begin
+      if (codeword == 3'd0) begin
         copy0 <= byte_value;
       end
-      if (byte_valid && (index == 8'd1) && (codeword == 3'd1)) begin
+      if (codeword == 3'd1) begin
         copy1 <= byte_value;
       end
-      if (byte_valid && (index == 8'd1) && (codeword == 3'd2)) begin
+      if (codeword == 3'd2) begin
         samples_current <= vote_samples;
-        justification_error <= vote_failed;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      justification_error <= 1'b0;
+    end else begin
+      justification_error <= byte_valid && (index == 8'd1) && (codeword == 3'd2) && vote_failed;
     end
   end
 
   // Collect telemetry bytes 2c and 2c+1 from codeword c
   // Each byte lane is written by its own constant part-select, as in the interleaver's packing.
   assign telemetry_lane = {codeword, index[0]};
+  assign telemetry_load = byte_valid && ((index == 8'd2) || (index == 8'd3));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ifl_clock_gate u_telemetry_gate (
+    .clk        (clk),
+    .enable     (telemetry_load | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (telemetry_clock)
+  );
+
+  always_ff @(posedge telemetry_clock or negedge rst_n) begin
     if (!rst_n) begin
       telemetry_frame <= '0;
-    end else if (byte_valid && ((index == 8'd2) || (index == 8'd3))) begin
+    end else begin
       for (int lane = 0; lane < 16; lane++) begin
         if (telemetry_lane == 4'(lane)) begin
           telemetry_frame[lane * 8 +: 8] <= byte_value;
@@ -178,17 +211,28 @@ module ifl_destuffer (
   end
 
   // Publish the frame's fields at its last data byte
-  always_ff @(posedge clk or negedge rst_n) begin
+  ifl_clock_gate u_publish_gate (
+    .clk        (clk),
+    .enable     (frame_end | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (publish_clock)
+  );
+
+  always_ff @(posedge publish_clock or negedge rst_n) begin
     if (!rst_n) begin
       telemetry <= '0;
       samples_in_frame <= SAMPLES_NOMINAL;
+    end else begin
+      telemetry <= telemetry_frame;
+      samples_in_frame <= samples_current;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_tick <= 1'b0;
     end else begin
       frame_tick <= frame_end;
-      if (frame_end) begin
-        telemetry <= telemetry_frame;
-        samples_in_frame <= samples_current;
-      end
     end
   end
 

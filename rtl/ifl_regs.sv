@@ -3,6 +3,7 @@
 module ifl_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable = 1'b0,
 
   input  logic         reg_write,
   input  logic [6:0]   reg_address,
@@ -87,6 +88,14 @@ module ifl_regs (
   logic [1:0]       tx_code;
   logic [1:0]       rx_code;
 
+  logic             settings_load;
+  logic             irq_status_load;
+  logic             counter_load;
+  logic             settings_clock;
+  logic             telemetry_clock;
+  logic             irq_status_clock;
+  logic             counter_clock;
+
   // Decode the write address
   assign write_control       = reg_write & (reg_address == ADDR_CONTROL);
   assign write_reset         = reg_write & (reg_address == ADDR_RESET);
@@ -98,8 +107,45 @@ module ifl_regs (
   assign write_loop_gain     = reg_write & (reg_address == ADDR_LOOP_GAIN);
   assign write_telemetry     = reg_write & (reg_address[6:3] == 4'b0010);
 
+  // Clock each register group only in the cycles that can load it
+  // A gate shared by several registers opens for any of their loads, and each register keeps its own condition.
+  // Each gate also opens while the reset is asserted, because a simulation that starts in reset has no reset edge
+  // and would load the reset values only at a clock edge.
+  assign settings_load   = write_control | write_reset | write_irq_enable | write_loop_gain;
+  assign irq_status_load = write_irq_status | (|irq_events);
+  assign counter_load    = write_corrected | write_uncorrectable | write_sync_errors | codeword_done | sync_error |
+                           tx_frame | rx_frame;
+
+  ifl_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (settings_load | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (settings_clock)
+  );
+
+  ifl_clock_gate u_telemetry_gate (
+    .clk        (clk),
+    .enable     (write_telemetry | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (telemetry_clock)
+  );
+
+  ifl_clock_gate u_irq_status_gate (
+    .clk        (clk),
+    .enable     (irq_status_load | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (irq_status_clock)
+  );
+
+  ifl_clock_gate u_counter_gate (
+    .clk        (clk),
+    .enable     (counter_load | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (counter_clock)
+  );
+
   // Control, reset and gain registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       control    <= 3'b111;
       reset_bits <= '0;
@@ -124,17 +170,17 @@ module ifl_regs (
   end
 
   // Telemetry to send
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge telemetry_clock or negedge rst_n) begin
     if (!rst_n) begin
       tx_telemetry_regs <= '0;
-    end else if (write_telemetry) begin
+    end else begin
       tx_telemetry_regs[reg_address[2:0]] <= reg_write_data;
     end
   end
 
   // Set interrupt bits on events, clear on a written 1
   // A new event wins over a clear of the same bit.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge irq_status_clock or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else if (write_irq_status) begin
@@ -157,7 +203,7 @@ module ifl_regs (
   // A write clears the counter and wins over an increment in the same cycle.
   assign corrected_sum = {1'b0, corrected_count} + {13'd0, codeword_errors};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       corrected_count <= '0;
     end else if (write_corrected) begin
@@ -168,7 +214,7 @@ module ifl_regs (
   end
 
   // Count uncorrectable codewords and damaged sync words, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       uncorrectable_count <= '0;
     end else if (write_uncorrectable) begin
@@ -178,7 +224,7 @@ module ifl_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       sync_error_count <= '0;
     end else if (write_sync_errors) begin
@@ -189,7 +235,7 @@ module ifl_regs (
   end
 
   // Count frames sent and received, wrapping
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       tx_frame_count <= '0;
       rx_frame_count <= '0;

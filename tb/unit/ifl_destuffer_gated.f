@@ -1,0 +1,6 @@
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/ifl_clock_gate.sv
+rtl/ifl_destuffer.sv
+tb/unit/ifl_destuffer_tb.sv
