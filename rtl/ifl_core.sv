@@ -353,6 +353,7 @@ module ifl_core (
     .wr_overflow (ingress_overflow),
     .rd_clk      (clk_uplink),
     .rd_rst_n    (rst_n_up),
+    .test_enable (scan_en),
     .rd_start    (ingress_start),
     .rd_en       (ingress_rd_en),
     .rd_data     (ingress_rd_data),
@@ -367,6 +368,7 @@ module ifl_core (
   ifl_framer u_framer (
     .clk             (clk_uplink),
     .rst_n           (rst_n_up),
+    .test_enable     (scan_en),
     .enable          (uplink_enable),
     .frame_phase_ok  (frame_phase_ok),
     .fifo_start      (ingress_start),
@@ -460,6 +462,7 @@ module ifl_core (
   ifl_li_rx u_li_rx (
     .clk_li       (clk_li),
     .rst_n_li     (rst_n_li),
+    .test_enable  (scan_en),
     .li_data      (li_data),
     .clk_core     (clk_core),
     .rst_n        (rst_n_down),
@@ -563,7 +566,10 @@ module ifl_core (
     .justification_error(justification_error)
   );
 
-  ifl_sample_fifo u_egress_fifo (
+  // Leave the egress capture register on its clock, since the DAC reads in nearly every cycle
+  ifl_sample_fifo #(
+    .GATED_CAPTURE(1'b0)
+  ) u_egress_fifo (
     .wr_clk      (clk_core),
     .wr_rst_n    (rst_n_down),
     .wr_en       (destuffer_wr_en & downlink_running),
@@ -574,6 +580,7 @@ module ifl_core (
     .wr_overflow (egress_overflow),
     .rd_clk      (clk_vcxo),
     .rd_rst_n    (rst_n_vcxo),
+    .test_enable (scan_en),
     .rd_start    (1'b1),
     .rd_en       (egress_rd_en),
     .rd_data     (egress_rd_data),

@@ -3,6 +3,7 @@
 module ifl_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable = 1'b0,
   input  logic         enable,
   input  logic         frame_phase_ok,
 
@@ -61,6 +62,7 @@ module ifl_framer (
   logic [7:0] telemetry_byte;
   logic [7:0] justification_byte;
   logic [15:0] sample_upper;
+  logic       sample_clock;
 
   // Decode the position
   assign last_codeword   = (codeword == 3'd7);
@@ -211,10 +213,19 @@ module ifl_framer (
   end
 
   // Hold the sample's upper bytes with its first byte
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens while the reset is asserted, because a simulation that starts in reset has no reset edge
+  // and would load the reset value only at a clock edge.
+  ifl_clock_gate u_sample_gate (
+    .clk        (clk),
+    .enable     ((advance & sample_position & (index_mod3 == 2'd2)) | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       sample_upper <= 16'd0;
-    end else if (advance & sample_position & (index_mod3 == 2'd2)) begin
+    end else begin
       sample_upper <= fifo_rd_valid ? fifo_rd_data[23:8] : 16'd0;
     end
   end

@@ -93,6 +93,7 @@ module ifl_interleaver #(
     // its own until the last one arrives.
     logic [23:0] gather [8];
     logic [7:0]  gather_clock;
+    logic        pack_clock;
 
     for (genvar slot = 0; slot < 8; slot++) begin : g_slot
       ifl_clock_gate u_gate (
@@ -111,15 +112,23 @@ module ifl_interleaver #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the word register only at each word's last byte
+    // The gate also opens while the reset is asserted, because a simulation that starts in reset has no reset edge
+    // and would load the reset value only at a clock edge.
+    ifl_clock_gate u_pack_gate (
+      .clk        (clk),
+      .enable     ((write_accept & write_word_end) | ~rst_n),
+      .test_enable(test_enable),
+      .clk_gated  (pack_clock)
+    );
+
+    always_ff @(posedge pack_clock or negedge rst_n) begin
       if (!rst_n) begin
         pack <= '0;
-      end else if (write_accept & write_word_end) begin
-        if (write_lane == 2'd3) begin
-          pack <= {in_byte, gather[write_codeword]};
-        end else begin
-          pack <= {8'd0, in_byte, gather[write_codeword][23:8]};
-        end
+      end else if (write_lane == 2'd3) begin
+        pack <= {in_byte, gather[write_codeword]};
+      end else begin
+        pack <= {8'd0, in_byte, gather[write_codeword][23:8]};
       end
     end
   end else begin : g_pack
@@ -203,23 +212,25 @@ module ifl_interleaver #(
   end
 
   ifl_sram_sp512x32 u_bank0 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(bank_enable[0]),
-    .write (bank_write[0]),
-    .addr  (bank_address[0]),
-    .wdata (pack),
-    .rdata (bank_read_data[0])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .addr       (bank_address[0]),
+    .wdata      (pack),
+    .rdata      (bank_read_data[0])
   );
 
   ifl_sram_sp512x32 u_bank1 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(bank_enable[1]),
-    .write (bank_write[1]),
-    .addr  (bank_address[1]),
-    .wdata (pack),
-    .rdata (bank_read_data[1])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .addr       (bank_address[1]),
+    .wdata      (pack),
+    .rdata      (bank_read_data[1])
   );
 
   // Follow each byte to the capture register

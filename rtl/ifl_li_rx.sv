@@ -3,6 +3,7 @@
 module ifl_li_rx (
   input  logic        clk_li,
   input  logic        rst_n_li,
+  input  logic        test_enable = 1'b0,
   input  logic [11:0] li_data,
   input  logic        clk_core,
   input  logic        rst_n,
@@ -29,6 +30,7 @@ module ifl_li_rx (
   logic [3:0]  write_pointer_next;
   logic [3:0]  write_gray;
   logic [23:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_clock;
 
   // Core clock side
   logic        write_alive_core;
@@ -111,13 +113,23 @@ module ifl_li_rx (
     end
   end
 
-  always_ff @(posedge clk_li or negedge rst_n_li) begin
-    if (!rst_n_li) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= '0;
+  // Clock each entry only in the cycle that writes it
+  // Each gate also opens while the reset is asserted, because a simulation that starts in reset has no reset edge
+  // and would load the reset value only at a clock edge.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    ifl_clock_gate u_gate (
+      .clk        (clk_li),
+      .enable     ((write_ready & (write_pointer[2:0] == 3'(index))) | ~rst_n_li),
+      .test_enable(test_enable),
+      .clk_gated  (entry_clock[index])
+    );
+
+    always_ff @(posedge entry_clock[index] or negedge rst_n_li) begin
+      if (!rst_n_li) begin
+        entry[index] <= '0;
+      end else begin
+        entry[index] <= {fall_half, rise_half};
       end
-    end else if (write_ready) begin
-      entry[write_pointer[2:0]] <= {fall_half, rise_half};
     end
   end
 

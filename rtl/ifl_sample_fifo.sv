@@ -1,6 +1,8 @@
 // Dual-clock sample FIFO
 
-module ifl_sample_fifo (
+module ifl_sample_fifo #(
+  parameter bit GATED_CAPTURE = 1'b1
+) (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_en,
@@ -12,6 +14,7 @@ module ifl_sample_fifo (
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        test_enable = 1'b0,
   input  logic        rd_start,
   input  logic        rd_en,
   output logic [23:0] rd_data,
@@ -154,16 +157,19 @@ module ifl_sample_fifo (
   // Sample memory. Its read data register is reset by the read side only,
   // so that a read taken before a reset of the write side still returns
   // its word whole.
-  ifl_sram_tp256x32 u_ram (
-    .wr_clk   (wr_clk),
-    .wr_enable(write_accept),
-    .wr_addr  (wr_pointer[7:0]),
-    .wr_data  ({8'd0, wr_data}),
-    .rd_clk   (rd_clk),
-    .rd_rst_n (rd_rst_n),
-    .rd_enable(read_accept),
-    .rd_addr  (rd_pointer[7:0]),
-    .rd_data  (ram_rd_data)
+  ifl_sram_tp256x32 #(
+    .GATED_CAPTURE(GATED_CAPTURE)
+  ) u_ram (
+    .wr_clk     (wr_clk),
+    .wr_enable  (write_accept),
+    .wr_addr    (wr_pointer[7:0]),
+    .wr_data    ({8'd0, wr_data}),
+    .rd_clk     (rd_clk),
+    .rd_rst_n   (rd_rst_n),
+    .test_enable(test_enable),
+    .rd_enable  (read_accept),
+    .rd_addr    (rd_pointer[7:0]),
+    .rd_data    (ram_rd_data)
   );
 
   // Read side

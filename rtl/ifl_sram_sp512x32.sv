@@ -3,6 +3,7 @@
 module ifl_sram_sp512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable = 1'b0,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -12,6 +13,7 @@ module ifl_sram_sp512x32 (
 
   logic [31:0] macro_dout;
   logic        read_pending;
+  logic        capture_clock;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
@@ -37,12 +39,25 @@ module ifl_sram_sp512x32 (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      rdata        <= '0;
     end else begin
       read_pending <= enable & ~write;
-      if (read_pending) begin
-        rdata <= macro_dout;
-      end
+    end
+  end
+
+  // The gate also opens while the reset is asserted, because a simulation that starts in reset has no reset edge
+  // and would load the reset value only at a clock edge.
+  ifl_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (read_pending | ~rst_n),
+    .test_enable(test_enable),
+    .clk_gated  (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
     end
   end
 

@@ -1,12 +1,15 @@
 // Two-port 256x32 SRAM, write on port A and read on port B, with read capture register
 
-module ifl_sram_tp256x32 (
+module ifl_sram_tp256x32 #(
+  parameter bit GATED_CAPTURE = 1'b1
+) (
   input  logic        wr_clk,
   input  logic        wr_enable,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        test_enable = 1'b0,
   input  logic        rd_enable,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data
@@ -15,6 +18,7 @@ module ifl_sram_tp256x32 (
   logic [31:0] macro_dout;
   logic [31:0] unused_dout;
   logic        read_pending;
+  logic        capture_clock;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK      (wr_clk),
@@ -57,12 +61,30 @@ module ifl_sram_tp256x32 (
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_pending <= 1'b0;
-      rd_data      <= '0;
     end else begin
       read_pending <= rd_enable;
-      if (read_pending) begin
-        rd_data <= macro_dout;
-      end
+    end
+  end
+
+  // Clock the capture register only after a read where reads are sparse
+  // The gate also opens while the reset is asserted, because a simulation that starts in reset has no reset edge
+  // and would load the reset value only at a clock edge.
+  if (GATED_CAPTURE) begin : g_gated
+    ifl_clock_gate u_capture_gate (
+      .clk        (rd_clk),
+      .enable     (read_pending | ~rd_rst_n),
+      .test_enable(test_enable),
+      .clk_gated  (capture_clock)
+    );
+  end else begin : g_free
+    assign capture_clock = rd_clk;
+  end
+
+  always_ff @(posedge capture_clock or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_data <= '0;
+    end else if (read_pending) begin
+      rd_data <= macro_dout;
     end
   end
 
