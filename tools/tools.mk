@@ -51,6 +51,7 @@ endef
 # Simulator commands of the project's own benches
 include tools/own_sims.mk
 include tools/latency_sim.mk
+include tools/bench_sim.mk
 include tools/flat_timing.mk
 
 # Four-state simulation (poppy): $(call run_simulation,FILE_LIST,TOP,SEED)
