@@ -293,6 +293,7 @@ include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/review.mk
 include scripts/power.mk
+include tb/power/duty.mk
 include scripts/correlation.mk
 
 # Layout picture of the routed top, committed as doc/layout.png
