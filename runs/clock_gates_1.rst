@@ -22,6 +22,9 @@ simulator, with a counting module bound to each gate's enable and to each kept g
 module is not part of the repository. Duties while traffic flows are higher than the run's average for the downlink,
 which waits about 40 us for lock.
 
+``make load-duty`` regenerates these duties into ``build/power/load_duty.txt``, where a gated group's figure is the
+``rst_n high`` column, since each gate's enable is also high during reset.
+
 ===============  ==============================================  ====  ==========  =====  ===================================
 Unit             Register group                                  Bits  Duty        Clock  Reason
 ===============  ==============================================  ====  ==========  =====  ===================================
