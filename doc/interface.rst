@@ -798,7 +798,7 @@ Interrupts
 ^^^^^^^^^^
 
 Each event sets its IRQ_STATUS bit whether or not it is enabled. ``irq`` is high while any bit is set in both
-IRQ_STATUS and IRQ_ENABLE. It follows a change of either register within 2 core cycles.
+IRQ_STATUS and IRQ_ENABLE. It comes from a register and follows a change of either register one core cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -862,6 +862,10 @@ Simultaneous requests
      - The transfer is ignored to its end, as described under `SPI`_
    * - ``rst_n`` low after the 24th rising edge of a write, before the write has taken effect
      - The reset wins and the register holds its reset value
+   * - A RESET write that sets a bit, and an event from a unit that the reset clears, at the same core clock edge
+     - The event is kept. One that would reach IRQ_STATUS at a later edge is lost, see `Interrupt events at a reset`_
+   * - An event on the ADC or DAC side, and a reset that clears its source
+     - The order is free near the reset, see `Interrupt events at a reset`_
    * - A domain reset during an SPI transfer
      - No effect on the transfer, because the SPI slave and the registers are reset by ``rst_n`` only
    * - A domain reset during a frame
@@ -934,6 +938,43 @@ After ``rst_n``, RESET.UPLINK and RESET.ADC alike the framer starts the ADC side
 full FIFO, reads none from an empty one and sets no INGRESS_XRUN. After ``rst_n`` and RESET.UPLINK the FIFO is ready
 long before the start is due in the first frame, 1547 core cycles after that frame starts, unless ``adc_clk`` is
 stopped.
+
+Interrupt events at a reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+IRQ_STATUS is reset by ``rst_n`` only, so a domain reset never clears a bit that is already set. IRQ_STATUS takes
+events at the edges of the core clock, and a RESET write takes effect at one of those edges. An event that IRQ_STATUS
+takes at that edge or earlier is kept. The units that the reset clears raise no event from then until the release,
+and an event that one of them had raised but that has not reached IRQ_STATUS by that edge is lost. The table gives
+the events that each reset loses in this way. To see the edge at which an event reaches IRQ_STATUS, enable it and
+watch ``irq``, which rises one core cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Events lost after the edge at which the bit is set
+   * - RESET.UPLINK
+     - INGRESS_XRUN of a framer read
+   * - RESET.DOWNLINK
+     - LOCK_LOST, LOCK_GAINED, UNCORRECTABLE, JUSTIFICATION_ERROR, LINE_FIFO_ERROR, EGRESS_XRUN of a decoded sample
+   * - RESET.LINE_IN
+     - LINE_FIFO_ERROR, from the second edge on
+   * - RESET.ADC
+     - INGRESS_XRUN of a framer read, and every ADC-side event
+   * - RESET.VCXO
+     - EGRESS_XRUN of a decoded sample, and every DAC-side event
+
+RESET.LINE_IN clears the line-in FIFO, but the error flag between the FIFO and IRQ_STATUS is on the downlink side. An
+overflow or underflow that would reach IRQ_STATUS at the edge after the one at which RESET.LINE_IN is set therefore
+still sets LINE_FIFO_ERROR. When RESET.LINE_IN and RESET.DOWNLINK are set in the same write, the downlink rule holds.
+
+ADC_FRAME_ERROR, an ADC sample dropped at a full ingress FIFO and a DAC read of an empty egress FIFO are raised on
+``adc_clk`` or ``vcxo_clk`` and pass a synchronizer into the core, so their core cycle is not defined. If such an
+event happens less than two cycles of its own clock and four core cycles before the edge at which a reset that
+clears its source is set (RESET.ADC, RESET.UPLINK, RESET.VCXO or RESET.DOWNLINK), the order is free and the event
+may be kept or lost. An earlier one is kept. The reset raises none of these events while it is held or at its
+release.
 
 Reset lengths
 ^^^^^^^^^^^^^
