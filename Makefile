@@ -284,6 +284,7 @@ include flow/common/eco.mk
 
 # Scan shift and reset simulations, and the physical checks
 include tb/own.mk
+include tb/reset_event.mk
 include scripts/checks.mk
 include scripts/lead.mk
 include tb/latency/latency.mk

@@ -188,6 +188,11 @@ output_pct = [0, 20]
 driver = "sg13g2_buf_8"
 load_ff = 10000
 
+# Interrupt events against a domain reset in each nearby core cycle, timed at the lock and irq pins
+[[extra_bench]]
+top = "ifl_reset_event_tb"
+files = ["tb/ifl_reset_event_tb.sv"]
+
 # Delay gates of the ADC inputs, at their fast-corner delay, since the kit model has none
 [sim]
 models = ["tb/ifl_tb_delay_cell.v"]
