@@ -30,6 +30,11 @@ clock_tree_synthesis -buf_list $clock_buffers \
   -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
 
+# Keep each interleaver slot's tree buffers in its slot's box
+# Cells outside every group are legalized out of the regions, which would move the buffers to the strip's channel
+# and lengthen the gated leaves again.
+puts "slots: [join_slots] tree cells joined their slots' groups"
+
 # Clock the core output registers from a branch of their own
 # These outputs are timed from the clk_core pin with 80% of the period, and their pads take 4.5 ns into 10 pF at the
 # slow corner, so their registers must be clocked by about 1.4 ns, where the tree reaches the other registers at
@@ -188,6 +193,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "clock drivers: round $round sized up $resized"
   if {!$resized} break
 }
+puts "slots: [join_slots] gate buffers joined their slots' groups"
 detailed_placement
 
 # Size up the forwarded outputs' multiplexers

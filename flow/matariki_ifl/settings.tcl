@@ -91,10 +91,79 @@ proc partition_scan_segment {} {
   expr {$flops / 4}
 }
 
+# Interleaver slots: gate pattern, bank pattern and the region that holds the unit
+# Each slot of the line-order side has a clock gate of its own. The gate and the registers behind it stand in a box
+# of their own at the region's edge beside the unit's banks, so that the gated leaves stay short.
+set slot_units {
+  {u_core.u_interleaver.g_hold.g_slot*.u_gate.u_gate     u_core.u_interleaver.u_bank*.u_macro   uplink}
+  {u_core.u_deinterleaver.g_gather.g_slot*.u_gate.u_gate u_core.u_deinterleaver.u_bank*.u_macro east_column}
+}
+set slot_box_width 40.32
+set slot_fill 0.60
+
+proc slot_gates {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend found [list [slot_group_name $inst] $inst] }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+
+proc slot_group_name {gate} {
+  if {![regexp {^u_core\.u_(\w+)\..*\[(\d+)\\?\]} [$gate getName] -> unit index]} {
+    error "slots: no unit and index in [$gate getName]"
+  }
+  return ${unit}_slot_$index
+}
+
+# Find a slot's cells: its gate, and the buffers and registers that its gated clock reaches
+proc slot_cells {gate} {
+  set cells [list $gate]
+  set outputs [list [$gate findITerm GCLK]]
+  while {[llength $outputs]} {
+    set outputs [lassign $outputs output]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set inst [$load getInst]
+      if {$inst in $cells} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend cells $inst
+        lappend outputs [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# Put every slot's cells into its slot's group, which cells made or replaced since have lost
+proc join_slots {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach unit $::slot_units {
+    foreach gate [slot_gates [lindex $unit 0]] {
+      set group [$block findGroup [slot_group_name $gate]]
+      if {$group eq "NULL"} continue
+      foreach inst [slot_cells $gate] {
+        set old [$inst getGroup]
+        if {$old eq $group} continue
+        if {$old ne "NULL"} { $old removeInst $inst }
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  return $joined
+}
+
 # Put every unit's cells into its region's group, which cells made or replaced since have lost
 proc join_regions {} {
   set block [ord::get_db_block]
-  set joined 0
+  set joined [join_slots]
   foreach region_spec $::regions {
     lassign $region_spec name x0 y0 x1 y1 prefixes
     set group [$block findGroup $name]
