@@ -243,8 +243,8 @@ set hold_margin 0.05
 set routed_hold_margin 0.05
 
 # The test modes' hold is repaired on the placement's estimate alone, with 0.1 ns more at the chain heads on the ADC
-# pads in that stage
-set test_hold_margin 0.06
+# pads in that stage. At 0.06 ns a lockup latch's link into spi_miso kept only 0.027 ns at the fast corner once routed.
+set test_hold_margin 0.08
 
 # Routing
 set signal_layers Metal2-TopMetal1
