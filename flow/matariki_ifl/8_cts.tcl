@@ -194,6 +194,11 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$resized} break
 }
 puts "slots: [join_slots] gate buffers joined their slots' groups"
+
+# Keep the buffers beside slow clock gates and multiplexers in their regions
+# The legalizer moves cells without a group out of the regions, and had put the VCXO clock multiplexer's buffer at the
+# north band's edge, away from the multiplexer that it was placed at.
+puts "regions: [join_clock_cells] clock cells joined the regions that they stand in"
 detailed_placement
 
 # Size up the forwarded outputs' multiplexers

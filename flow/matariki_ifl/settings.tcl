@@ -160,6 +160,35 @@ proc join_slots {} {
   return $joined
 }
 
+# Put every clock cell without a group into the group of the unit region that it stands in
+proc join_clock_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region_spec $::regions {
+    set name [lindex $region_spec 0]
+    foreach box [[$block findRegion $name] getBoundaries] {
+      lappend boxes [list [$block findGroup $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {![sta::is_clock $pin]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    set x [[$inst getBBox] xCenter]
+    set y [[$inst getBBox] yCenter]
+    foreach box $boxes {
+      lassign $box group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
 # Put every unit's cells into its region's group, which cells made or replaced since have lost
 proc join_regions {} {
   set block [ord::get_db_block]
