@@ -32,6 +32,26 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   puts [format "clock driver: %s edge %.3f ns, from %s to %s" [get_full_name $cell] $slew $master [dict get $clock_driver_sizes $master]]
 }
 
+# Give back SRAM clock lead that the routed wires took past the bound
+# The tree stage leads each SRAM clock pin on the placement's estimate, and the routed wires took one interleaver
+# bank from 0.297 to 0.338 ns, where the plan allows 0.3 ns. A small buffer beside such a pin delays it again.
+source /opt/signoff/sdc.tcl
+source $root/flow/common/clock_lead.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+  set pin [get_full_name $pin]
+  set leads [clock_pin_leads $pin {slow fast}]
+  if {[tcl::mathfunc::max {*}$leads] <= $sram_lead_limit} continue
+  lassign [split $pin /] instance_name terminal_name
+  set box [[[[ord::get_db_block] findInst $instance_name] findITerm $terminal_name] getBBox]
+  set name [string map {. _ / _ [ _ ] _} $pin]
+  insert_buffer -buffer_cell $clock_lead_buffer -load_pins [get_pins $pin] \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name routed_lead_buffer_$name -net_name routed_lead_clock_$name
+  set_dont_touch [get_cells routed_lead_buffer_$name*]
+  puts [format "clock lead: %s led by %.3f ns slow and %.3f ns fast when routed, a buffer beside it" $pin {*}$leads]
+}
+
 # Repair limits, setup and hold on the routed layout
 # No buffer is taken out and no cell made smaller, since the hold cells of the test modes and the scan enable's
 # buffers serve paths that this mode holds constant.
