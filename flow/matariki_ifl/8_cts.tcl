@@ -31,8 +31,7 @@ clock_tree_synthesis -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 
 # Keep each interleaver slot's tree buffers in its slot's box
-# Cells outside every group are legalized out of the regions, which would move the buffers to the strip's channel
-# and lengthen the gated leaves again.
+# Cells without a group are kept out of the regions, in the strip's channel, which lengthened the gated leaves.
 puts "slots: [join_slots] tree cells joined their slots' groups"
 
 # Clock the core output registers from a branch of their own
