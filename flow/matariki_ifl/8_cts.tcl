@@ -31,8 +31,7 @@ clock_tree_synthesis -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 
 # Keep each interleaver slot's tree buffers in its slot's box
-# Cells outside every group are legalized out of the regions, which would move the buffers to the strip's channel
-# and lengthen the gated leaves again.
+# Cells without a group are kept out of the regions, in the strip's channel, which lengthened the gated leaves.
 puts "slots: [join_slots] tree cells joined their slots' groups"
 
 # Clock the core output registers from a branch of their own
@@ -194,6 +193,11 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$resized} break
 }
 puts "slots: [join_slots] gate buffers joined their slots' groups"
+
+# Keep the buffers beside slow clock gates and multiplexers in their regions
+# The legalizer moves cells without a group out of the regions, and had put the VCXO clock multiplexer's buffer at the
+# north band's edge, away from the multiplexer that it was placed at.
+puts "regions: [join_clock_cells] clock cells joined the regions that they stand in"
 detailed_placement
 
 # Size up the forwarded outputs' multiplexers
