@@ -16,6 +16,14 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 
+# Delay the early half's branches of the core clock
+# The placement's estimate, on which the tree was balanced, read the south half's trunk about 0.09 ns slower than its
+# routed wires, so the routed halves stand apart by more than the plan's 50 ps.
+source $root/flow/common/clock_lead.tcl
+source [file dirname [info script]]/branch_delay.tcl
+balance_core_clock_halves slow $clock_halves_aim
+balance_core_clock_spread slow $clock_spread_aim
+
 # Size up the tree's drivers whose routed edges come near the limit
 # The tree stage sizes them on the placement's estimate, which read the net behind one interleaver slot gate's first
 # buffer under 110 ps where its routed wires gave 152 ps at the slow corner.
@@ -36,7 +44,6 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 # The tree stage leads each SRAM clock pin on the placement's estimate, and the routed wires took one interleaver
 # bank from 0.297 to 0.338 ns, where the plan allows 0.3 ns. A small buffer beside such a pin delays it again.
 source /opt/signoff/sdc.tcl
-source $root/flow/common/clock_lead.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
   set pin [get_full_name $pin]

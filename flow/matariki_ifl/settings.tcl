@@ -266,6 +266,11 @@ set divider_lead_least 0.15
 set divider_lead_limit 0.60
 set sram_lead_limit 0.30
 
+# Core clock halves on the routed wires
+set clock_halves_aim 0.03
+set clock_spread_aim 0.31
+set branch_delay_buffer sg13g2_buf_4
+
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
 set hold_margin 0.05

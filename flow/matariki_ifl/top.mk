@@ -34,7 +34,7 @@ $(eval $(call top_stage,8_cts.odb,8_cts,$(TOP)/7_detail_place.odb $(TOP_SDC) $(P
 $(eval $(call top_stage,9_test_hold.odb,9_test_hold,$(TOP)/8_cts.odb constraints/matariki_ifl_capture.sdc))
 $(eval $(call top_stage,10_global_route.odb,10_global_route,$(TOP)/9_test_hold.odb))
 $(eval $(call top_stage,11_detail_route.odb,11_detail_route,$(TOP)/10_global_route.odb))
-$(eval $(call top_stage,12_eco.odb,12_eco,$(TOP)/11_detail_route.odb))
+$(eval $(call top_stage,12_eco.odb,12_eco,$(TOP)/11_detail_route.odb $(TOP_FLOW)/branch_delay.tcl flow/common/clock_lead.tcl))
 $(eval $(call top_stage,13_final.odb,13_final,$(TOP)/12_eco.odb))
 
 # Final layout: DEF and netlist, the kit's seal ring around the die, and the GDS with every cell's layout
