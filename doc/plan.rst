@@ -359,6 +359,14 @@ for word-wide banks (``make latency-word-rtl``, ``make latency-word-netlist``) f
 write and read at the macro pins and checks every access against this map. The single-port SRAMs' read enable is
 raised only with their macro enable, because an idle macro with it high still draws energy on each clock edge.
 
+Each slot's clock gate and its 24 registers are placed in a box of their own, 40.32 um wide and filled to 60%. The
+boxes are stacked at the east edge of the unit's region, centred on the unit's two banks, and the tree buffers that
+the tree stage puts behind each gate join the slot's box. A slot takes the word of whichever bank is in use, so the
+boxes are not split between the banks. The layout scripts find the gates by name and the registers by following each
+gate's clock output. Left to the placer, a slot's registers spread over about 90 x 250 um, the tree builder hung four
+levels of small buffers behind each gate outside the unit, and the routed wires made those leaves up to 0.28 ns later
+than the others.
+
 Discrepancy broadcast
 ---------------------
 
@@ -565,7 +573,13 @@ Clock tree
      - fed by a branch matched to the top's leaves, on its north edge
 
 The ``clk_core`` trunk runs from the north clock pad down the west column to mid-height and feeds a balanced tree,
-so that the registers at the north and south ends arrive together. The tree is built without skew on purpose.
+so that the registers at the north and south ends arrive together. The tree is balanced on the placement's estimate,
+and the routed wires change it. The repair stage on the routed layout therefore measures the rising-edge registers
+of each half at the slow corner. Where the halves' means differ by more than 30 ps, it puts a ``sg13g2_buf_4`` ahead
+of each largest branch that clocks only the early half (at least 50 registers, 95% of them in that half). It then puts
+one buffer ahead of each leaf buffer whose earliest register lies more than 0.31 ns below the latest register. With
+the clock gates of release 1.3 the south trunk read 0.09 ns faster routed than estimated, and these buffers took the
+halves from 129 ps to 2 ps apart and the spread from 0.43 to 0.30 ns (``runs/top_route_9.rst``). The tree is built without skew on purpose.
 Given a skew limit, the tree builder spends it on registers clocked early or late for slack, and a tree built that
 way spread the rising-edge registers of both levels over 0.38 ns. The 0.35 ns bound is 4% of the period, and it keeps the
 registers that face the ports well inside sign-off's 300 ps from their mean.
@@ -636,8 +650,9 @@ the tree is built, each pin moves up its tree to the input net of the buffer tha
 until it leads by 0.2 ns at the slow corner and by 0.08 ns at the fast one. A step that would pass 0.3 ns at either
 corner gives part of itself back through a buffer beside the pin, and a step that still passes is undone. Only
 buffers are passed, so the ingress FIFO's read clock, which sits one buffer below the uplink clock gate, keeps the
-lead that one buffer gives. The same is done for the partition's codeword buffer. The lead check measures every pin
-at both corners on the final layout with sign-off's parasitics.
+lead that one buffer gives. The same is done for the partition's codeword buffer. A pin that the routed wires take
+past 0.3 ns gets a ``sg13g2_buf_2`` beside it in the routed repair. The lead check measures every pin at both
+corners on the final layout with sign-off's parasitics.
 
 The divided line-out clock starts behind the divider's registers, so ``clk_lo`` reached the line-out DDR registers
 about 1 ns after ``clk_core`` reached the word registers that feed them, at the slow corner, and each word bit took
@@ -673,8 +688,10 @@ Hold repair
 Hold is repaired three times at the top: after the tree at the slow and fast corners on the placement's estimate,
 in the scan capture mode on the same estimate, and on the routed layout with the router's extraction, read as
 sign-off reads it (only nets with wires, the technology LEF's via resistance, and the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast). Each keeps 0.05 ns in hand, the capture mode 0.06 ns, and the chain heads on
-the ADC pads, which the functional mode does not time, 0.1 ns more in the capture mode. Repair may use the input
+the slow corner and 0.88 at the fast). Each keeps 0.05 ns in hand, the capture mode 0.08 ns, and the chain heads on
+the ADC pads, which the functional mode does not time, 0.1 ns more in the capture mode. The capture mode keeps more
+than the others because its scan links are repaired only on the estimate, and the routed wires took a lockup latch's
+link into ``spi_miso`` from 0.06 to 0.027 ns. Repair may use the input
 delay lines' longest delay gate for hold, where one cell does the work of two shorter ones. Its simulation model
 carries the delay line's 0.33 ns, which a hold cell's path can take. Every other repair keeps off it, because a
 repeater on a forwarded output's path would move the output off its clock's edge in simulation.
@@ -910,3 +927,15 @@ of one word for every byte. The single-port SRAMs' read enable follows the macro
 have 13 stages in place of seven, because the hold-cell review of release 1.1 (``runs/top_route_7.rst``) found about
 140 hold cells on the ADC inputs, where each stage gives 0.233 ns at the fast corner against the 0.35 ns that the RTL
 assumed. Both leave the ports, the registers and the latencies as they were.
+
+Release 1.3 adds clock gates, for the power report of release 1.2 (``runs/top_route_8.rst``, section Power), which
+found the register block, the destuffer and the encoder clocking every register in every cycle. Register groups
+that load in few cycles of the chip bench's workload are clocked through the clock gate wrapper, with ``scan_en`` as
+its test enable: the register block's settings, telemetry to send, interrupt status and counters, the destuffer's
+justification copies, telemetry collection and published fields, the SRAM read capture registers of the interleaver
+and deinterleaver banks and of the ingress FIFO, the deinterleaver's word register, the line-in FIFO's eight entries
+and the framer's held sample bytes. Each gate opens on its group's loads and while the group's reset is asserted, so
+that a simulation that starts in reset loads the reset values at a clock edge. Groups that load in most cycles keep
+their clocks, among them the encoder's parity register (99.5%). ``make load-duty`` counts each gate's and each kept
+group's load duty on the workload, and ``runs/clock_gates_1.rst`` gives the table. The ports, the registers and both
+latencies are unchanged.
