@@ -194,6 +194,11 @@ load_ff = 10000
 top = "ifl_reset_event_tb"
 files = ["tb/ifl_reset_event_tb.sv"]
 
+# Downlink frames whose justification copies differ, sample counts checked at the DAC pins and in JUSTIFICATION
+[[extra_bench]]
+top = "ifl_justification_tb"
+files = ["tb/ifl_justification_tb.sv"]
+
 # Delay gates of the ADC inputs, at their fast-corner delay, since the kit model has none
 [sim]
 models = ["tb/ifl_tb_delay_cell.v"]
