@@ -259,7 +259,7 @@ model-test:
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
 CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault \
-  own-sims reset-event reset-event-fault phys-cases latency-word-rtl latency-word-refused bus-plan-fault pad-list-check pad-list-check-fault views-check-fault \
+  own-sims reset-event reset-event-fault justification justification-fault phys-cases latency-word-rtl latency-word-refused bus-plan-fault pad-list-check pad-list-check-fault views-check-fault \
   eco-check-ifl_rsdec eco-pair-ifl_rsdec eco-fault-ifl_rsdec
 
 .PHONY: ci
@@ -285,6 +285,7 @@ include flow/common/eco.mk
 # Scan shift and reset simulations, and the physical checks
 include tb/own.mk
 include tb/reset_event.mk
+include tb/justification.mk
 include scripts/checks.mk
 include scripts/lead.mk
 include tb/latency/latency.mk
