@@ -18,3 +18,4 @@ rsdec_route_5,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15106,58.8,0.
 top_route_7,matariki_ifl,GDS with fill and whole sign-off (PASS after drc lvs levels power and ir ran again),,14937,56.3,0.000,0.000,0.067,0,0,260397,top_route_7.rst
 rsdec_route_6,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15131,59.1,0.000,0.000,0.077,0,0,214094,rsdec_route_6.rst
 top_route_8,matariki_ifl,GDS with fill and whole sign-off (PASS),,15707,57.5,0.000,0.000,0.052,0,0,286546,top_route_8.rst
+top_route_9,matariki_ifl,GDS with fill and whole sign-off (PASS),,14697,57.2,0.000,0.000,0.059,0,0,279278,top_route_9.rst
