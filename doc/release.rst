@@ -1,5 +1,96 @@
-Release 1.2
+Release 1.3
 ===========
+
+Release 1.3, commit 2583ed3, is the Matariki-IFL chip with a signed-off power figure that counts every SRAM access,
+clock gates on the registers that hold their value, and a core clock within the plan's spread: both levels routed
+to GDS in IHP SG13G2 and run through the whole sign-off from a clean checkout. Its ports, registers, constraints'
+budgets and latencies are those of release 1.2. The README gives the targets against the measured figures and the
+commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951) and 1.2 (commit 1600276) stay buildable
+from their commits.
+
+Changes since release 1.2
+-------------------------
+
+Each change answers a report of release 1.2, named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report that called for it
+   * - Sign-off counts each SRAM at no less than its counted reads and writes. Each level's configuration includes
+       a generated ``[power]`` table whose ``macro_mw`` adds to every instance of a macro the largest amount by which
+       an instance's counted accesses, at the Liberty energies, exceed sign-off's own internal power of it (0.813 mW
+       for each interleaver bank, 0.691 mW for each sample FIFO, 0.889 mW for the decoder's buffer).
+       ``make power-macro-update`` writes the table from the power report, and ``make power-report`` fails when the
+       committed value and a fresh count of the run differ by more than 0.05 mW. The IR and current checks run at
+       that power.
+     - ``make power-report`` on release 1.2 (``runs/top_route_8.rst``): the SRAMs' counted accesses take 8.97 mW where
+       sign-off gave 3.80 mW
+   * - Register groups that load in few cycles are clocked through the clock gate wrapper, with ``scan_en`` as test
+       enable: in the register block, the destuffer, the SRAM read captures, the deinterleaver's word register, the
+       line-in FIFO and the framer (22 gates, 924 registers). The encoder's parity register loads in 99.5% of the
+       cycles and keeps its clock. ``make load-duty`` counts every gate's and every kept group's load duty on the
+       workload (``runs/clock_gates_1.rst``).
+     - The same report: the register block, the destuffer and the encoder clocked every register in every cycle
+       (3.86 mW)
+   * - Each interleaver and deinterleaver slot's clock gate and registers are placed in a box of their own beside
+       the unit's banks, and the slot's tree buffers join it (``runs/clock_place_1.rst``).
+     - The core clock's spread in release 1.2 (``runs/top_route_8.rst``): 0.47 ns, with the slot leaves 0.28 ns late
+   * - The repair stage on the routed top delays the early half's largest branches until the halves' means lie
+       within 30 ps, and each leaf that lies over 0.31 ns below the latest register, by one buffer each; it also
+       delays an SRAM clock pin that the routed wires led past 0.3 ns (``runs/top_route_9.rst``).
+     - With the clock gates, the south trunk read 0.09 ns faster routed than on the placement's estimate, and the
+       halves stood 129 ps apart
+   * - The capture mode's hold repair keeps 0.08 ns in hand, from 0.06 ns.
+     - A scan lockup latch's link into ``spi_miso`` kept 0.027 ns once routed (``runs/clock_place_1.rst``)
+   * - The interface specification says what an event does to its IRQ_STATUS bit at the edge of a domain reset and
+       before it, and where the order is free. A new bench (``tb/ifl_reset_event_tb.sv``, ``make reset-event``,
+       and an extra bench of the top's sign-off) tests the line FIFO error at a downlink and a line-in reset.
+     - Mutant survivor argument 5 of ``runs/mutants_2.rst``: the line FIFO error flag without its reset survived,
+       because the specification left that case open
+   * - The locked latency bench of release 1.1 is listed in ``tb/pending`` as a miss with its first failure line.
+     - The README calls ``tb/pending`` the list of every open item, and it did not name that bench
+   * - One inverter-pair ECO variant of each level's release 1.3 layout was signed off whole
+       (``runs/eco_signoff_2.rst``).
+     - Release 1.2 had signed off variants of release 1.1's layouts only
+
+Open items
+----------
+
+These hold for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Locked latency bench
+     - The latency bench of release 1.1 (``make latency-rtl``) reads one SRAM word for every byte and fails on the
+       word-wide banks, first at ``interleaver read 1 at word 64, expected 63``. The bench for word-wide banks
+       measures the same budgets and is the one that CI and sign-off run.
+   * - Thin margins
+     - Hold at the fast corner is +0.059 ns at the top, on a scan link, against the release's +0.05 ns, and setup at
+       the line-out port is +0.119 ns against +0.10 ns. The routed repair keeps only 0.05 ns of hold in hand, to hold
+       the cell count down.
+   * - Timing correlation
+     - On the routed layout the flow's extraction gives clock nets about 8% more capacitance than sign-off's
+       (``runs/correlation_1.rst``), and the placement's estimate, on which the tree is balanced, read the south
+       trunk 0.09 ns slower than routed. The routed repair stage balances the halves on the flow's extraction.
+   * - Recommended pad rules (Pad.fR)
+     - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
+       its I/O cell.
+   * - Mutant survivors
+     - The release's own run caught 27 of 30 and 16 of 20 at the top. The new clock gate on the destuffer's
+       justification registers hid two mutants from the chip bench, whose frames carry three equal copies. A bench
+       added after the release commit (``tb/ifl_justification_tb.sv``, ``make justification``) catches both, for
+       28 of 30 and 17 of 20. By the chip bench alone, which binds at a release, the top catches 26 of 30, because
+       extra benches do not count there. The other survivors are argued or proved equal in ``runs/mutants_3.rst``.
+   * - Cell count
+     - 22,903 cells at synthesis against the requirements' estimate of about 32,000. The count is reported as it is.
+
+Release 1.2
+-----------
 
 Release 1.2, commit 1600276, is the Matariki-IFL chip with its core-side power and hold cells cut down: both levels
 routed to GDS in IHP SG13G2 and run through the whole sign-off from a clean checkout. Its function, ports, registers,
@@ -8,7 +99,7 @@ stage. The README gives the targets against the measured figures and the commit 
 (commit b9515fb) and 1.1 (commit 4e52951) stay buildable from their commits.
 
 Changes since release 1.1
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each change answers a report of release 1.1, named in the table.
 
@@ -53,8 +144,8 @@ Each change answers a report of release 1.1, named in the table.
        macro pins of the new banks. The locked bench of release 1.1 assumes one read a byte and fails on them.
      - The new SRAM organization
 
-Open items
-----------
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These hold for release 1.2.
 
