@@ -286,6 +286,7 @@ include flow/common/eco.mk
 include tb/own.mk
 include tb/reset_event.mk
 include tb/justification.mk
+include tb/unit/loop_unit.mk
 include scripts/checks.mk
 include scripts/lead.mk
 include tb/latency/latency.mk

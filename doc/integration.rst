@@ -248,6 +248,63 @@ because the line-in FIFO holds only eight words. The VCXO is steered by ``vcxo_c
 ``clk_core`` over 16, which you filter on the board into the VCXO's control voltage. The clock relations are in the
 interface specification, section Clocks.
 
+VCXO loop
+---------
+
+The loop is designed for a 30.72 MHz VCXO whose frequency moves by +-50 ppm over its control range, rising with the
+control voltage, behind a first-order RC filter from ``vcxo_ctl`` with a corner of 30 Hz (for example 5.1 kOhm and
+1 uF, 31 Hz). The filter must bring ``vcxo_ctl``'s swing from 0 V to IOVDD onto the VCXO's full control range, and
+the VCXO's control input must load it with at least 100 times its resistance.
+
+The corner is chosen from two bounds. The modulator steps at 7.2 MHz, and a first-order sigma-delta's error never
+exceeds one step, so behind a filter with time constant tau the control voltage ripples by at most
+16 / (115.2 MHz x tau) of its range. At 30 Hz that is 3e-5 of the range, or 0.003 ppm of the VCXO's frequency.
+The acquisition gear crosses over at about 13 rad/s (2 Hz), so a pole at 188 rad/s adds about 4 degrees of phase
+lag there. The loop figures of the interface specification include this filter. A second pole in the VCXO's control
+input is harmless if it lies above 300 Hz.
+
+For a VCXO of another pull, write LOOP_GAIN from the table. Each setting keeps both gears' damping ratio between
+0.5 and 1.0. The figures come from the closed-loop model at a remote rate step of 60% of the pull, from reset and
+from a settled loop, with the 30 Hz filter (run ``loop_model_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - VCXO pull
+     - LOOP_GAIN
+     - Damping ratio, tracking and acquisition
+     - Natural frequency, tracking and acquisition
+     - Peak fill error at the step
+     - Settling time
+   * - +-10 ppm
+     - 0xFD04
+     - 0.83, 0.84
+     - 0.72, 5.9 rad/s
+     - 15 samples
+     - 1.45 s
+   * - +-25 ppm
+     - 0xFD05
+     - 0.66, 0.65
+     - 1.14, 9.4 rad/s
+     - 26 samples
+     - 1.26 s
+   * - +-50 ppm (reset value)
+     - 0xFE06
+     - 0.66, 0.65
+     - 1.14, 9.4 rad/s
+     - 51 samples
+     - 1.34 s
+   * - +-100 ppm
+     - 0xFE06
+     - 0.93, 0.96
+     - 1.62, 13.9 rad/s
+     - 59 samples
+     - 1.04 s
+
+With the +-100 ppm VCXO the settled DAC clock wanders by up to about 0.1 ppm at each remote justification, twice the
+nominal board's, because the same gains give it twice the loop gain. If the VCXO's gain differs from its nominal
+value, the natural frequencies scale with its square root and the damping ratios with it too.
+
 Reset and test mode
 -------------------
 

@@ -535,27 +535,89 @@ structure as the data. If the FIFO runs empty (EGRESS_XRUN) the outputs carry ze
 VCXO loop
 ^^^^^^^^^
 
-The loop keeps the egress FIFO half full by steering the board's VCXO. Every 2048 core cycles it takes the error
-e = F - 128 from the egress fill F as seen by the core side (register EGRESS_FILL) and updates a 16-bit unsigned
-integrator and a control value:
+The loop keeps the egress FIFO half full by steering the board's VCXO, so that the DAC clock follows the remote
+sample rate. It sums the error e = F - 128 of the egress fill F as the core side sees it (register EGRESS_FILL) over
+windows of 2040 core cycles, one frame length, and filters the sum S with a proportional-integral filter in one of
+two gears. The decoder writes a frame's samples in bursts, so F ripples by about 7 samples within a frame. A window
+of one frame length holds each burst once, so the ripple adds the same amount to every sum and does not reach the
+VCXO. The first window starts at the end of reset or of a hold.
 
-   integrator = sat16(integrator + ((16 e) >>> KI_SHIFT))
+At the end of each window the loop updates a 39-bit integrator I, which has 16 integer and 23 fraction bits, and
+the 16-bit control value:
 
-   control = sat16(integrator + ((256 e) >>> KP_SHIFT))
+   I = sat39(I + (S << (15 - ki)))
 
-Here ``>>>`` is an arithmetic shift (rounding towards minus infinity) and sat16 limits to 0 to 65535. The integrator
-is 0x8000 after reset and can be read in LOOP_INTEGRATOR. With the reset gains (KP_SHIFT 8, KI_SHIFT 4) both terms
-are e.
+   control = sat16(I[38:23] + (S >>> kp))
+
+S is a signed 20-bit value (at most 261,120 in magnitude). Here ``>>>`` is an arithmetic shift, which rounds towards
+minus infinity, and sat39 and sat16 limit to 0 and to the largest value of 39 and 16 bits. The integer part I[38:23]
+is 0x8000 after reset and can be read in LOOP_INTEGRATOR. The new integrator takes effect two core cycles after the
+window's last cycle, and the new control value one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gear
+     - kp
+     - ki
+     - Entered
+   * - Acquisition
+     - KP_SHIFT - 3
+     - KI_SHIFT - 6
+     - After reset, after each hold, and at any window with \|S\| of 16,384 or more (a mean error of 8 samples)
+   * - Tracking
+     - KP_SHIFT
+     - KI_SHIFT
+     - At the first window with \|S\| below 128 that follows 2^DWELL_SHIFT - 1 consecutive windows with \|S\|
+       below 4,096
+
+A shift below 0 is taken as 0. The gear chosen at a window applies from the next window's update on. The acquisition
+gear has eight times the natural frequency of the tracking gear at the same damping ratio.
+
+The loop needs two gears because the remote side moves the fill one whole sample at a time, by sending a frame of
+543 or 545 samples. A single filter fast enough to keep a remote rate step of 60% of the VCXO's pull inside the
+FIFO would answer each such sample with a DAC clock excursion of about 0.4 ppm. The tracking gear answers it with
+about 0.05 ppm, and the acquisition gear takes the rate steps. The wait for tracking lets the acquisition gear's
+transient decay first, because the tracking gear would turn a remaining frequency error into a slow fill error.
 
 The loop holds while CONTROL.LOOP_EN is 0, CONTROL.DOWNLINK_EN is 0, the frame sync is not locked (STATUS.LOCKED 0)
-or the egress FIFO is not ready. The integrator then keeps its value and control equals the integrator. This keeps
-the VCXO near its last setting while no samples arrive, because an empty egress FIFO (e = -128) would otherwise lower
-the control to 0 in about 4.5 ms with the reset gains.
+or the egress FIFO is not ready. The integrator then keeps its value, the control value equals the integrator's
+integer part, the window restarts and the loop returns to the acquisition gear. This keeps the VCXO near its last
+setting while no samples arrive.
 
 ``vcxo_ctl`` is a first-order sigma-delta stream of the control value. Every 16 core cycles a 16-bit accumulator adds
 control, and the carry out is driven on ``vcxo_ctl`` for the next 16 cycles. The density of ones is control / 65536,
 so a filling FIFO (positive e) raises the density. The board's filter and VCXO must make a higher density raise
 the ``vcxo_clk`` frequency.
+
+The figures below hold for the board that the integration notes state (section VCXO loop): a 30.72 MHz VCXO pulled
+by +-50 ppm over the control range behind a first-order filter with a 30 Hz corner, at the reset gains. A step of
+the remote rate is counted from the remote ADC's change, and the frame-averaged DAC clock is compared with the
+remote ADC's rate. The integration notes give LOOP_GAIN settings for VCXOs of other pulls that meet the same
+figures except the settled DAC clock's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Nominal board, reset gains
+   * - Damping ratio of the dominant poles, tracking and acquisition gear
+     - 0.5 to 1.0
+     - 0.66 and 0.65
+   * - Overshoot of the fill error after a remote rate step (the opposite peak over the first)
+     - at most 20%
+     - 7.5%
+   * - EGRESS_XRUN after a remote rate step of 60% of the pull, of either sign, from reset or from a settled loop
+     - none
+     - none, with a peak fill error of 51 samples
+   * - Settling time after such a step: the fill averaged over each frame stays within 128 +- 1, and the loop is in
+       the tracking gear
+     - 2.0 s
+     - 1.34 s
+   * - DAC clock averaged over each frame, settled, against the remote rate
+     - within +-0.1 ppm
+     - within +-0.06 ppm
 
 Latency
 -------
@@ -740,8 +802,8 @@ clears the whole register.
    * - 0x0F
      - LOOP_GAIN
      - RW
-     - 0x0408
-     - 3:0 KP_SHIFT, 11:8 KI_SHIFT
+     - 0xFE06
+     - 3:0 KP_SHIFT, 11:8 KI_SHIFT, 15:12 DWELL_SHIFT (see VCXO loop)
    * - 0x10 to 0x17
      - TX_TELEMETRY0 to 7
      - RW

@@ -939,3 +939,11 @@ that a simulation that starts in reset loads the reset values at a clock edge. G
 their clocks, among them the encoder's parity register (99.5%). ``make load-duty`` counts each gate's and each kept
 group's load duty on the workload, and ``runs/clock_gates_1.rst`` gives the table. The ports, the registers and both
 latencies are unchanged.
+
+Release 1.4 rewrites the VCXO loop (``ifl_vcxo_loop``), because a closed-loop model of release 1.3's loop (run
+``loop_model_1``) found it unstable at its reset gains behind board filters of 10, 30 and 100 Hz, in a limit cycle of about +-32 to
++-41 ppm on the DAC clock, and its damped gain settings holding the fill 14 to 61 samples above 128 or running the
+FIFO over. The loop now sums the fill error over a window of one frame length instead of sampling it once every
+2048 cycles, keeps 23 fraction bits in its integrator so that no error rounds away, and runs in two gears (interface
+specification, section VCXO loop). LOOP_GAIN gains the field DWELL_SHIFT and resets to 0xFE06. The ports, the other
+registers and both latencies are unchanged, and the decoder partition is not touched.

@@ -56,6 +56,7 @@ module ifl_core (
   logic [4:0]   domain_reset;
   logic [3:0]   kp_shift;
   logic [3:0]   ki_shift;
+  logic [3:0]   dwell_shift;
   logic [127:0] tx_telemetry;
   logic [7:0]   irq_events;
 
@@ -245,6 +246,7 @@ module ifl_core (
     .domain_reset          (domain_reset),
     .kp_shift              (kp_shift),
     .ki_shift              (ki_shift),
+    .dwell_shift           (dwell_shift),
     .tx_telemetry          (tx_telemetry),
     .locked                (locked),
     .hunting               (hunting),
@@ -612,15 +614,16 @@ module ifl_core (
   assign loop_hold = ~egress_wr_ready | ~locked | ~downlink_enable;
 
   ifl_vcxo_loop u_vcxo_loop (
-    .clk       (clk_core),
-    .rst_n     (rst_n_down),
-    .enable    (loop_enable),
-    .hold      (loop_hold),
-    .fill      (egress_wr_fill),
-    .kp_shift  (kp_shift),
-    .ki_shift  (ki_shift),
-    .vcxo_ctl  (vcxo_ctl),
-    .integrator(loop_integrator)
+    .clk        (clk_core),
+    .rst_n      (rst_n_down),
+    .enable     (loop_enable),
+    .hold       (loop_hold),
+    .fill       (egress_wr_fill),
+    .kp_shift   (kp_shift),
+    .ki_shift   (ki_shift),
+    .dwell_shift(dwell_shift),
+    .vcxo_ctl   (vcxo_ctl),
+    .integrator (loop_integrator)
   );
 
   // Register the lock pin on the free-running core clock

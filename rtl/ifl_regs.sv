@@ -16,6 +16,7 @@ module ifl_regs (
   output logic [4:0]   domain_reset,
   output logic [3:0]   kp_shift,
   output logic [3:0]   ki_shift,
+  output logic [3:0]   dwell_shift,
   output logic [127:0] tx_telemetry,
 
   input  logic         locked,
@@ -73,6 +74,7 @@ module ifl_regs (
   logic [15:0]      rx_frame_count;
   logic [3:0]       kp_gain;
   logic [3:0]       ki_gain;
+  logic [3:0]       dwell_gain;
   logic [7:0][15:0] tx_telemetry_regs;
 
   logic             write_control;
@@ -150,8 +152,9 @@ module ifl_regs (
       control    <= 3'b111;
       reset_bits <= '0;
       irq_enable <= '0;
-      kp_gain    <= 4'd8;
-      ki_gain    <= 4'd4;
+      kp_gain    <= 4'd6;
+      ki_gain    <= 4'd14;
+      dwell_gain <= 4'd15;
     end else begin
       if (write_control) begin
         control <= reg_write_data[2:0];
@@ -165,6 +168,7 @@ module ifl_regs (
       if (write_loop_gain) begin
         kp_gain <= reg_write_data[3:0];
         ki_gain <= reg_write_data[11:8];
+        dwell_gain <= reg_write_data[15:12];
       end
     end
   end
@@ -279,7 +283,7 @@ module ifl_regs (
         ADDR_TX_FRAMES:       reg_read_data = tx_frame_count;
         ADDR_RX_FRAMES:       reg_read_data = rx_frame_count;
         ADDR_JUSTIFICATION:   reg_read_data = {6'd0, rx_code, 6'd0, tx_code};
-        ADDR_LOOP_GAIN:       reg_read_data = {4'd0, ki_gain, 4'd0, kp_gain};
+        ADDR_LOOP_GAIN:       reg_read_data = {dwell_gain, ki_gain, 4'd0, kp_gain};
         ADDR_LOOP_INTEGRATOR: reg_read_data = loop_integrator;
         default:              reg_read_data = '0;
       endcase
@@ -293,6 +297,7 @@ module ifl_regs (
   assign domain_reset    = reset_bits;
   assign kp_shift        = kp_gain;
   assign ki_shift        = ki_gain;
+  assign dwell_shift     = dwell_gain;
   assign tx_telemetry    = tx_telemetry_regs;
 
 endmodule

@@ -358,7 +358,7 @@
     reg_expect(REG_CORRECTED, 16'h0000);
     reg_expect(REG_UNCORRECTABLE, 16'h0000);
     reg_expect(REG_SYNC_ERRORS, 16'h0000);
-    reg_expect(REG_LOOP_GAIN, 16'h0408);
+    reg_expect(REG_LOOP_GAIN, 16'hFE06);
     reg_expect(REG_JUSTIFICATION, 16'h0100, 16'hFFFC);
     reg_expect(REG_INGRESS_FILL, 16'h0000, 16'hFE00);
     reg_expect(REG_EGRESS_FILL, 16'h0000, 16'hFE00);
@@ -379,10 +379,10 @@
     reg_write(REG_IRQ_ENABLE, 16'h0000);
     reg_expect(REG_IRQ_ENABLE, 16'h0000);
     reg_write(REG_LOOP_GAIN, 16'hFFFF);
-    reg_expect(REG_LOOP_GAIN, 16'h0F0F);
+    reg_expect(REG_LOOP_GAIN, 16'hFF0F);
     reg_write(REG_LOOP_GAIN, 16'h0000);
     reg_expect(REG_LOOP_GAIN, 16'h0000);
-    reg_write(REG_LOOP_GAIN, 16'h0408);
+    reg_write(REG_LOOP_GAIN, 16'hFE06);
 
     // Enables change only while their direction is held in reset
     reg_write(REG_RESET, 16'hFFFF);

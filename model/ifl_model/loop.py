@@ -71,7 +71,7 @@ class VcxoLoop:
                 self.dwell = 0
         elif magnitude >= QUIET:
             self.dwell = 0
-        elif self.dwell != self.dwell_last:
+        elif self.dwell < self.dwell_last:
             self.dwell += 1
         elif magnitude < CALM:
             self.tracking = True
