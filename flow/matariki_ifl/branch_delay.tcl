@@ -103,8 +103,11 @@ proc balance_core_clock_halves {scene aim} {
       }
       set location [lmap coordinate [$driver getLocation] { expr {$coordinate / double([$block getDbUnitsPerMicron])} }]
       set name [string map {. _ / _ [ _ ] _} $key]
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
       insert_buffer -buffer_cell $::branch_delay_buffer -load_pins [get_pins $key/[[$input getMTerm] getName]] \
         -location $location -buffer_name branch_delay_${round}_$name -net_name branch_delay_clock_${round}_$name
+      $driver setDoNotTouch $kept
       set_dont_touch [get_cells branch_delay_${round}_$name*]
       puts "clock halves: branch $key ([dict get $counts $key]) delayed by a buffer, round $round"
     }
@@ -134,8 +137,12 @@ proc balance_core_clock_spread {scene aim} {
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
     set location [lmap coordinate [$driver getLocation] { expr {$coordinate / double([$block getDbUnitsPerMicron])} }]
     set name [string map {. _ / _ [ _ ] _} $key]
+    # Lift the leaf's own protection for the insertion, since the tree stage keeps a gate buffer's loads untouched
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
     insert_buffer -buffer_cell $::branch_delay_buffer -load_pins [get_pins $key/A] \
       -location $location -buffer_name leaf_delay_$name -net_name leaf_delay_clock_$name
+    $driver setDoNotTouch $kept
     set_dont_touch [get_cells leaf_delay_$name*]
     puts [format "clock spread: leaf %s from %.3f ns, %.3f ns under the latest register, delayed by a buffer" $key $earliest [expr {$latest - $earliest}]]
     incr delayed
