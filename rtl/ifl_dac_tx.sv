@@ -35,7 +35,9 @@ module ifl_dac_tx (
     end
   end
 
-  assign rd_en = running && fifo_ready && !fifo_empty;
+  // Request a sample in every running cycle, also from an empty FIFO
+  // The FIFO takes no word then and flags the underflow, which sets EGRESS_XRUN.
+  assign rd_en = running && fifo_ready;
 
   // Hold zero whenever no new sample arrived
   always_ff @(posedge clk or negedge rst_n) begin

@@ -42,6 +42,7 @@ module ifl_dac_tx_tb;
   logic [23:0] stage_data = '0;
   logic        stage_valid = 1'b0;
   int          reads = 0;
+  int          underflows = 0;
 
   assign fifo_fill = 9'(stored.size());
   assign fifo_empty = (stored.size() == 0);
@@ -59,9 +60,12 @@ module ifl_dac_tx_tb;
     rd_data <= stage_data;
     rd_valid <= stage_valid;
     stage_valid <= read_request;
-    if (read_request) begin
+    if (read_request && (stored.size() != 0)) begin
       stage_data <= stored.pop_front();
       reads++;
+    end else if (read_request) begin
+      stage_data <= '0;
+      underflows++;
     end
   end
 
@@ -147,12 +151,14 @@ module ifl_dac_tx_tb;
     zeros = 0;
     repeat (20) @(negedge clk);
     check((stored.size() == 0) && (zeros == 20), "zero output after the FIFO ran empty");
+    check(underflows == 1, $sformatf("one read of the empty FIFO flags the underflow (%0d)", underflows));
     push(127);
     repeat (40) @(negedge clk);
     check((reads == 300) && (stored.size() == 127), "no read below half fill");
     push(1);
     repeat (200) @(negedge clk);
     check((reads == 428) && (nonzero == 428) && (order_errors == 0), "playback resumes at 128 with no sample lost");
+    check(underflows == 2, $sformatf("no read of the empty FIFO while it refills, one when it runs empty again (%0d)", underflows));
     check(frame_errors == 0, "dac_frame 1 in the I half and 0 in the Q half");
     check(clock_errors == 0, "dac_clk follows the clock");
 
