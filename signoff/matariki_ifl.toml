@@ -199,6 +199,11 @@ files = ["tb/ifl_reset_event_tb.sv"]
 top = "ifl_justification_tb"
 files = ["tb/ifl_justification_tb.sv"]
 
+# A far end 1000 ppm off nominal and a VCXO steered through an RC filter on vcxo_ctl, the closed loop checked at the pins
+[[extra_bench]]
+top = "ifl_loop_tb"
+files = ["tb/ifl_loop_tb.sv"]
+
 # Delay gates of the ADC inputs, at their fast-corner delay, since the kit model has none
 [sim]
 models = ["tb/ifl_tb_delay_cell.v"]

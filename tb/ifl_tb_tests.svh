@@ -499,7 +499,7 @@
       fail($sformatf("vcxo_ctl not held high by a saturated control (%0d pulses)", vcxo_ctl_pulses));
     end
     vcxo_stopped = 0;
-    reg_write(REG_LOOP_GAIN, 16'h0408);
+    reg_write(REG_LOOP_GAIN, 16'hFE06);
 
     note("each domain reset, then an access at once");
     for (int domain = 0; domain < 5; domain++) begin

@@ -106,7 +106,8 @@ top-floorplan-check-final: $(TOP)/final.def
 TOP_OWN_CHECKS := phys-tm2 phys-clock-slew-matariki_ifl phys-current-matariki_ifl phys-clock-slew-fault-matariki_ifl \
   phys-clock-tree scan-matariki_ifl reset-x-matariki_ifl-netlist top-floorplan-check-final scan-lockup-fault \
   reset-x-netlist-fault latency-word-netlist scan-enable-check scan-enable-check-fault flat-timing bus-plan-check bus-plan-check-fault \
-  eco-check-matariki_ifl eco-pair-matariki_ifl eco-fault-matariki_ifl power-report power-report-fault phys-sram-lead
+  eco-check-matariki_ifl eco-pair-matariki_ifl eco-fault-matariki_ifl power-report power-report-fault phys-sram-lead \
+  loop-chip-netlist
 TOP_FINAL_NETLISTS := SCAN_TOP_NETLIST=$(TOP)/final.v RESET_X_TOP_NETLIST=$(TOP)/final.v \
   SCAN_PARTITION_NETLIST=$(RSDEC)/final.v RESET_X_RSDEC_NETLIST=$(RSDEC)/final.v
 
