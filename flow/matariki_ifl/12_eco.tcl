@@ -45,18 +45,21 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 # bank from 0.297 to 0.338 ns, where the plan allows 0.3 ns. A small buffer beside such a pin delays it again.
 source /opt/signoff/sdc.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# A pin that one buffer leaves past the bound gets another, up to three.
 foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
   set pin [get_full_name $pin]
-  set leads [clock_pin_leads $pin {slow fast}]
-  if {[tcl::mathfunc::max {*}$leads] <= $sram_lead_limit} continue
   lassign [split $pin /] instance_name terminal_name
   set box [[[[ord::get_db_block] findInst $instance_name] findITerm $terminal_name] getBBox]
   set name [string map {. _ / _ [ _ ] _} $pin]
-  insert_buffer -buffer_cell $clock_lead_buffer -load_pins [get_pins $pin] \
-    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-    -buffer_name routed_lead_buffer_$name -net_name routed_lead_clock_$name
-  set_dont_touch [get_cells routed_lead_buffer_$name*]
-  puts [format "clock lead: %s led by %.3f ns slow and %.3f ns fast when routed, a buffer beside it" $pin {*}$leads]
+  for {set count 1} {$count <= 3} {incr count} {
+    set leads [clock_pin_leads $pin {slow fast}]
+    if {[tcl::mathfunc::max {*}$leads] <= $sram_lead_limit} break
+    insert_buffer -buffer_cell $clock_lead_buffer -load_pins [get_pins $pin] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name routed_lead_buffer_${count}_$name -net_name routed_lead_clock_${count}_$name
+    set_dont_touch [get_cells routed_lead_buffer_${count}_$name*]
+    puts [format "clock lead: %s led by %.3f ns slow and %.3f ns fast when routed, buffer %d beside it" $pin {*}$leads $count]
+  }
 }
 
 # Repair limits, setup and hold on the routed layout

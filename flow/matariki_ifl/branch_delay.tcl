@@ -92,10 +92,22 @@ proc balance_core_clock_halves {scene aim} {
     lappend branches $key
   }
 
-  set round 0
-  while {abs($north - $south) > $aim && $round < 4} {
-    incr round
+  # Take the branches largest first, and one buffer at a time with the halves measured again after each
+  # A round that delays every branch at once can carry the early half past the other, and the next round would then
+  # widen the gap that it set out to close.
+  set early_total 0
+  dict for {name entry} $sinks {
+    if {[lindex $entry 0] eq $early} { incr early_total }
+  }
+  set ranked [lmap key $branches { list [dict get $counts $key $early] $key }]
+  set branches [lmap pair [lsort -integer -decreasing -index 0 $ranked] { lindex $pair 1 }]
+  for {set round 1} {$round <= 4} {incr round} {
+    set delayed 0
     foreach key $branches {
+      set gap [expr {$early eq "south" ? $north - $south : $south - $north}]
+      if {$gap <= $aim} break
+      set shift [expr {[dict get $counts $key $early] / double($early_total) * $::branch_delay_estimate}]
+      if {$shift > $gap + $aim} continue
       set driver [$block findInst $key]
       set input ""
       foreach terminal [$driver getITerms] {
@@ -109,44 +121,53 @@ proc balance_core_clock_halves {scene aim} {
         -location $location -buffer_name branch_delay_${round}_$name -net_name branch_delay_clock_${round}_$name
       $driver setDoNotTouch $kept
       set_dont_touch [get_cells branch_delay_${round}_$name*]
-      puts "clock halves: branch $key ([dict get $counts $key]) delayed by a buffer, round $round"
+      lassign [half_means [core_clock_sinks $scene]] north south
+      puts [format "clock halves: branch %s (%s) delayed by a buffer, round %d: north %.3f ns, south %.3f ns" \
+        $key [dict get $counts $key] $round $north $south]
+      incr delayed
     }
-    lassign [half_means [core_clock_sinks $scene]] north south
-    puts [format "clock halves: north %.3f ns, south %.3f ns after round %d" $north $south $round]
+    if {$delayed == 0} break
   }
+  puts [format "clock halves: north %.3f ns, south %.3f ns after" $north $south]
 }
 
 # Delay each leaf whose earliest register lies further below the latest register than the aim
-# A leaf is the clock cell nearest to a register. One buffer goes ahead of each such leaf, once.
+# A leaf is the clock cell nearest to a register. One buffer goes ahead of each such leaf in a round, and a leaf that
+# one buffer leaves beyond the aim gets another in the next round, up to three.
 proc balance_core_clock_spread {scene aim} {
   set block [ord::get_db_block]
-  set sinks [core_clock_sinks $scene]
-  set latest [tcl::mathfunc::max {*}[lmap entry [dict values $sinks] { lindex $entry 1 }]]
-  set leaves [dict create]
-  dict for {name entry} $sinks {
-    set leaf [lindex [clock_drivers [$block findInst $name]] 0]
-    if {$leaf eq ""} continue
-    set key [$leaf getName]
-    set arrival [lindex $entry 1]
-    if {![dict exists $leaves $key] || $arrival < [dict get $leaves $key]} { dict set leaves $key $arrival }
+  for {set round 1} {$round <= 3} {incr round} {
+    set sinks [core_clock_sinks $scene]
+    set latest [tcl::mathfunc::max {*}[lmap entry [dict values $sinks] { lindex $entry 1 }]]
+    set leaves [dict create]
+    dict for {name entry} $sinks {
+      set leaf [lindex [clock_drivers [$block findInst $name]] 0]
+      if {$leaf eq ""} continue
+      set key [$leaf getName]
+      set arrival [lindex $entry 1]
+      if {![dict exists $leaves $key] || $arrival < [dict get $leaves $key]} { dict set leaves $key $arrival }
+    }
+    set delayed 0
+    dict for {key earliest} $leaves {
+      if {$latest - $earliest <= $aim} continue
+      set driver [$block findInst $key]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+      set location [lmap coordinate [$driver getLocation] { expr {$coordinate / double([$block getDbUnitsPerMicron])} }]
+      set name [string map {. _ / _ [ _ ] _} $key]
+      # Lift the leaf's own protection for the insertion, since the tree stage keeps a gate buffer's loads untouched
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      insert_buffer -buffer_cell $::branch_delay_buffer -load_pins [get_pins $key/A] \
+        -location $location -buffer_name leaf_delay_${round}_$name -net_name leaf_delay_clock_${round}_$name
+      $driver setDoNotTouch $kept
+      set_dont_touch [get_cells leaf_delay_${round}_$name*]
+      puts [format "clock spread: leaf %s from %.3f ns, %.3f ns under the latest register, delayed by a buffer, round %d" \
+        $key $earliest [expr {$latest - $earliest}] $round]
+      incr delayed
+    }
+    set arrivals [lmap entry [dict values [core_clock_sinks $scene]] { lindex $entry 1 }]
+    puts [format "clock spread: %d leaves delayed in round %d, registers now %.3f to %.3f ns" $delayed $round \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    if {$delayed == 0} break
   }
-  set delayed 0
-  dict for {key earliest} $leaves {
-    if {$latest - $earliest <= $aim} continue
-    set driver [$block findInst $key]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set location [lmap coordinate [$driver getLocation] { expr {$coordinate / double([$block getDbUnitsPerMicron])} }]
-    set name [string map {. _ / _ [ _ ] _} $key]
-    # Lift the leaf's own protection for the insertion, since the tree stage keeps a gate buffer's loads untouched
-    set kept [$driver isDoNotTouch]
-    $driver setDoNotTouch 0
-    insert_buffer -buffer_cell $::branch_delay_buffer -load_pins [get_pins $key/A] \
-      -location $location -buffer_name leaf_delay_$name -net_name leaf_delay_clock_$name
-    $driver setDoNotTouch $kept
-    set_dont_touch [get_cells leaf_delay_$name*]
-    puts [format "clock spread: leaf %s from %.3f ns, %.3f ns under the latest register, delayed by a buffer" $key $earliest [expr {$latest - $earliest}]]
-    incr delayed
-  }
-  set arrivals [lmap entry [dict values [core_clock_sinks $scene]] { lindex $entry 1 }]
-  puts [format "clock spread: %d leaves delayed, registers now %.3f to %.3f ns" $delayed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }

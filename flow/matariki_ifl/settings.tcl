@@ -270,6 +270,8 @@ set sram_lead_limit 0.30
 set clock_halves_aim 0.03
 set clock_spread_aim 0.31
 set branch_delay_buffer sg13g2_buf_4
+# Delay of one such buffer in a clock branch at the slow corner, from the routed runs
+set branch_delay_estimate 0.14
 
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
