@@ -798,6 +798,28 @@ module ifl_vcxo_loop_tb;
     finish_update();
     section_done();
 
+    section("integrator sums just under its top");
+    // Saturate at the top, enter tracking at KI_SHIFT 15 and step by single fraction bits below the top
+    set_gains(0, 0, 0);
+    reset_loop();
+    fill_constant(256);
+    for (int i = 0; i < 40; i++) begin
+      run_window();
+    end
+    check(reference_integrator == INTEGRATOR_TOP, "the reference integrator has reached its top");
+    set_gains(0, 15, 0);
+    run_sum(0, 128);
+    expect_window(16'hFFFF, 16'hFFFF, 1, "a calm window enters tracking at DWELL_SHIFT 0");
+    run_sum(-10000, 128);
+    expect_window(16'hFFFF, 16'hD8EF, 1, "S -10000 at kp 0 ki 15: integrator 10000 fraction bits under its top");
+    run_sum(9999, 128);
+    expect_window(16'hFFFF, 16'hFFFF, 1, "S +9999: integrator 1 fraction bit under its top, not saturated");
+    run_sum(-15, 128);
+    run_sum(14, 128);
+    finish_update();
+    check(reference_integrator == INTEGRATOR_TOP - 2, "the reference integrator ends 2 fraction bits under its top");
+    section_done();
+
     section("hold and disable");
     // Hold in mid-window from tracking, then disable for a single cycle
     set_gains(6, 14, 0);
