@@ -7,7 +7,8 @@ with a failing case is listed below with the change that closed it and the test 
 come from the review of the plan, S1 to S3 from the second review, which followed the changes to the line-in
 receiver, the SPI reset and the test modes. T1 was found in the RTL, and its fix changed how the ingress FIFO
 starts after a reset. U1 to U4 come from the third review, which followed the early clock branch of the core
-outputs and the registered ``lock`` pin.
+outputs and the registered ``lock`` pin. V1 and V2 come from the first closed-loop runs of the VCXO loop, in release
+1.4.
 
 Runs of the chip testbench ``tb/matariki_ifl_tb.sv`` are named by their ``+test=NAME``. The latency bench is in
 ``tb/latency/``, the scan shift simulation in ``tb/scan/`` and the four-state reset simulation in ``tb/reset_x/``.
@@ -218,3 +219,20 @@ and ``scripts/run_clock_checks.py``.
        plan says so. The window is timed on the routed layout.
      - Sign-off slack, output_setup and output_hold of ``lo_data``, ``dac_data`` and ``dac_frame`` in every corner
        (``top_route_4``)
+   * - V1
+     - The VCXO loop had never run in closed loop. At its reset gains the dominant poles lay in the right half-plane
+       behind any board filter, and the loop ran into a limit cycle of +-32 to +-41 ppm on the DAC clock with the
+       fill between 110 and 170. Its damped settings floored small errors and left the fill 14 to 61 samples high.
+     - serious
+     - The loop sums the fill error over one frame length, keeps 23 fraction bits in its integrator and runs an
+       acquisition and a tracking gear (interface specification, section VCXO loop). The integration notes state
+       the board and a gain table.
+     - ``runs/loop_model_1.rst``; ``make loop-closed`` (19 cases against the model); ``make loop-chip``
+   * - V2
+     - The DAC side asked the egress FIFO for a sample only while it was not empty, so the FIFO's underflow never
+       fired and EGRESS_XRUN could not rise when the DAC side ran the FIFO empty.
+     - moderate
+     - The DAC side requests a sample in every running cycle; the FIFO takes no word from an empty FIFO and flags
+       the underflow.
+     - ``make dac-unit``; the end of ``make loop-chip``, which forces the VCXO 10% fast and checks EGRESS_XRUN and
+       ``irq``

@@ -576,10 +576,13 @@ The ``clk_core`` trunk runs from the north clock pad down the west column to mid
 so that the registers at the north and south ends arrive together. The tree is balanced on the placement's estimate,
 and the routed wires change it. The repair stage on the routed layout therefore measures the rising-edge registers
 of each half at the slow corner. Where the halves' means differ by more than 30 ps, it puts a ``sg13g2_buf_4`` ahead
-of each largest branch that clocks only the early half (at least 50 registers, 95% of them in that half). It then puts
-one buffer ahead of each leaf buffer whose earliest register lies more than 0.31 ns below the latest register. With
-the clock gates of release 1.3 the south trunk read 0.09 ns faster routed than estimated, and these buffers took the
-halves from 129 ps to 2 ps apart and the spread from 0.43 to 0.30 ns (``runs/top_route_9.rst``). The tree is built without skew on purpose.
+of the largest branch that clocks only the early half (at least 50 registers, 95% of them in that half), measures
+again, and goes on to the next largest while the gap lasts, skipping a branch that would carry the early half past
+the aim. It then puts one buffer ahead of each leaf buffer whose earliest register lies more than 0.31 ns below the
+latest register, and a second or third where one is not enough. With the clock gates of release 1.3 the south trunk
+read 0.09 ns faster routed than estimated, and these buffers took the halves from 129 ps to 2 ps apart and the
+spread from 0.43 to 0.30 ns (``runs/top_route_9.rst``). On release 1.4 one branch and 168 leaves were delayed, for
+halves 8 ps apart and a spread of 0.33 ns (``runs/top_route_10.rst``). The tree is built without skew on purpose.
 Given a skew limit, the tree builder spends it on registers clocked early or late for slack, and a tree built that
 way spread the rising-edge registers of both levels over 0.38 ns. The 0.35 ns bound is 4% of the period, and it keeps the
 registers that face the ports well inside sign-off's 300 ps from their mean.

@@ -1,15 +1,119 @@
-Release 1.3
+Release 1.4
 ===========
+
+Release 1.4, commit 24eab71, is the Matariki-IFL chip with its VCXO loop closed on a stated board: the loop
+that steers the board's VCXO now settles at its reset gains, and it has been run in closed loop in a model, in a unit
+bench around its RTL and in a chip bench through the pins. Both levels are routed to GDS in IHP SG13G2 and run
+through the whole sign-off from a clean checkout. The ports, the constraints' budgets and the latencies are those of
+release 1.3. The register map changes only in LOOP_GAIN, which gains the field DWELL_SHIFT and resets to 0xFE06. The
+decoder partition's layout is that of release 1.3 (run ``rsdec_route_6``). The README gives the targets against the
+measured figures and the commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit
+1600276) and 1.3 (commit 2583ed3) stay buildable from their commits.
+
+Changes since release 1.3
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report or run behind it
+   * - The VCXO loop sums the fill error over a window of 2040 core cycles (one frame length) instead of sampling it
+       once every 2048 cycles, keeps 23 fraction bits in a 39-bit integrator, and runs an acquisition gear with
+       eight times the tracking gear's natural frequency until the loop has been quiet for 2^DWELL_SHIFT windows.
+       LOOP_GAIN resets to 0xFE06 (KP_SHIFT 6, KI_SHIFT 14, DWELL_SHIFT 15). The interface specification's VCXO loop
+       section states the arithmetic, the reason for each part and the loop figures as requirements, and the plan's
+       RTL freeze section gives the reason for the change.
+     - The closed-loop model on release 1.3's loop (``runs/loop_model_1.rst``): unstable at the reset gains, in a
+       limit cycle of +-32 to +-41 ppm on the DAC clock with the fill between 110 and 170; the damped gain settings
+       hold the fill 14 to 61 samples high or overflow it
+   * - The integration notes state the board: a 30.72 MHz VCXO pulled +-50 ppm, behind a first-order RC filter with
+       a 30 Hz corner, with the reason for the corner, and a LOOP_GAIN setting for pulls of +-10, +-25, +-50 and
+       +-100 ppm.
+     - The same run, whose release 1.4 cases meet every target of the specification at each setting
+   * - A closed-loop model (``model/ifl_model/closed_loop.py``, ``model/loop_cases.py``) runs the loop's arithmetic
+       bit-exact with the RTL against the frame's write pattern, the far end's justification, the filter and the
+       VCXO, and gives each case's damping ratio, overshoot, settling time, mean fill and DAC clock wander.
+     - Release 1.3's loop had never run in closed loop
+   * - A unit bench closes the loop around its RTL with its own plant and compares every case with the model
+       (``tb/loop/``, ``make loop-closed``; the short form runs in CI). All 19 cases agree within the stated
+       tolerances, and copies with release 1.3's arithmetic and with the density inverted are refused. The loop's
+       step-by-step unit bench is rewritten for the new arithmetic and runs from make (``make loop-unit``).
+     - The same
+   * - A chip bench closes the loop through the pins (``tb/ifl_loop_tb.sv``, ``make loop-chip``, an extra bench of
+       the top's sign-off, and ``make loop-chip-netlist`` among the own checks on the final netlist): a far end
+       1000 ppm fast, a VCXO pulled +-8% behind a 20 kHz filter, gains written over SPI. ``dac_clk`` comes within
+       300 ppm of the far end's rate per frame 0.54 ms after the first DAC sample and averages 15.7 ppm off it,
+       every one of 53,081 DAC samples is correct, and no interrupt is raised.
+     - The same
+   * - The DAC side requests a sample in every running cycle, so that an empty egress FIFO raises EGRESS_XRUN.
+       The chip loop bench ends by forcing the VCXO 10% fast and checks that EGRESS_XRUN and ``irq`` rise.
+     - The chip loop bench found that EGRESS_XRUN never rose when the DAC side ran the FIFO empty, because the
+       request was gated by the empty flag, so no bench could have seen an underrun
+   * - The routed repair balances the core clock's halves one buffer at a time, gives a leaf or an SRAM clock pin a
+       second buffer where one leaves it past its bound, and lifts a leaf's protection around the insertion
+       (``runs/top_route_10.rst``).
+     - On the release 1.4 RTL the repair delayed four branches at once, carried the south half past the north, and
+       widened the gap to 0.41 ns over three more rounds; one buffer left the ingress FIFO's clock pin leading by
+       0.36 ns
+   * - The chip's timing models are written again from the new layout (``views/``).
+     - The sign-off's ``rebuilt`` check on the new layout
+
+Open items
+----------
+
+These hold for release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Locked latency bench
+     - The latency bench of release 1.1 (``make latency-rtl``) reads one SRAM word for every byte and fails on the
+       word-wide banks, first at ``interleaver read 1 at word 64, expected 63``. The bench for word-wide banks
+       measures the same budgets and is the one that CI and sign-off run.
+   * - Hold cells
+     - 529 hold cells at the top against the bar of 470 that release 1.3 met with 455. The routed repair delays 168
+       early clock leaves to hold the core clock's spread within 0.35 ns behind the register block's telemetry
+       group, which arrives 0.1 ns after the rest. Two further layouts gave 552 and 524 cells, each with another
+       target missed (``runs/top_route_10.rst``). The item is in ``tb/pending``.
+   * - Thin margins
+     - Setup at the line-out port is +0.101 ns against the release's +0.10 ns, and hold at the fast corner +0.059 ns
+       against +0.05 ns. The routed repair keeps only 0.05 ns of hold in hand, to hold the cell count down.
+   * - Loop start-up
+     - At lock the loop starts while the egress FIFO is still filling towards 128, so the first windows sum errors
+       down to -128 samples a cycle. From the arithmetic, at the reset gains this lowers the VCXO by up to about 0.2 ppm,
+       which decays with the board filter's 5 ms; this was not simulated. The chip loop bench, with its much larger
+       gains, sees the control at 0 for two windows. The model and the unit bench start with the FIFO at 128.
+   * - Loop figures not modelled
+     - The VCXO's own noise and drift, temperature ramps of the remote rate, and a VCXO gain off its nominal value
+       are not in the model. The gear cannot be read at the pins, so the chip bench infers the tracking gear from
+       the integrator's steps.
+   * - Timing correlation
+     - On the routed layout the flow's extraction gives clock nets about 8% more capacitance than sign-off's
+       (``runs/correlation_1.rst``). The routed repair stage balances the halves on the flow's extraction.
+   * - Recommended pad rules (Pad.fR)
+     - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
+       its I/O cell.
+   * - Mutant survivors
+     - The release's run caught 27 of 30 and 16 of 20 at the top with its three extra benches, and 25 of 30 and 15
+       of 20 by the chip bench alone, which is what binds at a release (26 of 30 in release 1.3). Two survivors are
+       in the new loop: one is caught by the unit bench, which the mutant check does not run, and the other is equal
+       in specified use (``runs/mutants_4.rst``).
+   * - Cell count
+     - 23,780 cells at synthesis against the requirements' estimate of about 32,000. The count is reported as it is.
+
+Release 1.3
+-----------
 
 Release 1.3, commit 2583ed3, is the Matariki-IFL chip with a signed-off power figure that counts every SRAM access,
 clock gates on the registers that hold their value, and a core clock within the plan's spread: both levels routed
 to GDS in IHP SG13G2 and run through the whole sign-off from a clean checkout. Its ports, registers, constraints'
-budgets and latencies are those of release 1.2. The README gives the targets against the measured figures and the
-commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951) and 1.2 (commit 1600276) stay buildable
-from their commits.
+budgets and latencies are those of release 1.2.
 
 Changes since release 1.2
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each change answers a report of release 1.2, named in the table.
 
@@ -55,10 +159,10 @@ Each change answers a report of release 1.2, named in the table.
        (``runs/eco_signoff_2.rst``).
      - Release 1.2 had signed off variants of release 1.1's layouts only
 
-Open items
-----------
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These hold for release 1.3.
+These held for release 1.3.
 
 .. list-table::
    :header-rows: 1

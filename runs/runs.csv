@@ -19,3 +19,5 @@ top_route_7,matariki_ifl,GDS with fill and whole sign-off (PASS after drc lvs le
 rsdec_route_6,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15131,59.1,0.000,0.000,0.077,0,0,214094,rsdec_route_6.rst
 top_route_8,matariki_ifl,GDS with fill and whole sign-off (PASS),,15707,57.5,0.000,0.000,0.052,0,0,286546,top_route_8.rst
 top_route_9,matariki_ifl,GDS with fill and whole sign-off (PASS),,14697,57.2,0.000,0.000,0.059,0,0,279278,top_route_9.rst
+loop_model_1,VCXO loop model,closed-loop model of releases 1.3 and 1.4 (release 1.3 unstable; release 1.4 meets every case),,,,,,,,,,loop_model_1.rst
+top_route_10,matariki_ifl,GDS with fill and whole sign-off (PASS; 529 hold cells open),,15892,57.8,0.000,0.000,0.059,0,0,294089,top_route_10.rst

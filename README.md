@@ -9,58 +9,69 @@ hardened partition, the decoder `ifl_rsdec`.
 
 ![Routed chip top](doc/layout.png)
 
-The picture shows the routed top of run `top_route_9` (`make picture`): the pad ring, the sample FIFOs on the west
+The picture shows the routed top of run `top_route_10` (`make picture`): the pad ring, the sample FIFOs on the west
 edge, the interleaver and deinterleaver banks on the east edge and the decoder partition in the middle.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns, and +0.10 ns for this release at the top | +2.628 ns partition, +0.119 ns top | `rsdec_route_6`, `top_route_9` |
-| Hold, every mode and corner, 50 ps uncertainty | 0 ns, and +0.05 ns for this release | +0.077 ns partition, +0.059 ns top | `rsdec_route_6`, `top_route_9` |
-| Core-side power (all but the pad cells) on the chip bench's workload, typical corner, every SRAM access counted | 30.0 mW | 27.29 mW by sign-off (30.74 mW in release 1.2, counted the same way) | `top_route_9`, `make power-report` |
-| Hold cells at the top | 470 | 455, and 70 in the partition | `top_route_9`, `make hold-cells` |
-| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met | `top_route_9` |
-| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_9` |
-| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met | `top_route_9` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns, and +0.10 ns for this release at the top | +2.628 ns partition, +0.101 ns top | `rsdec_route_6`, `top_route_10` |
+| Hold, every mode and corner, 50 ps uncertainty | 0 ns, and +0.05 ns for this release | +0.077 ns partition, +0.059 ns top | `rsdec_route_6`, `top_route_10` |
+| Core-side power (all but the pad cells) on the chip bench's workload, typical corner, every SRAM access counted | 30.0 mW | 28.50 mW by sign-off (27.29 mW in release 1.3) | `top_route_10`, `make power-report` |
+| Hold cells at the top | 470 | **529, open** (455 in release 1.3), and 70 in the partition | `top_route_10`, `make hold-cells` |
+| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met | `top_route_10` |
+| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_10` |
+| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met | `top_route_10` |
 | Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
 | Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
-| Static IR drop, top / partition | 2.0% / 1.0% | 0.27% / 0.027% | `top_route_9`, `rsdec_route_6` |
-| Supply current density | DC limits of the technology LEF | 65.8% top, 10.9% partition of the limit | `top_route_9`, `rsdec_route_6` |
-| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | met, 0.141 ns worst at the slow corner | `rsdec_route_6`, `top_route_9` |
-| Core clock spread, rising-edge registers | 0.35 ns | 0.300 ns at the slow corner (0.472 ns in release 1.2) | `top_route_9`, `make clock-spread` |
-| Core clock halves, means of the north and south rising-edge registers | 50 ps apart | 2 ps at the slow corner | `top_route_9`, `make clock-spread` |
-| SRAM clock lead on their registers' mean, both corners | 0.3 ns at most | 0.06 to 0.27 ns | `top_route_9`, `make phys-sram-lead` |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.28% / 0.027% | `top_route_10`, `rsdec_route_6` |
+| Supply current density | DC limits of the technology LEF | 68.6% top, 10.9% partition of the limit | `top_route_10`, `rsdec_route_6` |
+| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | met, 0.144 ns worst at the slow corner | `rsdec_route_6`, `top_route_10` |
+| Core clock spread, rising-edge registers | 0.35 ns | 0.326 ns at the slow corner, both halves (0.300 ns in release 1.3) | `top_route_10`, `make clock-spread` |
+| Core clock halves, means of the north and south rising-edge registers | 50 ps apart | 8 ps at the slow corner | `top_route_10`, `make clock-spread` |
+| SRAM clock lead on their registers' mean, both corners | 0.3 ns at most | 0.06 to 0.26 ns | `top_route_10`, `make phys-sram-lead` |
 | Throughput, coded / samples | 920.7 / 736.5 Mb/s | 921.6 / 737.28 Mb/s | bench workload run |
-| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_9` |
-| Cells, both levels | about 32,000 | 22,903 at synthesis with 25 processing elements (13,617 partition, 9,286 top), and 1,445 spare cells in the layouts | `rsdec_route_6`, `top_route_9` |
-| Coverage, lines / branches | 90% / 90% | 98.9% / 98.3% top, 99.4% / 98.1% partition | `top_route_9`, `rsdec_route_6` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 27 of 30, 16 of 20 top, and 28 of 30, 17 of 20 with the justification bench added after the release commit | `rsdec_route_6`, `top_route_9`, `runs/mutants_3.rst` |
-| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_6`, `top_route_9` |
+| VCXO loop, nominal board at the reset gains: damping ratio of the dominant poles, tracking and acquisition gear | 0.5 to 1.0 (fill error overshoot at most 20%) | 0.66 and 0.65 (overshoot 7.5%) | `loop_model_1`, `make loop-closed` |
+| VCXO loop, LOOP_GAIN settings for pulls of +-10, +-25, +-50 and +-100 ppm | damping ratio 0.5 to 1.0 | 0.65 to 0.96 in both gears (integration notes, VCXO loop) | `loop_model_1`, `make loop-closed` |
+| VCXO loop, remote rate step of 60% of the pull, each sign, from reset and from a settled loop, every setting | no EGRESS_XRUN; fill averaged over each frame within 128 +- 1 after 2.0 s | no EGRESS_XRUN (peak fill error 14 to 59 samples); within 128 +- 1 and tracking after 1.04 to 1.45 s | `loop_model_1`, `make loop-closed` |
+| VCXO loop, settled on the nominal board: DAC clock averaged over each frame | within +-0.1 ppm of the remote rate | within +-0.058 ppm in the model, +-0.031 ppm in the unit bench | `loop_model_1`, `make loop-closed` |
+| VCXO loop closed through the pins (far end 1000 ppm fast, VCXO pulled +-8%) | `dac_clk` converges, fill settles, no XRUN, every DAC sample correct | within 300 ppm per frame after 0.54 ms, 15.7 ppm mean; EGRESS_FILL 128.33; no interrupt; 53,081 samples; on RTL and final netlist | `make loop-chip`, `make loop-chip-netlist` |
+| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_10` |
+| Cells, both levels | about 32,000 | 23,780 at synthesis with 25 processing elements (13,617 partition, 10,163 top), and 1,445 spare cells in the layouts | `rsdec_route_6`, `top_route_10` |
+| Coverage, lines / branches | 90% / 90% | 98.9% / 98.4% top, 99.4% / 98.1% partition | `top_route_10`, `rsdec_route_6` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 27 of 30, 16 of 20 top | `rsdec_route_6`, `top_route_10`, `runs/mutants_4.rst` |
+| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_6`, `top_route_10` |
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3, commit 2583ed3. Its signed-off power counts every SRAM access, registers that hold their value
-are clocked through clock gates, and the core clock's registers arrive within the plan's spread. It changes nothing
-at the ports, in the registers, in the constraints' budgets or in the latencies. `make signoff` ran on a clean
-checkout of that commit with an empty build folder and rebuilt both levels to GDS (153 minutes on 4 threads, beside
-other runs), with no step failed. Its routed DEFs equal the working tree's byte for byte, and the figures that it
-recorded equal the committed ones. Each level ended SIGNOFF PASS and the project's own checks passed in full:
+This is release 1.4, commit 24eab71. Its VCXO loop is closed on a stated board: a 30.72 MHz VCXO pulled +-50 ppm
+behind a 30 Hz RC filter (integration notes, VCXO loop). The loop sums the egress fill error over one frame length
+and runs an acquisition and a tracking gear, so that it settles at its reset gains with a damping ratio of 0.66,
+holds the FIFO within 128 +- 1 samples after a remote rate step of 60% of the pull, and keeps the settled DAC clock
+within 0.06 ppm of the remote rate. Release 1.3's loop, run in the same model, was unstable at its reset gains
+(`runs/loop_model_1.rst`). The DAC side now raises EGRESS_XRUN when it runs the egress FIFO empty, which it never did
+before. The ports, the constraints' budgets and the latencies are those of release 1.3; LOOP_GAIN gains the field
+DWELL_SHIFT and resets to 0xFE06. The partition's layout is that of release 1.3.
+
+`make signoff` ran on a clean checkout of that commit with an empty build folder and rebuilt both levels to GDS (151
+minutes on 4 threads, beside other runs), with no step failed. Its routed DEFs equal the working tree's byte for
+byte, and the figures that it recorded equal the working tree's. Each level ended SIGNOFF PASS and the project's own
+checks passed in full:
 
 | Level | Sign-off | Own checks | Run |
 |---|---|---|---|
 | `ifl_rsdec` | SIGNOFF PASS, 28 passed, lock not applicable | 8 of 8 | `rsdec_route_6` |
-| `matariki_ifl` | SIGNOFF PASS, 30 passed, lock not applicable | 22 of 22, then the supply drop split | `top_route_9` |
+| `matariki_ifl` | SIGNOFF PASS, 30 passed, lock not applicable | 23 of 23, then the supply drop split | `top_route_10` |
 
 In the working tree the same layouts ended SIGNOFF PASS with the lock check too (29 and 31 checks passed), with 8 of
-8 and 21 of 22 own checks passing. The one that failed, the bus plan's check, compared a plan written from a quick
-run's timing file; the plan was written again from the whole run before the release commit. Commits after 2583ed3
-add the justification bench (an extra bench of the top's sign-off and two CI steps), run records and documents. One
-inverter-pair metal-only ECO variant of each level's layout was signed off whole (`runs/eco_signoff_2.rst`).
-`doc/release.rst` lists each change since release 1.2 with the report that called for it, and what is open. Releases
-1.0 (commit b9515fb), 1.1 (commit 4e52951) and 1.2 (commit 1600276) still build from their commits.
+8 and 23 of 23 own checks passing, and recorded their figures in `runs/signoff.csv`. The one open target is the top's
+hold cell count, 529 against 470 (`tb/pending`, `runs/top_route_10.rst`). Commits after 24eab71 add a unit bench test
+for a mutant survivor, run records and documents. `doc/release.rst` lists each change since release 1.3 with the
+report or run behind it, and what is open. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit 1600276)
+and 1.3 (commit 2583ed3) still build from their commits.
 
-The RTL was frozen at commit c669a12. Release 1.3 makes one change after the freeze, for the power report of
-release 1.2: clock gates on the register groups that load in few cycles. The earlier five are in the implementation
-plan, section RTL freeze.
+The RTL was frozen at commit c669a12. Release 1.4 changes the VCXO loop, LOOP_GAIN's field and reset value, and
+the DAC side's read request after the freeze, each for a closed-loop run; the implementation plan's RTL freeze
+section gives the reasons with the earlier changes.
 
 ### Power
 
@@ -68,27 +79,36 @@ Sign-off counts each SRAM at no less than its counted reads and writes. `make po
 accesses on the workload and prices them at its Liberty energies, and `make power-macro-update` writes, for each
 macro, the largest amount by which that count exceeds sign-off's own figure into the level's sign-off configuration
 (`signoff/*.power.toml`), which sign-off adds to every instance of the macro. `make power-report` fails where a
-committed value and a fresh count differ by more than 0.05 mW. On the typical corner and the chip bench's workload:
+committed value and a fresh count differ by more than 0.05 mW; on the release 1.4 layout every committed value
+equals the fresh count. On the typical corner and the chip bench's workload:
 
-| Figure, mW | Release 1.2 | Release 1.3 |
+| Figure, mW | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Whole chip, sign-off | 82.00 | 83.71 |
-| Core side, sign-off | 25.58, SRAMs by pin duties | 27.29, every SRAM access counted |
-| Core side, every SRAM access counted | 30.74 | 27.29 |
-| Registers, top | 9.48 | 6.54 |
-| Clock trees, top / partition | 4.81 / 1.34 | 3.97 / 1.34 |
-| Partition, its own run | 6.18 | 7.07 |
+| Whole chip, sign-off | 83.71 | 84.87 |
+| Core side, every SRAM access counted | 27.29 | 28.50 |
+| Registers, top | 6.54 | 6.90 |
+| Clock trees, top / partition | 3.97 / 1.34 | 4.57 / 1.33 |
+| VCXO loop | not given | 0.67 |
+| Partition, its own run | 7.07 | 7.07 |
 
-The register block fell from 1.10 to 0.02 mW and the destuffer from 1.62 to 0.43 mW. The encoder keeps its clock,
-since its parity register loads in nearly every cycle. `make load-duty` gives the load duty of every clock gate and
-of every register group that keeps its clock (`runs/clock_gates_1.rst`).
+The VCXO loop's 145 registers take 0.67 mW, since its window sum changes in every core cycle, and the routed
+clock repair's 168 leaf buffers add to the top's tree.
 
 ### Notes on the sign-off
 
-- The core clock is balanced on the routed wires: the repair stage delays the early half's largest branches and the
-  leaves that lie furthest ahead, because the tree builder balances on the placement's estimate, which read the south
-  trunk 0.09 ns slower than routed (`runs/top_route_9.rst`). Each interleaver slot's clock gate and registers stand
-  in a box of their own beside the unit's banks (`runs/clock_place_1.rst`).
+- The VCXO loop was run in closed loop for the first time in this release: in a model (`runs/loop_model_1.rst`),
+  in a unit bench around its RTL that agrees with the model in all 19 cases (`make loop-closed`), and in a chip
+  bench through the pins (`make loop-chip`, an extra bench of the top's sign-off). The interface specification's
+  VCXO loop section gives the arithmetic and the loop's figures, and the integration notes the board and the gain
+  table.
+- The top has 529 hold cells against the bar of 470 (`runs/top_route_10.rst`). The layout delays 168 early clock
+  leaves to hold the core clock's spread within 0.35 ns, because the register block's telemetry registers, behind
+  their own clock gate, arrive 0.1 ns after the rest, and the delayed leaves need hold cells on their inputs. Two
+  further layouts, one with the clock gates moved to their registers and one with the late group's tree sized up,
+  gave 552 and 524 cells, each with another target missed.
+- The core clock is balanced on the routed wires: the repair stage delays the early half's branches one buffer at a
+  time and the leaves that lie furthest ahead (`runs/top_route_10.rst`). Each interleaver slot's clock gate and
+  registers stand in a box of their own beside the unit's banks (`runs/clock_place_1.rst`).
 - The three core output registers are clocked from a buffer chain of their own, about 1.5 ns ahead of the tree's
   mean arrival, because the pad alone takes 4.5 ns into 10 pF, and the line-out divider's three rising-edge
   registers lead the tree by about 0.5 ns so that `clk_lo` starts early. Sign-off lists the first as registers
@@ -96,15 +116,15 @@ of every register group that keeps its clock (`runs/clock_gates_1.rst`).
 - The pad cells simulate by the project's models (`tb/ifl_tb_pad_models.v`), whose outside pins take the direction
   of their use, because the simulator refuses a top input port on the kit model's inout pin.
 - The top's DRC does not count the markers of the kit's recommended pad rules (Pad.fR) inside the black boxes
-  where a bond pad meets its I/O cell.
-- The thinnest margins are hold at the fast corner (+0.059 ns) and the setup of the line-out port (+0.119 ns).
+  where a bond pad meets its I/O cell. It takes the partition as a black box only when the partition's own run has
+  passed before the top's starts; a top run that starts first checks the kit SRAM inside the partition and fails on
+  its off-grid pin shapes.
+- The thinnest margins are the setup of the line-out port (+0.101 ns) and hold at the fast corner (+0.059 ns).
 - The locked latency bench of release 1.1 assumes one SRAM read a byte and fails on the word-wide banks, and
   `tb/pending` lists it. The bench for word-wide banks (`tb/latency/ifl_latency_word_tb.sv`) measures the same
   figures and runs in CI and sign-off.
 - The cell count stays under the requirements' estimate of about 32,000. It is reported as measured.
-- Mutant survivors, with the test, proof or argument for each, are listed in `runs/mutants_3.rst`. The interface
-  specification now says what an event does to its status bit at a domain reset, and a bench of its own
-  (`make reset-event`) tests it.
+- Mutant survivors, with the test, proof or argument for each, are listed in `runs/mutants_4.rst`.
 - The hand-off views are built by `make handoff` into `build/handoff/`, and their text views are committed in
   `views/`. The integration notes list them, and tell you how to write, run and check a metal-only ECO.
 
@@ -119,14 +139,20 @@ mutants at both levels; the partition's flow through routing and its views; equi
 with the RTL; the early constraint checks of both levels; the model's tests; the floorplan check; the scan, reset
 and latency simulations; the interrupt events at a domain reset; the proofs of the mutants that are equal to the
 design; the pad list against the interface specification; the metal-only ECO stage with its base-layer and mask
-checks on the partition; and the refused inputs of the project's own checks. It ends with a line `N passed, N
+checks on the partition; the VCXO loop's unit bench, the DAC unit bench, the closed-loop unit bench's short form
+and the chip loop bench; and the refused inputs of the project's own checks. It ends with a line `N passed, N
 failed`.
 
 The whole sign-off of both levels, from a clean checkout to GDS, followed by the project's own checks:
 
     make signoff
 
-It runs outside CI and takes 100 to 140 minutes at the default of 4 threads.
+It runs outside CI and takes about 150 minutes at the default of 4 threads.
+
+The closed-loop unit bench on every case of the loop model (about 13 minutes), and the loop model alone:
+
+    make loop-closed
+    python3 model/loop_cases.py release-1.4
 
 The hand-off views of both levels, from the routed layouts, into `build/handoff/`:
 
@@ -137,7 +163,8 @@ The hand-off views of both levels, from the routed layouts, into `build/handoff/
 - The sign-off command `signoff` (1.6d). Only its SIGNOFF PASS signs a level off.
 - The synthesis, place-and-route, simulation and equivalence tools listed with their versions and steps in
   `tools/README.rst`.
-- OpenROAD, KLayout with its Python module, Verilator 5, SymbiYosys with Yices, Python 3.11 with pytest, and GNU make.
+- OpenROAD, KLayout with its Python module, Verilator 5, SymbiYosys with Yices, Python 3.11 with pytest and numpy, and
+  GNU make.
 - The IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 ## Contents
