@@ -317,7 +317,9 @@ specification, section Resets.
 In operation ``test_mode`` and ``scan_en`` must be tied to 0. For scan test, set ``test_mode`` to 1, which makes
 every register run on the ``clk_core`` pin and every domain reset follow the ``rst_n`` pin. The eight scan chains
 run from ``adc_data[7:0]`` to ``lo_data[7:0]``, and you shift them with ``scan_en`` at 1, ``rst_n`` held high and
-``clk_core`` at up to 25 MHz (interface specification, section Test mode).
+``clk_core`` at up to 25 MHz (interface specification, section Test mode). For the capture pulse, with ``scan_en``
+at 0, ``rst_n`` stays high, every input changes 0 to 8.0 ns after the rising ``clk_core`` edge, and ``li_data`` only
+8.0 ns after it.
 
 Decoder partition
 -----------------
@@ -354,6 +356,26 @@ reaches the partition through the pins only and routes nothing over it.
 The partition routes its signals on Metal1 to Metal5, and its supply pins are its own north-south TopMetal1 straps.
 The top joins them from its east-west TopMetal2 straps, which pass over the block with vias down onto the straps.
 The top draws no TopMetal1 over the partition and blocks that layer there for signals.
+
+The partition takes one byte a cycle with ``in_valid``, and only while ``enable`` is 1. With ``enable`` at 0 it takes
+no new byte, and the bytes already inside keep coming out. The table gives the protocol at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Protocol
+   * - ``in_valid``, ``in_byte``, ``in_cw_start``, ``in_sof``
+     - The 255 bytes of a codeword come in consecutive cycles, with ``in_cw_start`` on byte 0 and ``in_sof`` on
+       byte 0 of a frame's first codeword. A codeword with a gap gives no output and no ``cw_done``.
+   * - ``out_valid``, ``out_byte``, ``out_cw_start``, ``out_sof``
+     - Each of the 239 data bytes, corrected, leaves with ``out_valid`` 517 + 16 x ceil(25 / PE_COUNT) cycles after
+       it was taken (533 at PE_COUNT 25). ``out_cw_start`` and ``out_sof`` come with byte 0. Parity bytes are not
+       passed on.
+   * - ``cw_done``, ``cw_uncorrectable``, ``cw_error_count``
+     - ``cw_done`` is high for one cycle with a codeword's last data byte. ``cw_uncorrectable`` and
+       ``cw_error_count`` (the bytes corrected, 0 for a flagged codeword) come with it and hold until the next
+       ``cw_done``.
 
 Every data pin keeps a quarter of the clock period (2.17 ns) outside the partition for the top's register, route
 and clock skew, measured from the mean clock arrival of the partition's registers, with a minimum of 0 for hold.

@@ -502,7 +502,8 @@ at a byte inside a word is never accepted and every relock gives the same latenc
 Lock is reached with two good frames (the hunt match and the check). The first frame passed to the decoder is the
 one that starts 2040 bytes after the check. While locked every frame is passed on, including those whose sync word
 missed, and is counted in RX_FRAMES. The slowest acquisition steps through all 24 offsets and takes about 98,100
-bytes (0.85 ms). STATUS.LOCKED shows the LOCKED state, and the ``lock`` pin follows it one core cycle later.
+bytes (0.85 ms). STATUS.LOCKED shows the LOCKED state, and the ``lock`` pin follows it one core cycle later, and is
+cleared at once by ``rst_n`` and RESET.DOWNLINK.
 
 Decoding and destuffing
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -512,13 +513,14 @@ counts the locator's roots over the 255 byte positions, and a codeword whose roo
 degree is flagged uncorrectable before its first byte leaves the decoder. The second search corrects the bytes of
 every other codeword. A flagged codeword therefore leaves the decoder unchanged, and its data bytes are used as
 received. Each corrected codeword adds its number of corrected bytes to CORRECTED, and each flagged codeword adds
-one to UNCORRECTABLE and sets IRQ_STATUS.UNCORRECTABLE.
+one to UNCORRECTABLE and sets IRQ_STATUS.UNCORRECTABLE. Both counters count a codeword when the decoder finishes
+it, whether or not lock still holds.
 
 The justification code is recovered from its three copies by a bitwise majority vote. The voted byte is compared
 with the three codes, and the code at the smallest Hamming distance is taken. A tie between two codes, or a distance
 of more than 2, gives 544 samples and sets IRQ_STATUS.JUSTIFICATION_ERROR. The samples of the frame are then written
-into the egress FIFO in slot order. The 16 telemetry bytes are copied into RX_TELEMETRY at the end of each passed
-frame.
+into the egress FIFO in slot order. When the last data byte of a frame leaves the decoder while the frame sync is
+still locked, RX_FRAMES counts the frame and its 16 telemetry bytes are copied into RX_TELEMETRY.
 
 Samples are written into the egress FIFO only while the frame sync is locked. The samples of frames still inside the
 deinterleaver or decoder when lock is lost are discarded.
@@ -530,7 +532,9 @@ After the egress FIFO has been made ready, the DAC side waits until it holds 128
 every ``vcxo_clk`` period. It sends I (bits 11:0) with ``dac_frame`` = 1 after the rising edge and Q (bits 23:12)
 with ``dac_frame`` = 0 after the falling edge. ``dac_clk`` is ``vcxo_clk`` forwarded through the same output
 structure as the data. If the FIFO runs empty (EGRESS_XRUN) the outputs carry zero samples until it has refilled to
-128. While the VCXO domain is not ready, ``dac_data`` is 0 and ``dac_frame`` keeps marking the halves.
+128. While the egress FIFO is not ready, ``dac_data`` is 0 and ``dac_frame`` keeps marking the halves. In the VCXO
+domain's own reset (``rst_n``, RESET.VCXO) ``dac_frame`` is 0 too, and it marks the halves again from the third
+rising ``vcxo_clk`` edge after the release.
 
 VCXO loop
 ^^^^^^^^^
@@ -748,7 +752,8 @@ clears the whole register.
      - STATUS
      - RO
      - 0x0002
-     - 0 LOCKED, 1 HUNTING, 2 INGRESS_READY, 3 EGRESS_READY, 12:8 BIT_OFFSET
+     - 0 LOCKED, 1 HUNTING (state HUNT; in CHECK both LOCKED and HUNTING are 0), 2 INGRESS_READY, 3 EGRESS_READY,
+       12:8 BIT_OFFSET
    * - 0x05
      - IRQ_STATUS
      - W1C
@@ -788,7 +793,8 @@ clears the whole register.
      - TX_FRAMES
      - RO
      - 0x0000
-     - Frames sent, wrapping
+     - Frames started by the framer, wrapping. A frame counts one residency before it leaves on ``lo_data``, so
+       a frame cut by RESET.UPLINK may count without leaving whole.
    * - 0x0D
      - RX_FRAMES
      - RO
@@ -887,7 +893,7 @@ IRQ_STATUS and IRQ_ENABLE. It comes from a register and follows a change of eith
        empty
    * - 5
      - ADC_FRAME_ERROR
-     - ``adc_frame`` is 0 in an I half or 1 in a Q half
+     - ``adc_frame`` is 0 in an I half or 1 in a Q half. The sample is written as captured.
    * - 6
      - LINE_FIFO_ERROR
      - The line-in FIFO overflows or underflows
@@ -973,7 +979,7 @@ words are dropped, and no SPI access is taken while ``rst_n`` is low.
    * - RESET.DOWNLINK
      - Line-in read side (with the line-in FIFO), aligner (offset 0), frame sync (HUNT), deinterleaver, decoder,
        destuffer, egress FIFO (with its DAC side), VCXO loop (integrator 0x8000)
-     - ``lock`` 0, ``vcxo_ctl`` 0, ``dac_data`` 0, line words dropped
+     - ``lock`` 0, ``vcxo_ctl`` 0, ``dac_data`` 0 after at most two ``vcxo_clk`` periods, line words dropped
      - Hunting starts, and the VCXO loop holds its integrator at 0x8000 until lock. Playback starts at 128
        samples.
    * - RESET.LINE_IN
@@ -989,7 +995,7 @@ words are dropped, and no SPI access is taken while ``rst_n`` is low.
        ready, 4.3 to 22 us after it
    * - RESET.VCXO
      - DAC side (with the egress FIFO)
-     - ``dac_data`` 0, decoded samples dropped, VCXO loop held
+     - ``dac_data`` and ``dac_frame`` 0, decoded samples dropped, VCXO loop held
      - Playback starts at 128 samples
 
 Every slot of a frame cut by an ADC reset carries a whole sample or zero. A sample already read from the ingress
@@ -1073,6 +1079,7 @@ data and ``lo_clk`` follows ``clk_core``, because the divide-by-3 is bypassed.
 
 * Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, ``clk_core`` at up to 25 MHz.
 * Capture: ``test_mode`` = 1, ``scan_en`` = 0, one ``clk_core`` pulse. Every register is then clocked by the scan
-  clock.
+  clock. ``rst_n`` stays high, every input changes 0 to 8.0 ns after the rising ``clk_core`` edge, and ``li_data``
+  only 8.0 ns after it.
 
 Clock gates are held open while ``scan_en`` = 1.
