@@ -259,7 +259,7 @@ model-test:
 # Checks of every landing
 # Every step runs, also after a failure, and the last line counts them.
 CI_STEPS := signoff-design-ifl_rsdec signoff-design-matariki_ifl rsdec-global-place equiv-ifl_rsdec equiv-fault rsdec-grid-fault rsdec-views early-ifl_rsdec early-matariki_ifl model-test top-floorplan-check top-floorplan-check-fault \
-  own-sims reset-event reset-event-fault justification justification-fault loop-unit loop-unit-fault dac-unit dac-unit-fault \
+  own-sims reset-event reset-event-fault justification justification-fault loop-unit loop-unit-fault dac-unit dac-unit-fault rsdec-unit rsdec-unit-fault \
   loop-chip loop-chip-fault loop-closed-short loop-closed-fault-release13 loop-closed-fault-sign phys-cases latency-word-rtl latency-word-refused bus-plan-fault pad-list-check pad-list-check-fault views-check-fault \
   eco-check-ifl_rsdec eco-pair-ifl_rsdec eco-fault-ifl_rsdec
 
@@ -289,6 +289,7 @@ include tb/reset_event.mk
 include tb/justification.mk
 include tb/unit/loop_unit.mk
 include tb/unit/dac_unit.mk
+include tb/unit/rsdec_unit.mk
 include tb/loop.mk
 include tb/loop/loop_closed.mk
 include scripts/checks.mk

@@ -508,9 +508,10 @@ cleared at once by ``rst_n`` and RESET.DOWNLINK.
 Decoding and destuffing
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Every codeword of a passed frame is decoded. The decoder searches the error locator twice. The first search
-counts the locator's roots over the 255 byte positions, and a codeword whose root count differs from the locator's
-degree is flagged uncorrectable before its first byte leaves the decoder. The second search corrects the bytes of
+Every codeword of a passed frame is decoded. The key-equation solver gives the error locator and its register
+length L. The decoder then searches the locator twice. The first search counts the locator's roots over the 255 byte
+positions. A codeword is flagged uncorrectable before its first byte leaves the decoder unless the locator's degree
+equals L, which is then at most 8, and the root count equals the degree. The second search corrects the bytes of
 every other codeword. A flagged codeword therefore leaves the decoder unchanged, and its data bytes are used as
 received. Each corrected codeword adds its number of corrected bytes to CORRECTED, and each flagged codeword adds
 one to UNCORRECTABLE and sets IRQ_STATUS.UNCORRECTABLE. Both counters count a codeword when the decoder finishes

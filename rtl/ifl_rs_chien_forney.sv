@@ -8,6 +8,7 @@ module ifl_rs_chien_forney
   input  logic            start,
   input  logic            start_sof,
   input  logic [8:0][7:0] lambda,
+  input  logic [4:0]      locator_length,
   input  logic [7:0][7:0] omega,
   output logic            busy,
   output logic [7:0]      error_value,
@@ -30,6 +31,7 @@ module ifl_rs_chien_forney
   logic [3:0] root_count;
   logic [3:0] degree_hold;
   logic       lambda_zero_hold;
+  logic       length_mismatch_hold;
   logic       sof_hold;
   logic [7:0] count_sum;
   logic       count_root;
@@ -101,7 +103,9 @@ module ifl_rs_chien_forney
   end
 
   // Count the roots in a first pass, so that an uncorrectable codeword is known
-  // before its first byte leaves and can pass unchanged
+  // before its first byte leaves and can pass unchanged. A codeword is
+  // correctable only where the locator's degree equals the solver's length L
+  // and the locator has that many roots.
   always_comb begin
     count_sum = '0;
     for (int k = 0; k < 9; k++) begin
@@ -115,19 +119,21 @@ module ifl_rs_chien_forney
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_active     <= 1'b0;
-      count_position   <= '0;
-      root_count       <= '0;
-      degree_hold      <= '0;
-      lambda_zero_hold <= 1'b0;
-      sof_hold         <= 1'b0;
+      count_active         <= 1'b0;
+      count_position       <= '0;
+      root_count           <= '0;
+      degree_hold          <= '0;
+      lambda_zero_hold     <= 1'b0;
+      length_mismatch_hold <= 1'b0;
+      sof_hold             <= 1'b0;
     end else if (start) begin
-      count_active     <= 1'b1;
-      count_position   <= '0;
-      root_count       <= '0;
-      degree_hold      <= degree;
-      lambda_zero_hold <= lambda_zero;
-      sof_hold         <= start_sof;
+      count_active         <= 1'b1;
+      count_position       <= '0;
+      root_count           <= '0;
+      degree_hold          <= degree;
+      lambda_zero_hold     <= lambda_zero;
+      length_mismatch_hold <= ({1'b0, degree} != locator_length);
+      sof_hold             <= start_sof;
     end else if (count_active) begin
       count_position <= count_position + 8'd1;
       root_count     <= roots_total;
@@ -171,7 +177,7 @@ module ifl_rs_chien_forney
       output_active   <= 1'b1;
       output_position <= '0;
       output_sof      <= sof_hold;
-      if (lambda_zero_hold | (roots_total != degree_hold)) begin
+      if (lambda_zero_hold | length_mismatch_hold | (roots_total != degree_hold)) begin
         uncorrectable <= 1'b1;
         error_count   <= '0;
       end else begin

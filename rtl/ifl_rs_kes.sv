@@ -12,6 +12,7 @@ module ifl_rs_kes #(
   output logic             done,
   output logic             done_sof,
   output logic [8:0][7:0]  lambda,
+  output logic [4:0]       locator_length,
   output logic [7:0][7:0]  omega
 );
 
@@ -156,6 +157,12 @@ module ifl_rs_kes #(
       end
     end
   end
+
+  // The solver's register length L, from order = 16 - 2L after the 16 iterations
+  logic [6:0] twice_length;
+
+  assign twice_length = 7'd16 - {order[5], order};
+  assign locator_length = twice_length[5:1];
 
   // Read the locator and evaluator out of the banks
   for (genvar i = 0; i < 9; i++) begin : g_lambda

@@ -142,6 +142,7 @@ module ifl_rsdec #(
   logic            kes_done;
   logic            kes_done_sof;
   logic [8:0][7:0] lambda;
+  logic [4:0]      locator_length;
   logic [7:0][7:0] omega;
 
   ifl_clock_gate u_kes_gate (
@@ -163,6 +164,7 @@ module ifl_rsdec #(
     .done     (kes_done),
     .done_sof (kes_done_sof),
     .lambda   (lambda),
+    .locator_length(locator_length),
     .omega    (omega)
   );
 
@@ -190,6 +192,7 @@ module ifl_rsdec #(
     .start          (kes_done),
     .start_sof      (kes_done_sof),
     .lambda         (lambda),
+    .locator_length (locator_length),
     .omega          (omega),
     .busy           (chien_busy),
     .error_value    (error_value),

@@ -12,6 +12,14 @@ module ifl_rsdec_tb;
   localparam int DATA_BYTES = 239;
   localparam int CODEWORD_BYTES = 255;
 
+  // Model case records, as written by rsdec_cases.py
+  localparam int CASE_RECORD = 512;
+  localparam int CASE_EXPECTED = 256;
+  localparam int CASE_STATUS = 496;
+  localparam int MAX_CASES = 1024;
+  localparam int KIND_COUNT = 7;
+  localparam logic [7:0] CASE_MARKER = 8'hA5;
+
   // Clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -126,6 +134,7 @@ module ifl_rsdec_tb;
     logic       uncorrectable;
     logic       sof;
     int         arrival;
+    int         case_number;
   } expected_t;
 
   expected_t expected_queue [$];
@@ -197,6 +206,7 @@ module ifl_rsdec_tb;
     entry.error_count = (error_total <= 8) ? error_total : 0;
     entry.uncorrectable = (error_total > 8);
     entry.sof = first_of_frame;
+    entry.case_number = -1;
 
     // Only a whole codeword sent while enabled comes out
     for (int j = 0; j < length; j++) begin
@@ -243,10 +253,128 @@ module ifl_rsdec_tb;
     $display("ifl_rsdec_tb: %0d codewords sent, %0d checked, %0d failures", sent, codewords_checked, failures);
   endtask
 
+  // Model cases: received word, expected data bytes and status of each
+  logic [7:0] case_memory [CASE_RECORD * MAX_CASES];
+  int         case_total = 0;
+
+  string kind_names [KIND_COUNT] = '{"correctable", "inverted", "lone syndrome", "syndrome vector", "lane inverted",
+                                     "random errors", "errors and lone syndrome"};
+  string parameter_formats [KIND_COUNT] = '{"errors %0d", "variant %0d", "S_%0d", "%0d syndromes", "li_data[%0d]",
+                                            "errors %0d", "errors %0d"};
+  int    kind_words [KIND_COUNT];
+  int    kind_failed [KIND_COUNT];
+  int    parameter_failed [KIND_COUNT][17];
+
+  function automatic int case_kind(int number);
+    return int'(case_memory[number * CASE_RECORD + CASE_STATUS + 3]);
+  endfunction
+
+  function automatic int case_parameter(int number);
+    return int'(case_memory[number * CASE_RECORD + CASE_STATUS + 4]);
+  endfunction
+
+  function automatic string codeword_name(expected_t entry);
+    if (entry.case_number < 0) begin
+      return "random codeword";
+    end
+    return $sformatf("case %0d (%s, %s)", entry.case_number, kind_names[case_kind(entry.case_number)],
+                     $sformatf(parameter_formats[case_kind(entry.case_number)], case_parameter(entry.case_number)));
+  endfunction
+
+  // Load the case file and count its records
+  task automatic load_cases(input string path);
+    int kind;
+    for (int i = 0; i < CASE_RECORD * MAX_CASES; i++) begin
+      case_memory[i] = 8'h00;
+    end
+    $readmemh(path, case_memory);
+    while (case_total < MAX_CASES && case_memory[case_total * CASE_RECORD + CASE_STATUS] === CASE_MARKER) begin
+      kind = case_kind(case_total);
+      if (kind >= KIND_COUNT || case_parameter(case_total) > 16) begin
+        report_failure($sformatf("case %0d has kind %0d, parameter %0d", case_total, kind, case_parameter(case_total)));
+      end
+      case_total++;
+    end
+    $display("ifl_rsdec_tb: %0d model cases loaded from %s", case_total, path);
+    if (case_total == 0) begin
+      report_failure("no model case in the case file");
+    end
+  endtask
+
+  // Drive one case word, one byte a cycle
+  task automatic send_case(input int number);
+    expected_t  entry;
+    int         base;
+    logic [7:0] flags;
+
+    base = number * CASE_RECORD;
+    for (int j = 0; j < DATA_BYTES; j++) begin
+      entry.data[j] = case_memory[base + CASE_EXPECTED + j];
+    end
+    flags = case_memory[base + CASE_STATUS + 1];
+    entry.uncorrectable = flags[0];
+    entry.sof = flags[1];
+    entry.error_count = int'(case_memory[base + CASE_STATUS + 2]);
+    entry.case_number = number;
+
+    for (int j = 0; j < CODEWORD_BYTES; j++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_byte = case_memory[base + j];
+      in_sof = entry.sof & (j == 0);
+      in_cw_start = (j == 0);
+      if (j == 0) begin
+        entry.arrival = cycle;
+        expected_queue.push_back(entry);
+        sent++;
+      end
+    end
+  endtask
+
+  // Send every case in order, back to back or with idle gaps between words
+  task automatic send_cases(input logic gaps);
+    for (int number = 0; number < case_total; number++) begin
+      if (gaps) begin
+        if (next_random() % 8 == 0) begin
+          send_idle(EXPECTED_LATENCY + int'(next_random() % 300));
+        end else begin
+          send_idle(int'(next_random() % 40));
+        end
+      end
+      send_case(number);
+      if ((number + 1) % 128 == 0 || number + 1 == case_total) begin
+        $display("ifl_rsdec_tb: case %0d of %0d sent, %0d codewords checked, %0d failures", number + 1, case_total,
+                 codewords_checked, failures);
+      end
+    end
+  endtask
+
+  // Show the case results by kind, and the parameters of those that failed
+  task automatic report_cases();
+    string text;
+    for (int kind = 0; kind < KIND_COUNT; kind++) begin
+      if (kind_words[kind] == 0) begin
+        continue;
+      end
+      text = "";
+      for (int parameter_value = 0; parameter_value <= 16; parameter_value++) begin
+        if (parameter_failed[kind][parameter_value] != 0) begin
+          text = {text, " ", $sformatf(parameter_formats[kind], parameter_value),
+                  $sformatf(" x%0d", parameter_failed[kind][parameter_value])};
+        end
+      end
+      $display("ifl_rsdec_tb: %s: %0d words, %0d failed%s", kind_names[kind], kind_words[kind], kind_failed[kind],
+               (text == "") ? "" : {", at", text});
+    end
+  endtask
+
   // Check every output byte against the queue head at its fixed latency
   expected_t current;
   logic      current_open = 1'b0;
   int        current_index = 0;
+  int        current_failures = 0;
+  int        wrong_bytes = 0;
+  string     first_wrong = "";
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -263,6 +391,8 @@ module ifl_rsdec_tb;
           current = expected_queue.pop_front();
           current_open <= 1'b1;
           current_index = 0;
+          current_failures = failures;
+          wrong_bytes = 0;
           if (cycle - current.arrival - 1 != EXPECTED_LATENCY) begin
             report_failure($sformatf("codeword latency %0d, expected %0d", cycle - current.arrival - 1, EXPECTED_LATENCY));
           end
@@ -283,7 +413,10 @@ module ifl_rsdec_tb;
           end else if (cycle - current.arrival - 1 != EXPECTED_LATENCY + current_index) begin
             report_failure($sformatf("byte %0d latency %0d", current_index, cycle - current.arrival - 1 - current_index));
           end else if (out_byte !== current.data[current_index]) begin
-            report_failure($sformatf("byte %0d is %02h, expected %02h", current_index, out_byte, current.data[current_index]));
+            if (wrong_bytes == 0) begin
+              first_wrong = $sformatf("byte %0d is %02h, expected %02h", current_index, out_byte, current.data[current_index]);
+            end
+            wrong_bytes++;
           end
           bytes_checked++;
           current_index++;
@@ -297,11 +430,20 @@ module ifl_rsdec_tb;
         if (current_index != DATA_BYTES) begin
           report_failure($sformatf("cw_done after %0d bytes", current_index));
         end
-        if (cw_uncorrectable !== current.uncorrectable) begin
-          report_failure($sformatf("cw_uncorrectable %b, expected %b", cw_uncorrectable, current.uncorrectable));
+        if (cw_uncorrectable !== current.uncorrectable || cw_error_count !== 4'(current.error_count)) begin
+          report_failure($sformatf("%s: cw_uncorrectable %b and cw_error_count %0d, expected %b and %0d",
+                                   codeword_name(current), cw_uncorrectable, cw_error_count, current.uncorrectable,
+                                   current.error_count));
         end
-        if (cw_error_count !== 4'(current.error_count)) begin
-          report_failure($sformatf("cw_error_count %0d, expected %0d", cw_error_count, current.error_count));
+        if (wrong_bytes != 0) begin
+          report_failure($sformatf("%s: %0d data bytes wrong, first %s", codeword_name(current), wrong_bytes, first_wrong));
+        end
+        if (current.case_number >= 0) begin
+          kind_words[case_kind(current.case_number)]++;
+          if (failures != current_failures) begin
+            kind_failed[case_kind(current.case_number)]++;
+            parameter_failed[case_kind(current.case_number)][case_parameter(current.case_number)]++;
+          end
         end
         if (current.uncorrectable) begin
           flagged_checked++;
@@ -337,8 +479,9 @@ module ifl_rsdec_tb;
   endtask
 
   // Stimulus
-  int frames;
-  int seed;
+  int    frames;
+  int    seed;
+  string case_file;
 
   initial begin
     if (!$value$plusargs("frames=%d", frames)) begin
@@ -349,6 +492,11 @@ module ifl_rsdec_tb;
     end
     random_state = 32'h2545F491 ^ seed;
     build_tables();
+    if ($value$plusargs("cases=%s", case_file)) begin
+      load_cases(case_file);
+    end else begin
+      $display("ifl_rsdec_tb: no +cases file, the model cases are left out");
+    end
     $display("ifl_rsdec_tb: PE_COUNT %0d, expected latency %0d, %0d frames, seed %0d", PE_COUNT, EXPECTED_LATENCY, frames, seed);
 
     enable = 1'b1;
@@ -371,6 +519,16 @@ module ifl_rsdec_tb;
     send_codeword(1'b0, 3, 120);
     send_frames(frames / 2);
     drain_and_check(1'b1);
+
+    // Send the model cases back to back, then with idle gaps
+    if (case_total != 0) begin
+      $display("ifl_rsdec_tb: model cases back to back");
+      send_cases(1'b0);
+      $display("ifl_rsdec_tb: model cases with idle gaps");
+      send_cases(1'b1);
+      drain_and_check(1'b0);
+      report_cases();
+    end
 
     // Send a frame while disabled, then one enabled
     $display("ifl_rsdec_tb: a frame while disabled");
