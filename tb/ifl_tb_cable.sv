@@ -17,9 +17,11 @@ module ifl_tb_cable (
   int  extra_words = 0;
 
   // Error injection: 0 none, 1 up to 8 a codeword, 2 also 9 to 12 in two codewords,
-  // 3 three wrong sync bytes and nothing else, 4 one or two wrong sync bytes and nothing else
+  // 3 three wrong sync bytes and nothing else, 4 one or two wrong sync bytes and nothing else,
+  // 5 every bit of the frame inverted
   int  inject_mode = 0;
   int  inject_frames = 0;
+  bit  frame_inverted = 0;
 
   // Injection counts
   longint injected_errors = 0;
@@ -27,6 +29,7 @@ module ifl_tb_cable (
   longint injected_sync_frames = 0;
   longint injected_sync_misses = 0;
   longint injected_eight = 0;
+  longint injected_inverted_frames = 0;
   longint frames_seen = 0;
   int     sync_turn = 0;
 
@@ -116,12 +119,24 @@ module ifl_tb_cable (
     foreach (error_mask[i]) begin
       error_mask[i] = 8'd0;
     end
+    frame_inverted = 0;
     if (inject_mode == 0 || inject_frames <= 0) begin
       return;
     end
     inject_frames--;
     sync_hits = 0;
     heavy_first = $urandom_range(0, 6);
+
+    // Invert all 680 words of the frame. The frame starts at bit 0 of a word, so with no bit offset this
+    // inverts every li_data bit from the frame's first word to its last.
+    if (inject_mode == 5) begin
+      foreach (error_mask[i]) begin
+        error_mask[i] = 8'hFF;
+      end
+      frame_inverted = 1;
+      injected_inverted_frames++;
+      return;
+    end
 
     // Damage three sync bytes, the next three of the word in turn, so that
     // the frame sync must count every byte towards a miss

@@ -133,6 +133,26 @@ package ifl_tb_reference_pkg;
     endcase
   endfunction
 
+  // Receiver's vote on the three justification copies
+  // A tie between two codes or a distance over 2 fails the vote and gives 544 samples.
+  function automatic int voted_samples(logic [7:0] copy0, logic [7:0] copy1, logic [7:0] copy2, output bit failed);
+    logic [7:0] codes [3] = '{JUSTIFY_543, JUSTIFY_544, JUSTIFY_545};
+    logic [7:0] voted;
+    int distance [3];
+    voted = (copy0 & copy1) | (copy0 & copy2) | (copy1 & copy2);
+    foreach (codes[k]) begin
+      distance[k] = $countones(voted ^ codes[k]);
+    end
+    failed = 0;
+    foreach (codes[k]) begin
+      if (distance[k] <= 2 && distance[k] < distance[(k + 1) % 3] && distance[k] < distance[(k + 2) % 3]) begin
+        return 543 + k;
+      end
+    end
+    failed = 1;
+    return 544;
+  endfunction
+
   // Scrambled sample words carry their own index
   function automatic logic [23:0] scramble(logic [23:0] index);
     return 24'(index * SCRAMBLE_MULTIPLIER) ^ SCRAMBLE_MASK;

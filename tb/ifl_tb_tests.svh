@@ -46,6 +46,53 @@
     $display("FIGURE sample_mbps %0.2f", window_sample_mbps);
   endtask
 
+  // Invert one frame of the given sample count on the line, with UNCORRECTABLE enabled in IRQ_ENABLE
+  task automatic invert_frame(int sent_samples);
+    logic [15:0] watched;
+    longint seen_before;
+    real deadline;
+    watched = IRQ_LOCK_LOST | IRQ_UNCORRECTABLE | IRQ_EGRESS_XRUN | IRQ_LINE_FIFO_ERROR | IRQ_JUSTIFICATION_ERROR;
+    clear_counters();
+    reg_expect(REG_IRQ_STATUS, 16'd0, watched);
+    if (irq !== 1'b0) begin
+      fail("irq set before the inverted frame");
+    end
+
+    // Invert the next frame
+    seen_before = up_inverted_frames;
+    cable.inject_mode = 5;
+    cable.inject_frames = 1;
+    wait (cable.inject_frames == 0);
+    wait (up_inverted_frames > seen_before);
+    note($sformatf("inverted a frame of %0d samples, the DAC must send %0d inverted samples, vote %s",
+                   inverted_sent_samples, inverted_dac_samples, inverted_vote_failed ? "failed" : "passed"));
+    if (inverted_sent_samples != sent_samples) begin
+      fail($sformatf("the inverted frame carried %0d samples, expected %0d", inverted_sent_samples, sent_samples));
+    end
+    wait_frames(2);
+
+    // Check that all eight codewords were flagged and the one sync miss kept the lock
+    reg_expect(REG_UNCORRECTABLE, 16'd8);
+    reg_expect(REG_CORRECTED, 16'd0);
+    reg_expect(REG_SYNC_ERRORS, 16'd0);
+    reg_expect(REG_IRQ_STATUS, IRQ_UNCORRECTABLE | (inverted_vote_failed ? IRQ_JUSTIFICATION_ERROR : 16'd0), watched);
+    reg_expect(REG_STATUS, STATUS_LOCKED, STATUS_LOCKED | STATUS_HUNTING);
+    if (irq !== 1'b1) begin
+      fail("irq not set by the inverted frame");
+    end
+
+    // Follow the DAC through the inverted frame and a whole frame after it
+    deadline = $realtime + 4.0 * FRAME_BYTES * core_period_ns;
+    while (dac_checked < inverted_dac_end + 544 && $realtime < deadline) begin
+      #1000;
+    end
+    if (dac_checked < inverted_dac_end + 544) begin
+      fail($sformatf("DAC checked %0d samples, %0d expected past the inverted frame", dac_checked,
+                     inverted_dac_end + 544));
+    end
+    note($sformatf("DAC followed past the inverted frame, %0d samples checked", dac_checked));
+  endtask
+
   // Byte errors injected by the cable
   task automatic test_errors();
     watchdog_ns = 3.0e6;
@@ -110,6 +157,15 @@
     if (dac_checked < 5000) begin
       fail($sformatf("only %0d samples checked at the DAC", dac_checked));
     end
+
+    // Invert a frame of each code that the vote reads differently. Code 0x0F arrives as 0xF0 and reads as 545
+    // samples, and 0x00 arrives as 0xFF, which lies 4 bits from both 0x0F and 0xF0 and fails the vote.
+    note("invert every bit of a frame of 544 samples");
+    invert_frame(544);
+    note("invert every bit of a frame of 543 samples");
+    settle_ingress(60, 80);
+    wait_frames(2);
+    invert_frame(543);
   endtask
 
   // Frames of 543, 544 and 545 samples

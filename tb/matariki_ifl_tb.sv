@@ -232,6 +232,14 @@ module matariki_ifl_tb;
   longint      dac_discarded = 0;
   longint      up_discarded = 0;
 
+  // Frames inverted by the cable
+  bit          up_frame_inverted = 0;
+  longint      up_inverted_frames = 0;
+  int          inverted_sent_samples = 0;
+  int          inverted_dac_samples = 0;
+  bit          inverted_vote_failed = 0;
+  longint      inverted_dac_end = 0;
+
   initial begin
     reference_init();
     foreach (tx_telemetry[i]) begin
@@ -249,14 +257,23 @@ module matariki_ifl_tb;
     return next;
   endfunction
 
-  task automatic uplink_sample(logic [23:0] word);
+  task automatic expect_at_dac(logic [23:0] word);
+    line_samples.push_back(word);
+    if (line_samples.size() > 30000) begin
+      void'(line_samples.pop_front());
+    end
+  endtask
+
+  task automatic uplink_sample(logic [23:0] word, bit to_dac = 1);
     logic [23:0] index;
     if (word == 24'd0) begin
       if (up_sample_locked && !up_resync_allowed) begin
         fail("zero sample on the line in steady traffic");
       end
       up_sample_locked = 0;
-      line_samples.push_back(word);
+      if (to_dac) begin
+        expect_at_dac(word);
+      end
       return;
     end
     index = unscramble(word);
@@ -275,9 +292,8 @@ module matariki_ifl_tb;
     up_sample_locked = 1;
     up_last_index = index;
     up_samples_checked++;
-    line_samples.push_back(word);
-    if (line_samples.size() > 30000) begin
-      void'(line_samples.pop_front());
+    if (to_dac) begin
+      expect_at_dac(word);
     end
   endtask
 
@@ -384,7 +400,19 @@ module matariki_ifl_tb;
       end
     end
     for (int s = 0; s < count; s++) begin
-      uplink_sample(slots[s]);
+      uplink_sample(slots[s], !up_frame_inverted);
+    end
+
+    // Expect an inverted frame at the DAC as received. Every codeword is flagged and passes unchanged, so the
+    // DAC gets the inverted slots, as many as the vote on the three inverted copies gives.
+    if (up_frame_inverted) begin
+      inverted_sent_samples = count;
+      inverted_dac_samples = voted_samples(~up_frame[8], ~up_frame[9], ~up_frame[10], inverted_vote_failed);
+      for (int s = 0; s < inverted_dac_samples; s++) begin
+        expect_at_dac(~slots[s]);
+      end
+      inverted_dac_end = dac_checked + line_samples.size();
+      up_inverted_frames++;
     end
     up_frames++;
     up_frames_by_count[count - 543]++;
@@ -414,6 +442,7 @@ module matariki_ifl_tb;
     if (up_aligned) begin
       if (up_position == 0) begin
         up_frame_start_ns = lo_word_time[2];
+        up_frame_inverted = cable.frame_inverted;
         if (checks_on && !up_disturbed) begin
           frame_ns = up_frame_start_ns - up_previous_start_ns;
           if (frame_ns < FRAME_BYTES * core_period_ns - 0.5 || frame_ns > FRAME_BYTES * core_period_ns + 0.5) begin
@@ -440,6 +469,7 @@ module matariki_ifl_tb;
       end
     end else if (lane == 1 && history_is_sync()) begin
       up_aligned = 1;
+      up_frame_inverted = 0;
       for (int i = 0; i < 8; i++) begin
         up_frame[i] = SYNC_WORD[i];
       end
