@@ -119,12 +119,23 @@ set_input_delay -clock clk_core -min 0.0 $core_inputs
 set_output_delay -clock clk_core -max $core_budget $core_outputs
 set_output_delay -clock clk_core -min 0.0 $core_outputs
 
-# SPI ports at 20% of the SPI period
+# SPI inputs, from the rising spi_sclk edge
+# MOSI changes up to 10 ns after a falling edge, which can come 30 ns after the rising one (20 ns low time), and
+# spi_cs_n falls at least 25 ns before the first rising edge of a 50 ns period, as the SPI timing table states.
+set_input_delay -clock spi_sclk -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -max 25.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+
+# Time the release of the MISO register, which runs on the falling edge, against the falling edge after the first
+# rising one. In mode 0 spi_sclk is low while spi_cs_n is high, so the falling edge that the timer pairs with
+# spi_cs_n never comes, and the first one comes at least 45 ns after spi_cs_n falls. The chip bench's assertion
+# spi_sclk_low_at_cs_fall holds that spi_sclk is low whenever spi_cs_n falls.
+set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+
+# SPI output at 20% of the SPI period
 # MISO leaves on the falling edge and the host samples it on the next rising one.
 set spi_budget [expr {0.2 * 50.0}]
-set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -max $spi_budget $spi_inputs
-set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max $spi_budget [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

@@ -50,7 +50,8 @@ and ``scripts/run_clock_checks.py``.
      - The shift register and bit counter are cleared asynchronously by ``rst_n`` low or ``spi_cs_n`` high and
        released without a synchronizer. The request toggle and write holding register lie outside that clear. A
        read has a dummy byte, and the lead from ``spi_cs_n`` to the first clock edge is specified and timed as
-       recovery and removal.
+       recovery and removal, with ``spi_cs_n`` 25 ns and ``spi_mosi`` 40 ns after the rising edge that precedes
+       the sampling one.
      - ``+test=spi`` (an access right after ``rst_n`` and after each domain reset, back-to-back transfers with
        ``spi_cs_n`` raised 25 ns after the last edge, reads at 20 MHz); sign-off recovery and removal on
        ``spi_sclk``

@@ -400,6 +400,8 @@ Port timing.
      - valid from 3.0 ns before to 3.0 ns after each ``li_clk`` edge
    * - ``lo_data``, ``dac_data``, ``dac_frame``
      - change within 1.5 ns of their forwarded clock's edges, into 10 pF
+   * - ``spi_mosi``, ``spi_cs_n``
+     - arrive up to 40 ns (``spi_mosi``) and 25 ns (``spi_cs_n``) after the rising ``spi_sclk`` edge
    * - every other port
      - 20% of its clock's period outside the chip, 10 pF on outputs
 

@@ -87,6 +87,20 @@ against = "pin"
 driver = "sg13g2_buf_8"
 load_ff = 10000
 
+# SPI inputs, from the rising spi_sclk edge: MOSI changes up to 10 ns after a falling edge, which comes up to 30 ns
+# after a rising one (20 ns minimum low time), and spi_cs_n falls at least 25 ns before the first rising edge
+[[timing.port]]
+name = ["spi_mosi"]
+modes = ["func"]
+input_ns = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = ["spi_cs_n"]
+modes = ["func"]
+input_ns = [0.0, 25.0]
+against = "pin"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

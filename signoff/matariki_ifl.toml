@@ -256,7 +256,7 @@ reason = "a dual-clock FIFO is reset as one unit: either side's reset clears bot
 scheme = "other"
 from = ["u_core.u_clocks.u_core_reset.stage2"]
 modes = ["func"]
-reason = "the SPI shift logic is cleared by the core reset and by spi_cs_n high and released without a synchronizer, because spi_sclk runs only within a transfer, whose first edge comes at least 25 ns after spi_cs_n falls; recovery and removal against spi_sclk are timed"
+reason = "the SPI shift logic is cleared by the core reset and by spi_cs_n high and released without a synchronizer, because spi_sclk runs only within a transfer, whose first edge comes at least 25 ns after spi_cs_n falls; recovery and removal against spi_sclk are timed with spi_cs_n arriving 25 ns after the rising edge before that first edge"
 
 # Hand-off views, committed under views/ and built by make handoff from the routed layout
 [[rebuilt]]

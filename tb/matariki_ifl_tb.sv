@@ -673,6 +673,29 @@ module matariki_ifl_tb;
     end
   end
 
+  // Check the start of every transfer against the SPI multicycle of the functional constraints
+  // The constraints time the MISO register's release from spi_cs_n against the falling spi_sclk edge that follows
+  // the first rising one, which holds only if spi_sclk is low when spi_cs_n falls.
+  longint spi_start_checks = 0;
+  realtime spi_cs_fall_ns = -1.0;
+
+  always @(negedge spi_cs_n) begin
+    spi_sclk_low_at_cs_fall: assert (spi_sclk === 1'b0)
+      spi_start_checks++;
+    else
+      fail("spi_sclk is not low when spi_cs_n falls");
+    spi_cs_fall_ns = $realtime;
+  end
+
+  always @(negedge spi_sclk) begin
+    if (spi_cs_n === 1'b0 && spi_cs_fall_ns >= 0.0) begin
+      spi_first_fall_after_lead: assert ($realtime - spi_cs_fall_ns >= 45.0)
+      else
+        fail($sformatf("first falling spi_sclk edge %0.3f ns after spi_cs_n fell", $realtime - spi_cs_fall_ns));
+      spi_cs_fall_ns = -1.0;
+    end
+  end
+
   // SPI master, mode 0, 20 MHz
 
   bit  spi_busy = 0;
@@ -986,6 +1009,9 @@ module matariki_ifl_tb;
     check_dac_edges();
     if (lo_edge_checks == 0 || dac_edge_checks == 0) begin
       fail($sformatf("edge assertions ran %0d times at lo_data and %0d at dac_data", lo_edge_checks, dac_edge_checks));
+    end
+    if (spi_start_checks == 0) begin
+      fail("no SPI transfer started, so spi_sclk_low_at_cs_fall never ran");
     end
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -300,6 +300,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Buffer the test mode net, whose constant hides it from the repair and which crosses the die from its south pad
+# to the reset bypass multiplexers beside the north pads
+repair_design -case_ports
+
 hold_output_muxes FIRM
 repair_hold $hold_margin
 hold_output_muxes PLACED
