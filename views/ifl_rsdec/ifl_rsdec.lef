@@ -14,46 +14,49 @@ MACRO ifl_rsdec
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.057000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.047900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.322000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.891500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 15.129000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 2.143783 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 9.762545 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
+    ANTENNAGATEAREA 1.450800 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 12.526951 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 56.484009 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
-        RECT  192.38 1519.28 192.58 1520 ;
+        RECT  202.94 1519.28 203.14 1520 ;
     END
   END clk
   PIN cw_done
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.341000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.214500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 683.24 0.72 683.44 ;
+        RECT  0 699.2 0.72 699.4 ;
     END
   END cw_done
   PIN cw_error_count[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.245000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.782500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 696.68 0.72 696.88 ;
+        RECT  0 698.36 0.72 698.56 ;
     END
   END cw_error_count[0]
   PIN cw_error_count[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.278500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -63,34 +66,34 @@ MACRO ifl_rsdec
   PIN cw_error_count[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 698.36 0.72 698.56 ;
+        RECT  0 696.68 0.72 696.88 ;
     END
   END cw_error_count[2]
   PIN cw_error_count[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.613000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.438500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 693.32 0.72 693.52 ;
+        RECT  0 695.84 0.72 696.04 ;
     END
   END cw_error_count[3]
   PIN cw_uncorrectable
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.133000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.278500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 699.2 0.72 699.4 ;
+        RECT  0 695 0.72 695.2 ;
     END
   END cw_uncorrectable
   PIN enable
@@ -101,8 +104,8 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 11.039569 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 52.517986 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 11.570836 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 54.908689 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -112,33 +115,33 @@ MACRO ifl_rsdec
   PIN in_byte[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.861000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.054500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.288047 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 30.229663 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.858059 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.539378 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 689.96 300 690.16 ;
+        RECT  299.28 622.76 300 622.96 ;
     END
   END in_byte[0]
   PIN in_byte[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 7.815440 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 37.102934 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.891026 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 115.187729 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 376.64 300 376.84 ;
+        RECT  299.28 620.24 300 620.44 ;
     END
   END in_byte[1]
   PIN in_byte[2]
@@ -154,74 +157,42 @@ MACRO ifl_rsdec
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 673.16 300 673.36 ;
+        RECT  299.28 548 300 548.2 ;
     END
   END in_byte[2]
   PIN in_byte[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.861000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.054500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.322000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.129000 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.288047 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 30.229663 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 20.881869 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 92.646521 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 372.44 300 372.64 ;
+        RECT  299.28 696.68 300 696.88 ;
     END
   END in_byte[3]
   PIN in_byte[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.350500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 9.781960 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 45.769231 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 22.374543 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 99.363554 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 680.72 300 680.92 ;
+        RECT  299.28 604.28 300 604.48 ;
     END
   END in_byte[4]
   PIN in_byte[5]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.941000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.414500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.730770 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 32.221915 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 686.6 300 686.8 ;
-    END
-  END in_byte[5]
-  PIN in_byte[6]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.335000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.187500 LAYER Metal3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.770615 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 50.401218 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  299.28 679.88 300 680.08 ;
-    END
-  END in_byte[6]
-  PIN in_byte[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.149000 LAYER Metal3 ;
@@ -234,117 +205,98 @@ MACRO ifl_rsdec
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 628.64 300 628.84 ;
+        RECT  299.28 629.48 300 629.68 ;
+    END
+  END in_byte[5]
+  PIN in_byte[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.861000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.054500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.288047 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 30.229663 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 327.08 300 327.28 ;
+    END
+  END in_byte[6]
+  PIN in_byte[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.858059 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.539378 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  299.28 633.68 300 633.88 ;
     END
   END in_byte[7]
   PIN in_cw_start
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.399000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.655500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 9.265357 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 44.623686 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 7.815440 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 37.102934 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 699.2 300 699.4 ;
+        RECT  299.28 672.32 300 672.52 ;
     END
   END in_cw_start
   PIN in_sof
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.725000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.942500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.669000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.190500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.393747 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 62.205313 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.654400 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 49.878252 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 698.36 300 698.56 ;
+        RECT  299.28 681.56 300 681.76 ;
     END
   END in_sof
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.941000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.414500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.341000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.214500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.730770 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 32.221915 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.338960 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 48.458772 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  299.28 697.52 300 697.72 ;
+        RECT  299.28 699.2 300 699.4 ;
     END
   END in_valid
   PIN out_byte[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.554000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 119.673000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 306.92 0.72 307.12 ;
-    END
-  END out_byte[0]
-  PIN out_byte[1]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 303.56 0.72 303.76 ;
-    END
-  END out_byte[1]
-  PIN out_byte[2]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.732900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.914000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.474000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 121.293000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 301.04 0.72 301.24 ;
-    END
-  END out_byte[2]
-  PIN out_byte[3]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.878000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.502000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 121.131000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.439000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -352,16 +304,33 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 300.2 0.72 300.4 ;
     END
-  END out_byte[3]
-  PIN out_byte[4]
+  END out_byte[0]
+  PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.564900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.554000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.718000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 119.673000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 301.04 0.72 301.24 ;
+    END
+  END out_byte[1]
+  PIN out_byte[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 27.418000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.622000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 123.561000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.979000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -369,33 +338,16 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 301.88 0.72 302.08 ;
     END
-  END out_byte[4]
-  PIN out_byte[5]
+  END out_byte[2]
+  PIN out_byte[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.458000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 119.241000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 307.76 0.72 307.96 ;
-    END
-  END out_byte[5]
-  PIN out_byte[6]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 26.794000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 120.753000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.502000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 123.939000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -403,55 +355,100 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 302.72 0.72 302.92 ;
     END
-  END out_byte[6]
-  PIN out_byte[7]
+  END out_byte[3]
+  PIN out_byte[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 13.162000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.601000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 59.409000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 381.68 0.72 381.88 ;
+    END
+  END out_byte[4]
+  PIN out_byte[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 322.88 0.72 323.08 ;
+        RECT  0 327.08 0.72 327.28 ;
+    END
+  END out_byte[5]
+  PIN out_byte[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.287900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 19.462000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.471500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 87.759000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 350.6 0.72 350.8 ;
+    END
+  END out_byte[6]
+  PIN out_byte[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 305.24 0.72 305.44 ;
     END
   END out_byte[7]
   PIN out_cw_start
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.653000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.118500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.357000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 15.286500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 553.04 0.72 553.24 ;
+        RECT  0 694.16 0.72 694.36 ;
     END
   END out_cw_start
   PIN out_sof
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.765000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.622500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.477000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.326500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 542.12 0.72 542.32 ;
+        RECT  0 693.32 0.72 693.52 ;
     END
   END out_sof
   PIN out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.037000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.846500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.861000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.054500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 522.8 0.72 523 ;
+        RECT  0 692.48 0.72 692.68 ;
     END
   END out_valid
   PIN rst_n
@@ -462,12 +459,12 @@ MACRO ifl_rsdec
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 2.639337 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 11.916874 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.648057 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 11.960298 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  147.26 1519.28 147.46 1520 ;
+        RECT  150.14 1519.28 150.34 1520 ;
     END
   END rst_n
   PIN scan_en
@@ -477,25 +474,25 @@ MACRO ifl_rsdec
     ANTENNAPARTIALMETALSIDEAREA 0.436500 LAYER Metal4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 43.111867 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 196.252346 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.507974 LAYER Via4 ;
+    ANTENNAGATEAREA 0.967200 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.020679 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 8.713297 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.111973 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
-        RECT  116.54 1519.28 116.74 1520 ;
+        RECT  64.7 1519.28 64.9 1520 ;
     END
   END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.709000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.870500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 10.604594 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 49.654123 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.980908 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 51.347538 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -505,13 +502,13 @@ MACRO ifl_rsdec
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.306000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.057000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.437000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.646500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.399281 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 62.230216 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.475651 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 44.573880 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -521,17 +518,14 @@ MACRO ifl_rsdec
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.990000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.135000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.053000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.918500 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 17.123133 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 79.961262 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 11.793719 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 54.958495 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  299.28 301.88 300 302.08 ;
@@ -540,13 +534,13 @@ MACRO ifl_rsdec
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.783000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.383500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.629000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.510500 LAYER Metal3 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 11.390427 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 54.186497 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 11.003044 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 51.447150 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -556,29 +550,46 @@ MACRO ifl_rsdec
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.334000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 109.683000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 306.08 0.72 306.28 ;
+        RECT  0 303.56 0.72 303.76 ;
     END
   END scan_out[0]
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.271900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 26.362000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.399500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 118.809000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 304.4 0.72 304.6 ;
+    END
+  END scan_out[1]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.442000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 24.346000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.169000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 109.737000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
@@ -586,8 +597,8 @@ MACRO ifl_rsdec
       LAYER Metal3 ;
         RECT  0 308.6 0.72 308.8 ;
     END
-  END scan_out[1]
-  PIN scan_out[2]
+  END scan_out[2]
+  PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
@@ -602,23 +613,6 @@ MACRO ifl_rsdec
     PORT
       LAYER Metal3 ;
         RECT  0 310.28 0.72 310.48 ;
-    END
-  END scan_out[2]
-  PIN scan_out[3]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 24.514000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 110.493000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 312.8 0.72 313 ;
     END
   END scan_out[3]
   PIN test_mode
