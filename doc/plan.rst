@@ -101,8 +101,9 @@ Every port is timed against its clock at the pin. The budgets are those of the s
 2.0 ns either side of both ``adc_clk`` edges, the line-in bus is valid 3.0 ns either side of both ``li_clk`` edges
 (an input delay of 3.0 to 10.02 ns), and ``lo_data``, ``dac_data`` and ``dac_frame`` change within 1.5 ns of their
 forwarded clock's edges. Each forwarded output is compared with the same edge of its clock (multicycle 0 for setup
-and -1 for hold), because the output multiplexer switches on the clock itself. Every other port takes 20% of its
-clock's period. Inputs are driven by ``sg13g2_buf_8`` and outputs carry 10 pF. The margins are 5% derates early and
+and -1 for hold), because the output multiplexer switches on the clock itself. From the rising ``spi_sclk`` edge,
+``spi_mosi`` arrives up to 40 ns later (10 ns after a falling edge that can come 30 ns after the rising one) and
+``spi_cs_n`` up to 25 ns later (25 ns before the next rising edge). Every other port takes 20% of its clock's period. Inputs are driven by ``sg13g2_buf_8`` and outputs carry 10 pF. The margins are 5% derates early and
 late on cells and nets, and clock uncertainty of 0.25 ns for setup and 0.05 ns for hold.
 
 Pad ring and die
@@ -950,3 +951,10 @@ FIFO over. The loop now sums the fill error over a window of one frame length in
 2048 cycles, keeps 23 fraction bits in its integrator so that no error rounds away, and runs in two gears (interface
 specification, section VCXO loop). LOOP_GAIN gains the field DWELL_SHIFT and resets to 0xFE06. The ports, the other
 registers and both latencies are unchanged, and the decoder partition is not touched.
+
+Release 1.5 completes the decoder's test for an uncorrectable codeword, because words whose locator degree lies
+below the solver's register length L passed as clean or as falsely corrected: a frame inverted on the line, whose
+codewords have S_0 alone non-zero, and any word with a single non-zero syndrome but S_15. The key-equation solver
+now passes L, which follows from its order register, and the Chien search flags a codeword whose locator degree
+differs from L, as the reference model does. The ports, the registers and the latencies are unchanged. The record
+is in ``runs/rsdec_route_7.rst``.
