@@ -8,6 +8,7 @@ module chien_miter
   input  logic            start,
   input  logic            start_sof,
   input  logic [8:0][7:0] lambda,
+  input  logic [4:0]      locator_length,
   input  logic [7:0][7:0] omega
 );
 
@@ -27,6 +28,7 @@ module chien_miter
     .start          (start),
     .start_sof      (start_sof),
     .lambda         (lambda),
+    .locator_length (locator_length),
     .omega          (omega),
     .busy           (busy[0]),
     .error_value    (error_value[0]),
@@ -44,6 +46,7 @@ module chien_miter
     .start          (start),
     .start_sof      (start_sof),
     .lambda         (lambda),
+    .locator_length (locator_length),
     .omega          (omega),
     .busy           (busy[1]),
     .error_value    (error_value[1]),
@@ -89,6 +92,7 @@ module chien_miter
     assert (original.root_count == mutant.root_count);
     assert (original.degree_hold == mutant.degree_hold);
     assert (original.lambda_zero_hold == mutant.lambda_zero_hold);
+    assert (original.length_mismatch_hold == mutant.length_mismatch_hold);
     assert (original.sof_hold == mutant.sof_hold);
     assert (original.output_active == mutant.output_active);
     assert (original.output_position == mutant.output_position);
