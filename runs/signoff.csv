@@ -1,18 +1,18 @@
 name,figure,value
 ifl_rsdec,bench_coded_mbps,921.6
 ifl_rsdec,bench_sample_mbps,737.28
-ifl_rsdec,cell_area_um2,214094
+ifl_rsdec,cell_area_um2,213862
 ifl_rsdec,core_area_um2,446342
 ifl_rsdec,die_area_um2,456000
 ifl_rsdec,excepted_endpoints,0
 ifl_rsdec,exceptions,4
-ifl_rsdec,hold_slack_ns,0.077039
+ifl_rsdec,hold_slack_ns,0.075843
 ifl_rsdec,period_ns,8.6806
-ifl_rsdec,power_mw,7.06962
-ifl_rsdec,setup_slack_ns,2.62751
-ifl_rsdec,synth_cells,13617
-ifl_rsdec,timed_endpoints,7014
-ifl_rsdec,wire_length_um,512091
+ifl_rsdec,power_mw,6.95489
+ifl_rsdec,setup_slack_ns,2.64327
+ifl_rsdec,synth_cells,13828
+ifl_rsdec,timed_endpoints,7020
+ifl_rsdec,wire_length_um,524127
 ifl_rsdec-eco,bench_coded_mbps,921.6
 ifl_rsdec-eco,bench_sample_mbps,737.28
 ifl_rsdec-eco,cell_area_um2,214094
@@ -29,20 +29,20 @@ ifl_rsdec-eco,timed_endpoints,7014
 ifl_rsdec-eco,wire_length_um,512340
 matariki_ifl,bench_coded_mbps,921.6
 matariki_ifl,bench_sample_mbps,737.28
-matariki_ifl,cell_area_um2,294089
+matariki_ifl,cell_area_um2,292211
 matariki_ifl,core_area_um2,2.18136e+06
 matariki_ifl,die_area_um2,5.1792e+06
-matariki_ifl,excepted_endpoints,1074
-matariki_ifl,exceptions,34
-matariki_ifl,hold_slack_ns,0.059354
+matariki_ifl,excepted_endpoints,1076
+matariki_ifl,exceptions,36
+matariki_ifl,hold_slack_ns,0.063398
 matariki_ifl,max_delays_ns,8.68
-matariki_ifl,multicycles,-1
+matariki_ifl,multicycles,2
 matariki_ifl,period_ns,8.6806
-matariki_ifl,power_mw,84.8696
-matariki_ifl,setup_slack_ns,0.100746
-matariki_ifl,synth_cells,10163
+matariki_ifl,power_mw,84.2709
+matariki_ifl,setup_slack_ns,0.112227
+matariki_ifl,synth_cells,10131
 matariki_ifl,timed_endpoints,19025
-matariki_ifl,wire_length_um,1.39218e+06
+matariki_ifl,wire_length_um,1.38503e+06
 matariki_ifl-eco,bench_coded_mbps,921.6
 matariki_ifl-eco,bench_sample_mbps,737.28
 matariki_ifl-eco,cell_area_um2,279278
