@@ -267,8 +267,10 @@ set divider_lead_limit 0.60
 set sram_lead_limit 0.30
 
 # Core clock halves on the routed wires
+# The spread aim keeps 0.1 ns of the plan's 0.35 ns in hand, because sign-off's extraction of the final routes put
+# the deinterleaver's gated read and pack registers about 0.1 ns later than the repair's reading of the routed wires.
 set clock_halves_aim 0.03
-set clock_spread_aim 0.31
+set clock_spread_aim 0.25
 set branch_delay_buffer sg13g2_buf_4
 # Delay of one such buffer in a clock branch at the slow corner, from the routed runs
 set branch_delay_estimate 0.14
