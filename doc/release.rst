@@ -1,5 +1,100 @@
-Release 1.4
+Release 1.5
 ===========
+
+Release 1.5, commit 30f869f, is the Matariki-IFL chip with a decoder that flags every codeword it cannot correct and
+SPI inputs timed as the interface specification states. Both levels are routed to GDS in IHP SG13G2. A clean
+checkout rebuilt both routed layouts byte for byte and signed off the partition whole; the top's whole sign-off ran
+in the working tree on the same layout, since the clean run was stopped for time. The ports, the registers and the latencies are those of release 1.4. The
+README gives the targets against the measured figures and the commit they come from. Releases 1.0 (commit b9515fb),
+1.1 (commit 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3) and 1.4 (commit 24eab71) stay buildable from their
+commits.
+
+Changes since release 1.4
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report or run behind it
+   * - The decoder flags a codeword as uncorrectable unless the locator's degree equals the key-equation solver's
+       register length L and the locator has that many roots. The solver passes L from its order register.
+     - A word whose locator degree lay below L passed as clean or as falsely corrected: the all-zero codeword with
+       every byte inverted, and so a frame inverted on the line, any word with one non-zero syndrome but S_15, and
+       many with two to four (``runs/rsdec_route_7.rst``)
+   * - The partition's unit bench runs 640 words from the reference model at PE_COUNT 25 and 9, each checked
+       against the model (``make rsdec-unit``, in CI), and refuses a copy without the length test
+       (``make rsdec-unit-fault``). The chip bench's errors test inverts every line bit of a locked frame of 544 and
+       of 543 samples, and checks UNCORRECTABLE, IRQ_STATUS, ``irq``, lock and the DAC samples.
+     - The same
+   * - ``spi_mosi`` is timed with up to 40 ns and ``spi_cs_n`` with up to 25 ns after the rising ``spi_sclk`` edge,
+       from 10 ns for both. The MISO register's release from ``spi_cs_n`` is timed against the falling edge after the
+       first rising one, and the chip bench asserts the mode-0 start that this rests on.
+     - The SPI timing table: MOSI changes up to 10 ns after a falling edge, which can come 30 ns after the rising
+       one, and ``spi_cs_n`` falls at least 25 ns before the first rising edge
+   * - The clock tree stage buffers the nets of constant ports, and the routed repair aims the core clock's spread at
+       0.25 ns (``runs/top_route_11.rst``).
+     - The ``test_mode`` net crossed the die unbuffered (slew 1.25 ns against 1.2 ns), and sign-off's extraction
+       put the deinterleaver's gated registers 0.1 ns later than the repair's, for a spread of 0.367 ns
+   * - The interface specification and the integration notes state the DAC outputs in the VCXO domain's reset,
+       STATUS.HUNTING, the lock pin's clear, the counters' timing, the capture conditions of scan test and the
+       partition's protocol at its pins.
+     - The documents' own gaps, closed with what the RTL does
+   * - The hand-off views, the bus plan and the picture are written again from the new layouts.
+     - Sign-off's ``rebuilt`` check and ``make bus-plan-check``
+
+Open items
+----------
+
+These hold for release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Locked latency bench
+     - The latency bench of release 1.1 (``make latency-rtl``) reads one SRAM word for every byte and fails on the
+       word-wide banks, first at ``interleaver read 1 at word 64, expected 63``. The bench for word-wide banks
+       measures the same budgets and is the one that CI and sign-off run.
+   * - Hold cells
+     - 559 hold cells at the top against the bar of 470. The routed repair delays early clock leaves to hold the
+       core clock's spread within 0.35 ns behind two late gated groups, and the delayed leaves need hold cells. The
+       same layout with the repair aiming at 0.31 ns gave 547 cells and a spread of 0.367 ns
+       (``runs/top_route_11.rst``). The item is in ``tb/pending``.
+   * - Clock-path slew
+     - One tree driver of the core clock (``clkbuf_4_4__f__00304_``, ``sg13g2_buf_2``) drives six leaf delay buffers
+       that the routed repair added, and its net reaches 0.185 ns at the slow corner against 0.150 ns. Sizing the
+       driver up is the fix, and it needs another whole sign-off (``runs/top_route_11.rst``). The item is in
+       ``tb/pending``.
+   * - SRAM clock lead
+     - The egress FIFO's core-side clock pin leads the core clock's registers by 0.315 ns at the slow corner against
+       the plan's 0.30 ns, because the tighter spread aim moved the registers' mean later. The item is in
+       ``tb/pending``.
+   * - Thin margins
+     - Setup at the line-out port is +0.112 ns against the release's +0.10 ns, and hold at the fast corner
+       +0.063 ns against +0.05 ns.
+   * - Decoder's miscorrection
+     - No test word is miscorrected by the model, so a codeword with 9 or more wrong bytes that the decoder turns
+       into another codeword and counts as corrected is checked only as the model answers it.
+   * - Loop start-up and loop figures not modelled
+     - As in release 1.4: the loop's start-up at lock, with the egress FIFO still filling, was not simulated at the
+       reset gains, and the VCXO's noise, drift and gain tolerance are not in the model.
+   * - Recommended pad rules (Pad.fR)
+     - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
+       its I/O cell.
+   * - Mutant survivors
+     - The release's runs caught 27 of 30 and 16 of 20 at the top with its three extra benches, and 25 of 30 and 15
+       of 20 by the chip bench alone, which is what binds at a release, and 29 of 30 and 19 of 20 in the partition.
+       The survivors are those of release 1.4 (``runs/mutants_4.rst``).
+   * - Cell count
+     - 23,959 cells at synthesis against the requirements' estimate of about 32,000. The count is reported as it is.
+   * - Clean-checkout sign-off of the top
+     - The clean checkout's ``make signoff`` was stopped in the top's GDS step for lack of time, after its partition
+       part had passed. The top's whole sign-off ran in the working tree on the byte-identical routed layout.
+
+Release 1.4
+-----------
 
 Release 1.4, commit 24eab71, is the Matariki-IFL chip with its VCXO loop closed on a stated board: the loop
 that steers the board's VCXO now settles at its reset gains, and it has been run in closed loop in a model, in a unit
@@ -11,7 +106,7 @@ measured figures and the commit they come from. Releases 1.0 (commit b9515fb), 1
 1600276) and 1.3 (commit 2583ed3) stay buildable from their commits.
 
 Changes since release 1.3
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +154,10 @@ Changes since release 1.3
    * - The chip's timing models are written again from the new layout (``views/``).
      - The sign-off's ``rebuilt`` check on the new layout
 
-Open items
-----------
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These hold for release 1.4.
+These held for release 1.4.
 
 .. list-table::
    :header-rows: 1
