@@ -58,7 +58,7 @@ and the record check against the figures recorded by the first layout's run::
     SIGNOFF PASS matariki_ifl: 32 passed; not applicable: frozen, faults
 
 The project's own checks of the top then ran as ``make signoff-matariki_ifl`` lists them, in two groups side by
-side (the three ECO checks, and the others followed by the supply drop split). Of the twenty in the second group, 17 passed and 3 failed, and the supply drop split passed (0.28% and 0.31% over both levels). In the first group the ECO check passed.
+side (the three ECO checks, and the others followed by the supply drop split). Of the twenty in the second group, 17 passed and 3 failed, and the supply drop split passed (0.28% and 0.31% over both levels). The three ECO checks passed. With the bus plan check passing on the rewritten page, 21 of the 23 own checks pass.
 
 Two own checks failed, the clock-slew check and the SRAM lead check, and the bus plan check refused the committed
 page, which had been written from the quick run's timing table, for that table's hash alone; the page was written

@@ -60,12 +60,16 @@ in the working tree on the same layout:
 |---|---|---|---|
 | `ifl_rsdec` | SIGNOFF PASS, 28 passed, lock not applicable | 8 of 8 | clean checkout, `rsdec_route_7` |
 | `ifl_rsdec` | SIGNOFF PASS, 29 passed, lock included | 8 of 8 | working tree, `rsdec_route_7` |
-| `matariki_ifl` | SIGNOFF PASS, 32 passed, lock and record included | 20 of 23 with 2 open in `tb/pending` (clock slew, SRAM lead) and the bus plan check passing once its page was written from the whole run; the ECO pair and fault checks still running at this commit; then the supply drop split | working tree, `top_route_11` |
+| `matariki_ifl` | SIGNOFF PASS, 32 passed, lock and record included | 21 of 23 passed, the bus plan check once its page was written from the whole run; the clock-slew and SRAM lead checks failed and are open in `tb/pending`; then the supply drop split passed | working tree, `top_route_11` |
 
-`runs/signoff.csv` holds the figures recorded by the whole run of the first layout of `top_route_11`, which differs only in the clock spread aim, and the record check found this layout's figures within 2% of them. Three targets are open at the top: the hold cell count, 559 against 470, the clock-path slew at one net, 0.185 ns against 0.150 ns, and the egress FIFO's SRAM clock lead, 0.315 ns against 0.30 ns at the slow corner (`tb/pending`, `runs/top_route_11.rst`). Commits
-after 30f869f add run records and documents. `doc/release.rst` lists each change since release 1.4 with the report or
-run behind it, and what is open. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit 1600276), 1.3
-(commit 2583ed3) and 1.4 (commit 24eab71) still build from their commits.
+`runs/signoff.csv` holds the figures recorded by the whole run of the first layout of `top_route_11`, which differs
+only in the clock spread aim, and the record check found this layout's figures within 2% of them. Three targets are
+open at the top: the hold cell count, 559 against 470, the clock-path slew at one net, 0.185 ns against 0.150 ns,
+and the egress FIFO's SRAM clock lead, 0.315 ns against 0.30 ns at the slow corner (`tb/pending`,
+`runs/top_route_11.rst`). Commits after 30f869f write the bus plan page from the whole run's timing table, which the
+bus plan check asks for, and add run records and documents. `doc/release.rst` lists each change since release 1.4
+with the report or run behind it, and what is open. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit
+1600276), 1.3 (commit 2583ed3) and 1.4 (commit 24eab71) still build from their commits.
 
 The RTL was frozen at commit c669a12. Release 1.5 changes the decoder's status test after the freeze; the
 implementation plan's RTL freeze section gives the reason with the earlier changes.
