@@ -14,6 +14,8 @@ endef
 
 # One layout stage (laypnr): $(call run_stage,SCRIPT,LOG), or $(PNR) SCRIPT
 PNR = laypnr -threads $(THREADS) -exit -no_splash
+# laypnr's options beyond OpenROAD's, which the layout stages read when the file is named
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 define run_stage
 	@echo "layout: $(1)"
 	@$(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
