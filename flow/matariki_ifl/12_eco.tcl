@@ -26,41 +26,60 @@ balance_core_clock_spread slow $clock_spread_aim
 
 # Size up the tree's drivers whose routed edges come near the limit
 # The tree stage sizes them on the placement's estimate, which read the net behind one interleaver slot gate's first
-# buffer under 110 ps where its routed wires gave 152 ps at the slow corner.
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-  if {![sta::is_clock $pin]} continue
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $routed_clock_slew} continue
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  if {![dict exists $clock_driver_sizes $master]} continue
-  unset_dont_touch $cell
-  replace_cell $cell [dict get $clock_driver_sizes $master]
-  set_dont_touch $cell
-  puts [format "clock driver: %s edge %.3f ns, from %s to %s" [get_full_name $cell] $slew $master [dict get $clock_driver_sizes $master]]
+# buffer under 110 ps where its routed wires gave 152 ps at the slow corner. A net that the repairs above changed has
+# no wires yet and reads too fast here, so the routed check below takes each driver again.
+# With apply at 0 the drivers are only counted.
+proc size_clock_drivers {apply} {
+  set sized 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {![sta::is_clock $pin]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::routed_clock_slew} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![dict exists $::clock_driver_sizes $master]} continue
+    incr sized
+    if {!$apply} continue
+    unset_dont_touch $cell
+    replace_cell $cell [dict get $::clock_driver_sizes $master]
+    set_dont_touch $cell
+    puts [format "clock driver: %s edge %.3f ns, from %s to %s" [get_full_name $cell] $slew $master [dict get $::clock_driver_sizes $master]]
+  }
+  return $sized
 }
 
-# Give back SRAM clock lead that the routed wires took past the bound
+# Give back SRAM clock lead that the routed wires took past the repair's bound
 # The tree stage leads each SRAM clock pin on the placement's estimate, and the routed wires took one interleaver
-# bank from 0.297 to 0.338 ns, where the plan allows 0.3 ns. A small buffer beside such a pin delays it again.
-source /opt/signoff/sdc.tcl
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-# A pin that one buffer leaves past the bound gets another, up to three.
-foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
-  set pin [get_full_name $pin]
-  lassign [split $pin /] instance_name terminal_name
-  set box [[[[ord::get_db_block] findInst $instance_name] findITerm $terminal_name] getBBox]
-  set name [string map {. _ / _ [ _ ] _} $pin]
-  for {set count 1} {$count <= 3} {incr count} {
-    set leads [clock_pin_leads $pin {slow fast}]
-    if {[tcl::mathfunc::max {*}$leads] <= $sram_lead_limit} break
-    insert_buffer -buffer_cell $clock_lead_buffer -load_pins [get_pins $pin] \
-      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-      -buffer_name routed_lead_buffer_${count}_$name -net_name routed_lead_clock_${count}_$name
-    set_dont_touch [get_cells routed_lead_buffer_${count}_$name*]
-    puts [format "clock lead: %s led by %.3f ns slow and %.3f ns fast when routed, buffer %d beside it" $pin {*}$leads $count]
+# bank from 0.297 to 0.338 ns, where the plan allows 0.3 ns. A small buffer beside such a pin delays it again; a pin
+# that one buffer leaves past the bound gets another, up to three in all. With apply at 0 the pins are only counted.
+proc trim_sram_leads {apply} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    set pin [get_full_name $pin]
+    lassign [split $pin /] instance_name terminal_name
+    set box [[[$block findInst $instance_name] findITerm $terminal_name] getBBox]
+    set name [string map {. _ / _ [ _ ] _} $pin]
+    for {set count 1} {$count <= 3} {incr count} {
+      if {[llength [get_cells -quiet routed_lead_buffer_${count}_$name*]]} continue
+      set leads [clock_pin_leads $pin {slow fast}]
+      if {[tcl::mathfunc::max {*}$leads] <= $::sram_lead_repair_limit} break
+      incr added
+      if {!$apply} break
+      insert_buffer -buffer_cell $::clock_lead_buffer -load_pins [get_pins $pin] \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name routed_lead_buffer_${count}_$name -net_name routed_lead_clock_${count}_$name
+      set_dont_touch [get_cells routed_lead_buffer_${count}_$name*]
+      puts [format "clock lead: %s led by %.3f ns slow and %.3f ns fast when routed, buffer %d beside it" $pin {*}$leads $count]
+    }
   }
+  return $added
 }
+
+source /opt/signoff/sdc.tcl
+size_clock_drivers 1
+trim_sram_leads 1
 
 # Repair limits, setup and hold on the routed layout
 # No buffer is taken out and no cell made smaller, since the hold cells of the test modes and the scan enable's
@@ -68,7 +87,10 @@ foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
 repair_design
 hold_output_muxes FIRM
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
-repair_hold $routed_hold_margin
+# Hold is repaired to the margin alone, where the router's repair takes an option for that: on the release 1.5
+# layout, where this repair also padded 66 ends that met the margin narrowly, sign-off's extraction found 72 of its
+# 173 cells needed by no mode and corner beyond the margin.
+repair_hold $routed_hold_margin {*}$routed_hold_options
 hold_output_muxes PLACED
 retie_repeated_loads
 detailed_placement
@@ -85,4 +107,30 @@ check_antennas -report_file $build/12_antenna.rpt
 read_routed_parasitics 12_eco
 report_worst_slack -max
 report_worst_slack -min
+
+# Take the tree's drivers and the SRAM leads again on the repaired layout's own wires
+# A driver that the spread repair loaded with delay buffers, and a lead that moved with the registers' mean, is only
+# seen once its nets are routed. Each change is routed and the layout filled and extracted again, up to two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [size_clock_drivers 0]
+  set leads [trim_sram_leads 0]
+  puts "routed check: round $round, $drivers clock drivers over [format %.3f $routed_clock_slew] ns and $leads SRAM leads over [format %.3f $sram_lead_repair_limit] ns"
+  if {$drivers + $leads == 0} break
+  remove_fillers
+  global_route -start_incremental
+  size_clock_drivers 1
+  trim_sram_leads 1
+  detailed_placement
+  repair_hold $routed_hold_margin {*}$routed_hold_options
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/12_eco_$round.drc
+  filler_placement $row_fill_cells
+  global_connect
+  check_placement
+  check_antennas -report_file $build/12_antenna_$round.rpt
+  read_routed_parasitics 12_eco
+  report_worst_slack -max
+  report_worst_slack -min
+}
 save_stage 12_eco

@@ -265,6 +265,10 @@ set divider_lead_target 0.40
 set divider_lead_least 0.15
 set divider_lead_limit 0.60
 set sram_lead_limit 0.30
+# Bound that the routed repair holds each SRAM lead to at both corners
+# Sign-off's extraction of the release 1.5 layout put the egress FIFO's core-side lead 0.015 ns later than the
+# repair's own reading of the same wires, so the repair keeps 0.02 ns of the plan's 0.30 ns in hand.
+set sram_lead_repair_limit 0.28
 
 # Core clock halves on the routed wires
 # The spread aim keeps 0.1 ns of the plan's 0.35 ns in hand, because sign-off's extraction of the final routes put
@@ -278,7 +282,14 @@ set branch_delay_estimate 0.14
 # Repair margins: the SRAMs' inputs need hold margin at the fast corner
 set setup_margin 0.05
 set hold_margin 0.05
-set routed_hold_margin 0.05
+# The routed repair aims 0.02 ns further, because it repairs only the ends under its margin, and sign-off's timing of
+# the deinterleaver's SRAM data inputs read 0.013 ns under the repair's reading at the fast corner.
+set routed_hold_margin 0.07
+# Options of the routed hold repair beyond OpenROAD's, from the tool's own file where the Makefile names one
+set routed_hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $root/$::env(LAYOUT_HOOKS)
+}
 
 # The test modes' hold is repaired on the placement's estimate alone, with 0.1 ns more at the chain heads on the ADC
 # pads in that stage. At 0.06 ns a lockup latch's link into spi_miso kept only 0.027 ns at the fast corner once routed.
@@ -368,9 +379,9 @@ set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # Repair may use the input delay lines' gate for hold alone, where one cell does the work of two shorter ones. Its
 # simulation model carries the delay line's own delay, which a hold cell's path can take, while a repeater on a
 # forwarded output's path could not, so every other repair keeps off it.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   unset_dont_use sg13g2_dlygate4sd3_1
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use sg13g2_dlygate4sd3_1
 
   # Take the longest gate off the reset pins
@@ -390,7 +401,7 @@ proc repair_hold {margin} {
   }
   puts "hold repair: $swapped delay gates on reset paths made shorter"
   if {$swapped} {
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$args
   }
 }
 

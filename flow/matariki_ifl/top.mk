@@ -2,7 +2,7 @@
 
 TOP := build/matariki_ifl
 TOP_FLOW := flow/matariki_ifl
-TOP_SETTINGS := flow/common/settings.tcl flow/common/spare_cells.tcl flow/common/tracks.tcl $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS := flow/common/settings.tcl flow/common/spare_cells.tcl flow/common/tracks.tcl $(TOP_FLOW)/settings.tcl $(LAYOUT_HOOKS)
 
 export TOP_BUILD := $(TOP)
 export TOP_NETLIST ?= build/synth/matariki_ifl/netlist.v
