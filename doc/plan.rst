@@ -579,8 +579,10 @@ and the routed wires change it. The repair stage on the routed layout therefore 
 of each half at the slow corner. Where the halves' means differ by more than 30 ps, it puts a ``sg13g2_buf_4`` ahead
 of the largest branch that clocks only the early half (at least 50 registers, 95% of them in that half), measures
 again, and goes on to the next largest while the gap lasts, skipping a branch that would carry the early half past
-the aim. It then puts one buffer ahead of each leaf buffer whose earliest register lies more than 0.31 ns below the
-latest register, and a second or third where one is not enough. With the clock gates of release 1.3 the south trunk
+the aim. It then puts one buffer ahead of each leaf buffer whose earliest register lies more than 0.25 ns below the
+latest register, and a second or third where one is not enough. The aim keeps 0.1 ns of the 0.35 ns bound in hand,
+because sign-off's extraction of the final routes put the deinterleaver's gated read and pack registers about 0.1 ns
+later than the repair's reading. With the clock gates of release 1.3 the south trunk
 read 0.09 ns faster routed than estimated, and these buffers took the halves from 129 ps to 2 ps apart and the
 spread from 0.43 to 0.30 ns (``runs/top_route_9.rst``). On release 1.4 one branch and 168 leaves were delayed, for
 halves 8 ps apart and a spread of 0.33 ns (``runs/top_route_10.rst``). The tree is built without skew on purpose.
@@ -591,7 +593,9 @@ registers that face the ports well inside sign-off's 300 ps from their mean.
 The pad's receiver drives one ``sg13g2_buf_8`` beside it, which drives the tree's root and both branches of the
 core output registers. After the tree is built, every tree driver whose edge passes 110 ps on the placement's
 estimate is sized up, and each slow clock gate gets a small buffer beside it, since the kit has one size of clock
-gate. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
+gate. The routed repair sizes up every tree driver whose edge passes 140 ps on the router's extraction, before its
+own changes and again once they are routed and extracted, since a driver that the spread repair loads with delay
+buffers is only seen on the routed wires of its changed net. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
 before the tree is built.
 
 The limit is a slew between 20% and 80% of the swing, the measure of the standard cells that build the trees. The
@@ -655,7 +659,9 @@ until it leads by 0.2 ns at the slow corner and by 0.08 ns at the fast one. A st
 corner gives part of itself back through a buffer beside the pin, and a step that still passes is undone. Only
 buffers are passed, so the ingress FIFO's read clock, which sits one buffer below the uplink clock gate, keeps the
 lead that one buffer gives. The same is done for the partition's codeword buffer. A pin that the routed wires take
-past 0.3 ns gets a ``sg13g2_buf_2`` beside it in the routed repair. The lead check measures every pin at both
+past 0.28 ns gets a ``sg13g2_buf_2`` beside it in the routed repair, up to three, before the repair's changes are
+routed and again after. The 0.02 ns kept in hand covers sign-off's reading of the same wires, which put one pin
+0.015 ns later than the repair's. The lead check measures every pin at both
 corners on the final layout with sign-off's parasitics.
 
 The divided line-out clock starts behind the divider's registers, so ``clk_lo`` reached the line-out DDR registers
@@ -692,10 +698,12 @@ Hold repair
 Hold is repaired three times at the top: after the tree at the slow and fast corners on the placement's estimate,
 in the scan capture mode on the same estimate, and on the routed layout with the router's extraction, read as
 sign-off reads it (only nets with wires, the technology LEF's via resistance, and the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast). Each keeps 0.05 ns in hand, the capture mode 0.08 ns, and the chain heads on
+the slow corner and 0.88 at the fast). The first keeps 0.05 ns in hand, the capture mode 0.08 ns, and the chain heads on
 the ADC pads, which the functional mode does not time, 0.1 ns more in the capture mode. The capture mode keeps more
 than the others because its scan links are repaired only on the estimate, and the routed wires took a lockup latch's
-link into ``spi_miso`` from 0.06 to 0.027 ns. Repair may use the input
+link into ``spi_miso`` from 0.06 to 0.027 ns. The routed repair keeps 0.07 ns and repairs only the ends under it,
+padding none that meet it. The 0.02 ns above the others' margin covers sign-off's reading of the deinterleaver's
+SRAM data inputs, 0.013 ns under the routed repair's at the fast corner. Repair may use the input
 delay lines' longest delay gate for hold, where one cell does the work of two shorter ones. Its simulation model
 carries the delay line's 0.33 ns, which a hold cell's path can take. Every other repair keeps off it, because a
 repeater on a forwarded output's path would move the output off its clock's edge in simulation.

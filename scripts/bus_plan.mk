@@ -1,7 +1,7 @@
 # Bus plan of the chip top, included by the Makefile
 
 BUS_PLAN_BUILD ?= build/bus_plan
-BUS_PLAN_RUN ?= top_route_11
+BUS_PLAN_RUN ?= top_route_12
 BUS_PLAN_TOP_DEF ?= build/matariki_ifl/final.def
 BUS_PLAN_PARTITION_DEF ?= build/ifl_rsdec/final.def
 BUS_PLAN_TIMING ?= build/signoff/matariki_ifl/timing/func/slow_1p08V_125C/sta.tsv
