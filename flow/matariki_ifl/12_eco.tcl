@@ -27,13 +27,22 @@ balance_core_clock_spread slow $clock_spread_aim
 # Size up the tree's drivers whose routed edges come near the limit
 # The tree stage sizes them on the placement's estimate, which read the net behind one interleaver slot gate's first
 # buffer under 110 ps where its routed wires gave 152 ps at the slow corner. A net that the repairs above changed has
-# no wires yet and reads too fast here, so the routed check below takes each driver again.
-# With apply at 0 the drivers are only counted.
+# no wires yet and reads too fast here, so the routed check below takes each driver again. A driver's edge is the
+# slowest at its output and at the standard cells that it drives, since the far end of a routed net read 0.148 ns
+# where its driver read under 0.140 ns. With apply at 0 the drivers are only counted.
+proc pin_edge {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
 proc size_clock_drivers {apply} {
   set sized 0
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {![sta::is_clock $pin]} continue
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set slew [pin_edge $pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set load_master [get_property [get_cells -of_objects $load] ref_name]
+      if {![string match sg13g2_* $load_master] || [string match sg13g2_IOPad* $load_master]} continue
+      set slew [expr {max($slew, [pin_edge $load])}]
+    }
     if {$slew <= $::routed_clock_slew} continue
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
