@@ -96,9 +96,9 @@ trim_sram_leads 1
 repair_design
 hold_output_muxes FIRM
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
-# Hold is repaired to the margin alone, where the router's repair takes an option for that: on the release 1.5
-# layout, where this repair also padded 66 ends that met the margin narrowly, sign-off's extraction found 72 of its
-# 173 cells needed by no mode and corner beyond the margin.
+# Hold is repaired to the margin alone, where the router's repair takes an option for that. In release 1.5's top run
+# this repair also padded 66 ends that met the margin narrowly, and on the run's first layout sign-off's extraction
+# found 72 of the 173 cells that it had added needed by no mode and corner beyond the margin.
 repair_hold $routed_hold_margin {*}$routed_hold_options
 hold_output_muxes PLACED
 retie_repeated_loads
