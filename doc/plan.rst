@@ -593,9 +593,9 @@ registers that face the ports well inside sign-off's 300 ps from their mean.
 The pad's receiver drives one ``sg13g2_buf_8`` beside it, which drives the tree's root and both branches of the
 core output registers. After the tree is built, every tree driver whose edge passes 110 ps on the placement's
 estimate is sized up, and each slow clock gate gets a small buffer beside it, since the kit has one size of clock
-gate. The routed repair sizes up every tree driver whose edge passes 140 ps on the router's extraction, before its
-own changes and again once they are routed and extracted, since a driver that the spread repair loads with delay
-buffers is only seen on the routed wires of its changed net. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
+gate. The routed repair sizes up every tree driver whose edge, at its output or at a cell that it drives, passes
+140 ps on the router's extraction, before its own changes and again once they are routed and extracted, since a
+driver that the spread repair loads with delay buffers is only seen on the routed wires of its changed net. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
 before the tree is built.
 
 The limit is a slew between 20% and 80% of the swing, the measure of the standard cells that build the trees. The

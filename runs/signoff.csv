@@ -29,20 +29,20 @@ ifl_rsdec-eco,timed_endpoints,7014
 ifl_rsdec-eco,wire_length_um,512340
 matariki_ifl,bench_coded_mbps,921.6
 matariki_ifl,bench_sample_mbps,737.28
-matariki_ifl,cell_area_um2,292211
+matariki_ifl,cell_area_um2,292427
 matariki_ifl,core_area_um2,2.18136e+06
 matariki_ifl,die_area_um2,5.1792e+06
 matariki_ifl,excepted_endpoints,1076
 matariki_ifl,exceptions,36
-matariki_ifl,hold_slack_ns,0.063398
+matariki_ifl,hold_slack_ns,0.054945
 matariki_ifl,max_delays_ns,8.68
 matariki_ifl,multicycles,2
 matariki_ifl,period_ns,8.6806
-matariki_ifl,power_mw,84.2709
-matariki_ifl,setup_slack_ns,0.112227
+matariki_ifl,power_mw,84.5999
+matariki_ifl,setup_slack_ns,0.109811
 matariki_ifl,synth_cells,10131
 matariki_ifl,timed_endpoints,19025
-matariki_ifl,wire_length_um,1.38503e+06
+matariki_ifl,wire_length_um,1.38527e+06
 matariki_ifl-eco,bench_coded_mbps,921.6
 matariki_ifl-eco,bench_sample_mbps,737.28
 matariki_ifl-eco,cell_area_um2,279278

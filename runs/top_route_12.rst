@@ -1,0 +1,129 @@
+top_route_12: the chip top with the routed repair mended
+========================================================
+
+This run lays out the chip top of release 1.5 again, on the same RTL, constraints, partition (``rsdec_route_7``),
+placement and clock tree. Only the repair stage on the routed layout changes. On ``top_route_11`` that stage left
+one clock net over the slew limit, one SRAM clock lead over its bound, and 559 hold cells.
+
+What the release 1.5 layout showed
+----------------------------------
+
+The clock-slew check failed at the slow corner at one tree driver, ``clkbuf_4_4__f__00304_`` (``sg13g2_buf_2``),
+and the six leaf delay buffers that the spread repair had put on its net (0.185 ns against 0.150 ns). The repair
+sizes up the tree's drivers right after the spread repair, but the nets that the spread repair changes have no
+wires at that point, and the timer read them with their pins alone. The same stage read the egress FIFO's core-side
+SRAM lead under 0.30 ns, where sign-off's extraction of the final routes gave 0.315 ns.
+
+``make hold-cells`` on the first layout of ``top_route_11`` (the spread aim at 0.31 ns, with the whole run's
+parasitics) sorted its 547 hold cells by the session that needs most of each cell's chain: 136 were needed by no
+mode and corner beyond the margin, 72 of them from the 173 that the routed hold repair had added. That repair's log
+on the release layout shows why::
+
+    [INFO RSZ-9495] 66 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+
+The router's hold repair pads ends that already meet the margin, unless it is told to repair only the ends that
+miss it.
+
+Changes
+-------
+
+- After the repair is routed, filled and extracted, the stage takes the tree's drivers and the SRAM leads again on
+  those wires: each driver whose edge passes 0.140 ns is sized up one step, each SRAM pin led by more than 0.28 ns
+  gets a buffer beside it (up to three in all), and the changes are routed, up to two rounds.
+- The lead repair's bound is 0.28 ns, keeping 0.02 ns of the plan's 0.30 ns in hand for sign-off's reading.
+- The routed hold repair repairs only the ends under its margin. With the margin at 0.05 ns the first layout had
+  396 hold cells, and the quick sign-off (slack and electrical) read hold at +0.037 ns at the fast corner, at the
+  deinterleaver's bank-1 SRAM data inputs from the pack registers, where the repair had read +0.05 ns::
+
+      (0.037, 'u_core.u_deinterleaver.pack[13]$_DFF_PN0_', 'u_core.u_deinterleaver.u_bank1.u_macro')
+      (0.04,  'u_core.u_deinterleaver.pack[11]$_DFF_PN0_', 'u_core.u_deinterleaver.u_bank1.u_macro')
+
+  The margin is now 0.07 ns, which gave 412 hold cells and +0.055 ns.
+- On that second layout the clock-slew check passed, but its worst pin read 0.148 ns at the slow corner, at the far
+  end of a leaf net (``clkbuf_leaf_21__00305_/A``) whose driver's own output read under 0.140 ns. A driver's edge is
+  now the slowest at its output and at the standard cells that it drives; the repair then sized up that leaf net's
+  driver (``sg13g2_buf_8`` to ``sg13g2_buf_16``) before routing, and three drivers behind the spread repair's delay
+  buffers after it. The worst pin then read 0.141 ns.
+
+The repair still delays 118 leaves in its first round and 17 in its second, as on ``top_route_11``.
+
+Figures
+-------
+
+The whole sign-off of the third layout ran in the working tree with ``--record`` (the lock included), and then the
+project's own checks of the top as ``make signoff-matariki_ifl`` lists them::
+
+    SIGNOFF PASS matariki_ifl: 31 passed; not applicable: frozen, faults, record
+
+Own checks: 23 passed, 0 pending, 0 failed, among them ``phys-clock-slew-matariki_ifl`` (6 of 6 sessions, worst
+0.141 ns at the slow corner), ``phys-sram-lead`` (both levels and corners) and ``bus-plan-check``. The supply drop
+split over both levels then passed (``make phys-drop``: 0.284% on VDD and 0.306% on VSS against 3%). The
+whole run's slow-corner timing table equals the quick run's, from which the bus plan page was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route_11``
+     - ``top_route_12``, second layout
+     - ``top_route_12``, third layout
+   * - Setup, slow corner (ns)
+     - +0.112
+     - +0.112
+     - +0.110
+   * - Hold, every mode and corner (ns)
+     - +0.063
+     - +0.055
+     - +0.055
+   * - Hold cells
+     - 559
+     - 412
+     - 412
+   * - Clock-path slew, worst at the slow corner (ns)
+     - 0.185
+     - 0.148
+     - 0.141
+   * - SRAM clock leads, slow / fast corner (ns)
+     - 0.19 to 0.315 / 0.06 to 0.12
+     - 0.19 to 0.23 / 0.07 to 0.10
+     - 0.19 to 0.23 / 0.07 to 0.10
+   * - Rising-edge spread of ``clk_core``, slow corner (ns)
+     - 0.300
+     - 0.298
+     - 0.298
+   * - Halves' means apart (ps)
+     - 40
+     - 36
+     - 37
+   * - Whole chip power, sign-off (mW)
+     - 84.61
+     - not run
+     - 84.60
+   * - Core side power, every SRAM access counted (mW)
+     - 28.24
+     - not run
+     - 28.23
+   * - IR drop (%)
+     - 0.28
+     - not run
+     - 0.27
+   * - Supply current, highest use of the limit
+     - 67.4%
+     - not run
+     - 67.3%
+   * - Cells placed, top
+     - 15,858
+     - not counted
+     - 15,712
+   * - Coverage, lines / branches
+     - 98.9% / 98.4%
+     - not run
+     - 98.9% / 98.4%
+   * - Mutants, top, all / control
+     - 27 of 30, 16 of 20
+     - not run
+     - 27 of 30, 16 of 20
+
+The second layout's figures come from its quick sign-off and the own checks on that run's parasitics. The first
+layout, with the hold margin at 0.05 ns, is given under Changes. The mutant survivors are those of
+``runs/mutants_4.rst``.
