@@ -1,5 +1,74 @@
-Release 1.5
+Release 1.6
 ===========
+
+Release 1.6, commit 466344f, is the Matariki-IFL chip of release 1.5 with the top laid out again by a mended routed
+repair: every clock tree pin within 0.150 ns, every SRAM clock lead within 0.02 to 0.30 ns at both corners and 412
+hold cells at the top, under the bar of 470. The RTL, the constraints, the partition's layout (run
+``rsdec_route_7``) and the top's placement and clock tree are those of release 1.5. A clean checkout's ``make signoff`` rebuilt both routed layouts byte for byte and signed off both levels
+whole (SIGNOFF PASS), and every own check and the supply drop split passed. The README gives the
+targets against the measured figures and the commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit
+4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5 (commit 30f869f) stay buildable
+from their commits.
+
+Changes since release 1.5
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report or run behind it
+   * - After its own changes are routed and extracted, the routed repair sizes up each clock tree driver whose
+       edge passes 0.140 ns and delays each SRAM clock pin led by more than 0.28 ns, and routes those changes, up to
+       two rounds. It sized up two drivers of the core clock's tree (``runs/top_route_12.rst``).
+     - Release 1.5's layout: one tree driver, loaded by six leaf delay buffers whose nets had no wires when the
+       drivers were sized, reached 0.185 ns against 0.150 ns at the slow corner
+   * - The routed repair holds each SRAM clock lead to 0.28 ns, keeping 0.02 ns of the plan's 0.30 ns in hand.
+     - Release 1.5's layout: sign-off's extraction put the egress FIFO's core-side lead at 0.315 ns where the
+       repair had read it under 0.30 ns
+   * - The routed hold repair repairs only the ends under its margin, now 0.07 ns, and pads none that meet it.
+     - Release 1.5's top run: the repair padded 66 ends that met its margin, and on the run's first layout
+       sign-off's extraction found 72 of the 173 cells that it had added needed by no mode and corner; 559 hold
+       cells became 412. With a margin of 0.05 ns, sign-off read hold at +0.037 ns, at the deinterleaver's SRAM data
+       inputs (``runs/top_route_12.rst``)
+   * - The hand-off views, the bus plan and the picture are written again from the new layout.
+     - Sign-off's ``rebuilt`` check and ``make bus-plan-check``
+
+Open items
+----------
+
+These hold for release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Locked latency bench
+     - The latency bench of release 1.1 (``make latency-rtl``) reads one SRAM word for every byte and fails on the
+       word-wide banks, first at ``interleaver read 1 at word 64, expected 63``. The bench for word-wide banks
+       measures the same budgets and is the one that CI and sign-off run.
+   * - Thin margins
+     - Setup at the line-out port is +0.110 ns against the release's +0.10 ns, and hold at the fast corner
+       +0.055 ns against +0.05 ns.
+   * - Decoder's miscorrection
+     - No test word is miscorrected by the model, so a codeword with 9 or more wrong bytes that the decoder turns
+       into another codeword and counts as corrected is checked only as the model answers it.
+   * - Loop start-up and loop figures not modelled
+     - As in release 1.4: the loop's start-up at lock, with the egress FIFO still filling, was not simulated at the
+       reset gains, and the VCXO's noise, drift and gain tolerance are not in the model.
+   * - Recommended pad rules (Pad.fR)
+     - The top's DRC does not count the kit's recommended-rule markers inside the black boxes where a bond pad meets
+       its I/O cell.
+   * - Mutant survivors
+     - The release's runs caught 27 of 30 and 16 of 20 at the top with its three extra benches, and 25 of 30 and 15
+       of 20 by the chip bench alone, which is what binds at a release, and 29 of 30 and 19 of 20 in the partition.
+       The survivors are those of release 1.4 (``runs/mutants_4.rst``).
+   * - Cell count
+     - 23,959 cells at synthesis against the requirements' estimate of about 32,000. The count is reported as it is.
+
+Release 1.5
+-----------
 
 Release 1.5, commit 30f869f, is the Matariki-IFL chip with a decoder that flags every codeword it cannot correct and
 SPI inputs timed as the interface specification states. Both levels are routed to GDS in IHP SG13G2. A clean
@@ -10,7 +79,7 @@ README gives the targets against the measured figures and the commit they come f
 commits.
 
 Changes since release 1.4
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +113,7 @@ Changes since release 1.4
      - Sign-off's ``rebuilt`` check and ``make bus-plan-check``
 
 Open items
-----------
+~~~~~~~~~~
 
 These hold for release 1.5.
 

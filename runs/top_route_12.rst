@@ -60,6 +60,15 @@ Own checks: 23 passed, 0 pending, 0 failed, among them ``phys-clock-slew-matarik
 split over both levels then passed (``make phys-drop``: 0.284% on VDD and 0.306% on VSS against 3%). The
 whole run's slow-corner timing table equals the quick run's, from which the bus plan page was written.
 
+``make signoff`` then ran on a clean checkout of commit 466344f with an empty build folder and HOME. It rebuilt both
+levels' routed DEFs byte for byte equal to the working tree's, and ended::
+
+    ifl_rsdec: SIGNOFF PASS ifl_rsdec: 29 passed; not applicable: lock, frozen, levels, goals, faults; own checks: 8 passed, 0 pending, 0 failed
+    matariki_ifl: SIGNOFF PASS matariki_ifl: 31 passed; not applicable: lock, frozen, faults; own checks: 23 passed, 0 pending, 0 failed
+    signoff: 0 of 3 steps failed
+
+Its record check compared the top's figures with those recorded by ``top_route_11`` and found them within 2%.
+
 .. list-table::
    :header-rows: 1
 

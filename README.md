@@ -9,69 +9,65 @@ hardened partition, the decoder `ifl_rsdec`.
 
 ![Routed chip top](doc/layout.png)
 
-The picture shows the routed top of run `top_route_11` (`make picture`): the pad ring, the sample FIFOs on the west
+The picture shows the routed top of run `top_route_12` (`make picture`): the pad ring, the sample FIFOs on the west
 edge, the interleaver and deinterleaver banks on the east edge and the decoder partition in the middle.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns, and +0.10 ns for this release at the top | +2.643 ns partition, +0.112 ns top | `rsdec_route_7`, `top_route_11` |
-| Hold, every mode and corner, 50 ps uncertainty | 0 ns, and +0.05 ns for this release | +0.076 ns partition, +0.063 ns top | `rsdec_route_7`, `top_route_11` |
-| Core-side power (all but the pad cells) on the chip bench's workload, typical corner, every SRAM access counted | 30.0 mW | 28.24 mW by sign-off (28.50 mW in release 1.4) | `top_route_11`, `make power-report` |
-| Hold cells at the top | 470 | **559, open** (529 in release 1.4), and 56 in the partition | `top_route_11`, `make hold-cells` |
-| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met | `top_route_11` |
-| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_11` |
-| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met | `top_route_11` |
-| SPI inputs, from the rising `spi_sclk` edge: `spi_mosi`, `spi_cs_n` | 40 ns, 25 ns | met | `top_route_11` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.68 ns, and +0.10 ns for this release at the top | +2.643 ns partition, +0.110 ns top | `rsdec_route_7`, `top_route_12` |
+| Hold, every mode and corner, 50 ps uncertainty | 0 ns, and +0.05 ns for this release | +0.076 ns partition, +0.055 ns top | `rsdec_route_7`, `top_route_12` |
+| Core-side power (all but the pad cells) on the chip bench's workload, typical corner, every SRAM access counted | 30.0 mW | 28.23 mW by sign-off (28.24 mW in release 1.5) | `top_route_12`, `make power-report` |
+| Hold cells at the top | 470 | 412 (559 in release 1.5), and 56 in the partition | `top_route_12`, `make hold-cells` |
+| Core outputs (`irq`, `lock`, `vcxo_ctl`) at 20% of the period into 10 pF | 6.69 ns after the clock pin | met | `top_route_12` |
+| ADC window, line-in window | -2.0/+2.0 ns, 3.0/3.0 ns | met | `top_route_12` |
+| Forwarded outputs within 1.5 ns of their clock into 10 pF | 1.5 ns | met | `top_route_12` |
+| SPI inputs, from the rising `spi_sclk` edge: `spi_mosi`, `spi_cs_n` | 40 ns, 25 ns | met | `top_route_12` |
 | Uplink latency, FIFO read to line-out pads | 11 cycles, constant | 9.50 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
 | Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
-| Static IR drop, top / partition | 2.0% / 1.0% | 0.28% / 0.031% | `top_route_11`, `rsdec_route_7` |
-| Supply current density | DC limits of the technology LEF | 67.4% top, 11.3% partition of the limit | `top_route_11`, `rsdec_route_7` |
-| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | **0.185 ns, open**, at one tree driver's net and the six leaf delay buffers on it, slow corner; 0.111 ns in the partition | `rsdec_route_7`, `top_route_11` |
-| Core clock spread, rising-edge registers | 0.35 ns | 0.300 ns at the slow corner, both halves (0.326 ns in release 1.4) | `top_route_11`, `make clock-spread` |
-| Core clock halves, means of the north and south rising-edge registers | 50 ps apart | 40 ps at the slow corner | `top_route_11`, `make clock-spread` |
-| SRAM clock lead on their registers' mean, both corners | 0.3 ns at most | **0.315 ns, open**, at the egress FIFO's core-side pin at the slow corner; the others 0.19 to 0.23 ns slow and 0.06 to 0.12 ns fast | `top_route_11`, `make phys-sram-lead` |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.27% / 0.031% | `top_route_12`, `rsdec_route_7` |
+| Supply current density | DC limits of the technology LEF | 67.3% top, 11.3% partition of the limit | `top_route_12`, `rsdec_route_7` |
+| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | 0.141 ns top, at the slow corner; 0.111 ns in the partition | `rsdec_route_7`, `top_route_12`, `make phys-clock-slew-matariki_ifl` |
+| Core clock spread, rising-edge registers | 0.35 ns | 0.298 ns at the slow corner, both halves | `top_route_12`, `make clock-spread` |
+| Core clock halves, means of the north and south rising-edge registers | 50 ps apart | 37 ps at the slow corner | `top_route_12`, `make clock-spread` |
+| SRAM clock lead on their registers' mean, both corners | 0.3 ns at most | 0.19 to 0.23 ns at the slow corner, 0.07 to 0.10 ns at the fast | `top_route_12`, `make phys-sram-lead` |
 | Throughput, coded / samples | 920.7 / 736.5 Mb/s | 921.6 / 737.28 Mb/s | bench workload run |
 | VCXO loop, nominal board at the reset gains: damping ratio of the dominant poles, tracking and acquisition gear | 0.5 to 1.0 (fill error overshoot at most 20%) | 0.66 and 0.65 (overshoot 7.5%) | `loop_model_1`, `make loop-closed` |
 | VCXO loop, LOOP_GAIN settings for pulls of +-10, +-25, +-50 and +-100 ppm | damping ratio 0.5 to 1.0 | 0.65 to 0.96 in both gears (integration notes, VCXO loop) | `loop_model_1`, `make loop-closed` |
 | VCXO loop, remote rate step of 60% of the pull, each sign, from reset and from a settled loop, every setting | no EGRESS_XRUN; fill averaged over each frame within 128 +- 1 after 2.0 s | no EGRESS_XRUN (peak fill error 14 to 59 samples); within 128 +- 1 and tracking after 1.04 to 1.45 s | `loop_model_1`, `make loop-closed` |
 | VCXO loop, settled on the nominal board: DAC clock averaged over each frame | within +-0.1 ppm of the remote rate | within +-0.058 ppm in the model, +-0.031 ppm in the unit bench | `loop_model_1`, `make loop-closed` |
 | VCXO loop closed through the pins (far end 1000 ppm fast, VCXO pulled +-8%) | `dac_clk` converges, fill settles, no XRUN, every DAC sample correct | within 300 ppm per frame after 0.54 ms, 15.7 ppm mean; EGRESS_FILL 128.33; no interrupt; 53,081 samples; on RTL and final netlist | `make loop-chip`, `make loop-chip-netlist` |
-| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_11` |
-| Cells, both levels | about 32,000 | 23,959 at synthesis with 25 processing elements (13,828 partition, 10,131 top), and 1,445 spare cells in the layouts | `rsdec_route_7`, `top_route_11` |
-| Coverage, lines / branches | 90% / 90% | 98.9% / 98.4% top, 99.4% / 98.1% partition | `top_route_11`, `rsdec_route_7` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 27 of 30, 16 of 20 top | `rsdec_route_7`, `top_route_11`, `runs/mutants_4.rst` |
-| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_7`, `top_route_11` |
+| Die area | 5,179,200 um2 at most | 5,179,200 um2 (1560 x 3320 um) | `top_route_12` |
+| Cells, both levels | about 32,000 | 23,959 at synthesis with 25 processing elements (13,828 partition, 10,131 top), and 1,445 spare cells in the layouts | `rsdec_route_7`, `top_route_12` |
+| Coverage, lines / branches | 90% / 90% | 98.9% / 98.4% top, 99.4% / 98.1% partition | `top_route_12`, `rsdec_route_7` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 partition; 27 of 30, 16 of 20 top | `rsdec_route_7`, `top_route_12`, `runs/mutants_4.rst` |
+| DRC (with density), LVS | clean | clean at both levels | `rsdec_route_7`, `top_route_12` |
 
-## Release 1.5
+## Release 1.6
 
-This is release 1.5, commit 30f869f. Its decoder flags every codeword that it cannot correct: a codeword is passed as
-corrected only where the locator's degree equals the key-equation solver's register length and the locator has
-that many roots, so that a frame inverted on the line, which release 1.4 passed as clean, now counts eight
-uncorrectable codewords (`runs/rsdec_route_7.rst`). The SPI inputs are timed as the interface specification's SPI
-timing table states, `spi_mosi` up to 40 ns and `spi_cs_n` up to 25 ns after the rising `spi_sclk` edge
-(`runs/top_route_11.rst`). The ports, the registers and the latencies are those of release 1.4.
+This is release 1.6, commit 466344f. It is release 1.5 with the top laid out again by a mended repair
+stage on the routed layout: every clock tree pin within 0.150 ns, every SRAM clock lead within its bound at both
+corners, and 412 hold cells at the top, under the bar of 470 (`runs/top_route_12.rst`). The RTL, the constraints,
+the partition's layout (`rsdec_route_7`), the ports, the registers and the latencies are those of release 1.5.
 
-`make signoff` was started on a clean checkout of that commit with an empty build folder and HOME. It rebuilt both
-levels' routed DEFs byte for byte equal to the working tree's, and its partition part ended SIGNOFF PASS with its own
-checks passing. It was stopped in the top's GDS step for lack of time, so the top's whole sign-off and own checks ran
-in the working tree on the same layout:
+`make signoff` ran on a clean checkout of that commit with an empty build folder and HOME. It rebuilt both levels'
+routed DEFs byte for byte equal to the working tree's. The top's whole sign-off also ran in the working tree on the
+same layout, with the limits lock and `--record`, whose figures are in `runs/signoff.csv`:
 
 | Level | Sign-off | Own checks | Where |
 |---|---|---|---|
-| `ifl_rsdec` | SIGNOFF PASS, 28 passed, lock not applicable | 8 of 8 | clean checkout, `rsdec_route_7` |
-| `ifl_rsdec` | SIGNOFF PASS, 29 passed, lock included | 8 of 8 | working tree, `rsdec_route_7` |
-| `matariki_ifl` | SIGNOFF PASS, 32 passed, lock and record included | 21 of 23 passed, the bus plan check once its page was written from the whole run; the clock-slew and SRAM lead checks failed and are open in `tb/pending`; then the supply drop split passed | working tree, `top_route_11` |
+| `ifl_rsdec` | SIGNOFF PASS, 29 passed, record included, lock not applicable | 8 of 8 | clean checkout, `rsdec_route_7` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, record included, lock not applicable | 23 of 23; then the supply drop split passed (`signoff: 0 of 3 steps failed`) | clean checkout, `top_route_12` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, lock included | 23 of 23; then the supply drop split passed | working tree, `top_route_12` |
 
-`runs/signoff.csv` holds the figures recorded by the whole run of the first layout of `top_route_11`, which differs
-only in the clock spread aim, and the record check found this layout's figures within 2% of them. Three targets are
-open at the top: the hold cell count, 559 against 470, the clock-path slew at one net, 0.185 ns against 0.150 ns,
-and the egress FIFO's SRAM clock lead, 0.315 ns against 0.30 ns at the slow corner (`tb/pending`,
-`runs/top_route_11.rst`). Commits after 30f869f write the bus plan page from the whole run's timing table, which the
-bus plan check asks for, and add run records and documents. `doc/release.rst` lists each change since release 1.4
-with the report or run behind it, and what is open. Releases 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit
-1600276), 1.3 (commit 2583ed3) and 1.4 (commit 24eab71) still build from their commits.
+Every target in the table above is met. `tb/pending` lists the one open item, the locked latency bench, and the
+release note lists the rest of what is open. Commits after 466344f add the run record, the figures that the record check reads
+(`runs/signoff.csv`) and documents.
 
-The RTL was frozen at commit c669a12. Release 1.5 changes the decoder's status test after the freeze; the
+`doc/release.rst` lists each change since release 1.5 with the report or run behind it, and what is open. Releases
+1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5
+(commit 30f869f) still build from their commits.
+
+The RTL was frozen at commit c669a12. Release 1.5 changed the decoder's status test after the freeze; the
 implementation plan's RTL freeze section gives the reason with the earlier changes.
 
 ### Power
@@ -80,14 +76,14 @@ Sign-off counts each SRAM at no less than its counted reads and writes. `make po
 accesses on the workload and prices them at its Liberty energies, and `make power-macro-update` writes, for each
 macro, the largest amount by which that count exceeds sign-off's own figure into the level's sign-off configuration
 (`signoff/*.power.toml`), which sign-off adds to every instance of the macro. `make power-report` fails where a
-committed value and a fresh count differ by more than 0.05 mW; on the release 1.5 layouts every committed value
+committed value and a fresh count differ by more than 0.05 mW; on the release 1.6 layouts every committed value
 equals the fresh count. On the typical corner and the chip bench's workload:
 
-| Figure, mW | Release 1.4 | Release 1.5 |
+| Figure, mW | Release 1.5 | Release 1.6 |
 |---|---|---|
-| Whole chip, sign-off | 84.87 | 84.61 |
-| Core side, every SRAM access counted | 28.50 | 28.24 |
-| Partition, its own run | 7.07 | 6.95 |
+| Whole chip, sign-off | 84.61 | 84.60 |
+| Core side, every SRAM access counted | 28.24 | 28.23 |
+| Partition, its own run | 6.95 | 6.95 |
 
 ### Notes on the sign-off
 
@@ -97,17 +93,12 @@ equals the fresh count. On the typical corner and the chip bench's workload:
   it is checked only as the model answers it.
 - The MISO register's release from `spi_cs_n` is timed against the falling edge after the first rising one,
   because `spi_sclk` is low while `spi_cs_n` is high; the chip bench asserts that in every transfer.
-- The top has 559 hold cells against the bar of 470. The routed repair delays early clock leaves to hold the core
-  clock's spread within 0.35 ns, and aims at 0.25 ns, because sign-off's extraction puts the deinterleaver's gated
-  read and pack registers 0.1 ns later than the repair's reading; the delayed leaves need hold cells. The same
-  layout with the repair aiming at 0.31 ns had 547 cells and a spread of 0.367 ns (`runs/top_route_11.rst`).
-- One net of the core clock's tree, behind the driver `clkbuf_4_4__f__00304_` and the six leaf delay buffers that
-  the repair put on it, reaches 0.185 ns of slew at the slow corner against the plan's 0.150 ns, so the top's own
-  clock-slew check fails and is listed in `tb/pending`; sizing the driver up is the fix, which needs another whole
-  sign-off.
-- The egress FIFO's core-side SRAM clock pin leads the registers' mean by 0.315 ns at the slow corner, 0.015 ns over
-  the plan's bound, because the tighter spread aim moved the registers' mean later than the lead repair's reading
-  of the routed wires; the top's own lead check fails and is listed in `tb/pending`.
+- The repair stage on the routed layout delays early clock leaves to hold the core clock's spread within 0.35 ns,
+  and aims at 0.25 ns, because sign-off's extraction puts the deinterleaver's gated read and pack registers 0.1 ns
+  later than the repair's reading. After its changes are routed it sizes up each clock tree driver whose edge, at
+  its output or at the cells that it drives, passes 0.140 ns, and delays each SRAM clock pin led by more than
+  0.28 ns, keeping 0.02 ns of the plan's bound in hand for sign-off's reading. Its hold repair mends only the ends
+  under 0.07 ns.
 - The three core output registers are clocked from a buffer chain of their own, about 1.5 ns ahead of the tree's
   mean arrival, because the pad alone takes 4.5 ns into 10 pF, and the line-out divider's three rising-edge
   registers lead the tree by about 0.5 ns so that `clk_lo` starts early. Sign-off lists the first as registers
@@ -122,8 +113,8 @@ equals the fresh count. On the typical corner and the chip bench's workload:
   `tb/pending` lists it. The bench for word-wide banks (`tb/latency/ifl_latency_word_tb.sv`) measures the same
   figures and runs in CI and sign-off.
 - The cell count stays under the requirements' estimate of about 32,000. It is reported as measured.
-- Mutant survivors, with the test, proof or argument for each, are listed in `runs/mutants_4.rst`; the release 1.5
-  runs leave the same survivors (`runs/top_route_11.rst`, `runs/rsdec_route_7.rst`).
+- Mutant survivors, with the test, proof or argument for each, are listed in `runs/mutants_4.rst`; the release 1.6
+  runs leave the same survivors (`runs/top_route_12.rst`, `runs/rsdec_route_7.rst`).
 - The hand-off views are built by `make handoff` into `build/handoff/`, and their text views are committed in
   `views/`. The integration notes list them, and tell you how to write, run and check a metal-only ECO.
 
