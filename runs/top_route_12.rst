@@ -17,12 +17,8 @@ SRAM lead under 0.30 ns, where sign-off's extraction of the final routes gave 0.
 ``make hold-cells`` on the first layout of ``top_route_11`` (the spread aim at 0.31 ns, with the whole run's
 parasitics) sorted its 547 hold cells by the session that needs most of each cell's chain: 136 were needed by no
 mode and corner beyond the margin, 72 of them from the 173 that the routed hold repair had added. That repair's log
-on the release layout shows why::
-
-    [INFO RSZ-9495] 66 endpoints meet hold too narrowly for coupling and variation. They are padded ...
-
-The router's hold repair pads ends that already meet the margin, unless it is told to repair only the ends that
-miss it.
+on the release layout reports 66 ends that met the margin narrowly and were padded: the router's hold repair pads
+ends that already meet the margin, unless it is told to repair only the ends that miss it.
 
 Changes
 -------
