@@ -149,10 +149,11 @@ foreach liberty [setting CHECK_LIBERTY] {
   dict set measures $name $spans
 }
 
-# Compare every slew in the standard cells' measure
-# The pad library tabulates slews from 10% to 90% of the swing and the SRAMs from 30% to 70% with a derate of 0.5,
-# where the standard cells that build the trees use 20% to 80%. Each pin's slew is converted to the measure of the
-# library that holds most tree pins, as the timer converts a slew between a driver and its loads.
+# Compare every slew as the timer reads it
+# The timer holds each pin's slew in its own library's measure and compares the SDC's limit with it there. The pad
+# library tabulates slews from 10% to 90% of the swing and the SRAMs from 30% to 70% with a derate of 0.5, where the
+# standard cells that build the trees use 20% to 80%. A pin of another library that is over the limit is also given
+# in the measure of the library that holds most tree pins, for comparison only.
 proc pin_library {pin} {
   set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
   if {$cell in {"" NULL} || [$cell liberty_library] eq "NULL"} {
@@ -176,8 +177,8 @@ if {![dict size $counts]} {
 }
 set reference [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
 foreach edge {rise fall} {
-  puts [format "clock slew: %s: slews compared in the measure of %s, %s span %.0f%%" $label $reference $edge \
-    [dict get $measures $reference $edge]]
+  puts [format "clock slew: %s: slews compared in each pin's own library's measure; %s, which holds most tree pins, spans %.0f%% on the %s edge" \
+    $label $reference [dict get $measures $reference $edge] $edge]
 }
 
 # Read the slew at every instance pin of every clock tree
@@ -187,8 +188,6 @@ set checked 0
 set board_side 0
 set unclocked 0
 set violations {}
-set converted {}
-set limit_floor [tcl::mathfunc::min {*}[dict values $clock_limits]]
 set worst {}
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} continue
@@ -213,11 +212,7 @@ foreach pin [get_pins -hierarchical *] {
     if {$slew eq ""} {
       cannot_run "no $edge slew at [get_full_name $pin]"
     }
-    set own_slew $slew
-    set slew [expr {$slew * [dict get $measures $reference $edge] / [dict get $measures $library $edge]}]
-    if {$library ne $reference && $own_slew > $limit_floor} {
-      lappend converted [list $own_slew $slew [get_full_name $pin] $library $edge]
-    }
+    set in_reference [expr {$slew * [dict get $measures $reference $edge] / [dict get $measures $library $edge]}]
     foreach name $pin_clocks {
       if {![dict exists $clock_limits [list $name $edge]]} continue
       set limit [dict get $clock_limits [list $name $edge]]
@@ -225,7 +220,7 @@ foreach pin [get_pins -hierarchical *] {
         dict set worst $name [list $slew [get_full_name $pin] $edge $limit]
       }
       if {$slew > $limit} {
-        lappend violations [list $slew [get_full_name $pin] [$master getName] $name $edge $limit]
+        lappend violations [list $slew [get_full_name $pin] [$master getName] $name $edge $limit $library $in_reference]
       }
     }
   }
@@ -241,14 +236,14 @@ foreach name $clocks {
     puts [format "clock slew: %s: clock %s worst %.3f ns (%s) at %s, limit %.3f ns" $label $name $slew $edge $pin $limit]
   }
 }
-foreach pin_slew [lsort -real -decreasing -index 0 $converted] {
-  lassign $pin_slew own_slew slew pin library edge
-  puts [format "clock slew: %s: %s %s %.3f ns in %s's measure, %.3f ns in the reference's" $label $pin $edge \
-    $own_slew $library $slew]
-}
 foreach violation [lsort -real -decreasing -index 0 $violations] {
-  lassign $violation slew pin master name edge limit
-  puts [format "FAIL clock slew %s: %s (%s) clock %s %s %.3f ns > %.3f ns" $label $pin $master $name $edge $slew $limit]
+  lassign $violation slew pin master name edge limit library in_reference
+  set text [format "FAIL clock slew %s: %s (%s) clock %s %s %.4f ns > %.3f ns" $label $pin $master $name $edge $slew $limit]
+  if {$library ne $reference} {
+    append text [format " in %s's measure (%.0f%% span), %.3f ns in %s's" $library [dict get $measures $library $edge] \
+      $in_reference $reference]
+  }
+  puts $text
 }
 puts "clock slew: $label: $checked tree pins read, $board_side pad pins on port nets and $unclocked pins without a clock left out"
 puts "clock slew: $label: [llength $violations] over the limit"

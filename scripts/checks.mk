@@ -25,7 +25,10 @@ PHYS_SHIFT_ifl_rsdec := constraints/ifl_rsdec.sdc
 PHYS_ENV_ifl_rsdec := --env IFL_MODE={mode}
 PHYS_FUNC_matariki_ifl := constraints/matariki_ifl_func.sdc
 PHYS_SHIFT_matariki_ifl := constraints/matariki_ifl_shift.sdc
+PHYS_CAPTURE_matariki_ifl := constraints/matariki_ifl_capture.sdc
 phys_modes = --mode func=$(PHYS_FUNC_$(1)) --mode shift=$(PHYS_SHIFT_$(1)) $(PHYS_ENV_$(1))
+# Every mode of the level, the scan capture mode too where the level has one
+phys_all_modes = $(call phys_modes,$(1)) $(if $(PHYS_CAPTURE_$(1)),--mode capture=$(PHYS_CAPTURE_$(1)))
 
 # Views by corner
 # The corners are named as sign-off names the kit's. The SRAMs and the partition's fast views are made at -55 C.
@@ -65,11 +68,11 @@ define phys_level
 # Clock-path slew at every corner and mode, which only an SDC with set_max_transition -clock_path asks for
 .PHONY: phys-clock-slew-$(1)
 phys-clock-slew-$(1):
-	@if grep -q -- '-clock_path' $(PHYS_FUNC_$(1)) $(PHYS_SHIFT_$(1)); then \
+	@if grep -q -- '-clock_path' $(PHYS_FUNC_$(1)) $(PHYS_SHIFT_$(1)) $(PHYS_CAPTURE_$(1)); then \
 	  echo "$(PYTHON) scripts/run_clock_checks.py slew ($(1))"; \
 	  $(PYTHON) scripts/run_clock_checks.py slew --design $(PHYS_LAYOUT_$(1)) $(foreach lef,$(PHYS_LEFS_$(1)),--lef $(lef)) \
 	    $(foreach corner,$(PHYS_CORNERS),$(call phys_liberty,$(corner),$(PHYS_VIEWS_$(1)))) $(call phys_spef,$(1)) \
-	    $(call phys_modes,$(1)) --out $(PHYS)/$(1)/clock_slew; \
+	    $(call phys_all_modes,$(1)) --out $(PHYS)/$(1)/clock_slew; \
 	else \
 	  echo "clock slew $(1): no SDC of this level sets set_max_transition -clock_path, so no clock-path limit is measured"; \
 	fi
