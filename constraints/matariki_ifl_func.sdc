@@ -32,7 +32,9 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Clock-path slew
-# Every pin of the clock trees stays under 150 ps. The trees are built to it at the slow corner, where slews are longest.
+# Every pin of the clock trees is held to 150 ps, in its own library's measure of the edge. The trees are built to it
+# at the slow corner, where slews are longest. There the clock pads' receivers miss it, which no load can mend: the
+# pad library's falling edge at their core-side pin is 0.168 ns with no load at all (a known issue).
 set_max_transition -clock_path 0.150 [all_clocks]
 
 # On-chip variation
