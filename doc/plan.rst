@@ -559,8 +559,9 @@ Clock tree
    * - Core output registers (``irq``, ``lock``, ``vcxo_ctl``)
      - clocked by about 1.4 ns at the slow corner, from a branch of their own
    * - Clock-path slew, every pin of every tree
-     - 150 ps at most at every corner and mode (``set_max_transition -clock_path`` in every mode's constraints),
-       the trees built to it at the slow corner
+     - 150 ps at most at every corner and mode (``set_max_transition -clock_path`` in every mode's constraints), in
+       each pin's own library's measure, the trees built to it at the slow corner; the clock pads' receivers miss
+       it there
    * - Spread of the ``clk_core`` registers, rising edge, both levels
      - 0.35 ns at most at the slow corner, the means of the north and south halves within 50 ps of each other
    * - Fanout of any clock buffer
@@ -598,15 +599,18 @@ gate. The routed repair sizes up every tree driver whose edge, at its output or 
 driver that the spread repair loads with delay buffers is only seen on the routed wires of its changed net. The clock multiplexers, the divider's gate and the inverters of the falling-edge registers are sized up
 before the tree is built.
 
-The limit is a slew between 20% and 80% of the swing, the measure of the standard cells that build the trees. The
-pad library tabulates its slews between 10% and 90%, and the SRAMs' between 30% and 70% with a derate of 0.5, so
-the timer reports each pin's slew in its own library's measure and converts it where a driver and its load come
-from different libraries. A receiver that reads 0.187 ns at its output in the pad's measure gives its load
-0.140 ns in the cells' measure, the same edge. The clock-slew check converts every pin to the cells' measure in the
-same way before it compares. The receiver's edge grows with the wire behind it, so each receiver drives a
-single cell placed close to its pad. The core clock's pad buffer is kept in the north band's region under the pad,
-and the ADC clock has a ``sg13g2_buf_4`` above the ingress FIFO's SRAM, which lies between its pad and its
-multiplexer. The receivers' edges are then 0.136 to 0.141 ns at the slow corner.
+The timer holds each pin's slew in its own library's measure, converts it where a driver and its load come from
+different libraries, and compares the limit with each pin in its own measure. The standard cells that build the
+trees measure between 20% and 80% of the swing, the pad library between 10% and 90%, and the SRAMs between 30% and
+70% with a derate of 0.5. The clock-slew check reads every pin in the same way, in every mode. A pad receiver that
+reads 0.187 ns at its output in the pad's measure gives its load 0.140 ns in the cells' measure, the same edge, and
+is over the limit. No load mends that at the slow corner: the kit's I/O library gives the receiver's falling edge
+as 0.208 ns at its smallest tabulated load, 0.024 pF, and the timer extends the table to 0.168 ns with no load.
+The five clock pads' receivers are therefore a known issue of the README and the release note. The receiver's edge
+still grows with the wire behind it, so each receiver drives a single cell placed close to its pad. The core
+clock's pad buffer is kept in the north band's region under the pad, and the ADC clock has a ``sg13g2_buf_4`` above
+the ingress FIFO's SRAM, which lies between its pad and its multiplexer. The receivers' edges are then 0.182 to
+0.189 ns at the slow corner in the pad's measure, 0.136 to 0.141 ns in the cells'.
 
 The flat clock report (``make phys-clock-tree``, and ``make clock-spread`` for the top's halves) of each run
 breaks the ``clk_core`` arrival down at the slow corner:

@@ -2,10 +2,11 @@ Release 1.6
 ===========
 
 Release 1.6, commit 466344f, is the Matariki-IFL chip of release 1.5 with the top laid out again by a mended routed
-repair: every clock tree pin within 0.150 ns, every SRAM clock lead within 0.02 to 0.30 ns at both corners and 412
-hold cells at the top, under the bar of 470. The RTL, the constraints, the partition's layout (run
+repair: every clock tree pin of the cells and SRAMs within 0.150 ns, every SRAM clock lead within 0.02 to 0.30 ns
+at both corners and 412 hold cells at the top, under the bar of 470. The receivers of the five clock pads are over
+the clock-path slew limit at the slow corner (Known issues, below). The RTL, the constraints, the partition's layout (run
 ``rsdec_route_7``) and the top's placement and clock tree are those of release 1.5. A clean checkout's ``make signoff`` rebuilt both routed layouts byte for byte and signed off both levels
-whole (SIGNOFF PASS), and every own check and the supply drop split passed. The README gives the
+whole (SIGNOFF PASS), and every own check of that commit and the supply drop split passed. The README gives the
 targets against the measured figures and the commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit
 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5 (commit 30f869f) stay buildable
 from their commits.
@@ -66,6 +67,35 @@ These hold for release 1.6.
        The survivors are those of release 1.4 (``runs/mutants_4.rst``).
    * - Cell count
      - 23,959 cells at synthesis against the requirements' estimate of about 32,000. The count is reported as it is.
+
+Known issues
+------------
+
+These break the project's own limits on the release 1.6 layout, though sign-off passes them. Each is named as the
+sign-off report names its item. They are not in ``tb/pending``: the own clock-slew check
+(``make phys-clock-slew-matariki_ifl``), which since commit 971e494 reads every pin as the timer does and in every
+mode, fails on them, and with it ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure at the slow corner (1.08 V, 125 C), ``make signoff-matariki_ifl`` on commit 43ac384, layout of ``top_route_12``
+   * - ``matariki_ifl:electrical:slew/func/slow_1p08V_125C``
+     - 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (``p2c``) of the pads of
+       ``li_clk`` 0.1886 ns, ``adc_clk`` 0.1880 ns, ``vcxo_clk`` 0.1880 ns, ``clk_core`` 0.1870 ns and
+       ``spi_sclk`` 0.1818 ns, each a falling edge
+   * - ``matariki_ifl:electrical:slew/shift/slow_1p08V_125C``
+     - 1 pin over 0.150 ns: ``u_pad_clk_core.u_pad/p2c`` 0.1870 ns
+   * - ``matariki_ifl:electrical:slew/capture/slow_1p08V_125C``
+     - 1 pin over 0.150 ns: ``u_pad_clk_core.u_pad/p2c`` 0.1870 ns
+
+The timer compares the limit with each pin's slew in its own library's measure, and the pad library measures from
+10% to 90% of the swing; in the standard cells' 20% to 80% these edges are 0.136 to 0.141 ns. No load or placement
+brings them under 0.150 ns: the kit's I/O library for the slow corner gives the input pad's core-side falling edge
+as 0.208 ns at its smallest tabulated load, 0.024 pF, and the timer extends that table to 0.168 ns with no load at
+all. Each receiver drives one buffer beside its pad. Every input and bidirectional pad of the kit tabulates the
+same edge, within 1 ps. At the typical corner these pins read at most 0.120 ns, and at the fast corner 0.077 ns.
 
 Release 1.5
 -----------

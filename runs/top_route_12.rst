@@ -52,7 +52,7 @@ project's own checks of the top as ``make signoff-matariki_ifl`` lists them::
     SIGNOFF PASS matariki_ifl: 31 passed; not applicable: frozen, faults, record
 
 Own checks: 23 passed, 0 pending, 0 failed, among them ``phys-clock-slew-matariki_ifl`` (6 of 6 sessions, worst
-0.141 ns at the slow corner), ``phys-sram-lead`` (both levels and corners) and ``bus-plan-check``. The supply drop
+0.141 ns at the slow corner, by the check of that time; see the last section), ``phys-sram-lead`` (both levels and corners) and ``bus-plan-check``. The supply drop
 split over both levels then passed (``make phys-drop``: 0.284% on VDD and 0.306% on VSS against 3%). The
 whole run's slow-corner timing table equals the quick run's, from which the bus plan page was written.
 
@@ -84,7 +84,7 @@ Its record check compared the top's figures with those recorded by ``top_route_1
      - 559
      - 412
      - 412
-   * - Clock-path slew, worst at the slow corner (ns)
+   * - Clock-path slew, worst at the slow corner, every pin in the cells' measure (ns)
      - 0.185
      - 0.148
      - 0.141
@@ -132,3 +132,62 @@ Its record check compared the top's figures with those recorded by ``top_route_1
 The second layout's figures come from its quick sign-off and the own checks on that run's parasitics. The first
 layout, with the hold margin at 0.05 ns, is given under Changes. The mutant survivors are those of
 ``runs/mutants_4.rst``.
+
+The clock pads' receivers, read again
+-------------------------------------
+
+The clock-slew check of this run converted every pin's slew to the standard cells' 20% to 80% measure before it
+compared it with the limit, and so passed the receivers (``p2c``) of the five clock pads, which the pad library
+measures from 10% to 90%. The timer compares the SDC's limit with each pin in its own library's measure. Since
+commit 971e494 the check does the same, and reads the scan capture mode as well as the functional and shift modes.
+The layout, rebuilt from commit 43ac384 (``final.def`` byte for byte that of this run), was read again by
+``make phys-clock-slew-matariki_ifl`` with the parasitics of the whole top sign-off, as one of the own checks of ``make signoff-matariki_ifl`` in the working tree at that commit (a quick sign-off's parasitics gave the same figures). It failed 3 of 9 sessions, all at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pin (falling edge)
+     - Pad library's measure (ns)
+     - Standard cells' measure (ns)
+   * - func
+     - ``u_pad_li_clk.u_pad/p2c``
+     - 0.1886
+     - 0.141
+   * - func
+     - ``u_pad_adc_clk.u_pad/p2c``
+     - 0.1880
+     - 0.141
+   * - func
+     - ``u_pad_vcxo_clk.u_pad/p2c``
+     - 0.1880
+     - 0.141
+   * - func
+     - ``u_pad_clk_core.u_pad/p2c``
+     - 0.1870
+     - 0.140
+   * - func
+     - ``u_pad_spi_sclk.u_pad/p2c``
+     - 0.1818
+     - 0.136
+   * - shift
+     - ``u_pad_clk_core.u_pad/p2c``
+     - 0.1870
+     - 0.140
+   * - capture
+     - ``u_pad_clk_core.u_pad/p2c``
+     - 0.1870
+     - 0.140
+
+Every other tree pin passed, worst 0.141 ns at the slow corner; at the typical corner the receivers read at most
+0.120 ns and at the fast corner 0.077 ns. The kit's I/O library for the slow corner gives the receiver's falling
+edge as 0.208 ns at 0.024 pF, its smallest tabulated load, and the timer extends the table to 0.168 ns with no
+load, so no layout brings these pins under 0.150 ns. They are the known issues of the README and the release note.
+The partition's check, with the same change, passed 6 of 6 sessions, worst 0.111 ns.
+
+In that run sign-off ended ``SIGNOFF PASS matariki_ifl: 32 passed; not applicable: frozen, faults`` (the lock
+included), and the own checks 21 passed, 0 pending, 2 failed: this check, and ``bus-plan-check``, whose page holds a
+digest of sign-off's timing table. That table names each exception by its line in the constraints, and the comment
+added to them in commit 43ac384 moved those lines. The page was written again (commit ac4d0a1, the digest alone
+changed) and ``make bus-plan-check`` then passed. ``make phys-drop`` passed (0.284% on VDD, 0.306% on VSS). The
+partition's whole sign-off before it ended ``SIGNOFF PASS ifl_rsdec: 30 passed``, own checks 8 of 8.

@@ -26,7 +26,7 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 | Downlink latency, line FIFO to egress FIFO write | 14 cycles, constant | 12.00 cycles, constant at all 1,635 byte positions | `make latency-word-rtl`, `make latency-word-netlist` |
 | Static IR drop, top / partition | 2.0% / 1.0% | 0.27% / 0.031% | `top_route_12`, `rsdec_route_7` |
 | Supply current density | DC limits of the technology LEF | 67.3% top, 11.3% partition of the limit | `top_route_12`, `rsdec_route_7` |
-| Clock-path slew, every tree pin, every corner and mode | 150 ps, 20% to 80% | 0.141 ns top, at the slow corner; 0.111 ns in the partition | `rsdec_route_7`, `top_route_12`, `make phys-clock-slew-matariki_ifl` |
+| Clock-path slew, every tree pin, every corner and mode | 150 ps (`set_max_transition -clock_path`), in each pin's own library's measure | 0.141 ns at the top's cell pins and 0.111 ns in the partition, at the slow corner; **missed** at the slow corner by the five clock pads' receivers, 0.1818 to 0.1886 ns in the pad library's 10% to 90% measure (Known issues) | `rsdec_route_7`, `top_route_12`, `make phys-clock-slew-matariki_ifl` |
 | Core clock spread, rising-edge registers | 0.35 ns | 0.298 ns at the slow corner, both halves | `top_route_12`, `make clock-spread` |
 | Core clock halves, means of the north and south rising-edge registers | 50 ps apart | 37 ps at the slow corner | `top_route_12`, `make clock-spread` |
 | SRAM clock lead on their registers' mean, both corners | 0.3 ns at most | 0.19 to 0.23 ns at the slow corner, 0.07 to 0.10 ns at the fast | `top_route_12`, `make phys-sram-lead` |
@@ -45,22 +45,29 @@ edge, the interleaver and deinterleaver banks on the east edge and the decoder p
 ## Release 1.6
 
 This is release 1.6, commit 466344f. It is release 1.5 with the top laid out again by a mended repair
-stage on the routed layout: every clock tree pin within 0.150 ns, every SRAM clock lead within its bound at both
-corners, and 412 hold cells at the top, under the bar of 470 (`runs/top_route_12.rst`). The RTL, the constraints,
+stage on the routed layout: every clock tree pin of the cells and SRAMs within 0.150 ns, every SRAM clock lead
+within its bound at both corners, and 412 hold cells at the top, under the bar of 470 (`runs/top_route_12.rst`). The RTL, the constraints,
 the partition's layout (`rsdec_route_7`), the ports, the registers and the latencies are those of release 1.5.
 
 `make signoff` ran on a clean checkout of that commit with an empty build folder and HOME. It rebuilt both levels'
 routed DEFs byte for byte equal to the working tree's. The top's whole sign-off also ran in the working tree on the
-same layout, with the limits lock and `--record`, whose figures are in `runs/signoff.csv`:
+same layout, with the limits lock and `--record`, whose figures are in `runs/signoff.csv`. Both levels' whole
+sign-off ran again in the working tree at commit 43ac384, after the clock-slew check changed, on layouts rebuilt byte
+for byte:
 
 | Level | Sign-off | Own checks | Where |
 |---|---|---|---|
 | `ifl_rsdec` | SIGNOFF PASS, 29 passed, record included, lock not applicable | 8 of 8 | clean checkout, `rsdec_route_7` |
 | `matariki_ifl` | SIGNOFF PASS, 31 passed, record included, lock not applicable | 23 of 23; then the supply drop split passed (`signoff: 0 of 3 steps failed`) | clean checkout, `top_route_12` |
 | `matariki_ifl` | SIGNOFF PASS, 31 passed, lock included | 23 of 23; then the supply drop split passed | working tree, `top_route_12` |
+| `ifl_rsdec` | SIGNOFF PASS, 30 passed, lock included | 8 of 8 | working tree, commit 43ac384, `rsdec_route_7` |
+| `matariki_ifl` | SIGNOFF PASS, 32 passed, lock included | 21 of 23: `phys-clock-slew-matariki_ifl` failed (Known issues), and `bus-plan-check` on the page's digest of the timing table, whose exception lines the constraints' new comment moved; the page was written again in commit ac4d0a1, and `make bus-plan-check` then passed; the supply drop split passed | working tree, commit 43ac384, `top_route_12` |
 
-Every target in the table above is met. `tb/pending` lists the one open item, the locked latency bench, and the
-release note lists the rest of what is open. Commits after 466344f add the run record, the figures that the record check reads
+Every target in the table above is met but one: at the slow corner the receivers of the five clock pads are over
+the clock-path slew limit as the timer reads them (Known issues, below). The own clock-slew check, which reads every
+pin as the timer does in every mode since commit 971e494, fails on them, so `make signoff` on this layout ends with
+that own check failed. `tb/pending` lists the one open item, the locked latency bench, and the release note lists
+the rest of what is open. Commits after 466344f add the run record, the figures that the record check reads
 (`runs/signoff.csv`) and documents.
 
 `doc/release.rst` lists each change since release 1.5 with the report or run behind it, and what is open. Releases
@@ -69,6 +76,24 @@ release note lists the rest of what is open. Commits after 466344f add the run r
 
 The RTL was frozen at commit c669a12. Release 1.5 changed the decoder's status test after the freeze; the
 implementation plan's RTL freeze section gives the reason with the earlier changes.
+
+### Known issues
+
+These break the project's own limits on the release 1.6 layout, though sign-off passes them. Each is named as the
+sign-off report names its item, and none is in `tb/pending`.
+
+| Item | Figure, slow corner (1.08 V, 125 C) | Read by |
+|---|---|---|
+| `matariki_ifl:electrical:slew/func/slow_1p08V_125C` | 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (`p2c`) of the pads of `li_clk` 0.1886 ns, `adc_clk` 0.1880 ns, `vcxo_clk` 0.1880 ns, `clk_core` 0.1870 ns and `spi_sclk` 0.1818 ns, each a falling edge | `make phys-clock-slew-matariki_ifl`, `make signoff-matariki_ifl` on commit 43ac384, layout of `top_route_12` |
+| `matariki_ifl:electrical:slew/shift/slow_1p08V_125C` | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns | the same |
+| `matariki_ifl:electrical:slew/capture/slow_1p08V_125C` | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns | the same |
+
+The timer compares the limit with each pin's slew in its own library's measure, and the pad library measures from
+10% to 90% of the swing; in the standard cells' 20% to 80% these edges are 0.136 to 0.141 ns. No load or placement
+brings them under 0.150 ns. The kit's I/O library for the slow corner gives the input pad's core-side falling edge as
+0.208 ns at its smallest tabulated load, 0.024 pF, and the timer extends that table to 0.168 ns with no load at
+all. Each receiver here drives one buffer beside its pad. Every input and bidirectional pad of the kit tabulates
+the same edge, within 1 ps. At the typical corner these pins read at most 0.120 ns, and at the fast corner 0.077 ns.
 
 ### Power
 
@@ -162,7 +187,7 @@ The hand-off views of both levels, from the routed layouts, into `build/handoff/
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
-| `tb/` | chip testbench, unit benches, latency, scan and reset benches; `tb/pending` lists every open item |
+| `tb/` | chip testbench, unit benches, latency, scan and reset benches; `tb/pending` lists the items that sign-off and the own checks take as pending |
 | `model/` | Python reference model and its tests; it generates `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, for each level |
