@@ -564,4 +564,6 @@ Sign-off state
 --------------
 
 The README gives the sign-off state of both levels, with the run that made each figure, and ``tb/pending`` lists
-every item that is still open.
+every open item that a check fails on, with its figure and cause. The top is not signed off: its own clock-slew
+check fails at the slow corner on the receivers of the five clock pads, which no layout brings under the limit
+(README, Known issues).

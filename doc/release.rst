@@ -71,23 +71,26 @@ These hold for release 1.6.
 Known issues
 ------------
 
-These break the project's own limits on the release 1.6 layout, though sign-off passes them. Each is named as the
-sign-off report names its item. They are not in ``tb/pending``: the own clock-slew check
-(``make phys-clock-slew-matariki_ifl``), which since commit 971e494 reads every pin as the timer does and in every
-mode, fails on them, and with it ``make signoff``.
+This misses the project's own limit on the release 1.6 layout, and the top is not signed off while it stands. The own
+check ``phys-clock-slew-matariki_ifl`` fails on it in every ``make signoff``, and ``tb/pending`` lists it under that
+check's name.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure at the slow corner (1.08 V, 125 C), ``make signoff-matariki_ifl`` on commit 43ac384, layout of ``top_route_12``
-   * - ``matariki_ifl:electrical:slew/func/slow_1p08V_125C``
+   * - Own check
+     - Mode
+     - Figure at the slow corner (1.08 V, 125 C), in the pad library's measure
+   * - ``phys-clock-slew-matariki_ifl``
+     - func
      - 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (``p2c``) of the pads of
        ``li_clk`` 0.1886 ns, ``adc_clk`` 0.1880 ns, ``vcxo_clk`` 0.1880 ns, ``clk_core`` 0.1870 ns and
        ``spi_sclk`` 0.1818 ns, each a falling edge
-   * - ``matariki_ifl:electrical:slew/shift/slow_1p08V_125C``
+   * - ``phys-clock-slew-matariki_ifl``
+     - shift
      - 1 pin over 0.150 ns: ``u_pad_clk_core.u_pad/p2c`` 0.1870 ns
-   * - ``matariki_ifl:electrical:slew/capture/slow_1p08V_125C``
+   * - ``phys-clock-slew-matariki_ifl``
+     - capture
      - 1 pin over 0.150 ns: ``u_pad_clk_core.u_pad/p2c`` 0.1870 ns
 
 The timer compares the limit with each pin's slew in its own library's measure, and the pad library measures from

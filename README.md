@@ -79,14 +79,15 @@ implementation plan's RTL freeze section gives the reason with the earlier chang
 
 ### Known issues
 
-These break the project's own limits on the release 1.6 layout, though sign-off passes them. Each is named as the
-sign-off report names its item, and none is in `tb/pending`.
+This misses the project's own limit on the release 1.6 layout, and the top is not signed off while it stands. The own
+check `phys-clock-slew-matariki_ifl` fails on it in every `make signoff`, and `tb/pending` lists it under that
+check's name.
 
-| Item | Figure, slow corner (1.08 V, 125 C) | Read by |
+| Own check | Mode | Figure, slow corner (1.08 V, 125 C), pad library's measure |
 |---|---|---|
-| `matariki_ifl:electrical:slew/func/slow_1p08V_125C` | 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (`p2c`) of the pads of `li_clk` 0.1886 ns, `adc_clk` 0.1880 ns, `vcxo_clk` 0.1880 ns, `clk_core` 0.1870 ns and `spi_sclk` 0.1818 ns, each a falling edge | `make phys-clock-slew-matariki_ifl`, `make signoff-matariki_ifl` on commit 43ac384, layout of `top_route_12` |
-| `matariki_ifl:electrical:slew/shift/slow_1p08V_125C` | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns | the same |
-| `matariki_ifl:electrical:slew/capture/slow_1p08V_125C` | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns | the same |
+| `phys-clock-slew-matariki_ifl` | func | 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (`p2c`) of the pads of `li_clk` 0.1886 ns, `adc_clk` 0.1880 ns, `vcxo_clk` 0.1880 ns, `clk_core` 0.1870 ns and `spi_sclk` 0.1818 ns, each a falling edge |
+| `phys-clock-slew-matariki_ifl` | shift | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns |
+| `phys-clock-slew-matariki_ifl` | capture | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns |
 
 The timer compares the limit with each pin's slew in its own library's measure, and the pad library measures from
 10% to 90% of the swing; in the standard cells' 20% to 80% these edges are 0.136 to 0.141 ns. No load or placement
@@ -187,7 +188,7 @@ The hand-off views of both levels, from the routed layouts, into `build/handoff/
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
-| `tb/` | chip testbench, unit benches, latency, scan and reset benches; `tb/pending` lists the items that sign-off and the own checks take as pending |
+| `tb/` | chip testbench, unit benches, latency, scan and reset benches; `tb/pending` lists every open item that a check of sign-off or an own check fails on, with its figure and cause |
 | `model/` | Python reference model and its tests; it generates `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, for each level |
