@@ -3,10 +3,12 @@ Release 1.6
 
 Release 1.6, commit 466344f, is the Matariki-IFL chip of release 1.5 with the top laid out again by a mended routed
 repair: every clock tree pin of the cells and SRAMs within 0.150 ns, every SRAM clock lead within 0.02 to 0.30 ns
-at both corners and 412 hold cells at the top, under the bar of 470. The receivers of the five clock pads are over
-the clock-path slew limit at the slow corner (Known issues, below). The RTL, the constraints, the partition's layout (run
-``rsdec_route_7``) and the top's placement and clock tree are those of release 1.5. A clean checkout's ``make signoff`` rebuilt both routed layouts byte for byte and signed off both levels
-whole (SIGNOFF PASS), and every own check of that commit and the supply drop split passed. The README gives the
+at both corners and 412 hold cells at the top, under the bar of 470. The top is not signed off: its own clock-slew
+check fails at the slow corner on the receivers of the five clock pads (Known issues, below). The RTL, the
+constraints, the partition's layout (run ``rsdec_route_7``) and the top's placement and clock tree are those of
+release 1.5. A clean checkout's ``make signoff`` of commit 92dcfed rebuilt both routed layouts byte for byte and gave
+SIGNOFF PASS at both levels, the partition's 8 own checks passed, the top's own checks gave 22 passed, 1 pending
+(that clock-slew check) and 0 failed, and the supply drop split passed. The README gives the
 targets against the measured figures and the commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit
 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5 (commit 30f869f) stay buildable
 from their commits.
@@ -73,7 +75,8 @@ Known issues
 
 This misses the project's own limit on the release 1.6 layout, and the top is not signed off while it stands. The own
 check ``phys-clock-slew-matariki_ifl`` fails on it in every ``make signoff``, and ``tb/pending`` lists it under that
-check's name.
+check's name. The figures are from ``make signoff`` on a clean checkout of commit 92dcfed, layout of
+``top_route_12``.
 
 .. list-table::
    :header-rows: 1

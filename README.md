@@ -49,26 +49,28 @@ stage on the routed layout: every clock tree pin of the cells and SRAMs within 0
 within its bound at both corners, and 412 hold cells at the top, under the bar of 470 (`runs/top_route_12.rst`). The RTL, the constraints,
 the partition's layout (`rsdec_route_7`), the ports, the registers and the latencies are those of release 1.5.
 
-`make signoff` ran on a clean checkout of that commit with an empty build folder and HOME. It rebuilt both levels'
-routed DEFs byte for byte equal to the working tree's. The top's whole sign-off also ran in the working tree on the
-same layout, with the limits lock and `--record`, whose figures are in `runs/signoff.csv`. Both levels' whole
-sign-off ran again in the working tree at commit 43ac384, after the clock-slew check changed, on layouts rebuilt byte
-for byte:
+The top is not signed off: its own clock-slew check fails at the slow corner on the receivers of the five clock
+pads (Known issues, below). Every other target in the table above is met.
+
+`make signoff` ran on a clean checkout of commit 466344f with an empty build folder and HOME, and rebuilt both
+levels' routed DEFs byte for byte equal to the working tree's. The top's whole sign-off also ran in the working tree
+on the same layout, with the limits lock and `--record`, whose figures are in `runs/signoff.csv`. The clock-slew
+check of that commit read the pads' receivers in the standard cells' measure; the check of the current commit reads
+every pin as the timer does, in every mode. `make signoff` ran again on a clean checkout of commit 92dcfed, which
+lists that miss in `tb/pending`, with an empty build folder and HOME, and rebuilt both layouts byte for byte (the
+top's `final.def` md5 6a3c688b):
 
 | Level | Sign-off | Own checks | Where |
 |---|---|---|---|
-| `ifl_rsdec` | SIGNOFF PASS, 29 passed, record included, lock not applicable | 8 of 8 | clean checkout, `rsdec_route_7` |
-| `matariki_ifl` | SIGNOFF PASS, 31 passed, record included, lock not applicable | 23 of 23; then the supply drop split passed (`signoff: 0 of 3 steps failed`) | clean checkout, `top_route_12` |
-| `matariki_ifl` | SIGNOFF PASS, 31 passed, lock included | 23 of 23; then the supply drop split passed | working tree, `top_route_12` |
-| `ifl_rsdec` | SIGNOFF PASS, 30 passed, lock included | 8 of 8 | working tree, commit 43ac384, `rsdec_route_7` |
-| `matariki_ifl` | SIGNOFF PASS, 32 passed, lock included | 21 of 23: `phys-clock-slew-matariki_ifl` failed (Known issues), and `bus-plan-check` on the page's digest of the timing table, whose exception lines the constraints' new comment moved; the page was written again in commit ac4d0a1, and `make bus-plan-check` then passed; the supply drop split passed | working tree, commit 43ac384, `top_route_12` |
+| `ifl_rsdec` | SIGNOFF PASS, 29 passed, record included, lock not applicable | 8 of 8 | clean checkout of 466344f, `rsdec_route_7` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, record included, lock not applicable | 23 of 23 by that commit's checks; the supply drop split passed | clean checkout of 466344f, `top_route_12` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, lock included | 23 of 23 by that commit's checks; the supply drop split passed | working tree at 466344f, `top_route_12` |
+| `ifl_rsdec` | SIGNOFF PASS, 29 passed, lock not applicable | 8 of 8 | clean checkout of 92dcfed, `rsdec_route_7` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, lock not applicable | 22 passed, 1 pending (`phys-clock-slew-matariki_ifl`), 0 failed; the supply drop split passed (0.284% on VDD, 0.306% on VSS, against 3.0%) | clean checkout of 92dcfed, `top_route_12` |
 
-Every target in the table above is met but one: at the slow corner the receivers of the five clock pads are over
-the clock-path slew limit as the timer reads them (Known issues, below). The own clock-slew check, which reads every
-pin as the timer does in every mode since commit 971e494, fails on them, so `make signoff` on this layout ends with
-that own check failed. `tb/pending` lists the one open item, the locked latency bench, and the release note lists
-the rest of what is open. Commits after 466344f add the run record, the figures that the record check reads
-(`runs/signoff.csv`) and documents.
+`tb/pending` lists the two open items that a check fails on: the clock pads' receivers and the locked latency bench.
+The release note lists the rest of what is open. Commits after 466344f add the run record, the figures that the
+record check reads (`runs/signoff.csv`), the mended clock-slew check, the pending row and documents.
 
 `doc/release.rst` lists each change since release 1.5 with the report or run behind it, and what is open. Releases
 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5
@@ -81,7 +83,7 @@ implementation plan's RTL freeze section gives the reason with the earlier chang
 
 This misses the project's own limit on the release 1.6 layout, and the top is not signed off while it stands. The own
 check `phys-clock-slew-matariki_ifl` fails on it in every `make signoff`, and `tb/pending` lists it under that
-check's name.
+check's name. The figures are from `make signoff` on a clean checkout of commit 92dcfed, layout of `top_route_12`.
 
 | Own check | Mode | Figure, slow corner (1.08 V, 125 C), pad library's measure |
 |---|---|---|
