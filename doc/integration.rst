@@ -563,7 +563,7 @@ partition, whose layout the chip's GDS contains as it is.
 Sign-off state
 --------------
 
-The README gives the sign-off state of both levels, with the run that made each figure, and ``tb/pending`` lists
-every open item that a check fails on, with its figure and cause. The top is not signed off: its own clock-slew
-check fails at the slow corner on the receivers of the five clock pads, which no layout brings under the limit
-(README, Known issues).
+The README gives the sign-off state of both levels, with the run that made each figure. The top is not signed off:
+at the slow corner the receivers of the five clock pads are over the clock-path slew limit, which no layout meets
+with the kit's pads, and ``make signoff`` ends with the own check ``phys-clock-slew-matariki_ifl`` failed on them
+(README, Known issues). ``tb/pending`` lists the open items that ``make signoff`` counts as pending.

@@ -604,14 +604,14 @@ different libraries, and compares the limit with each pin in its own measure. Th
 trees measure between 20% and 80% of the swing, the pad library between 10% and 90%, and the SRAMs between 30% and
 70% with a derate of 0.5. The clock-slew check reads every pin in the same way, in every mode. A pad receiver that
 reads 0.187 ns at its output in the pad's measure gives its load 0.140 ns in the cells' measure, the same edge, and
-is over the limit. No load mends that at the slow corner: the kit's I/O library gives the receiver's falling edge
-as 0.208 ns at its smallest tabulated load, 0.024 pF, and the timer extends the table to 0.168 ns with no load.
-The five clock pads' receivers are therefore an open item: ``tb/pending`` lists them under the own check
-``phys-clock-slew-matariki_ifl``, and the top is not signed off while they stand. The receiver's edge
-still grows with the wire behind it, so each receiver drives a single cell placed close to its pad. The core
-clock's pad buffer is kept in the north band's region under the pad, and the ADC clock has a ``sg13g2_buf_4`` above
-the ingress FIFO's SRAM, which lies between its pad and its multiplexer. The receivers' edges are then 0.182 to
-0.189 ns at the slow corner in the pad's measure, 0.136 to 0.141 ns in the cells'.
+is over the limit. No load mends that at the slow corner: the kit's I/O library gives the receiver's falling edge as
+0.208 ns at its smallest tabulated load, 0.024 pF, and the timer extends the table to 0.168 ns with no load. The
+five clock pads' receivers are therefore a known issue of the README and the release note, and the top is not signed
+off while they stand. The receiver's edge still grows with the wire behind it, so each receiver drives a single cell
+placed close to its pad. The core clock's pad buffer is kept in the north band's region under the pad, and the ADC
+clock has a ``sg13g2_buf_4`` above the ingress FIFO's SRAM, which lies between its pad and its multiplexer. The
+receivers' edges are then 0.182 to 0.189 ns at the slow corner in the pad's measure, 0.136 to 0.141 ns in the
+cells'.
 
 The flat clock report (``make phys-clock-tree``, and ``make clock-spread`` for the top's halves) of each run
 breaks the ``clk_core`` arrival down at the slow corner:

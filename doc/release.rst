@@ -2,13 +2,14 @@ Release 1.6
 ===========
 
 Release 1.6, commit 466344f, is the Matariki-IFL chip of release 1.5 with the top laid out again by a mended routed
-repair: every clock tree pin of the cells and SRAMs within 0.150 ns, every SRAM clock lead within 0.02 to 0.30 ns
-at both corners and 412 hold cells at the top, under the bar of 470. The top is not signed off: its own clock-slew
-check fails at the slow corner on the receivers of the five clock pads (Known issues, below). The RTL, the
-constraints, the partition's layout (run ``rsdec_route_7``) and the top's placement and clock tree are those of
-release 1.5. A clean checkout's ``make signoff`` of commit 92dcfed rebuilt both routed layouts byte for byte and gave
-SIGNOFF PASS at both levels, the partition's 8 own checks passed, the top's own checks gave 22 passed, 1 pending
-(that clock-slew check) and 0 failed, and the supply drop split passed. The README gives the
+repair: every clock tree pin of the cells and SRAMs within 0.150 ns, every SRAM clock lead within 0.02 to 0.30 ns at
+both corners and 412 hold cells at the top, under the bar of 470. The top is not signed off: at the slow corner the
+receivers of the five clock pads are over the clock-path slew limit, which no layout meets with the kit's pads (Known
+issues, below), and ``make signoff`` ends with the own check ``phys-clock-slew-matariki_ifl`` failed on them. The RTL,
+the constraints, the partition's layout (run ``rsdec_route_7``) and the top's placement and clock tree are those of
+release 1.5. A clean checkout's ``make signoff`` of commit 0ba515f rebuilt both routed layouts byte for byte and gave
+SIGNOFF PASS at both levels; the partition's 8 own checks passed, the top's own checks gave 22 passed and 1 failed
+(``phys-clock-slew-matariki_ifl``) and the supply drop split passed, so ``make signoff`` failed. The README gives the
 targets against the measured figures and the commit they come from. Releases 1.0 (commit b9515fb), 1.1 (commit
 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5 (commit 30f869f) stay buildable
 from their commits.
@@ -73,27 +74,24 @@ These hold for release 1.6.
 Known issues
 ------------
 
-This misses the project's own limit on the release 1.6 layout, and the top is not signed off while it stands. The own
-check ``phys-clock-slew-matariki_ifl`` fails on it in every ``make signoff``, and ``tb/pending`` lists it under that
-check's name. The figures are from ``make signoff`` on a clean checkout of commit 92dcfed, layout of
-``top_route_12``.
+These break the project's own limits on the release 1.6 layout. Each is named as the sign-off report names its item,
+and none is in ``tb/pending``. The sign-off command here passes these items and names no pin in them
+(``0 pins over``, with no worst pin); the own check ``phys-clock-slew-matariki_ifl``, which reads every clock-tree
+pin as the timer does, fails on the same pins, so ``make signoff`` fails and the top is not signed off. The figures
+are the own check's, from ``make signoff`` on a clean checkout of commit 0ba515f, layout of ``top_route_12``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Own check
-     - Mode
+   * - Item
      - Figure at the slow corner (1.08 V, 125 C), in the pad library's measure
-   * - ``phys-clock-slew-matariki_ifl``
-     - func
+   * - ``matariki_ifl:electrical:slew/func/slow_1p08V_125C``
      - 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (``p2c``) of the pads of
        ``li_clk`` 0.1886 ns, ``adc_clk`` 0.1880 ns, ``vcxo_clk`` 0.1880 ns, ``clk_core`` 0.1870 ns and
        ``spi_sclk`` 0.1818 ns, each a falling edge
-   * - ``phys-clock-slew-matariki_ifl``
-     - shift
+   * - ``matariki_ifl:electrical:slew/shift/slow_1p08V_125C``
      - 1 pin over 0.150 ns: ``u_pad_clk_core.u_pad/p2c`` 0.1870 ns
-   * - ``phys-clock-slew-matariki_ifl``
-     - capture
+   * - ``matariki_ifl:electrical:slew/capture/slow_1p08V_125C``
      - 1 pin over 0.150 ns: ``u_pad_clk_core.u_pad/p2c`` 0.1870 ns
 
 The timer compares the limit with each pin's slew in its own library's measure, and the pad library measures from

@@ -23,4 +23,4 @@ loop_model_1,VCXO loop model,closed-loop model of releases 1.3 and 1.4 (release 
 top_route_10,matariki_ifl,GDS with fill and whole sign-off (PASS; 529 hold cells open),,15892,57.8,0.000,0.000,0.059,0,0,294089,top_route_10.rst
 rsdec_route_7,ifl_rsdec,GDS with fill and whole sign-off (PASS),25,15148,59.0,0.000,0.000,0.076,0,0,213862,rsdec_route_7.rst
 top_route_11,matariki_ifl,GDS with fill and whole sign-off (PASS; 559 hold cells and one clock net's slew open),,15858,57.8,0.000,0.000,0.063,0,0,293470,top_route_11.rst
-top_route_12,matariki_ifl,GDS with fill and whole sign-off (PASS; own clock-slew check pending at the five clock pads' receivers),,15712,57.8,0.000,0.000,0.055,0,0,292427,top_route_12.rst
+top_route_12,matariki_ifl,GDS with fill and whole sign-off (PASS; own clock-slew check failed at the five clock pads' receivers),,15712,57.8,0.000,0.000,0.055,0,0,292427,top_route_12.rst

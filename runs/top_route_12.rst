@@ -192,21 +192,23 @@ added to them in commit 43ac384 moved those lines. The page was written again (c
 changed) and ``make bus-plan-check`` then passed. ``make phys-drop`` passed (0.284% on VDD, 0.306% on VSS). The
 partition's whole sign-off before it ended ``SIGNOFF PASS ifl_rsdec: 30 passed``, own checks 8 of 8.
 
-The pending row, on a clean checkout
-------------------------------------
+On a clean checkout
+-------------------
 
-``tb/pending`` lists the receivers' miss under the own check's name since commit 92dcfed. ``make signoff`` ran on a
-clean checkout of that commit, with an empty build folder and HOME and no limits lock beside it, at the default of 4
-threads. It rebuilt both layouts byte for byte (the top's ``final.def`` md5 6a3c688b) and ended:
+``make signoff`` ran on a clean checkout of commit 0ba515f, with an empty build folder and HOME and no limits lock
+beside it, at the default of 4 threads. It rebuilt both layouts byte for byte (the top's ``final.def`` md5 6a3c688b)
+and ended:
 
 .. code-block:: text
 
     ifl_rsdec: SIGNOFF PASS ifl_rsdec: 29 passed; not applicable: lock, frozen, levels, goals, faults; own checks: 8 passed, 0 pending, 0 failed
-    own: phys-clock-slew-matariki_ifl failed, listed as pending
-    matariki_ifl: SIGNOFF PASS matariki_ifl: 31 passed; not applicable: lock, frozen, faults; own checks: 22 passed, 1 pending, 0 failed
+    own: phys-clock-slew-matariki_ifl FAILED
+    matariki_ifl: SIGNOFF PASS matariki_ifl: 31 passed; not applicable: lock, frozen, faults; own checks: 22 passed, 0 pending, 1 failed
     drop VDD over all levels: 0.284% of the supply, limit 3.000%
     drop VSS over all levels: 0.306% of the supply, limit 3.000%
-    signoff: 0 of 3 steps failed
+    signoff: 1 of 3 steps failed
 
-The clock-slew check failed on the same seven pins, in three sessions at the slow corner, with the figures above; its 1 ps fault
-cases were refused. The top stays not signed off while that row stands.
+The clock-slew check passed 6 of 9 sessions and failed on the same seven pins in the three at the slow corner, with
+the figures above; its 1 ps fault cases were refused. The sign-off report's items
+``matariki_ifl:electrical:slew/func/slow_1p08V_125C``, ``.../shift/...`` and ``.../capture/...`` passed in the same
+run with ``0 pins over`` and no worst pin named. The top is not signed off while these pins are over the limit.

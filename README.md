@@ -49,28 +49,29 @@ stage on the routed layout: every clock tree pin of the cells and SRAMs within 0
 within its bound at both corners, and 412 hold cells at the top, under the bar of 470 (`runs/top_route_12.rst`). The RTL, the constraints,
 the partition's layout (`rsdec_route_7`), the ports, the registers and the latencies are those of release 1.5.
 
-The top is not signed off: its own clock-slew check fails at the slow corner on the receivers of the five clock
-pads (Known issues, below). Every other target in the table above is met.
+The top is not signed off: at the slow corner the receivers of the five clock pads are over the clock-path slew
+limit, which no layout meets with the kit's pads (Known issues, below), and `make signoff` ends with the own check
+`phys-clock-slew-matariki_ifl` failed on them. Every other target in the table above is met.
 
 `make signoff` ran on a clean checkout of commit 466344f with an empty build folder and HOME, and rebuilt both
 levels' routed DEFs byte for byte equal to the working tree's. The top's whole sign-off also ran in the working tree
 on the same layout, with the limits lock and `--record`, whose figures are in `runs/signoff.csv`. The clock-slew
 check of that commit read the pads' receivers in the standard cells' measure; the check of the current commit reads
-every pin as the timer does, in every mode. `make signoff` ran again on a clean checkout of commit 92dcfed, which
-lists that miss in `tb/pending`, with an empty build folder and HOME, and rebuilt both layouts byte for byte (the
-top's `final.def` md5 6a3c688b):
+every pin as the timer does, in every mode. `make signoff` ran again on a clean checkout of commit 0ba515f, with an
+empty build folder and HOME, and rebuilt both layouts byte for byte (the top's `final.def` md5 6a3c688b):
 
 | Level | Sign-off | Own checks | Where |
 |---|---|---|---|
 | `ifl_rsdec` | SIGNOFF PASS, 29 passed, record included, lock not applicable | 8 of 8 | clean checkout of 466344f, `rsdec_route_7` |
 | `matariki_ifl` | SIGNOFF PASS, 31 passed, record included, lock not applicable | 23 of 23 by that commit's checks; the supply drop split passed | clean checkout of 466344f, `top_route_12` |
 | `matariki_ifl` | SIGNOFF PASS, 31 passed, lock included | 23 of 23 by that commit's checks; the supply drop split passed | working tree at 466344f, `top_route_12` |
-| `ifl_rsdec` | SIGNOFF PASS, 29 passed, lock not applicable | 8 of 8 | clean checkout of 92dcfed, `rsdec_route_7` |
-| `matariki_ifl` | SIGNOFF PASS, 31 passed, lock not applicable | 22 passed, 1 pending (`phys-clock-slew-matariki_ifl`), 0 failed; the supply drop split passed (0.284% on VDD, 0.306% on VSS, against 3.0%) | clean checkout of 92dcfed, `top_route_12` |
+| `ifl_rsdec` | SIGNOFF PASS, 29 passed, lock not applicable | 8 of 8 | clean checkout of 0ba515f, `rsdec_route_7` |
+| `matariki_ifl` | SIGNOFF PASS, 31 passed, lock not applicable | 22 passed, 0 pending, 1 failed (`phys-clock-slew-matariki_ifl`), so `make signoff` fails (`signoff: 1 of 3 steps failed`); the supply drop split passed (0.284% on VDD, 0.306% on VSS, against 3.0%) | clean checkout of 0ba515f, `top_route_12` |
 
-`tb/pending` lists the two open items that a check fails on: the clock pads' receivers and the locked latency bench.
-The release note lists the rest of what is open. Commits after 466344f add the run record, the figures that the
-record check reads (`runs/signoff.csv`), the mended clock-slew check, the pending row and documents.
+`tb/pending` lists the one open item that `make signoff` counts as pending, the locked latency bench. The clock pads'
+receivers are listed under Known issues, below, and the release note lists the rest of what is open. Commits after
+466344f add the run record, the figures that the record check reads (`runs/signoff.csv`), the mended clock-slew check
+and documents.
 
 `doc/release.rst` lists each change since release 1.5 with the report or run behind it, and what is open. Releases
 1.0 (commit b9515fb), 1.1 (commit 4e52951), 1.2 (commit 1600276), 1.3 (commit 2583ed3), 1.4 (commit 24eab71) and 1.5
@@ -81,15 +82,17 @@ implementation plan's RTL freeze section gives the reason with the earlier chang
 
 ### Known issues
 
-This misses the project's own limit on the release 1.6 layout, and the top is not signed off while it stands. The own
-check `phys-clock-slew-matariki_ifl` fails on it in every `make signoff`, and `tb/pending` lists it under that
-check's name. The figures are from `make signoff` on a clean checkout of commit 92dcfed, layout of `top_route_12`.
+These break the project's own limits on the release 1.6 layout. Each is named as the sign-off report names its item,
+and none is in `tb/pending`. The sign-off command here passes these items and names no pin in them (`0 pins over`,
+with no worst pin); the own check `phys-clock-slew-matariki_ifl`, which reads every clock-tree pin as the timer does,
+fails on the same pins, so `make signoff` fails and the top is not signed off. The figures are the own check's, from
+`make signoff` on a clean checkout of commit 0ba515f, layout of `top_route_12`.
 
-| Own check | Mode | Figure, slow corner (1.08 V, 125 C), pad library's measure |
-|---|---|---|
-| `phys-clock-slew-matariki_ifl` | func | 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (`p2c`) of the pads of `li_clk` 0.1886 ns, `adc_clk` 0.1880 ns, `vcxo_clk` 0.1880 ns, `clk_core` 0.1870 ns and `spi_sclk` 0.1818 ns, each a falling edge |
-| `phys-clock-slew-matariki_ifl` | shift | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns |
-| `phys-clock-slew-matariki_ifl` | capture | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns |
+| Item | Figure, slow corner (1.08 V, 125 C), pad library's measure |
+|---|---|
+| `matariki_ifl:electrical:slew/func/slow_1p08V_125C` | 5 pins over 0.150 ns, the SDC's limit on clock paths: the core-side pins (`p2c`) of the pads of `li_clk` 0.1886 ns, `adc_clk` 0.1880 ns, `vcxo_clk` 0.1880 ns, `clk_core` 0.1870 ns and `spi_sclk` 0.1818 ns, each a falling edge |
+| `matariki_ifl:electrical:slew/shift/slow_1p08V_125C` | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns |
+| `matariki_ifl:electrical:slew/capture/slow_1p08V_125C` | 1 pin over 0.150 ns: `u_pad_clk_core.u_pad/p2c` 0.1870 ns |
 
 The timer compares the limit with each pin's slew in its own library's measure, and the pad library measures from
 10% to 90% of the swing; in the standard cells' 20% to 80% these edges are 0.136 to 0.141 ns. No load or placement
@@ -190,7 +193,7 @@ The hand-off views of both levels, from the routed layouts, into `build/handoff/
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
-| `tb/` | chip testbench, unit benches, latency, scan and reset benches; `tb/pending` lists every open item that a check of sign-off or an own check fails on, with its figure and cause |
+| `tb/` | chip testbench, unit benches, latency, scan and reset benches; `tb/pending` lists the open items that `make signoff` counts as pending, with each one's figure and cause; the README's Known issues list the misses that it counts as failed |
 | `model/` | Python reference model and its tests; it generates `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, for each level |
